@@ -1,0 +1,463 @@
+Kobellite-HQR design plan
+=========================
+
+Kobellite-HQR factors the uplink channel of 64 antennas and 8 users into an
+upper-triangular R and the rotated receive vector z = Q^H y. Eight identical
+node tiles (``hqr_node``, instances ``u_node_0`` to ``u_node_7``) form a chain
+from west to east under the top ``hqr_top``. Each node receives R and z from its
+western neighbour, stacks its own 8 antenna rows (H and y) beneath them,
+annihilates those rows with one complex Householder reflection per column, and
+sends the updated R and z east. Two chips chain across a 128-antenna panel.
+
+The kit is ASAP7 and the core clock ``clk`` runs at 1.0 GHz at SS, 0.63 V,
+100 C. The register port has its own clock ``reg_clk`` (100 MHz, asynchronous
+to ``clk``).
+
+Sizing
+------
+
+``LANES`` in ``rtl/hqr_pkg.sv`` sets the number of complex multiply-accumulate
+lanes of a node. It is 2, may be set to 1 for a smaller chip, and is never
+overridden at instantiation. Three lanes are not offered, because the rows
+feed (288 cycles a job, see below) leaves no room for a read burst inside a
+310-cycle interval.
+
+=============================  ==========  ==========
+Figure                         LANES = 1   LANES = 2
+=============================  ==========  ==========
+Job interval (cycles)          740         416
+Node latency bound (cycles)    772         448
+=============================  ==========  ==========
+
+The job interval is the shortest spacing of jobs that the chain accepts. It is
+also the bound on the node's busy time, from the job's first beat to the write
+of its last update. The node latency (first beat in to first beat out) is the
+same for every job and at most the job interval plus 32 cycles.
+
+Number formats
+--------------
+
+Every complex entry is 32 bits, I in bits 15:0 and Q in bits 31:16, each a
+two's complement integer ("raw value").
+
+===========  ================  ==============================
+Format       Value             Used for
+===========  ================  ==============================
+Q1.15        raw / 2^15        channel rows (H and y)
+Q4.12        raw / 2^12        chain, working registers, v'
+Q2.14        raw / 2^14        pivot phasor
+U2.16        raw / 2^16        scaled norms ``xn`` and ``rn``
+===========  ================  ==============================
+
+We use two helper functions throughout:
+
+- ``rne(v, n)`` is v / 2^n rounded to the nearest integer, ties to even.
+  Because ties go to even, ``rne(-v, n) = -rne(v, n)``.
+- ``satW(v)`` clamps v to the W-bit two's complement range.
+
+Every product is formed exactly and rounded once, where its result leaves the
+unit. Accumulations are exact in 40 bits, so their order does not change the
+result, and the lanes may share the work in any order.
+
+Householder arithmetic
+----------------------
+
+A node holds R (8 x 9 entries, column 8 is z) and its antenna block A (8 x 9,
+column 8 is y). R and z arrive on the chain in Q4.12. Antenna rows arrive in
+Q1.15 and are loaded as ``A = rne(row, 3)``, which cannot overflow.
+
+Reflection k (k = 0 to 7) zeroes column k of A. It uses R_kk as received on
+the chain, since only reflection k changes row k of R, and A after
+reflections 0 to k-1. The steps below define the result bit for bit. The
+Python model ``model/hqr_model.py`` implements them and is the reference for
+every test.
+
+Pivot magnitude and phase
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are computed from R_kk alone, as soon as row k arrives, off the column
+loop. Let r = (rI, rQ) be the raw values of R_kk.
+
+1. If r = 0: ``rm = 0``, ``er = 0`` and the phasor is P = (16384, 0), that is
+   theta = 0.
+2. Otherwise r is normalised first, so that a small R_kk keeps its precision
+   (a nearly silent user would otherwise lose the rounding of abs(r) to one
+   LSB). With m = max(abs(rI), abs(rQ)) and ``bitlen(m)`` its bit length,
+   ``er = max(0, 15 - bitlen(m))``.
+3. The CORDIC works on 24-bit signed integers. X = rI * 2^(er+4),
+   Y = rQ * 2^(er+4). If X < 0, both are negated and ``fold = 1``.
+4. Vectoring, for i = 0 to 15, with ``>>>`` the arithmetic (floor) shift and
+   both updates using the old X and Y: if Y >= 0, d_i = 1,
+   X' = X + (Y >>> i), Y' = Y - (X >>> i); else d_i = 0,
+   X' = X - (Y >>> i), Y' = Y + (X >>> i).
+5. Gain compensation: ``rm = rne(X * 39797, 16)``. 39797 is round(2^16 / K)
+   with K = 1.6467602578654548, the gain of 16 iterations. rm is close to
+   abs(r) * 2^(er+4) in raw units.
+6. Rotation: U = 636751 (round(2^20 / K)), V = 0, and for i = 0 to 15: if
+   d_i = 1, U' = U - (V >>> i), V' = V + (U >>> i); else U' = U + (V >>> i),
+   V' = V - (U >>> i). If fold = 1, U and V are negated.
+7. P = (rne(U, 6), rne(V, 6)) in Q2.14, close to e^(j theta).
+
+The norm unit stores (rm, er, P) for each of the 8 columns of the job.
+
+Column norm and scaling
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``sigma2`` is the exact sum of rI^2 + rQ^2 and of the squares of both parts of
+A_ik for i = 0 to 7, in units of 2^-24. It is below 2^35.
+
+If sigma2 = 0 the column is zero: s = 0, xn = rn = 0, mb = 0, eb = 0, v' = 0,
+R_kk is left as it is and reflection k changes nothing. Otherwise:
+
+1. Scale exponent: with b = bitlen(sigma2), ``s = floor((28 - b) / 2)``, so
+   that c = 2^s puts c^2 sigma2 in [4, 16) and c|x| in [2, 4). s lies in
+   -3 to 13.
+2. ``sigma2n = sigma2 * 2^(2s + 8)`` (exact, 36 bits, U4.32 in [2^34, 2^36)).
+3. ``xn = floor(sqrt(sigma2n))``, U2.16 in [2^17, 2^18), which is c|x|.
+4. ``rn = rm * 2^(s - er)`` when s >= er, else ``rne(rm, er - s)``; then
+   ``rn = min(rn, xn)``. rn is c|r| in U2.16. The clamp keeps the CORDIC's
+   small gain error from making |r| exceed |x| when the antenna column is zero.
+5. ``d = xn * (xn + rn)``, an integer in [2^34, 2^37); p = bitlen(d) - 1.
+6. Reciprocal: ``q = floor(2^(p+18) / d)``, which lies in (2^17, 2^18]. If
+   q = 2^18 (d is an exact power of two) the mantissa is returned as 0.5 with
+   the exponent raised by one: ``mb = 2^17``, ``eb = p - 33``. Otherwise
+   ``mb = q``, ``eb = p - 32``. Then beta' = 1 / (|x'| (|x'| + |r'|)) =
+   mb * 2^-(18 + eb), with mb 18 bits and eb in 1 to 4.
+7. Scaled pivot: ``v0' = sat16(rne(P * (xn + rn), 18))`` per part, the complex
+   product of P by a real value.
+8. Scaled antenna entries: ``v_i' = A_ik * 2^s`` when s >= 0 (sat16 on each
+   part; it never clips because |c A_ik| < 4), else ``rne(A_ik, -s)``.
+9. New pivot entry: ``R_kk = sat16(-rne(P * xn, 18 + s))`` per part. It
+   saturates only when |x| reaches 8.
+
+The scaled reflector gives the same update as the unscaled one
+(v' s' = v s) while |v0'| stays below 8 and |s'_j| below 0.71 times the norm
+of column j, so neither saturates in Q4.12 however strong or weak the column
+is.
+
+Rank update
+~~~~~~~~~~~
+
+For every later column j = k+1 to 8 (8 is z):
+
+1. Dot product, exact in 40 bits per part, in units of 2^-24:
+   ``w_j = conj(v0') R_kj + sum_i conj(v_i') A_ij``, where
+   conj(a) b = (aI bI + aQ bQ, aI bQ - aQ bI).
+2. ``wr = sat24(rne(w_j, 12))`` per part (Q12.12).
+3. ``s'_j = sat16(rne(wr * mb, 18 + eb))`` per part.
+4. Update, with the exact complex product a b = (aI bI - aQ bQ, aI bQ + aQ bI):
+   ``R_kj = sat16(rne(R_kj * 2^12 - v0' s'_j, 12))`` and
+   ``A_ij = sat16(rne(A_ij * 2^12 - v_i' s'_j, 12))``.
+
+Column k of A is not used after reflection k and is never sent out. After
+reflection 7, R (the upper triangle) and z are final.
+
+Reflector words
+~~~~~~~~~~~~~~~
+
+A node writes 5 words of 64 bits for each column, 40 a job, in column order.
+
+=========  ==========================================================
+Word       Contents
+=========  ==========================================================
+5k         pivot word: [31:0] v0', [49:32] mb, [52:50] eb,
+           [55:53] k, [59:56] job number, [63:60] zero
+5k+1+m     v'_{2m} in [31:0], v'_{2m+1} in [63:32] (antennas, m = 0 to 3)
+=========  ==========================================================
+
+A zero column gives a pivot word with v0', mb and eb zero, and zero antenna
+words. The detector applies the column's reflection to its own receive vector
+as y -= v' beta' (v'^H y), which equals the unscaled reflection.
+
+Accuracy
+~~~~~~~~
+
+The model also runs a floating-point Householder QR of the same stacked
+channel, with the same phase convention (R_kk = -e^(j theta) |x|), and reports
+the largest error of R and z. The bound that the model's tests hold is stated
+in ``model/README.rst`` together with the cases that it covers.
+
+Job format and numbering
+------------------------
+
+A job on the chain is 22 consecutive valid beats, the 44 entries of [R | z] in
+row-major order of the upper trapezoid (row 0 holds R00 to R07 and z0, row 7
+holds R77 and z7), two entries a beat, the lower-numbered entry in bits 31:0.
+
+Channel rows for one node and one job are 72 entries in Q1.15 (8 antennas by
+8 users of H, then y), sent column by column, antenna 0 first, four entries a
+128-bit beat (entry 4b in bits 31:0 of beat b), 18 beats. The feeder stores
+them as 36 words of 64 bits, beat b as words 2b (bits 63:0) and 2b+1 (bits
+127:64). Word 4c + m therefore holds antennas 2m and 2m+1 of column c.
+
+Every job carries a job number from 0 to 11, which wraps from 11 to 0. Twelve
+numbers cover the feeder's seven-job window, and the reflector store's slot
+(job number modulo 6) stays unique over six consecutive jobs through the wrap.
+The first chip of a panel (``CTRL.chain_first`` = 1) numbers jobs at its chain
+input by counting arriving jobs, dropped ones included. A following chip
+(``CTRL.chain_first`` = 0) takes the number from ``chain_in_tag``, so a job
+dropped by the first chip costs only that job. The number travels on the chain
+beside the data (``chain_in_tag``, ``chain_out_tag``) and on the rows stream
+in ``rows_tuser``.
+
+Node
+----
+
+Units
+~~~~~
+
+=================  ==============================================================
+Unit               Contents
+=================  ==============================================================
+``hqr_norm``       pivot CORDIC (16 iterations, fixed gain compensation), 40-bit
+                   sum of squares, scale exponent, fixed-latency square root
+``hqr_scale``      rn, d, 18-bit normalised reciprocal, v0', new R_kk, and
+                   beta' times w
+``hqr_lanes``      ``LANES`` complex multiply-accumulate lanes: registered operand
+                   select, 16 x 16 complex multiply in two stages, rounding,
+                   40-bit accumulate or update with saturation
+``hqr_reflector``  v0' to v8', mb, eb, and the pivot table, read by every lane
+``hqr_columns``    two R/z banks of 44 entries (arriving and departing job) and
+                   one antenna bank of 72 entries
+``hqr_seq``        job start, row load, column loop, lane schedule, reflector
+                   write-out and output streaming
+=================  ==============================================================
+
+Schedule
+~~~~~~~~
+
+The column loop is serial. Reflection k updates column k+1 first, the norm unit
+accumulates that column's squares as the lanes write it back, and reflection
+k+1 starts its dot products while the square root and reciprocal complete. The
+lanes share the remaining multiply-accumulates of the job. A job has
+18 x (8 + 7 + ... + 1) = 648 complex multiply-accumulates, so two lanes need
+324 cycles of lane work and have about 11 cycles a column for the serial
+steps within the 416-cycle interval.
+
+Every unit has a fixed latency and the schedule depends on no data value, so
+the latency is the same for every job. Output starts once every beat will be
+final when it is sent, and may trail the busy time. The next job's beats can
+arrive while the previous job is still streaming out, which is why R/z has two
+banks. The antenna bank is free once the busy time ends.
+
+Row load
+~~~~~~~~
+
+One cycle after the node samples a job's first beat it drives ``rows_start``
+high for one cycle with the job number on ``rows_tag``. The feeder returns
+the 36 words on ``rows_valid`` and ``rows_data`` in 36 consecutive cycles,
+starting exactly ``ROWS_DELAY`` = 8 cycles after the cycle in which
+``rows_start`` is high at the node's port. Column 0 is complete after four
+words, and the load stays ahead of reflection 0.
+
+Top
+---
+
+=====================  ===============================================================
+Unit                   Contents
+=====================  ===============================================================
+``hqr_chain_in``       port registers, cut-through framing, spacing check, numbering
+``hqr_rows_in``        AXI4-Stream skid buffer with registered ``rows_tready``,
+                       packet framing, TDEST demultiplexer, pipeline to the feeders
+``hqr_feeder`` (8)     256 x 64 SRAM as 7 slots of 36 words with their job numbers,
+                       8-word write FIFO with credits, streaming read for its node
+``hqr_refl_store`` (8) 256 x 64 SRAM as 6 slots of 40 words, written by its node
+``hqr_refl_port``      request skid buffer, issue to the addressed store, in-order
+                       response pipeline
+``hqr_regport``        four-phase request and acknowledge in ``reg_clk``,
+                       synchronisers both ways, registers in ``clk``
+``hqr_sram_256x64``    wrapper of fakeram_256x64
+``hqr_clock_gate``     wrapper of the ICGx1 clock gate (test enable on ``scan_en``)
+``hqr_sync``           two-flop synchroniser
+=====================  ===============================================================
+
+Inter-tile chain links run from the output register of node n to the input
+register of node n+1, with one cycle across the channel. Every top-level port
+is registered at the top.
+
+Chain input
+~~~~~~~~~~~
+
+- Beats are forwarded as they arrive (cut-through), as 22 consecutive beats to
+  node 0.
+- A first beat that comes less than one job interval after the first beat of
+  the last accepted job drops that whole job, which is known at its first
+  beat. Its job number is still used, so the feeders discard its rows. The
+  sticky bit ``STATUS.chain_early`` is set.
+- Once a job has started, every valid beat belongs to it until 22 of its beats
+  have arrived or one job interval has passed since its first beat. A gap
+  inside an accepted job is filled with zero beats up to beat 21 and sets
+  ``STATUS.chain_gap``. The job's later beats are discarded without using a
+  number, so one gap costs only that job.
+- After ``rst_n`` ends, beats are ignored, without a number, until
+  ``chain_in_valid`` has been low for at least one cycle (which may be the
+  last reset cycle), so the tail of a job that was cut by the reset never
+  becomes a job.
+
+Rows stream and feeders
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- A packet is 18 beats with TLAST on the last. ``rows_tdest`` and
+  ``rows_tuser`` are taken from the first beat. A TLAST before beat 17, or none
+  on beat 17, is a framing error: the packet is dropped, ``STATUS.rows_framing``
+  is set, and the next beat starts a new packet.
+- A 128-bit beat is two SRAM writes, so a packet streams at one beat every two
+  cycles, and one job's 144 beats take 288 cycles of the 416.
+- A node's SRAM reads have priority over the stream's writes, so the node's
+  timing never waits. The feeder's 8-word write FIFO gives credits to the
+  demultiplexer, so no beat in flight is lost. The stream's single
+  ``rows_tready`` falls while the head packet's feeder has no credit, which
+  blocks packets behind it.
+- A packet is committed once its last word is in the SRAM. A new packet takes
+  a free slot. If no slot is free the packet is dropped and
+  ``STATUS.rows_overflow`` is set.
+- The source sends node n's packet for job j after node n has started job j-7
+  and early enough to commit before node n starts job j.
+- At job start the feeder serves the committed slot whose number matches
+  ``rows_tag`` and frees it. Committed slots whose number lies 1 to 6 jobs
+  before ``rows_tag`` (modulo 12) are discarded and set the node's bit in
+  ``STALE``. If no slot matches, the feeder returns zero words, the node runs
+  on them, and the node's bit in ``UNDERRUN`` is set. A late or lost packet
+  therefore costs one job.
+
+Reflector stores and read port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Store n keeps job J in slot (J mod 6), words 40 (J mod 6) to
+  40 (J mod 6) + 39. The slot is taken from the job number in each pivot word.
+- A node's writes have priority over detector reads. A read waits while its
+  store is being written and then returns the new word.
+- Responses come back in request order, no sooner than ``REFL_RSP_LATENCY``
+  cycles after the request is accepted.
+- Store n holds job J from node n's last write of it until node n's first
+  write of job J+6. Node n starts job J n L cycles after node 0, where L is
+  the node latency, and writes its 40 words between ``REFL_FIRST`` and
+  ``REFL_LAST`` cycles after its start (both stated in
+  ``doc/interface.rst``). With a job interval T, the read window of store n
+  for job J therefore runs from n L + ``REFL_LAST`` to
+  n L + 6 T + ``REFL_FIRST`` cycles after node 0 started the job. No moment
+  holds one job in all eight stores, and the pivot word's job number shows a
+  read that came too late.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port is a level handshake in ``reg_clk`` (request high,
+acknowledge high, request low, acknowledge low). The request crosses to
+``clk`` through a synchroniser, is executed there, and the acknowledge crosses
+back. The ``reg_clk`` side captures read data only on a rising synchronised
+acknowledge, and never drops ``reg_ack`` before ``reg_req``. The read data
+register in ``clk`` is not reset and is loaded only when an access executes,
+so a core reset cannot change it while the other side captures it.
+
+Resets
+------
+
+Both resets are active low and synchronous to their clocks.
+
+- ``rst_n`` returns every control register in ``clk`` (top and tiles) to its
+  reset value: jobs in flight are abandoned, feeder slots are freed,
+  ``rows_tready`` and ``refl_req_ready`` are low, registers and counters take
+  their reset values. SRAM contents are kept but no longer reachable as a job.
+  It passes a two-stage pipeline at the top and one more register in each
+  tile. Its minimum length is 48 cycles of ``clk``: four ``reg_clk`` periods,
+  so the register port always sees it, plus the pipeline.
+- ``reg_rst_n`` returns the ``reg_clk`` side of the register port to idle,
+  with ``reg_ack`` and ``reg_rdata`` low. Its minimum length is 4 cycles of
+  ``reg_clk``.
+- An access in progress when ``rst_n`` is asserted alone is executed again
+  after the reset ends, on the reset register values. One in progress when
+  ``reg_rst_n`` is asserted alone is abandoned; a write may or may not have
+  taken effect. Every write is idempotent, so a repeated write is harmless.
+- No port accepts a transfer while the logic behind it is in reset.
+- A clock gate's enable is held high while its domain's reset is asserted, so
+  every gated register is reset.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is square and routes on M1 to M5. It is sized from the
+scan-inserted netlist, with the growth that repair and the clock tree add
+(8 to 24% on this kit), so that the placed tile is at 58% utilisation. The
+datapath registers sit in 64 horizontal bit slices, slice i at the height of
+chain bit i, with data flowing west to east: the arriving R/z bank by the west
+edge, the antenna bank and the lanes in the middle, the departing bank by the
+east edge. The slot script (``flow/scripts/slots.py``) finds these registers by
+name in each fresh netlist, assigns slots and places them before global
+placement. At least 95% must lie within 2 um of their slots after detailed
+placement.
+
+====================  ===================================
+Pins                  Edge
+====================  ===================================
+chain in              west, bit i at the height of slice i
+chain out             east, bit i at the same height as chain in bit i
+rows, reflectors      south
+clock, reset, scan    south
+====================  ===================================
+
+Top
+~~~
+
+The top is about 3:1, with, from north to south:
+
+- a north band with the register port, the reflector port and the clock entry;
+- the row of 8 tiles, west to east, with channels of at most 12 um, and an end
+  column at each end for the chain port registers and the chain input logic;
+- a row of the 8 reflector stores, one under each tile, pins facing a logic
+  column beside each;
+- a row of the 8 feeder SRAMs, one under each tile;
+- a south band with the rows input and its distribution along the die.
+
+Top signals use M1 to M7 and may cross the tiles on M6 and M7. Power uses M8
+and M9.
+
+Clocks
+------
+
+``clk`` enters at the north edge centre and drives a balanced trunk on M6 and
+M7 to the 8 tile clock pins and the top's own trees. The trunk is balanced at
+the registers, not at the pins: the tile states its insertion as a window
+(280 to 330 ps, within its limit of 350), the top delays its own registers to
+match, and the SRAM clock pins hang on the register tree after the tree is
+built. Insertion delay is at most 600 ps from the top's port to any register.
+Skew is at most 80 ps in a tile and 100 ps over the hierarchy; we design for
+60 ps in the tile so that the top has 40.
+
+A stage has about 800 ps of logic at SS once clock-to-output, setup, 30 ps of
+uncertainty and the 5% derate are taken off. The lane multiplier is two
+stages, the 40-bit accumulate closes in one, and operand selection is
+registered.
+
+Power
+-----
+
+Tile: M1 and M2 rails, M4 and M5 straps, supply pins on M5. Top: M8 and M9
+mesh with via stacks to the tiles' M5 pins, the SRAMs' M4 pins and the top's
+rails. The static IR-drop limit of 2% is shared as 0.5% in the tile and 1.5% at
+the top, with 3 mW for each SRAM.
+
+Test
+----
+
+Full scan with SDFH flops, whose chains invert. Chains follow the clock
+domain, with no domain mixed in a chain: 4 chains in a tile, every tile chain
+on top pins, plus the top's own chains. Shift runs at 200 MHz. Clock gates take
+``scan_en`` as their test enable. The flow's constraints leave ``scan_en``
+free so that shift paths get hold repair, and only the sign-off modes hold it
+by case analysis.
+
+SLVT cells are at most 32% of the cells; LVT is free.
+
+Modes
+-----
+
+=======  ===========================  ============  ===========
+Mode     ``clk``                      ``reg_clk``   ``scan_en``
+=======  ===========================  ============  ===========
+func     1.0 ns                       10 ns         0
+shift    5.0 ns                       5.0 ns        1
+=======  ===========================  ============  ===========
