@@ -1,0 +1,257 @@
+Kobellite-HQR interfaces
+========================
+
+This note gives what is seen at the ports and registers of ``hqr_top`` and of
+the node tile ``hqr_node``. Cycle numbers count ``clk`` cycles. A signal is
+"present in cycle t" when it is stable before the rising edge that ends cycle
+t, which is where the receiving register samples it.
+
+Top ports
+---------
+
+=====================  ====  =====  ========  ====================================
+Port                   Dir   Width  Clock     Meaning
+=====================  ====  =====  ========  ====================================
+``clk``                in    1                core clock, 1.0 GHz
+``rst_n``              in    1      clk       core reset, active low
+``chain_in_valid``     in    1      clk       beat valid
+``chain_in_tag``       in    4      clk       job number (read at the first beat)
+``chain_in_data``      in    64     clk       beat, entry 2b in bits 31:0
+``chain_out_valid``    out   1      clk       beat valid
+``chain_out_tag``      out   4      clk       job number, on every beat of a job
+``chain_out_data``     out   64     clk       beat
+``rows_tvalid``        in    1      clk       AXI4-Stream TVALID
+``rows_tready``        out   1      clk       AXI4-Stream TREADY
+``rows_tdata``         in    128    clk       four Q1.15 entries
+``rows_tlast``         in    1      clk       last beat of a packet
+``rows_tdest``         in    3      clk       node number
+``rows_tuser``         in    4      clk       job number
+``refl_req_valid``     in    1      clk       read request valid
+``refl_req_ready``     out   1      clk       read request accepted
+``refl_req_addr``      in    11     clk       node in bits 10:8, word in 7:0
+``refl_rsp_valid``     out   1      clk       read data valid
+``refl_rsp_data``      out   64     clk       read data
+``reg_clk``            in    1                register port clock, 100 MHz
+``reg_rst_n``          in    1      reg_clk   register port reset, active low
+``reg_req``            in    1      reg_clk   request level
+``reg_write``          in    1      reg_clk   1 for a write
+``reg_addr``           in    8      reg_clk   register word address
+``reg_wdata``          in    32     reg_clk   write data
+``reg_ack``            out   1      reg_clk   acknowledge level
+``reg_rdata``          out   32     reg_clk   read data, valid while ``reg_ack`` is high
+``scan_en``            in    1                scan shift enable
+``scan_in``            in    38               scan chain inputs
+``scan_out``           out   38               scan chain outputs
+=====================  ====  =====  ========  ====================================
+
+Scan chain 4n + c is chain c of node n. Chains 32 to 36 are the top's own
+chains in ``clk`` and chain 37 is its chain in ``reg_clk``. In functional
+mode ``scan_en`` is low.
+
+Chain
+-----
+
+A job is 22 consecutive beats with ``chain_in_valid`` high, formatted as in
+the plan. The chip forwards each accepted job to its chain output after a
+fixed delay, as 22 consecutive beats with the job number on
+``chain_out_tag``. The chain has no backpressure.
+
+========================================  =========================================
+Arrival                                   Outcome
+========================================  =========================================
+first beat at least ``JOB_INTERVAL``      accepted, numbered, forwarded
+cycles after the last accepted job's
+first beat, or the first job after reset
+first beat sooner than that               dropped whole, number used,
+                                          ``STATUS.chain_early`` set
+gap inside an accepted job                zero beats fill the job up to beat 21,
+                                          ``STATUS.chain_gap`` set, the job's later
+                                          beats are discarded without a number
+more than 22 consecutive valid beats      beat 22 starts a new job, which is
+                                          dropped as early
+beats while ``rst_n`` is low, and after   ignored, without a number, until
+it until ``chain_in_valid`` is seen low   ``chain_in_valid`` has been low for one
+                                          cycle
+========================================  =========================================
+
+A job's beats belong to it until 22 have arrived or ``JOB_INTERVAL`` cycles
+have passed since its first beat, whichever comes first. ``JOB_INTERVAL`` is
+416 cycles at two lanes and 740 at one.
+
+With ``CTRL.chain_first`` = 1 the chip numbers jobs itself, 0 for the first job
+after reset and one more (modulo 12) for every later job, dropped ones
+included, and ignores ``chain_in_tag``. With ``CTRL.chain_first`` = 0 it takes
+each job's number from ``chain_in_tag`` at its first beat. A change of
+``CTRL.chain_first`` applies from the next first beat.
+
+Channel rows
+------------
+
+The rows input is an AXI4-Stream slave. A packet carries one node's rows for
+one job: 18 beats, TLAST on the last, ``rows_tdest`` the node and
+``rows_tuser`` the job number, both taken from the first beat. Packets are not
+interleaved. ``rows_tready`` is registered and is low while ``rst_n`` is low.
+
+- The stream sustains one beat every two cycles into one feeder. It stalls
+  while the head packet's feeder has no credit, and so does every packet
+  behind it.
+- A TLAST before beat 17, or none on beat 17, drops the packet and sets
+  ``STATUS.rows_framing``. The next beat starts a new packet.
+- A packet is committed once its last word is in the SRAM. A packet that finds
+  no free slot is dropped and sets ``STATUS.rows_overflow``.
+- The source must send node n's packet for job j after node n has started job
+  j-7 and early enough to commit before node n starts job j.
+
+Feeder
+------
+
+Each feeder serves its node. When the node starts job j (``rows_start`` with
+``rows_tag`` = j):
+
+=======================================  ===================================
+Feeder state at ``rows_start``           Outcome
+=======================================  ===================================
+committed slot with number j             its 36 words are returned, the slot
+                                         is freed
+committed slots 1 to 6 jobs before j     discarded, ``STALE`` bit n set
+(modulo 12)
+no committed slot with number j          36 zero words are returned,
+(including a packet still being          ``UNDERRUN`` bit n set
+written)
+=======================================  ===================================
+
+Node reads of the SRAM have priority over stream writes: a write waits in the
+feeder's FIFO during a read burst, and no write is lost.
+
+Reflector read port
+-------------------
+
+A request is accepted in a cycle in which ``refl_req_valid`` and
+``refl_req_ready`` are both high. ``refl_req_addr`` holds the node in bits
+10:8 and the store word in bits 7:0: job J of node n lies at words
+40 (J mod 6) to 40 (J mod 6) + 39, in the order of the reflector words in the
+plan. Words 240 to 255 read as zero. Each accepted request returns one
+response, in request order, with ``refl_rsp_valid`` high for one cycle, no
+sooner than ``REFL_RSP_LATENCY`` = 5 cycles after acceptance.
+``refl_req_ready`` is registered and is low while ``rst_n`` is low.
+
+=======================================  ===================================
+Contention                               Outcome
+=======================================  ===================================
+node n writes store n in the cycle a     the write goes first, the read waits
+read of store n would issue              and returns the new word
+read of a word that node n writes later  the old word
+requests to different stores             each waits only for its own store,
+                                         responses keep request order
+=======================================  ===================================
+
+The read window of each store is given in the plan. Node n writes its 40 words
+of a job between ``REFL_FIRST`` and ``REFL_LAST`` cycles after the node
+samples the job's first beat:
+
+==============  ======================
+Figure          Cycles (two lanes)
+==============  ======================
+REFL_FIRST      set by the node schedule
+REFL_LAST       set by the node schedule
+==============  ======================
+
+Register port
+-------------
+
+The host drives ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` from
+``reg_clk`` and holds them stable while ``reg_req`` is high. The handshake is
+four-phase:
+
+1. The host raises ``reg_req``.
+2. The chip executes the access in ``clk`` and raises ``reg_ack``; for a read,
+   ``reg_rdata`` is valid from then until ``reg_ack`` falls.
+3. The host drops ``reg_req``.
+4. The chip drops ``reg_ack``. The host may then raise ``reg_req`` again.
+
+``reg_ack`` never falls while ``reg_req`` is high. While ``reg_rst_n`` is low,
+``reg_ack`` and ``reg_rdata`` are low and a request is not taken. While
+``rst_n`` is low, a request waits and is executed after the reset ends.
+
+==================================  ==========================================
+Reset during an access              Outcome
+==================================  ==========================================
+``rst_n`` alone, before the         the access is executed once after the
+acknowledge is seen                 reset ends, on the reset register values
+``rst_n`` alone, after the          the access completes with its data; it is
+acknowledge is seen                 executed once more after the reset, which
+                                    a write makes harmless
+``reg_rst_n`` alone                 the access is abandoned; a write may or may
+                                    not have taken effect; the next access
+                                    starts once both sides are idle
+both                                the access is abandoned
+==================================  ==========================================
+
+Minimum reset lengths: ``rst_n`` 48 cycles of ``clk``, ``reg_rst_n`` 4 cycles
+of ``reg_clk``.
+
+Registers
+~~~~~~~~~
+
+Addresses are word addresses on ``reg_addr``. Unlisted addresses read as zero
+and ignore writes. W1C bits are cleared by writing 1.
+
+=======  ==============  ======  ===========  ============================================
+Addr     Name            Access  Reset        Fields
+=======  ==============  ======  ===========  ============================================
+0x00     ``ID``          RO      0x4851_0201  [31:16] 0x4851, [15:8] ``LANES``,
+                                              [7:0] version 1
+0x01     ``CTRL``        RW      0x0000_0001  [0] ``chain_first``
+0x02     ``STATUS``      W1C     0            [0] ``chain_gap``, [1] ``chain_early``,
+                                              [2] ``rows_framing``, [3] ``rows_overflow``
+0x03     ``UNDERRUN``    W1C     0            [7:0] node n had no matching packet
+0x04     ``STALE``       W1C     0            [7:0] node n discarded an older packet
+0x05     ``JOBS``        RO      0            [15:0] jobs accepted at the chain input,
+                                              [31:16] jobs dropped there
+0x06     ``SCRATCH``     RW      0            [31:0] free
+0x08+n   ``NODE_JOBS``   RO      0            [15:0] jobs completed by node n (n = 0..7)
+=======  ==============  ======  ===========  ============================================
+
+Counters wrap. A sticky bit set in the same cycle as a write of 1 to it stays
+set.
+
+Node tile
+---------
+
+All ports are in ``clk``. Every output comes straight from a register and
+every input goes straight into one.
+
+=====================  ====  =====  ===========================================
+Port                   Dir   Width  Meaning
+=====================  ====  =====  ===========================================
+``clk``, ``rst_n``     in    1      clock and reset (reset registered once)
+``chain_in_valid``     in    1      beat valid
+``chain_in_tag``       in    4      job number, read at the first beat
+``chain_in_data``      in    64     beat
+``chain_out_valid``    out   1      beat valid
+``chain_out_tag``      out   4      job number on every beat
+``chain_out_data``     out   64     beat
+``rows_start``         out   1      job start, one cycle
+``rows_tag``           out   4      job number with ``rows_start``
+``rows_valid``         in    1      feeder word valid
+``rows_data``          in    64     feeder word (Q1.15 pair)
+``refl_valid``         out   1      reflector word valid
+``refl_data``          out   64     reflector word
+``stat_job_done``      out   1      one cycle at the end of the busy time
+``stat_busy``          out   1      high from the first beat to the busy end
+``scan_en``            in    1      scan shift enable
+``scan_in``            in    4      scan chain inputs
+``scan_out``           out   4      scan chain outputs
+=====================  ====  =====  ===========================================
+
+With the job's first beat present on ``chain_in`` in cycle t:
+
+- ``rows_start`` is high in cycle t+2 with the job number on ``rows_tag``;
+- the feeder's 36 words are present in cycles t+10 to t+45
+  (``ROWS_DELAY`` = 8 after ``rows_start``);
+- the busy time ends at most ``JOB_INTERVAL`` cycles after t;
+- the first output beat is present in cycle t+L, L the node latency, the same
+  for every job and at most ``JOB_INTERVAL`` + 32.
+
+The next job's first beat may come ``JOB_INTERVAL`` cycles after t, while
+the previous job is still streaming out.
