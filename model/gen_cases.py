@@ -23,26 +23,52 @@ def quantize_rows(values):
             for i in range(hqr.ANTENNAS)]
 
 
+def uniform_values(rng, amplitude=0.5):
+    shape = (hqr.ANTENNAS, hqr.COLUMNS)
+    return rng.uniform(-amplitude, amplitude, shape) + 1j * rng.uniform(-amplitude, amplitude, shape)
+
+
 def uniform_rows(rng, amplitude=0.5):
-    values = (rng.uniform(-amplitude, amplitude, (hqr.ANTENNAS, hqr.COLUMNS))
-              + 1j * rng.uniform(-amplitude, amplitude, (hqr.ANTENNAS, hqr.COLUMNS)))
-    return quantize_rows(values)
+    return quantize_rows(uniform_values(rng, amplitude))
 
 
-def upstream_rz(rng, nodes):
-    rz = ZERO_RZ
-    for _ in range(nodes):
-        rz, _ = hqr.process_matrices(rz, uniform_rows(rng), 0)
+def zero_rows():
+    return [[(0, 0)] * hqr.COLUMNS for _ in range(hqr.ANTENNAS)]
+
+
+def zero_rz():
+    return [[(0, 0)] * hqr.COLUMNS for _ in range(hqr.USERS)]
+
+
+def run_upstream(upstream):
+    rz = zero_rz()
+    for rows in upstream:
+        rz, _ = hqr.process_matrices(rz, rows, 0)
+    return rz
+
+
+def random_rz(rng, amplitude=0.5):
+    rz = zero_rz()
+    for row in range(hqr.USERS):
+        for column in range(row, hqr.COLUMNS):
+            rz[row][column] = tuple(int(v) for v in rng.integers(-int(amplitude * 4096), int(amplitude * 4096), 2))
     return rz
 
 
 # JOB SETS
 
 class Job:
-    def __init__(self, rz, node_rows, tag):
+    def __init__(self, rz, node_rows, upstream=None, note="", column=0):
         self.rz = [list(row) for row in rz]
         self.node_rows = node_rows
-        self.tag = tag
+        self.upstream = upstream
+        self.note = note
+        self.column = column
+        self.tag = 0
+
+
+def upstream_job(upstream, node_rows, note=""):
+    return Job(run_upstream(upstream), node_rows, upstream, note)
 
 
 def run_node_set(jobs, events):
@@ -95,44 +121,332 @@ def write_set(folder, jobs, results, top):
 
 # CASES
 
-def case_random(rng, nodes):
+def alternate_upstream(rng, count, node_rows):
     jobs = []
-    for index in range(12 if nodes == 1 else 6):
-        rz = ZERO_RZ if index % 2 == 0 or nodes > 1 else upstream_rz(rng, 1 + index % 7)
-        jobs.append(Job(rz, [uniform_rows(rng) for _ in range(nodes)], index % hqr.JOB_NUMBERS))
+    for index in range(count):
+        if index % 2 == 0:
+            jobs.append(Job(zero_rz(), node_rows(), None, "node 0"))
+        else:
+            nodes = 1 + index % 7
+            upstream = [uniform_rows(rng) for _ in range(nodes)]
+            jobs.append(upstream_job(upstream, node_rows(), f"node {nodes}"))
+    return jobs
+
+
+def case_random(rng, top):
+    if top:
+        return [Job(zero_rz(), [uniform_rows(rng) for _ in range(hqr.NODES)]) for _ in range(6)]
+    return alternate_upstream(rng, 12, lambda: [uniform_rows(rng)])
+
+
+def case_workload(rng, top):
+    if top:
+        return [Job(zero_rz(), [uniform_rows(rng) for _ in range(hqr.NODES)]) for _ in range(12)]
+    return alternate_upstream(rng, 24, lambda: [uniform_rows(rng)])
+
+
+def panel_rows(rng, kind, column=0):
+    if kind == "constant":
+        return quantize_rows(np.full((hqr.ANTENNAS, hqr.COLUMNS), 0.4 + 0j))
+    if kind == "phase":
+        return quantize_rows(0.4 * np.exp(2j * np.pi * rng.random((hqr.ANTENNAS, hqr.COLUMNS))))
+    values = uniform_values(rng)
+    if kind == "column":
+        values[:, column] = 0.4
+    return quantize_rows(values)
+
+
+def case_second_chip(rng, top):
+    if top:
+        kinds = [("constant", 0), ("column", 0), ("phase", 0), ("random", 0)]
+        first, second = hqr.NODES, hqr.NODES
+    else:
+        kinds = [("constant", 0), ("column", 0), ("phase", 0), ("random", 0), ("column", 5), ("phase", 0)]
+        first, second = 2 * hqr.NODES - 1, 1
+    jobs = []
+    for kind, column in kinds:
+        upstream = [panel_rows(rng, kind, column) for _ in range(first)]
+        node_rows = [panel_rows(rng, kind, column) for _ in range(second)]
+        jobs.append(upstream_job(upstream, node_rows, f"{kind} {column}"))
+    return jobs
+
+
+def case_one_lsb_column(rng, top):
+    jobs = []
+
+    rows = uniform_rows(rng)
+    for i in range(hqr.ANTENNAS):
+        rows[i][0] = (8, 0) if i == 3 else (0, 0)
+        rows[i][1] = (16384, 0)
+    jobs.append(Job(zero_rz(), [rows], None, "one antenna of one LSB"))
+
+    rows = uniform_rows(rng)
+    for i in range(hqr.ANTENNAS):
+        rows[i][0] = (8, 0)
+        rows[i][1] = (0, 16384)
+    jobs.append(Job(zero_rz(), [rows], None, "every antenna one LSB"))
+
+    for k, r in [(2, (1, 0)), (7, (-1, 0))]:
+        rz = random_rz(rng)
+        rows = uniform_rows(rng)
+        for j in range(k):
+            rz[j][k] = (0, 0)
+        rz[k][k] = r
+        rz[k][k + 1] = (2048, 0)
+        for i in range(hqr.ANTENNAS):
+            rows[i][k] = (0, 0)
+            rows[i][k + 1] = (16384, 0)
+        jobs.append(Job(rz, [rows], None, f"pivot of one LSB at column {k}", k))
+
+    rz = zero_rz()
+    rz[0][0] = (0, -1)
+    rz[0][1] = (2048, 0)
+    rows = uniform_rows(rng)
+    for i in range(hqr.ANTENNAS):
+        rows[i][0] = (8, 0) if i == 5 else (0, 0)
+        rows[i][1] = (16384, 0)
+    jobs.append(Job(rz, [rows], None, "pivot and one antenna of one LSB"))
+
+    rows = uniform_rows(rng)
+    for i, value in enumerate([(4, 0), (12, 0), (-4, 4), (0, -12), (20, -4), (-12, 12), (4, 4), (0, 0)]):
+        rows[i][4] = value
+        rows[i][5] = (16384, 0)
+    jobs.append(Job(zero_rz(), [rows], None, "column of Q1.15 LSBs", 4))
+    return jobs
+
+
+def case_weak_user(rng, top):
+    jobs = []
+    weak = 10 ** (-30 / 20)
+    for index in range(8):
+        column = index
+
+        def weak_rows():
+            values = uniform_values(rng)
+            values[:, column] *= weak
+            return quantize_rows(values)
+
+        if index % 2 == 0:
+            jobs.append(Job(zero_rz(), [weak_rows()], None, f"user {column} weak, node 0"))
+        else:
+            nodes = 1 + index % 7
+            upstream = [weak_rows() for _ in range(nodes)]
+            jobs.append(upstream_job(upstream, [weak_rows()], f"user {column} weak, node {nodes}"))
+    return jobs
+
+
+def case_zero_column(rng, top):
+    jobs = []
+
+    rows = uniform_rows(rng)
+    for i in range(hqr.ANTENNAS):
+        rows[i][2] = (0, 0)
+    jobs.append(Job(zero_rz(), [rows], None, "column 2 zero"))
+
+    jobs.append(Job(zero_rz(), [zero_rows()], None, "all rows zero, R zero"))
+
+    upstream = [uniform_rows(rng) for _ in range(3)]
+    jobs.append(upstream_job(upstream, [zero_rows()], "all rows zero, R from node 3"))
+
+    def without_column_4():
+        rows = uniform_rows(rng)
+        for i in range(hqr.ANTENNAS):
+            rows[i][4] = (0, 0)
+        return rows
+
+    upstream = [without_column_4() for _ in range(5)]
+    jobs.append(upstream_job(upstream, [without_column_4()], "column 4 zero over six nodes"))
+
+    rows = uniform_rows(rng)
+    for i in range(hqr.ANTENNAS):
+        rows[i][0] = (0, 0)
+        rows[i][7] = (0, 0)
+    jobs.append(Job(zero_rz(), [rows], None, "columns 0 and 7 zero"))
+
+    rows = zero_rows()
+    for i in range(hqr.ANTENNAS):
+        rows[i][8] = (int(rng.integers(-16384, 16384)), int(rng.integers(-16384, 16384)))
+    jobs.append(Job(zero_rz(), [rows], None, "H zero, y random"))
+    return jobs
+
+
+def case_silent_pivot(rng, top):
+    jobs = []
+    settings = [(0, (1, 1)), (2, (1, 1)), (5, (-1, 1)), (7, (1, 1)), (3, (1, -1)), (6, (-1, -1))]
+    four = [(16384, 0), (0, 16384), (-16384, 0), (0, -16384)]
+    for index, (k, r) in enumerate(settings):
+        rz = random_rz(rng)
+        rows = uniform_rows(rng)
+        for j in range(k):
+            rz[j][k] = (0, 0)
+        rz[k][k] = r
+        for j in range(k + 1, hqr.COLUMNS):
+            rz[k][j] = four[(index + j) % 4]
+        for i in range(hqr.ANTENNAS):
+            rows[i][k] = (0, 0)
+        jobs.append(Job(rz, [rows], None, f"pivot {r} at column {k}", k))
+    return jobs
+
+
+def power_of_two_entry(rng):
+    magnitude = 1 << int(rng.integers(11, 15))
+    return [(magnitude, 0), (0, magnitude), (-magnitude, 0), (0, -magnitude)][int(rng.integers(4))]
+
+
+def case_power_of_two(rng, top):
+    jobs = []
+
+    rows = zero_rows()
+    for i in range(hqr.ANTENNAS):
+        rows[i][i] = power_of_two_entry(rng)
+        rows[i][8] = (int(rng.integers(-16384, 16384)), int(rng.integers(-16384, 16384)))
+    jobs.append(Job(zero_rz(), [rows], None, "diagonal H of powers of two"))
+
+    rows = uniform_rows(rng)
+    for i in range(hqr.ANTENNAS):
+        for k in range(5):
+            rows[i][k] = (0, 0)
+    for i in range(4):
+        rows[i][0] = (8192, 0) if i % 2 == 0 else (0, -8192)
+    for k in range(1, 5):
+        rows[3 + k][k] = power_of_two_entry(rng)
+    jobs.append(Job(zero_rz(), [rows], None, "columns 0 to 4 on disjoint antennas"))
+
+    rz = random_rz(rng)
+    for k in range(hqr.USERS):
+        rz[k][k] = tuple(value >> 2 for value in power_of_two_entry(rng))
+    rows = zero_rows()
+    for i in range(hqr.ANTENNAS):
+        rows[i][8] = (int(rng.integers(-16384, 16384)), int(rng.integers(-16384, 16384)))
+    jobs.append(Job(rz, [rows], None, "R diagonal of powers of two, H zero"))
+
+    rz = random_rz(rng)
+    rows = uniform_rows(rng)
+    for k in (1, 4, 6):
+        for j in range(k):
+            rz[j][k] = (0, 0)
+        rz[k][k] = tuple(value >> 2 for value in power_of_two_entry(rng))
+        for i in range(hqr.ANTENNAS):
+            rows[i][k] = (0, 0)
+    jobs.append(Job(rz, [rows], None, "pivots of powers of two at columns 1, 4, 6"))
+
+    jobs.append(Job(zero_rz(), [uniform_rows(rng)], None, "random"))
+    jobs.append(upstream_job([uniform_rows(rng) for _ in range(4)], [uniform_rows(rng)], "random, node 4"))
+    return jobs
+
+
+def full_scale_rows(rng):
+    signs = rng.choice([-1.0, 1.0], (hqr.ANTENNAS, hqr.COLUMNS, 2))
+    return quantize_rows(0.999 * (signs[..., 0] + 1j * signs[..., 1]))
+
+
+def case_saturation(rng, top):
+    jobs = []
+
+    jobs.append(upstream_job([full_scale_rows(rng) for _ in range(7)], [full_scale_rows(rng)],
+                             "full scale, node 7"))
+
+    rz = zero_rz()
+    for row in range(hqr.USERS):
+        for column in range(row, hqr.COLUMNS):
+            rz[row][column] = tuple(int(v) for v in rng.choice([-32768, 32767], 2))
+    jobs.append(Job(rz, [full_scale_rows(rng)], None, "R at full scale"))
+
+    rz = zero_rz()
+    rows = zero_rows()
+    for j in range(7):
+        rz[j][7] = (-32768, -32768)
+        rows[j][j] = (16384, 0)
+    rz[7][7] = (-32768, -32768)
+    rows[7][7] = (8000, 8000)
+    jobs.append(Job(rz, [rows], None, "column 7 with sigma2 above 2^34"))
+
+    rz = random_rz(rng)
+    rows = uniform_rows(rng)
+    rz[0][0] = (16383, 124)
+    for i in range(hqr.ANTENNAS):
+        rows[i][0] = (1048, 0) if i == 0 else (0, 0)
+    jobs.append(Job(rz, [rows], None, "v0 on the rounding edge of 8"))
+
+    rz = zero_rz()
+    rows = zero_rows()
+    for j in range(4):
+        for column in range(4, hqr.COLUMNS):
+            rz[j][column] = (-32768, -32768)
+        rows[j][j] = (16384, 0)
+    for column in range(5, hqr.COLUMNS):
+        rz[4][column] = (32767, 0)
+    jobs.append(Job(rz, [rows], None, "rows 0 to 3 swapped into the antennas, aligned column 5"))
+
+    rows = quantize_rows(np.full((hqr.ANTENNAS, hqr.COLUMNS), 0.999 + 0.999j))
+    jobs.append(upstream_job([rows] * 4, [rows], "equal full-scale entries, node 4"))
+
+    jobs.append(upstream_job([full_scale_rows(rng) for _ in range(3)], [full_scale_rows(rng)],
+                             "full scale, node 3"))
     return jobs
 
 
 CASE_BUILDERS = {
     "random": (case_random, True),
+    "workload": (case_workload, True),
+    "second_chip": (case_second_chip, True),
+    "one_lsb_column": (case_one_lsb_column, False),
+    "weak_user": (case_weak_user, False),
+    "zero_column": (case_zero_column, False),
+    "silent_pivot": (case_silent_pivot, False),
+    "power_of_two": (case_power_of_two, False),
+    "saturation": (case_saturation, False),
 }
-
-
-def build_case(name, nodes, seed):
-    builder, _ = CASE_BUILDERS[name]
-    rng = np.random.default_rng(seed)
-    return builder(rng, nodes)
 
 
 def case_seed(name, top):
     return 1000 * (list(CASE_BUILDERS).index(name) + 1) + (500 if top else 0)
 
 
-def generate(names, out_root=CASES, verbose=True):
-    summary = {}
+def build_case(name, top):
+    builder, _ = CASE_BUILDERS[name]
+    jobs = builder(np.random.default_rng(case_seed(name, top)), top)
+    for index, job in enumerate(jobs):
+        job.tag = index % hqr.JOB_NUMBERS
+    return jobs
+
+
+def run_case(name, top):
+    jobs = build_case(name, top)
+    events = hqr.new_events()
+    results = (run_top_set if top else run_node_set)(jobs, events)
+    return jobs, results, events
+
+
+def case_labels(names):
     for name in names:
         _, has_top = CASE_BUILDERS[name]
-        for top in ([False, True] if has_top else [False]):
-            nodes = hqr.NODES if top else 1
-            jobs = build_case(name, nodes, case_seed(name, top))
-            events = hqr.new_events()
-            results = (run_top_set if top else run_node_set)(jobs, events)
-            label = ("top_" if top else "node_") + name
-            write_set(os.path.join(out_root, label), jobs, results, top)
-            summary[label] = (len(jobs), events)
-            if verbose:
-                listing = ", ".join(f"{key} {value}" for key, value in sorted(events.items()))
-                print(f"{label:24s} jobs {len(jobs):3d}  {listing or 'no special events'}")
+        yield name, False, "node_" + name
+        if has_top:
+            yield name, True, "top_" + name
+
+
+def accuracy(jobs, results):
+    reports = [hqr.error_report(job.rz, job.node_rows, rz, job.upstream)
+               for job, (rz, _) in zip(jobs, results)]
+    return {key: max(report[key] for report in reports)
+            for key in ("r_lsb", "z_lsb", "relative", "whole_lsb", "excess")}
+
+
+def generate(names, out_root=CASES, verbose=True, report=False):
+    summary = {}
+    for name, top, label in case_labels(names):
+        jobs, results, events = run_case(name, top)
+        write_set(os.path.join(out_root, label), jobs, results, top)
+        summary[label] = (len(jobs), events)
+        if verbose:
+            listing = ", ".join(f"{key} {value}" for key, value in sorted(events.items()))
+            print(f"{label:22s} jobs {len(jobs):3d}  {listing or 'no special events'}")
+        if report:
+            figures = accuracy(jobs, results)
+            print(f"{'':22s} R {figures['r_lsb']:.1f} LSB, z {figures['z_lsb']:.1f} LSB, "
+                  f"relative {figures['relative']:.1e}, against one QR {figures['whole_lsb']:.1f} LSB, "
+                  f"margin to bound {-figures['excess']:.1f} LSB")
     return summary
 
 
@@ -140,8 +454,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="*", default=list(CASE_BUILDERS))
     parser.add_argument("--out", default=CASES)
+    parser.add_argument("--accuracy", action="store_true", help="print the error against the floating-point QR")
     args = parser.parse_args()
-    generate(args.cases, args.out)
+    generate(args.cases, args.out, report=args.accuracy)
 
 
 if __name__ == "__main__":

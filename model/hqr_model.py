@@ -1,6 +1,8 @@
 import math
 from collections import Counter
 
+import numpy as np
+
 NODES = 8
 USERS = 8
 ANTENNAS = 8
@@ -395,8 +397,11 @@ def new_events():
 
 # FLOATING-POINT REFERENCE
 
+ERROR_FLOOR_LSB = 24
+ERROR_GAIN_LSB = 12
+
+
 def householder_float(stacked, columns=USERS):
-    import numpy as np
     matrix = np.array(stacked, dtype=complex)
     for k in range(columns):
         x = matrix[k:, k].copy()
@@ -417,12 +422,10 @@ def householder_float(stacked, columns=USERS):
 
 
 def to_complex(matrix, scale):
-    import numpy as np
     return np.array([[complex(re, im) / scale for re, im in row] for row in matrix])
 
 
 def float_node(rz, rows):
-    import numpy as np
     stacked = np.vstack([rz, rows])
     return householder_float(stacked)[:USERS]
 
@@ -432,3 +435,53 @@ def float_chain(rz, node_rows):
     for rows in node_rows:
         result = float_node(result, rows)
     return result
+
+
+def error_report(rz_in, node_rows, rz_out, upstream=None):
+    # With upstream rows given, the reference starts from R = 0 ahead of them, so
+    # the error covers every node of the chain and not only the last one.
+    rows = [to_complex(block, 32768) for block in (upstream or []) + list(node_rows)]
+    if upstream is None:
+        start = to_complex(rz_in, 4096)
+    else:
+        start = np.zeros((USERS, COLUMNS), dtype=complex)
+    stacked = np.vstack([start] + rows)
+    by_node = float_chain(start, rows)
+    whole = householder_float(stacked)[:USERS]
+    fixed = to_complex(rz_out, 4096)
+
+    upper = np.triu(np.ones((USERS, COLUMNS), dtype=bool))
+    upper[:, USERS] = True
+    column_norm = np.linalg.norm(stacked, axis=0)
+    pivot = np.abs(np.diag(by_node))
+    weakest = np.minimum.accumulate(np.where(pivot > 0, pivot, np.inf))
+    with np.errstate(divide="ignore", invalid="ignore"):
+        gain = column_norm[None, :] / weakest[:, None]
+    error = np.abs(fixed - by_node) * 4096
+    bound = ERROR_FLOOR_LSB + ERROR_GAIN_LSB * gain
+    checked = upper & np.isfinite(weakest[:, None]) & (weakest[:, None] > 2.0 ** -30)
+
+    def phase_of(values):
+        magnitude = np.abs(values)
+        return np.where(magnitude > 0, values / np.where(magnitude > 0, magnitude, 1), 1)
+
+    align = phase_of(np.diag(by_node)) / phase_of(np.diag(whole))
+    whole_error = np.abs(fixed - whole * align[:, None]) * 4096
+    full_rank = pivot > 2.0 ** -20
+    with np.errstate(divide="ignore", invalid="ignore"):
+        relative = np.where(column_norm[None, :] > 0, error / (column_norm[None, :] * 4096), 0.0)
+
+    r_mask = upper.copy()
+    r_mask[:, USERS] = False
+    return {
+        "r_lsb": float(error[r_mask].max()),
+        "z_lsb": float(error[:, USERS].max()),
+        "relative": float(relative[upper].max()),
+        "whole_lsb": float(whole_error[upper & full_rank[:, None]].max()) if full_rank.any() else 0.0,
+        "excess": float((error - bound)[checked].max()) if checked.any() else -np.inf,
+        "checked": int(checked.sum()),
+        "error": error,
+        "gain": gain,
+        "fixed": fixed,
+        "float": by_node,
+    }
