@@ -14,7 +14,7 @@ CASES = os.path.join(ROOT, "tests", "cases")
 ZERO_RZ = [[(0, 0)] * hqr.COLUMNS for _ in range(hqr.USERS)]
 
 
-# CHANNEL HELPERS
+# CHANNEL GENERATION
 
 def quantize_rows(values):
     raw_real = np.clip(np.round(values.real * 32768), -32768, 32767).astype(int)
