@@ -1,0 +1,299 @@
+// Feeder: rows SRAM of seven job slots, write FIFO with credits, and the node's row load.
+module hqr_feeder
+  import hqr_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        write_valid,
+  input  logic        write_first,
+  input  logic        write_last,
+  input  logic        write_abort,
+  input  logic [3:0]  write_tag,
+  input  logic [63:0] write_data,
+  output logic        credit_return,
+  input  logic        rows_start,
+  input  logic [3:0]  rows_tag,
+  output logic        rows_valid,
+  output logic [63:0] rows_data,
+  output logic        underrun,
+  output logic        stale,
+  output logic        overflow
+);
+
+  localparam int FIFO_DEPTH = 8;
+  localparam int SLOTS = FEEDER_SLOTS;
+  localparam logic [5:0] READ_FIRST = 6'(ROWS_DELAY - 4);
+  localparam logic [5:0] READ_LAST = READ_FIRST + 6'(ROWS_WORDS - 1);
+
+  function automatic logic [7:0] slot_base(input logic [2:0] slot);
+    return 8'(slot) * 8'(ROWS_WORDS);
+  endfunction
+
+  // WRITE FIFO
+  logic        fifo_first [FIFO_DEPTH];
+  logic        fifo_last [FIFO_DEPTH];
+  logic        fifo_abort [FIFO_DEPTH];
+  logic [3:0]  fifo_tag [FIFO_DEPTH];
+  logic [63:0] fifo_data [FIFO_DEPTH];
+  logic [2:0]  fifo_write;
+  logic [2:0]  fifo_read;
+  logic [3:0]  fifo_count;
+  logic        pop;
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      fifo_first[fifo_write] <= write_first;
+      fifo_last[fifo_write] <= write_last;
+      fifo_abort[fifo_write] <= write_abort;
+      fifo_tag[fifo_write] <= write_tag;
+      fifo_data[fifo_write] <= write_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_write <= '0;
+      fifo_read <= '0;
+      fifo_count <= '0;
+      credit_return <= 1'b0;
+    end else begin
+      if (write_valid) begin
+        fifo_write <= fifo_write + 3'd1;
+      end
+      if (pop) begin
+        fifo_read <= fifo_read + 3'd1;
+      end
+      fifo_count <= fifo_count + 4'(write_valid) - 4'(pop);
+      credit_return <= pop;
+    end
+  end
+
+  logic        head_valid;
+  logic        head_first;
+  logic        head_last;
+  logic        head_abort;
+  logic [3:0]  head_tag;
+
+  assign head_valid = fifo_count != 4'd0;
+  assign head_first = fifo_first[fifo_read];
+  assign head_last = fifo_last[fifo_read];
+  assign head_abort = fifo_abort[fifo_read];
+  assign head_tag = fifo_tag[fifo_read];
+
+  // SLOT STATE
+  logic [SLOTS-1:0] slot_valid;               // committed
+  logic [3:0]       slot_tag [SLOTS];
+  logic             filling;
+  logic [2:0]       fill_slot;
+  logic [3:0]       fill_tag;
+  logic [7:0]       fill_address;
+  logic             reading;                  // served slot reserved until its burst ends
+  logic [2:0]       read_slot;
+  logic [SLOTS-1:0] slot_free;
+  logic             free_found;
+  logic [2:0]       free_slot;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_free[i] = ~slot_valid[i]
+                   & ~(filling & (fill_slot == 3'(i)))
+                   & ~(reading & (read_slot == 3'(i)));
+    end
+    free_found = 1'b0;
+    free_slot = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (slot_free[i]) begin
+        free_found = 1'b1;
+        free_slot = 3'(i);
+      end
+    end
+  end
+
+  // SRAM ACCESS
+  // The node's burst owns the SRAM. A FIFO entry that needs no write (abort,
+  // dropped packet) leaves the FIFO even during a burst.
+  logic        read_now;
+  logic        need_write;
+  logic        write_now;
+  logic [7:0]  write_address;
+  logic [7:0]  read_address;
+  logic [63:0] sram_rdata;
+
+  assign need_write = ~head_abort & (head_first ? free_found : filling);
+  assign pop = head_valid & (~need_write | ~read_now);
+  assign write_now = pop & need_write;
+  assign write_address = head_first ? slot_base(free_slot) : fill_address;
+
+  hqr_sram_256x64 u_sram (
+    .clk    (clk),
+    .enable (read_now | write_now),
+    .write  (~read_now),
+    .addr   (read_now ? read_address : write_address),
+    .wdata  (fifo_data[fifo_read]),
+    .rdata  (sram_rdata)
+  );
+
+  // PACKET WRITE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filling <= 1'b0;
+      fill_slot <= '0;
+      fill_tag <= '0;
+      fill_address <= '0;
+      overflow <= 1'b0;
+    end else begin
+      overflow <= pop & head_first & ~head_abort & ~free_found;
+      if (pop) begin
+        if (head_abort) begin
+          filling <= 1'b0;
+        end else if (head_first) begin
+          filling <= free_found;
+          fill_slot <= free_slot;
+          fill_tag <= head_tag;
+          fill_address <= slot_base(free_slot) + 8'd1;
+        end else if (head_last) begin
+          filling <= 1'b0;
+        end else begin
+          fill_address <= fill_address + 8'd1;
+        end
+      end
+    end
+  end
+
+  // JOB START LOOKUP
+  logic             start_seen;
+  logic [3:0]       start_tag;
+  logic [SLOTS-1:0] slot_match;
+  logic [SLOTS-1:0] slot_older;
+  logic             match_found;
+  logic [2:0]       match_slot;
+  logic             commit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_seen <= 1'b0;
+    end else begin
+      start_seen <= rows_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_tag <= rows_tag;
+  end
+
+  // A slot is older when its number lies 1 to 6 before the started job, modulo 12.
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      logic [4:0] distance;
+      distance = {1'b0, start_tag} - {1'b0, slot_tag[i]};
+      slot_match[i] = slot_valid[i] & (slot_tag[i] == start_tag);
+      slot_older[i] = slot_valid[i]
+                    & (((distance >= 5'd1) && (distance <= 5'd6))
+                    || ((distance >= 5'd21) && (distance <= 5'd26)));
+    end
+    match_found = 1'b0;
+    match_slot = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (slot_match[i]) begin
+        match_found = 1'b1;
+        match_slot = 3'(i);
+      end
+    end
+  end
+
+  assign commit = pop & head_last & ~head_abort & ~head_first & filling;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      underrun <= 1'b0;
+      stale <= 1'b0;
+    end else begin
+      underrun <= start_seen & ~match_found;
+      stale <= start_seen & (|slot_older);
+      for (int i = 0; i < SLOTS; i++) begin
+        if (commit && fill_slot == 3'(i)) begin
+          slot_valid[i] <= 1'b1;
+        end else if (start_seen && (slot_older[i] || (match_found && match_slot == 3'(i)))) begin
+          slot_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (commit && fill_slot == 3'(i)) begin
+        slot_tag[i] <= fill_tag;
+      end
+    end
+  end
+
+  // ROW LOAD BURST
+  // Four registers lie between rows_start and word 0 at the node: the start
+  // register, the lookup, the SRAM and the rows output register. The burst
+  // counter makes up the rest of ROWS_DELAY.
+  logic       burst;
+  logic       burst_hit;
+  logic [5:0] burst_count;
+  logic       in_window;
+  logic       window_seen;
+  logic       read_seen;
+
+  assign in_window = burst & (burst_count >= READ_FIRST);
+  assign read_now = in_window & burst_hit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst <= 1'b0;
+      burst_hit <= 1'b0;
+      burst_count <= '0;
+      reading <= 1'b0;
+      read_slot <= '0;
+      window_seen <= 1'b0;
+      read_seen <= 1'b0;
+    end else begin
+      window_seen <= in_window;
+      read_seen <= read_now;
+      if (start_seen) begin
+        burst <= 1'b1;
+        burst_hit <= match_found;
+        burst_count <= '0;
+        reading <= match_found;
+        read_slot <= match_slot;
+      end else if (burst) begin
+        burst_count <= burst_count + 6'd1;
+        if (burst_count == READ_LAST) begin
+          burst <= 1'b0;
+          reading <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_seen) begin
+      read_address <= slot_base(match_slot);
+    end else if (read_now) begin
+      read_address <= read_address + 8'd1;
+    end
+  end
+
+  // ROWS OUTPUT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rows_valid <= 1'b0;
+    end else begin
+      rows_valid <= window_seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_seen) begin
+      rows_data <= sram_rdata;
+    end else begin
+      rows_data <= '0;
+    end
+  end
+
+endmodule
