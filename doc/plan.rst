@@ -111,7 +111,7 @@ R_kk is left as it is and reflection k changes nothing. Otherwise:
 
 1. Scale exponent: with b = bitlen(sigma2), ``s = floor((28 - b) / 2)``, so
    that c = 2^s puts c^2 sigma2 in [4, 16) and c|x| in [2, 4). s lies in
-   -3 to 13.
+   -4 to 13 (sigma2 can reach 2^34).
 2. ``sigma2n = sigma2 * 2^(2s + 8)`` (exact, 36 bits, U4.32 in [2^34, 2^36)).
 3. ``xn = floor(sqrt(sigma2n))``, U2.16 in [2^17, 2^18), which is c|x|.
 4. ``rn = rm * 2^(s - er)`` when s >= er, else ``rne(rm, er - s)``; then
@@ -131,7 +131,8 @@ R_kk is left as it is and reflection k changes nothing. Otherwise:
    saturates only when |x| reaches 8.
 
 The scaled reflector gives the same update as the unscaled one
-(v' s' = v s) while |v0'| stays below 8 and |s'_j| below 0.71 times the norm
+(v' s' = v s) while |v0'| stays below 8 before rounding (it can round up to
+8 and is then clipped by one LSB) and |s'_j| below 0.71 times the norm
 of column j, so neither saturates in Q4.12 however strong or weak the column
 is.
 
@@ -165,8 +166,8 @@ Word       Contents
 5k+1+m     v'_{2m} in [31:0], v'_{2m+1} in [63:32] (antennas, m = 0 to 3)
 =========  ==========================================================
 
-A zero column gives a pivot word with v0', mb and eb zero, and zero antenna
-words. The detector applies the column's reflection to its own receive vector
+A zero column gives a pivot word with v0', mb and eb zero (k and the job
+number are still written), and zero antenna words. The detector applies the column's reflection to its own receive vector
 as y -= v' beta' (v'^H y), which equals the unscaled reflection.
 
 Accuracy
