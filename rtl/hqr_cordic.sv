@@ -1,0 +1,193 @@
+// Pivot CORDIC: magnitude and phasor of each R_kk, one iteration a cycle, columns in order.
+module hqr_cordic (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               start,            // job start, runs columns 0 to 7
+  output logic [2:0]         column,           // R_kk read position
+  input  logic [31:0]        entry,            // R_kk of that column
+
+  output logic               result_valid,
+  output logic [2:0]         result_column,
+  output logic [20:0]        result_rm,
+  output logic [3:0]         result_er,
+  output logic [31:0]        result_phasor
+);
+
+  localparam logic [4:0] STEP_LOAD = 5'd0;
+  localparam logic [4:0] STEP_NORMALISE = 5'd1;
+  localparam logic [4:0] STEP_SHIFT = 5'd2;
+  localparam logic [4:0] STEP_FIRST_ITERATION = 5'd3;
+  localparam logic [4:0] STEP_LAST_ITERATION = 5'd18;
+  localparam logic [4:0] STEP_GAIN = 5'd19;
+  localparam logic [4:0] STEP_ROUND = 5'd20;
+  localparam logic signed [23:0] ROTATION_START = 24'sd636751;
+  localparam logic signed [17:0] GAIN_COMPENSATION = 18'sd39797;
+
+  // CONTROL
+  logic       busy;
+  logic [4:0] step;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      step <= '0;
+      column <= '0;
+    end else if (start) begin
+      busy <= 1'b1;
+      step <= '0;
+      column <= '0;
+    end else if (busy) begin
+      if (step == STEP_ROUND) begin
+        step <= '0;
+        column <= column + 3'd1;
+        if (column == 3'd7) begin
+          busy <= 1'b0;
+        end
+      end else begin
+        step <= step + 5'd1;
+      end
+    end
+  end
+
+  // NORMALISATION
+  logic signed [15:0] r_real;
+  logic signed [15:0] r_imag;
+  logic [3:0]         er;
+  logic               fold;
+  logic               zero;
+
+  logic [16:0] abs_real;
+  logic [16:0] abs_imag;
+  logic [16:0] abs_or;
+  logic [4:0]  abs_length;
+
+  assign abs_real = r_real[15] ? 17'(-17'(signed'(r_real))) : 17'(r_real);
+  assign abs_imag = r_imag[15] ? 17'(-17'(signed'(r_imag))) : 17'(r_imag);
+  assign abs_or = abs_real | abs_imag;
+
+  always_comb begin
+    abs_length = '0;
+    for (int bit_index = 0; bit_index < 17; bit_index++) begin
+      if (abs_or[bit_index]) begin
+        abs_length = 5'(bit_index + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step == STEP_LOAD) begin
+      r_real <= entry[15:0];
+      r_imag <= entry[31:16];
+    end
+    if (step == STEP_NORMALISE) begin
+      er <= (abs_length >= 5'd15) ? 4'd0 : 4'(5'd15 - abs_length);
+      fold <= r_real[15];
+      zero <= (abs_or == '0);
+    end
+  end
+
+  // ITERATIONS
+  logic signed [23:0] x;
+  logic signed [23:0] y;
+  logic signed [23:0] u;
+  logic signed [23:0] v;
+  logic [3:0]         shift;
+  logic signed [23:0] x_shifted;
+  logic signed [23:0] y_shifted;
+  logic signed [23:0] u_shifted;
+  logic signed [23:0] v_shifted;
+  logic signed [16:0] start_real;
+  logic signed [16:0] start_imag;
+
+  assign shift = 4'(step - STEP_FIRST_ITERATION);
+  assign x_shifted = x >>> shift;
+  assign y_shifted = y >>> shift;
+  assign u_shifted = u >>> shift;
+  assign v_shifted = v >>> shift;
+  assign start_real = fold ? -17'(r_real) : 17'(r_real);
+  assign start_imag = fold ? -17'(r_imag) : 17'(r_imag);
+
+  always_ff @(posedge clk) begin
+    if (step == STEP_SHIFT) begin
+      x <= 24'(start_real) <<< (5'(er) + 5'd4);
+      y <= 24'(start_imag) <<< (5'(er) + 5'd4);
+      u <= ROTATION_START;
+      v <= '0;
+    end else if ((step >= STEP_FIRST_ITERATION) && (step <= STEP_LAST_ITERATION)) begin
+      if (!y[23]) begin
+        x <= x + y_shifted;
+        y <= y - x_shifted;
+        u <= u - v_shifted;
+        v <= v + u_shifted;
+      end else begin
+        x <= x - y_shifted;
+        y <= y + x_shifted;
+        u <= u + v_shifted;
+        v <= v - u_shifted;
+      end
+    end
+  end
+
+  // GAIN COMPENSATION AND PHASOR
+  logic signed [41:0] gain_product;
+  logic signed [41:0] magnitude_product;
+  logic signed [23:0] u_folded;
+  logic signed [23:0] v_folded;
+
+  assign gain_product = x * GAIN_COMPENSATION;
+
+  function automatic logic signed [35:0] rne_shift(input logic signed [41:0] value,
+                                                   input int amount);
+    logic signed [41:0] quotient;
+    logic signed [41:0] remainder;
+    logic signed [41:0] half;
+    quotient = value >>> amount;
+    remainder = value - (quotient <<< amount);
+    half = 42'sd1 <<< (amount - 1);
+    if ((remainder > half) || ((remainder == half) && quotient[0])) begin
+      quotient = quotient + 42'sd1;
+    end
+    return 36'(quotient);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (step == STEP_GAIN) begin
+      magnitude_product <= gain_product;
+      u_folded <= fold ? -u : u;
+      v_folded <= fold ? -v : v;
+    end
+  end
+
+  // RESULT
+  logic [35:0] rm_rounded;
+  logic [35:0] phasor_real;
+  logic [35:0] phasor_imag;
+
+  assign rm_rounded = rne_shift(magnitude_product, 16);
+  assign phasor_real = rne_shift(42'(u_folded), 6);
+  assign phasor_imag = rne_shift(42'(v_folded), 6);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= busy && (step == STEP_ROUND);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (busy && (step == STEP_ROUND)) begin
+      result_column <= column;
+      if (zero) begin
+        result_rm <= '0;
+        result_er <= '0;
+        result_phasor <= {16'd0, 16'd16384};
+      end else begin
+        result_rm <= rm_rounded[20:0];
+        result_er <= er;
+        result_phasor <= {phasor_imag[15:0], phasor_real[15:0]};
+      end
+    end
+  end
+
+endmodule

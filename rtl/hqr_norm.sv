@@ -1,0 +1,221 @@
+// Norm unit: pivot CORDIC and its table, column sum of squares, scale exponent and square root.
+module hqr_norm (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               job_start,
+
+  // PIVOT CORDIC
+  output logic [2:0]         cordic_column,
+  input  logic [31:0]        cordic_entry,
+  input  logic [2:0]         table_column,
+  output logic [20:0]        table_rm,
+  output logic [3:0]         table_er,
+  output logic [31:0]        table_phasor,
+
+  // SQUARES INPUT
+  input  logic [1:0]         in_valid,
+  input  logic [1:0][31:0]   in_data,
+  input  logic               in_first,
+  input  logic               in_last,
+
+  // RESULTS
+  output logic               s_valid,          // one cycle, s and zero hold until the next column
+  output logic signed [4:0]  s,
+  output logic               zero,
+  output logic               xn_valid,         // one cycle, xn holds until the next column
+  output logic [17:0]        xn
+);
+
+  // PIVOT TABLE
+  logic        cordic_valid;
+  logic [2:0]  cordic_result_column;
+  logic [20:0] cordic_rm;
+  logic [3:0]  cordic_er;
+  logic [31:0] cordic_phasor;
+  logic [20:0] rm_table [8];
+  logic [3:0]  er_table [8];
+  logic [31:0] phasor_table [8];
+
+  hqr_cordic u_cordic (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start         (job_start),
+    .column        (cordic_column),
+    .entry         (cordic_entry),
+    .result_valid  (cordic_valid),
+    .result_column (cordic_result_column),
+    .result_rm     (cordic_rm),
+    .result_er     (cordic_er),
+    .result_phasor (cordic_phasor)
+  );
+
+  always_ff @(posedge clk) begin
+    if (cordic_valid) begin
+      rm_table[cordic_result_column] <= cordic_rm;
+      er_table[cordic_result_column] <= cordic_er;
+      phasor_table[cordic_result_column] <= cordic_phasor;
+    end
+  end
+
+  assign table_rm = rm_table[table_column];
+  assign table_er = er_table[table_column];
+  assign table_phasor = phasor_table[table_column];
+
+  // SQUARES INPUT REGISTER
+  logic [1:0]       sq_valid;
+  logic [63:0]      sq_data;
+  logic             sq_first;
+  logic             sq_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sq_valid <= '0;
+      sq_first <= 1'b0;
+      sq_last <= 1'b0;
+    end else begin
+      sq_valid <= in_valid;
+      sq_first <= in_first;
+      sq_last <= in_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sq_data <= in_data;
+  end
+
+  // SQUARES STAGE 1
+  // Each part is squared as part * high byte * 256 + part * low byte.
+  logic signed [15:0] part [4];
+  logic signed [24:0] square_high [4];
+  logic signed [24:0] square_low [4];
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      part[index] = sq_valid[index / 2] ? sq_data[16 * index +: 16] : 16'sd0;
+      square_high[index] = part[index] * 9'(signed'(part[index][15:8]));
+      square_low[index] = part[index] * signed'({1'b0, part[index][7:0]});
+    end
+  end
+
+  logic               prod_valid;
+  logic               prod_first;
+  logic               prod_last;
+  logic signed [24:0] prod_high [4];
+  logic signed [24:0] prod_low [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prod_valid <= 1'b0;
+      prod_first <= 1'b0;
+      prod_last <= 1'b0;
+    end else begin
+      prod_valid <= |sq_valid;
+      prod_first <= sq_first;
+      prod_last <= sq_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 4; index++) begin
+      prod_high[index] <= square_high[index];
+      prod_low[index] <= square_low[index];
+    end
+  end
+
+  // SQUARES STAGE 2
+  logic [33:0] square_sum;
+
+  always_comb begin
+    square_sum = '0;
+    for (int index = 0; index < 4; index++) begin
+      square_sum = square_sum + (34'(prod_high[index]) <<< 8) + 34'(prod_low[index]);
+    end
+  end
+
+  logic        sum_valid;
+  logic        sum_first;
+  logic        sum_last;
+  logic [33:0] sum_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+      sum_first <= 1'b0;
+      sum_last <= 1'b0;
+    end else begin
+      sum_valid <= prod_valid;
+      sum_first <= prod_first;
+      sum_last <= prod_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_q <= square_sum;
+  end
+
+  // ACCUMULATE
+  logic [35:0] sigma2;
+  logic        sigma2_done;
+
+  always_ff @(posedge clk) begin
+    if (sum_first) begin
+      sigma2 <= 36'(sum_valid ? sum_q : 34'd0);
+    end else if (sum_valid) begin
+      sigma2 <= sigma2 + 36'(sum_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sigma2_done <= 1'b0;
+    end else begin
+      sigma2_done <= sum_last;
+    end
+  end
+
+  // SCALE EXPONENT
+  logic [5:0]  sigma2_length;
+  logic [5:0]  normal_shift;
+  logic [35:0] sigma2_normal;
+
+  always_comb begin
+    sigma2_length = '0;
+    for (int bit_index = 0; bit_index < 36; bit_index++) begin
+      if (sigma2[bit_index]) begin
+        sigma2_length = 6'(bit_index + 1);
+      end
+    end
+  end
+
+  assign normal_shift = sigma2_length[0] ? 6'(6'd35 - sigma2_length) : 6'(6'd36 - sigma2_length);
+  assign sigma2_normal = sigma2 << normal_shift;
+
+  logic [35:0] radicand;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_valid <= 1'b0;
+    end else begin
+      s_valid <= sigma2_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sigma2_done) begin
+      radicand <= sigma2_normal;
+      zero <= (sigma2_length == 6'd0);
+      s <= (sigma2_length == 6'd0) ? 5'sd0 : 5'(signed'(7'sd28 - 7'(sigma2_length)) >>> 1);
+    end
+  end
+
+  // SQUARE ROOT
+  hqr_sqrt u_sqrt (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .start    (s_valid),
+    .radicand (radicand),
+    .done     (xn_valid),
+    .root     (xn)
+  );
+
+endmodule

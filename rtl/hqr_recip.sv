@@ -1,0 +1,98 @@
+// Normalised 18-bit reciprocal of d, two restoring steps a cycle, fixed latency of ten cycles.
+module hqr_recip (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic [36:0] d,               // in [2^34, 2^37)
+  output logic        done,
+  output logic [17:0] mb,
+  output logic [2:0]  eb
+);
+
+  // NORMALISATION
+  // d lies in [2^34, 2^37), so its leading one is at bit 34, 35 or 36.
+  logic [36:0] d_normal;
+  logic [2:0]  eb_normal;
+
+  always_comb begin
+    if (d[36]) begin
+      d_normal = d;
+      eb_normal = 3'd4;
+    end else if (d[35]) begin
+      d_normal = {d[35:0], 1'b0};
+      eb_normal = 3'd3;
+    end else begin
+      d_normal = {d[34:0], 2'b00};
+      eb_normal = 3'd2;
+    end
+  end
+
+  // RECURRENCE
+  // Quotient bit 17 is always one, so the recurrence starts from 2^37 - d at bit 16.
+  logic [3:0]  count;
+  logic        busy;
+  logic        power_of_two;
+  logic [36:0] divisor;
+  logic [37:0] remainder;
+  logic [17:0] quotient;
+  logic [2:0]  eb_held;
+
+  // Returns the new remainder above the quotient bit.
+  function automatic logic [38:0] divide_step(input logic [37:0] rem_in, input logic [36:0] divisor_in);
+    logic [38:0] doubled;
+    doubled = {rem_in, 1'b0};
+    if (doubled >= {2'b00, divisor_in}) begin
+      return {38'(doubled - {2'b00, divisor_in}), 1'b1};
+    end
+    return {doubled[37:0], 1'b0};
+  endfunction
+
+  logic [37:0] rem_middle;
+  logic [37:0] rem_next;
+  logic        bit_high;
+  logic        bit_low;
+
+  assign {rem_middle, bit_high} = divide_step(remainder, divisor);
+  assign {rem_next, bit_low} = divide_step(rem_middle, divisor);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      count <= '0;
+      done <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      if (start) begin
+        busy <= 1'b1;
+        count <= '0;
+      end else if (busy) begin
+        count <= count + 4'd1;
+        if (count == 4'd8) begin
+          busy <= 1'b0;
+          done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      divisor <= d_normal;
+      remainder <= 38'({1'b1, 37'd0} - {1'b0, d_normal});
+      quotient <= 18'd1;
+      power_of_two <= (d_normal == {1'b1, 36'd0});
+      eb_held <= eb_normal;
+    end else if (busy) begin
+      remainder <= rem_next;
+      if (count == 4'd8) begin
+        quotient <= {quotient[16:0], bit_high};
+      end else begin
+        quotient <= {quotient[15:0], bit_high, bit_low};
+      end
+    end
+  end
+
+  assign mb = power_of_two ? 18'h20000 : quotient;
+  assign eb = power_of_two ? 3'(eb_held - 3'd1) : eb_held;
+
+endmodule
