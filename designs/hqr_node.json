@@ -5,7 +5,12 @@
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "bench": {"top": "hqr_node_tb", "files": ["tb/hqr_node_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 10,
+            "plusargs": {"workload": "+test=workload +case=workload",
+                         "cases": "+test=cases",
+                         "reset": "+test=reset +case=random",
+                         "reset_random": "+test=reset_random +case=random +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+                         "spacing": "+test=spacing +case=second_chip +seed=3"}},
   "spec": "doc/plan.rst",
   "model": "model/hqr_model.py",
   "macros": [],

@@ -1,0 +1,20 @@
+{
+  "top": "hqr_top",
+  "files": ["rtl/hqr_pkg.sv", "rtl/hqr_clock_gate.sv", "rtl/hqr_norm.sv", "rtl/hqr_scale.sv", "rtl/hqr_lanes.sv",
+            "rtl/hqr_reflector.sv", "rtl/hqr_columns.sv", "rtl/hqr_seq.sv", "rtl/hqr_node.sv",
+            "rtl/hqr_sync.sv", "rtl/hqr_sram_256x64.sv", "rtl/hqr_chain_in.sv", "rtl/hqr_rows_in.sv", "rtl/hqr_feeder.sv",
+            "rtl/hqr_refl_store.sv", "rtl/hqr_refl_port.sv", "rtl/hqr_regport.sv", "rtl/hqr_top.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+             {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": true}],
+  "bench": null,
+  "spec": "doc/plan.rst",
+  "model": "model/hqr_model.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/hqr_top/config.mk", "sdc": ["constraints/hqr_top/func.sdc"]},
+  "goal": {"figure": "bench_job_interval_cycles", "claimed": 416},
+  "lineage": {"kind": "own", "documents": []}
+}

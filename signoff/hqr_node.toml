@@ -1,0 +1,2 @@
+include = "signoff/hqr_node.limits.toml"
+design = "designs/hqr_node.json"
