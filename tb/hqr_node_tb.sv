@@ -4,6 +4,8 @@ module hqr_node_tb;
   import hqr_pkg::*;
 
   localparam int RESET_CYCLES = 48;
+  // The tile registers rst_n once, so its logic leaves reset one cycle after the port and the first job comes then.
+  localparam int FIRST_AFTER_RESET = 1;
   localparam int LATENCY_LIMIT = JOB_INTERVAL + 32;
   localparam int MAX_JOBS = 128;       // vector jobs loaded in one run
   localparam int MAX_SENT = 256;       // jobs sent in one run
@@ -533,7 +535,7 @@ module hqr_node_tb;
     int base;
     base = load_set(case_name);
     measure_interval = 1'b1;
-    run_back_to_back(base, meta_mem[0], RESET_CYCLES);
+    run_back_to_back(base, meta_mem[0], RESET_CYCLES + FIRST_AFTER_RESET);
     watchdog_cycles = RESET_CYCLES + longint'(meta_mem[0] + 2) * JOB_INTERVAL + 4 * LATENCY_LIMIT;
     drain(int'(watchdog_cycles));
   endtask
@@ -541,7 +543,7 @@ module hqr_node_tb;
   task automatic run_cases();
     int     base;
     longint start;
-    start = RESET_CYCLES;
+    start = RESET_CYCLES + FIRST_AFTER_RESET;
     foreach (special_sets[i]) begin
       base = load_set(special_sets[i]);
       run_back_to_back(base, meta_mem[0], start);
@@ -562,7 +564,7 @@ module hqr_node_tb;
     int     index;
     base = load_set(case_name);
     count = meta_mem[0];
-    start = RESET_CYCLES;
+    start = RESET_CYCLES + FIRST_AFTER_RESET;
     index = 0;
     for (int i = 0; i < 10; i++) begin
       int offset;
@@ -575,7 +577,7 @@ module hqr_node_tb;
       end
       cut = start + offset;
       schedule_reset(cut, RESET_CYCLES);
-      schedule_job(base + index % count, 4'(index % JOB_NUMBERS), cut + RESET_CYCLES);
+      schedule_job(base + index % count, 4'(index % JOB_NUMBERS), cut + RESET_CYCLES + FIRST_AFTER_RESET);
       index++;
       start = cut + RESET_CYCLES + JOB_INTERVAL + LATENCY_LIMIT + 40;
     end
