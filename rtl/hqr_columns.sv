@@ -3,6 +3,8 @@ module hqr_columns
   import hqr_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic                    bank_sel,        // bank of the job being loaded and processed
   input  logic                    out_bank_sel,    // bank of the job being sent
@@ -34,11 +36,9 @@ module hqr_columns
   input  logic [LANES-1:0][6:0]   rd_index,
   output logic [LANES-1:0][31:0]  rd_data,
 
-  // PIVOT READS
-  input  logic [2:0]              cordic_column,
-  output logic [31:0]             cordic_entry,
-  input  logic [2:0]              norm_column,
-  output logic [31:0]             norm_entry,
+  // PIVOT READ
+  input  logic [2:0]              pivot_column,
+  output logic [31:0]             pivot_entry,
 
   // OUTPUT READ
   input  logic [4:0]              out_beat,
@@ -75,77 +75,164 @@ module hqr_columns
     endcase
   endfunction
 
-  // R/Z BANK WRITES
-  for (genvar index = 0; index < 44; index++) begin : g_rz
-    logic        write;
-    logic [31:0] data;
+  // WRITE BUSES
+  // Entries take their data from one bus per index parity, so an entry has no input
+  // multiplexer and its clock gate is its write enable. Lanes write consecutive
+  // antenna entries in one cycle, which never share a parity, and at most one R entry.
+  logic [31:0] ant_bus [2];
+  logic [1:0]  ant_lane_write;
+  logic [6:0]  ant_lane_index [2];
+  logic [31:0] rz_bus [2];
+  logic        rz_lane_write;
+  logic [5:0]  rz_lane_index;
+  logic [31:0] rz_lane_data;
+  logic        pivot_pending;
+  logic [5:0]  pivot_pending_index;
+  logic        pivot_go;
+  logic        rz_write;
+  logic [5:0]  rz_index;
 
-    always_comb begin
-      write = 1'b0;
-      data = chain_data[32 * (index % 2) +: 32];
-      if (chain_write && (chain_beat == 5'(index / 2))) begin
-        write = 1'b1;
-      end
-      if (pivot_write && (pivot_index == 6'(index))) begin
-        write = 1'b1;
-        data = pivot_data;
-      end
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (wb_valid[lane] && wb_rz[lane] && (wb_index[lane] == 7'(index))) begin
-          write = 1'b1;
-          data = wb_data[lane];
+  logic [LANES-1:0] wb_parity;
+  logic [LANES-1:0] rd_parity;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_parity
+    assign wb_parity[lane] = wb_index[lane][0];
+    assign rd_parity[lane] = rd_index[lane][0];
+  end
+
+  always_comb begin
+    ant_lane_write = '0;
+    ant_lane_index[0] = '0;
+    ant_lane_index[1] = '0;
+    ant_bus[0] = rows_rounded[31:0];
+    ant_bus[1] = rows_rounded[63:32];
+    rz_lane_write = 1'b0;
+    rz_lane_index = '0;
+    rz_lane_data = pivot_data;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (wb_valid[lane] && !wb_rz[lane]) begin
+        ant_lane_write[wb_parity[lane]] = 1'b1;
+        ant_lane_index[wb_parity[lane]] = wb_index[lane];
+        if (!rows_write) begin
+          ant_bus[wb_parity[lane]] = wb_data[lane];
         end
       end
-    end
-
-    always_ff @(posedge clk) begin
-      if (write && !bank_sel) begin
-        rz_bank_a[index] <= data;
-      end
-      if (write && bank_sel) begin
-        rz_bank_b[index] <= data;
+      if (wb_valid[lane] && wb_rz[lane]) begin
+        rz_lane_write = 1'b1;
+        rz_lane_index = 6'(wb_index[lane]);
+        rz_lane_data = wb_data[lane];
       end
     end
   end
 
-  // ANTENNA BANK WRITES
-  for (genvar index = 0; index < 72; index++) begin : g_ant
-    logic        write;
-    logic [31:0] data;
+  // A new pivot entry waits one cycle when a lane writes an R entry in the same cycle.
+  assign pivot_go = (pivot_write || pivot_pending) && !rz_lane_write;
+  assign rz_write = rz_lane_write || pivot_go;
+  assign rz_index = rz_lane_write ? rz_lane_index : (pivot_pending ? pivot_pending_index : pivot_index);
+  assign rz_bus[0] = chain_write ? chain_data[31:0] : rz_lane_data;
+  assign rz_bus[1] = chain_write ? chain_data[63:32] : rz_lane_data;
 
-    always_comb begin
-      write = 1'b0;
-      data = rows_rounded[32 * (index % 2) +: 32];
-      if (rows_write && (rows_word == 6'(index / 2))) begin
-        write = 1'b1;
-      end
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (wb_valid[lane] && !wb_rz[lane] && (wb_index[lane] == 7'(index))) begin
-          write = 1'b1;
-          data = wb_data[lane];
-        end
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pivot_pending <= 1'b0;
+      pivot_pending_index <= '0;
+    end else if (pivot_write && rz_lane_write) begin
+      pivot_pending <= 1'b1;
+      pivot_pending_index <= pivot_index;
+    end else if (pivot_go) begin
+      pivot_pending <= 1'b0;
+    end
+  end
+
+  // R/Z BANKS
+  for (genvar index = 0; index < 44; index++) begin : g_rz
+    logic write;
+    logic enable_a;
+    logic enable_b;
+    logic clk_a;
+    logic clk_b;
+
+    assign write = (chain_write && (chain_beat == 5'(index / 2))) || (rz_write && (rz_index == 6'(index)));
+    assign enable_a = (write && !bank_sel) || !rst_n;
+    assign enable_b = (write && bank_sel) || !rst_n;
+
+    hqr_clock_gate u_gate_a (
+      .clk         (clk),
+      .enable      (enable_a),
+      .test_enable (scan_en),
+      .gated_clk   (clk_a)
+    );
+
+    hqr_clock_gate u_gate_b (
+      .clk         (clk),
+      .enable      (enable_b),
+      .test_enable (scan_en),
+      .gated_clk   (clk_b)
+    );
+
+    always_ff @(posedge clk_a) begin
+      rz_bank_a[index] <= rz_bus[index % 2];
     end
 
-    always_ff @(posedge clk) begin
-      if (write) begin
-        ant_bank[index] <= data;
-      end
+    always_ff @(posedge clk_b) begin
+      rz_bank_b[index] <= rz_bus[index % 2];
+    end
+  end
+
+  // ANTENNA BANK
+  for (genvar index = 0; index < 72; index++) begin : g_ant
+    logic write;
+    logic enable;
+    logic gated;
+
+    assign write = (rows_write && (rows_word == 6'(index / 2)))
+                 || (ant_lane_write[index % 2] && (ant_lane_index[index % 2] == 7'(index)));
+    assign enable = write || !rst_n;
+
+    hqr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gated_clk   (gated)
+    );
+
+    always_ff @(posedge gated) begin
+      ant_bank[index] <= ant_bus[index % 2];
     end
   end
 
   // LANE READS
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_read
-    assign rd_data[lane] = rd_rz[lane]
-                         ? (bank_sel ? rz_bank_b[rd_index[lane][5:0]] : rz_bank_a[rd_index[lane][5:0]])
-                         : ant_bank[rd_index[lane]];
+  // One read port per antenna index parity and one for the R row, shared by the lanes
+  // in the same way as the write buses.
+  logic [5:0]  ant_read_index [2];
+  logic [5:0]  rz_read_index;
+  logic [31:0] ant_read [2];
+  logic [31:0] rz_read;
+
+  always_comb begin
+    ant_read_index[0] = '0;
+    ant_read_index[1] = '0;
+    rz_read_index = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rd_rz[lane]) begin
+        rz_read_index = 6'(rd_index[lane]);
+      end else begin
+        ant_read_index[rd_parity[lane]] = 6'(rd_index[lane] >> 1);
+      end
+    end
   end
 
-  // PIVOT READS
-  assign cordic_entry = bank_sel ? rz_bank_b[pivot_position(cordic_column)]
-                                 : rz_bank_a[pivot_position(cordic_column)];
-  assign norm_entry = bank_sel ? rz_bank_b[pivot_position(norm_column)]
-                               : rz_bank_a[pivot_position(norm_column)];
+  assign ant_read[0] = ant_bank[{ant_read_index[0], 1'b0}];
+  assign ant_read[1] = ant_bank[{ant_read_index[1], 1'b1}];
+  assign rz_read = bank_sel ? rz_bank_b[rz_read_index] : rz_bank_a[rz_read_index];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_read
+    assign rd_data[lane] = rd_rz[lane] ? rz_read : ant_read[rd_parity[lane]];
+  end
+
+  // PIVOT READ
+  assign pivot_entry = bank_sel ? rz_bank_b[pivot_position(pivot_column)]
+                                : rz_bank_a[pivot_position(pivot_column)];
 
   // OUTPUT READ
   assign out_data = out_bank_sel

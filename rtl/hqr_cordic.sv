@@ -3,6 +3,7 @@ module hqr_cordic (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               start,            // job start, runs columns 0 to 7
+  input  logic               hold,             // R_kk read port taken by the norm
   output logic [2:0]         column,           // R_kk read position
   input  logic [31:0]        entry,            // R_kk of that column
 
@@ -36,7 +37,7 @@ module hqr_cordic (
       busy <= 1'b1;
       step <= '0;
       column <= '0;
-    end else if (busy) begin
+    end else if (busy && !(hold && (step == STEP_LOAD))) begin
       if (step == STEP_ROUND) begin
         step <= '0;
         column <= column + 3'd1;

@@ -156,13 +156,14 @@ module hqr_node
   logic [LANES-1:0][31:0] wb_data;
   logic [LANES-1:0][31:0] lane_entry;
   logic [31:0]            rkk;
-  logic [2:0]             cordic_column;
-  logic [31:0]            cordic_entry;
-  logic [31:0]            norm_entry;
+  logic [2:0]             pivot_column;
+  logic [31:0]            pivot_entry;
   logic [63:0]            out_data;
 
   hqr_columns u_columns (
     .clk           (clk),
+    .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .bank_sel      (bank_sel),
     .out_bank_sel  (out_bank_sel),
     .chain_write   (chain_write),
@@ -182,10 +183,8 @@ module hqr_node
     .rd_rz         (issue_rz),
     .rd_index      (issue_index),
     .rd_data       (lane_entry),
-    .cordic_column (cordic_column),
-    .cordic_entry  (cordic_entry),
-    .norm_column   (norm_column),
-    .norm_entry    (norm_entry),
+    .pivot_column  (pivot_column),
+    .pivot_entry   (pivot_entry),
     .out_beat      (out_beat),
     .out_data      (out_data)
   );
@@ -200,6 +199,7 @@ module hqr_node
   logic               s_valid;
   logic signed [4:0]  s;
   logic               zero;
+  logic               xn_soon;
   logic               xn_valid;
   logic [17:0]        xn;
 
@@ -209,7 +209,7 @@ module hqr_node
     norm_last = norm_last_rows;
     if (norm_inject) begin
       norm_valid = 2'b01;
-      norm_data[0] = norm_entry;
+      norm_data[0] = pivot_entry;
     end else if (rows_capture) begin
       norm_valid = 2'b11;
       norm_data = rows_rounded;
@@ -230,8 +230,8 @@ module hqr_node
     .clk           (clk),
     .rst_n         (reset_n),
     .job_start     (job_start),
-    .cordic_column (cordic_column),
-    .cordic_entry  (cordic_entry),
+    .pivot_column  (pivot_column),
+    .pivot_entry   (pivot_entry),
     .table_column  (norm_column),
     .table_rm      (table_rm),
     .table_er      (table_er),
@@ -243,6 +243,7 @@ module hqr_node
     .s_valid       (s_valid),
     .s             (s),
     .zero          (zero),
+    .xn_soon       (xn_soon),
     .xn_valid      (xn_valid),
     .xn            (xn)
   );
@@ -259,11 +260,15 @@ module hqr_node
   logic signed [39:0] dot_im;
   logic [17:0]        refl_mb;
   logic [2:0]         refl_eb;
+  logic               beta_now;
+  logic [17:0]        now_mb;
+  logic [2:0]         now_eb;
   logic [1:0][31:0]   scale_s;
 
   hqr_scale u_scale (
     .clk             (clk),
     .rst_n           (reset_n),
+    .xn_soon         (xn_soon),
     .xn_valid        (xn_valid),
     .xn              (xn),
     .s               (s),
@@ -281,9 +286,9 @@ module hqr_node
     .dot_tag         (dot_tag),
     .dot_re          (dot_re),
     .dot_im          (dot_im),
-    .refl_beta_valid (beta_ready),
-    .refl_mb         (refl_mb),
-    .refl_eb         (refl_eb),
+    .refl_beta_valid (beta_now),
+    .refl_mb         (now_mb),
+    .refl_eb         (now_eb),
     .scale_clear     (scale_clear),
     .scale_s         (scale_s),
     .scale_valid     (scale_valid)
@@ -317,6 +322,9 @@ module hqr_node
     .antenna_ready (antenna_ready),
     .v0_ready      (v0_ready),
     .beta_ready    (beta_ready),
+    .beta_now      (beta_now),
+    .now_mb        (now_mb),
+    .now_eb        (now_eb),
     .v0_load       (v0_load),
     .refl_mb       (refl_mb),
     .refl_eb       (refl_eb),

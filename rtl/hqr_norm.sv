@@ -5,8 +5,8 @@ module hqr_norm (
   input  logic               job_start,
 
   // PIVOT CORDIC
-  output logic [2:0]         cordic_column,
-  input  logic [31:0]        cordic_entry,
+  output logic [2:0]         pivot_column,
+  input  logic [31:0]        pivot_entry,
   input  logic [2:0]         table_column,
   output logic [20:0]        table_rm,
   output logic [3:0]         table_er,
@@ -22,6 +22,7 @@ module hqr_norm (
   output logic               s_valid,          // one cycle, s and zero hold until the next column
   output logic signed [4:0]  s,
   output logic               zero,
+  output logic               xn_soon,          // one cycle before xn_valid
   output logic               xn_valid,         // one cycle, xn holds until the next column
   output logic [17:0]        xn
 );
@@ -29,6 +30,7 @@ module hqr_norm (
   // PIVOT TABLE
   logic        cordic_valid;
   logic [2:0]  cordic_result_column;
+  logic [2:0]  cordic_column;
   logic [20:0] cordic_rm;
   logic [3:0]  cordic_er;
   logic [31:0] cordic_phasor;
@@ -40,8 +42,9 @@ module hqr_norm (
     .clk           (clk),
     .rst_n         (rst_n),
     .start         (job_start),
+    .hold          (in_first),
     .column        (cordic_column),
-    .entry         (cordic_entry),
+    .entry         (pivot_entry),
     .result_valid  (cordic_valid),
     .result_column (cordic_result_column),
     .result_rm     (cordic_rm),
@@ -56,6 +59,9 @@ module hqr_norm (
       phasor_table[cordic_result_column] <= cordic_phasor;
     end
   end
+
+  // The injection of R_kk for the column sum takes the read port from the CORDIC.
+  assign pivot_column = in_first ? table_column : cordic_column;
 
   assign table_rm = rm_table[table_column];
   assign table_er = er_table[table_column];
@@ -122,8 +128,9 @@ module hqr_norm (
     end
   end
 
-  // SQUARES STAGE 2
+  // SUM AND ACCUMULATE
   logic [33:0] square_sum;
+  logic [35:0] sigma2;
 
   always_comb begin
     square_sum = '0;
@@ -132,36 +139,13 @@ module hqr_norm (
     end
   end
 
-  logic        sum_valid;
-  logic        sum_first;
-  logic        sum_last;
-  logic [33:0] sum_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sum_valid <= 1'b0;
-      sum_first <= 1'b0;
-      sum_last <= 1'b0;
-    end else begin
-      sum_valid <= prod_valid;
-      sum_first <= prod_first;
-      sum_last <= prod_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    sum_q <= square_sum;
-  end
-
-  // ACCUMULATE
-  logic [35:0] sigma2;
   logic        sigma2_done;
 
   always_ff @(posedge clk) begin
-    if (sum_first) begin
-      sigma2 <= 36'(sum_valid ? sum_q : 34'd0);
-    end else if (sum_valid) begin
-      sigma2 <= sigma2 + 36'(sum_q);
+    if (prod_first) begin
+      sigma2 <= 36'(prod_valid ? square_sum : 34'd0);
+    end else if (prod_valid) begin
+      sigma2 <= sigma2 + 36'(square_sum);
     end
   end
 
@@ -169,7 +153,7 @@ module hqr_norm (
     if (!rst_n) begin
       sigma2_done <= 1'b0;
     end else begin
-      sigma2_done <= sum_last;
+      sigma2_done <= prod_last;
     end
   end
 
@@ -214,6 +198,7 @@ module hqr_norm (
     .rst_n    (rst_n),
     .start    (s_valid),
     .radicand (radicand),
+    .last     (xn_soon),
     .done     (xn_valid),
     .root     (xn)
   );

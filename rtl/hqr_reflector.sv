@@ -32,6 +32,9 @@ module hqr_reflector
   output logic [3:0]              antenna_ready,   // one bit per antenna pair
   output logic                    v0_ready,
   output logic                    beta_ready,
+  output logic                    beta_now,        // mb and eb of the current reflection this cycle
+  output logic [17:0]             now_mb,
+  output logic [2:0]              now_eb,
   output logic                    v0_load,         // v0' taken, the new R_kk can be written
   output logic [17:0]             refl_mb,
   output logic [2:0]              refl_eb,
@@ -68,9 +71,13 @@ module hqr_reflector
   logic v0_take;
   logic beta_take;
 
-  assign shift_start = s_pending && !shift_started;
-  assign v0_take = pivot_pending && !v0_ready;
-  assign beta_take = beta_pending && !beta_ready;
+  // A result is taken in the cycle it arrives when its reflection is already current.
+  assign shift_start = (s_valid || s_pending) && !shift_started;
+  assign v0_take = (pivot_valid || pivot_pending) && !v0_ready;
+  assign beta_take = (beta_valid || beta_pending) && !beta_ready;
+  assign beta_now = beta_ready || beta_take;
+  assign now_mb = beta_ready ? refl_mb : mb;
+  assign now_eb = beta_ready ? refl_eb : eb;
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_start) begin
@@ -78,20 +85,20 @@ module hqr_reflector
       pivot_pending <= 1'b0;
       beta_pending <= 1'b0;
     end else begin
-      if (s_valid) begin
-        s_pending <= 1'b1;
-      end else if (shift_start) begin
+      if (shift_start) begin
         s_pending <= 1'b0;
+      end else if (s_valid) begin
+        s_pending <= 1'b1;
       end
-      if (pivot_valid) begin
-        pivot_pending <= 1'b1;
-      end else if (v0_take) begin
+      if (v0_take) begin
         pivot_pending <= 1'b0;
+      end else if (pivot_valid) begin
+        pivot_pending <= 1'b1;
       end
-      if (beta_valid) begin
-        beta_pending <= 1'b1;
-      end else if (beta_take) begin
+      if (beta_take) begin
         beta_pending <= 1'b0;
+      end else if (beta_valid) begin
+        beta_pending <= 1'b1;
       end
     end
   end

@@ -4,6 +4,7 @@ module hqr_scale (
   input  logic               rst_n,
 
   // COLUMN NORM
+  input  logic               xn_soon,
   input  logic               xn_valid,
   input  logic [17:0]        xn,
   input  logic signed [4:0]  s,
@@ -25,7 +26,7 @@ module hqr_scale (
   input  logic               dot_tag,
   input  logic signed [39:0] dot_re,
   input  logic signed [39:0] dot_im,
-  input  logic               refl_beta_valid,
+  input  logic               refl_beta_valid,  // the current reflection's mb and eb are available
   input  logic [17:0]        refl_mb,
   input  logic [2:0]         refl_eb,
   input  logic [1:0]         scale_clear,
@@ -34,6 +35,7 @@ module hqr_scale (
 );
 
   // STAGE 1: RN BEFORE THE CLAMP
+  // rn is shifted in the last square root cycle, which needs only s and the pivot table.
   logic signed [5:0]  shift_amount;
   logic [33:0]        rm_left;
   logic [20:0]        rm_right;
@@ -59,18 +61,15 @@ module hqr_scale (
     end
   end
 
-  logic               stage1_valid;
   logic [18:0]        rn_raw;
-  logic [17:0]        xn_1;
   logic signed [4:0]  s_1;
   logic               zero_1;
   logic signed [15:0] phasor_real;
   logic signed [15:0] phasor_imag;
 
   always_ff @(posedge clk) begin
-    if (xn_valid) begin
+    if (xn_soon) begin
       rn_raw <= rn_shifted;
-      xn_1 <= xn;
       s_1 <= s;
       zero_1 <= zero;
       phasor_real <= phasor[15:0];
@@ -83,9 +82,9 @@ module hqr_scale (
   logic [17:0] xn_2;
 
   always_ff @(posedge clk) begin
-    if (stage1_valid) begin
-      sum_2 <= 19'(xn_1) + ((rn_raw > 19'(xn_1)) ? 19'(xn_1) : rn_raw);
-      xn_2 <= xn_1;
+    if (xn_valid) begin
+      sum_2 <= 19'(xn) + ((rn_raw > 19'(xn)) ? 19'(xn) : rn_raw);
+      xn_2 <= xn;
     end
   end
 
@@ -143,36 +142,37 @@ module hqr_scale (
     end
   end
 
+  // Half an LSB of each rounding is added with the partial products, and the new
+  // R_kk is formed from -P xn, since rne(-v) = -rne(v).
   logic        [36:0] d_4;
   logic signed [36:0] v0_real_4;
   logic signed [36:0] v0_imag_4;
   logic signed [36:0] rkk_real_4;
   logic signed [36:0] rkk_imag_4;
+  logic [4:0]         rkk_shift;
+  logic signed [36:0] rkk_bias;
+
+  assign rkk_shift = 5'(6'sd18 + 6'(s_1));
+  assign rkk_bias = 37'sd1 <<< (rkk_shift - 5'd1);
 
   always_ff @(posedge clk) begin
     if (stage3_valid) begin
       d_4 <= d_low_q + (d_high_q << 10);
-      v0_real_4 <= v0_real_low_q + (v0_real_high_q <<< 10);
-      v0_imag_4 <= v0_imag_low_q + (v0_imag_high_q <<< 10);
-      rkk_real_4 <= rkk_real_low_q + (rkk_real_high_q <<< 10);
-      rkk_imag_4 <= rkk_imag_low_q + (rkk_imag_high_q <<< 10);
+      v0_real_4 <= v0_real_low_q + (v0_real_high_q <<< 10) + 37'sh20000;
+      v0_imag_4 <= v0_imag_low_q + (v0_imag_high_q <<< 10) + 37'sh20000;
+      rkk_real_4 <= rkk_bias - rkk_real_low_q - (rkk_real_high_q <<< 10);
+      rkk_imag_4 <= rkk_bias - rkk_imag_low_q - (rkk_imag_high_q <<< 10);
     end
   end
 
   // STAGE 5: V0' AND NEW R_KK
-  function automatic logic [15:0] round_saturate(input logic signed [36:0] value, input logic [4:0] amount,
-                                                 input logic negate);
+  function automatic logic [15:0] shift_round(input logic signed [36:0] biased, input logic [4:0] amount);
     logic signed [36:0] quotient;
-    logic signed [36:0] remainder;
-    logic signed [36:0] half;
-    quotient = value >>> amount;
-    remainder = value - (quotient <<< amount);
-    half = 37'sd1 <<< (amount - 5'd1);
-    if ((remainder > half) || ((remainder == half) && quotient[0])) begin
-      quotient = quotient + 37'sd1;
-    end
-    if (negate) begin
-      quotient = -quotient;
+    logic [36:0]        low_mask;
+    quotient = biased >>> amount;
+    low_mask = (37'd1 << amount) - 37'd1;
+    if ((biased & low_mask) == 37'd0) begin
+      quotient[0] = 1'b0;
     end
     if (quotient > 37'sd32767) begin
       return 16'h7fff;
@@ -182,14 +182,10 @@ module hqr_scale (
     return quotient[15:0];
   endfunction
 
-  logic [4:0] rkk_shift;
-
-  assign rkk_shift = 5'(6'sd18 + 6'(s_1));
-
   always_ff @(posedge clk) begin
     if (stage4_valid) begin
-      v0 <= {round_saturate(v0_imag_4, 5'd18, 1'b0), round_saturate(v0_real_4, 5'd18, 1'b0)};
-      rkk <= {round_saturate(rkk_imag_4, rkk_shift, 1'b1), round_saturate(rkk_real_4, rkk_shift, 1'b1)};
+      v0 <= {shift_round(v0_imag_4, 5'd18), shift_round(v0_real_4, 5'd18)};
+      rkk <= {shift_round(rkk_imag_4, rkk_shift), shift_round(rkk_real_4, rkk_shift)};
     end
   end
 
@@ -215,14 +211,12 @@ module hqr_scale (
   // STAGE CONTROL
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
       stage4_valid <= 1'b0;
       pivot_valid <= 1'b0;
     end else begin
-      stage1_valid <= xn_valid;
-      stage2_valid <= stage1_valid;
+      stage2_valid <= xn_valid;
       stage3_valid <= stage2_valid;
       stage4_valid <= stage3_valid;
       pivot_valid <= stage4_valid;

@@ -228,7 +228,9 @@ module hqr_seq
   end
 
   // SLOT READINESS
-  // Reflection 0 reads antenna entries as soon as the row load has written them.
+  // Reflection 0 reads antenna entries as soon as the row load has written them, and
+  // writes none back before the load has ended, since both share the antenna write buses.
+  localparam logic [8:0] ROWS_DONE = 9'(ROWS_DELAY + ROWS_WORDS - 1);
   logic [LANES-1:0][8:0] loaded_cycle;
   logic [LANES-1:0][1:0] slot_pair;
 
@@ -237,7 +239,7 @@ module hqr_seq
       slot_pair[lane] = 2'(slot_position[lane] >> 1);
       loaded_cycle[lane] = 9'd11 + {3'd0, slot_col[lane], 2'd0} + 9'(slot_pair[lane]);
       if (!slot_dot[lane]) begin
-        slot_ready[lane] = scale_valid[slot_tag[lane]];
+        slot_ready[lane] = scale_valid[slot_tag[lane]] && ((slot_row[lane] != 3'd0) || (job_cycle >= ROWS_DONE));
       end else if (slot_entry[lane] == 4'd0) begin
         slot_ready[lane] = v0_ready;
       end else begin

@@ -4,6 +4,7 @@ module hqr_sqrt (
   input  logic        rst_n,
   input  logic        start,
   input  logic [35:0] radicand,
+  output logic        last,             // final cycle, done follows
   output logic        done,
   output logic [17:0] root
 );
@@ -71,5 +72,6 @@ module hqr_sqrt (
   end
 
   assign root = partial;
+  assign last = busy && (count == 4'd8);
 
 endmodule
