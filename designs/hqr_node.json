@@ -1,7 +1,9 @@
 {
   "top": "hqr_node",
-  "files": ["rtl/hqr_pkg.sv", "rtl/hqr_clock_gate.sv", "rtl/hqr_norm.sv", "rtl/hqr_scale.sv", "rtl/hqr_lanes.sv",
-            "rtl/hqr_reflector.sv", "rtl/hqr_columns.sv", "rtl/hqr_seq.sv", "rtl/hqr_node.sv"],
+  "files": ["rtl/hqr_pkg.sv", "rtl/hqr_clock_gate.sv", "rtl/hqr_cordic.sv", "rtl/hqr_sqrt.sv",
+            "rtl/hqr_recip.sv", "rtl/hqr_norm.sv", "rtl/hqr_scale.sv", "rtl/hqr_lane.sv",
+            "rtl/hqr_lanes.sv", "rtl/hqr_reflector.sv", "rtl/hqr_columns.sv", "rtl/hqr_seq.sv",
+            "rtl/hqr_node.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},

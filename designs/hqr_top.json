@@ -1,8 +1,10 @@
 {
   "top": "hqr_top",
-  "files": ["rtl/hqr_pkg.sv", "rtl/hqr_clock_gate.sv", "rtl/hqr_norm.sv", "rtl/hqr_scale.sv", "rtl/hqr_lanes.sv",
-            "rtl/hqr_reflector.sv", "rtl/hqr_columns.sv", "rtl/hqr_seq.sv", "rtl/hqr_node.sv",
-            "rtl/hqr_sync.sv", "rtl/hqr_sram_256x64.sv", "rtl/hqr_chain_in.sv", "rtl/hqr_rows_in.sv", "rtl/hqr_feeder.sv",
+  "files": ["rtl/hqr_pkg.sv", "rtl/hqr_clock_gate.sv", "rtl/hqr_cordic.sv", "rtl/hqr_sqrt.sv",
+            "rtl/hqr_recip.sv", "rtl/hqr_norm.sv", "rtl/hqr_scale.sv", "rtl/hqr_lane.sv",
+            "rtl/hqr_lanes.sv", "rtl/hqr_reflector.sv", "rtl/hqr_columns.sv", "rtl/hqr_seq.sv",
+            "rtl/hqr_node.sv", "rtl/hqr_sync.sv", "rtl/hqr_sram_256x64.sv", "rtl/hqr_reset_pipe.sv",
+            "rtl/hqr_chain_in.sv", "rtl/hqr_chain_out.sv", "rtl/hqr_rows_in.sv", "rtl/hqr_feeder.sv",
             "rtl/hqr_refl_store.sv", "rtl/hqr_refl_port.sv", "rtl/hqr_regport.sv", "rtl/hqr_top.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
