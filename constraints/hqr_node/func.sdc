@@ -1,0 +1,2 @@
+set hqr_mode func
+source constraints/hqr_node/tile.sdc

@@ -1,0 +1,33 @@
+# COMMON
+export DESIGN_NAME = hqr_node
+export HQR_DESIGN_JSON ?= designs/hqr_node.json
+export VERILOG_FILES = $(shell python3 flow/scripts/design_files.py $(HQR_DESIGN_JSON))
+export SDC_FILE = constraints/hqr_node/func.sdc
+export HQR_SDC = constraints/hqr_node/func.sdc
+include flow/common.mk
+
+# SYNTHESIS
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = flow/hqr_node/floorplan.tcl
+export FOOTPRINT_TCL = flow/hqr_node/pins.tcl
+export PDN_TCL = flow/hqr_node/pdn.tcl
+export MAX_ROUTING_LAYER = M5
+export HQR_UTILISATION = 0.58
+export HQR_GROWTH = 0.16
+export HQR_SCAN_CHAINS = clk 0 4
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/hqr_node/slots.tcl
+export POST_GLOBAL_PLACE_TCL = flow/hqr_node/release_slots.tcl
+export POST_DETAIL_PLACE_TCL = flow/hqr_node/slot_report.tcl
+
+# CTS
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 40
+
+# ROUTING
+
+# FINISH
