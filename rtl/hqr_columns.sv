@@ -45,9 +45,11 @@ module hqr_columns
   output logic [63:0]             out_data
 );
 
-  logic [31:0] rz_bank_a [44];
-  logic [31:0] rz_bank_b [44];
-  logic [31:0] ant_bank [72];
+  // Each bank entry is a register named entry in a generate block named after its bank
+  // (rz_bank_a[i].entry), and the views below are its read side.
+  logic [43:0][31:0] rz_view_a;
+  logic [43:0][31:0] rz_view_b;
+  logic [71:0][31:0] ant_view;
 
   // ROW ROUNDING
   function automatic logic [15:0] round_row(input logic [15:0] value);
@@ -89,7 +91,7 @@ module hqr_columns
   logic        pivot_pending;
   logic [5:0]  pivot_pending_index;
   logic        pivot_go;
-  logic        rz_write;
+  logic        rz_write_any;
   logic [5:0]  rz_index;
 
   logic [LANES-1:0] wb_parity;
@@ -127,7 +129,7 @@ module hqr_columns
 
   // A new pivot entry waits one cycle when a lane writes an R entry in the same cycle.
   assign pivot_go = (pivot_write || pivot_pending) && !rz_lane_write;
-  assign rz_write = rz_lane_write || pivot_go;
+  assign rz_write_any = rz_lane_write || pivot_go;
   assign rz_index = rz_lane_write ? rz_lane_index : (pivot_pending ? pivot_pending_index : pivot_index);
   assign rz_bus[0] = chain_write ? chain_data[31:0] : rz_lane_data;
   assign rz_bus[1] = chain_write ? chain_data[63:32] : rz_lane_data;
@@ -145,98 +147,125 @@ module hqr_columns
   end
 
   // R/Z BANKS
-  for (genvar index = 0; index < 44; index++) begin : g_rz
+  for (genvar index = 0; index < 44; index++) begin : rz_enable
     logic write;
     logic enable_a;
     logic enable_b;
-    logic clk_a;
-    logic clk_b;
 
-    assign write = (chain_write && (chain_beat == 5'(index / 2))) || (rz_write && (rz_index == 6'(index)));
+    assign write = (chain_write && (chain_beat == 5'(index / 2))) || (rz_write_any && (rz_index == 6'(index)));
     assign enable_a = (write && !bank_sel) || !rst_n;
     assign enable_b = (write && bank_sel) || !rst_n;
-
-    hqr_clock_gate u_gate_a (
-      .clk         (clk),
-      .enable      (enable_a),
-      .test_enable (scan_en),
-      .gated_clk   (clk_a)
-    );
-
-    hqr_clock_gate u_gate_b (
-      .clk         (clk),
-      .enable      (enable_b),
-      .test_enable (scan_en),
-      .gated_clk   (clk_b)
-    );
-
-    always_ff @(posedge clk_a) begin
-      rz_bank_a[index] <= rz_bus[index % 2];
-    end
-
-    always_ff @(posedge clk_b) begin
-      rz_bank_b[index] <= rz_bus[index % 2];
-    end
   end
 
-  // ANTENNA BANK
-  for (genvar index = 0; index < 72; index++) begin : g_ant
-    logic write;
-    logic enable;
-    logic gated;
-
-    assign write = (rows_write && (rows_word == 6'(index / 2)))
-                 || (ant_lane_write[index % 2] && (ant_lane_index[index % 2] == 7'(index)));
-    assign enable = write || !rst_n;
+  for (genvar index = 0; index < 44; index++) begin : rz_bank_a
+    logic        gated;
+    logic [31:0] entry;
 
     hqr_clock_gate u_gate (
       .clk         (clk),
-      .enable      (enable),
+      .enable      (rz_enable[index].enable_a),
       .test_enable (scan_en),
       .gated_clk   (gated)
     );
 
     always_ff @(posedge gated) begin
-      ant_bank[index] <= ant_bus[index % 2];
+      entry <= rz_bus[index % 2];
     end
+
+    assign rz_view_a[index] = entry;
   end
 
-  // LANE READS
-  // One read port per antenna index parity and one for the R row, shared by the lanes
-  // in the same way as the write buses.
+  for (genvar index = 0; index < 44; index++) begin : rz_bank_b
+    logic        gated;
+    logic [31:0] entry;
+
+    hqr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rz_enable[index].enable_b),
+      .test_enable (scan_en),
+      .gated_clk   (gated)
+    );
+
+    always_ff @(posedge gated) begin
+      entry <= rz_bus[index % 2];
+    end
+
+    assign rz_view_b[index] = entry;
+  end
+
+  // ANTENNA BANK
+  for (genvar index = 0; index < 72; index++) begin : ant_bank
+    logic        write;
+    logic        gated;
+    logic [31:0] entry;
+
+    assign write = (rows_write && (rows_word == 6'(index / 2)))
+                 || (ant_lane_write[index % 2] && (ant_lane_index[index % 2] == 7'(index)));
+
+    hqr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (gated)
+    );
+
+    always_ff @(posedge gated) begin
+      entry <= ant_bus[index % 2];
+    end
+
+    assign ant_view[index] = entry;
+  end
+
+  // READ PORTS
+  // Each R/z bank has one read port per entry parity. The lanes read the R row of the
+  // job's bank while the other bank sends its job, so the lanes and the output share them.
+  // The antenna bank has one read port per antenna parity, shared by the lanes in the same
+  // way as the write buses.
   logic [5:0]  ant_read_index [2];
-  logic [5:0]  rz_read_index;
+  logic [4:0]  rz_read_pair;
+  logic        rz_read_parity;
   logic [31:0] ant_read [2];
+  logic [4:0]  pair_a;
+  logic [4:0]  pair_b;
+  logic [31:0] read_a [2];
+  logic [31:0] read_b [2];
   logic [31:0] rz_read;
 
   always_comb begin
     ant_read_index[0] = '0;
     ant_read_index[1] = '0;
-    rz_read_index = '0;
+    rz_read_pair = '0;
+    rz_read_parity = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (rd_rz[lane]) begin
-        rz_read_index = 6'(rd_index[lane]);
+        rz_read_pair = 5'(rd_index[lane] >> 1);
+        rz_read_parity = rd_parity[lane];
       end else begin
         ant_read_index[rd_parity[lane]] = 6'(rd_index[lane] >> 1);
       end
     end
   end
 
-  assign ant_read[0] = ant_bank[{ant_read_index[0], 1'b0}];
-  assign ant_read[1] = ant_bank[{ant_read_index[1], 1'b1}];
-  assign rz_read = bank_sel ? rz_bank_b[rz_read_index] : rz_bank_a[rz_read_index];
+  assign ant_read[0] = ant_view[{ant_read_index[0], 1'b0}];
+  assign ant_read[1] = ant_view[{ant_read_index[1], 1'b1}];
+
+  assign pair_a = bank_sel ? out_beat : rz_read_pair;
+  assign pair_b = bank_sel ? rz_read_pair : out_beat;
+  assign read_a[0] = rz_view_a[{pair_a, 1'b0}];
+  assign read_a[1] = rz_view_a[{pair_a, 1'b1}];
+  assign read_b[0] = rz_view_b[{pair_b, 1'b0}];
+  assign read_b[1] = rz_view_b[{pair_b, 1'b1}];
+  assign rz_read = bank_sel ? read_b[rz_read_parity] : read_a[rz_read_parity];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_read
     assign rd_data[lane] = rd_rz[lane] ? rz_read : ant_read[rd_parity[lane]];
   end
 
   // PIVOT READ
-  assign pivot_entry = bank_sel ? rz_bank_b[pivot_position(pivot_column)]
-                                : rz_bank_a[pivot_position(pivot_column)];
+  assign pivot_entry = bank_sel ? rz_view_b[pivot_position(pivot_column)]
+                                : rz_view_a[pivot_position(pivot_column)];
 
   // OUTPUT READ
-  assign out_data = out_bank_sel
-                  ? {rz_bank_b[{out_beat, 1'b1}], rz_bank_b[{out_beat, 1'b0}]}
-                  : {rz_bank_a[{out_beat, 1'b1}], rz_bank_a[{out_beat, 1'b0}]};
+  assign out_data = out_bank_sel ? {read_b[1], read_b[0]} : {read_a[1], read_a[0]};
 
 endmodule

@@ -90,6 +90,7 @@ module hqr_node
   logic                   v0_ready;
   logic                   beta_ready;
   logic                   v0_load;
+  logic                   rkk_valid;
   logic [1:0]             scale_valid;
   logic [1:0]             scale_clear;
   logic                   boundary;
@@ -131,7 +132,7 @@ module hqr_node
     .issue_index     (issue_index),
     .antenna_ready   (antenna_ready),
     .v0_ready        (v0_ready),
-    .v0_load         (v0_load),
+    .rkk_valid       (rkk_valid),
     .scale_valid     (scale_valid),
     .scale_clear     (scale_clear),
     .boundary        (boundary),
@@ -278,6 +279,7 @@ module hqr_node
     .phasor          (table_phasor),
     .pivot_valid     (pivot_valid),
     .v0              (v0),
+    .rkk_valid       (rkk_valid),
     .rkk             (rkk),
     .beta_valid      (beta_valid),
     .mb              (mb),

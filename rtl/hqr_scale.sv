@@ -14,8 +14,9 @@ module hqr_scale (
   input  logic [31:0]        phasor,
 
   // REFLECTOR RESULTS
-  output logic               pivot_valid,      // one cycle, v0 and rkk hold until the next column
+  output logic               pivot_valid,      // one cycle, v0 holds until the next column
   output logic [31:0]        v0,
+  output logic               rkk_valid,        // one cycle, rkk holds until the next column
   output logic [31:0]        rkk,
   output logic               beta_valid,       // one cycle, mb and eb hold until the next column
   output logic [17:0]        mb,
@@ -88,108 +89,121 @@ module hqr_scale (
     end
   end
 
-  // STAGES 3 AND 4: PRODUCTS
-  // Each multiplier is split on the 10 low bits of its unsigned operand.
-  logic        [36:0] d_low;
-  logic        [36:0] d_high;
-  logic signed [36:0] v0_real_low;
-  logic signed [36:0] v0_real_high;
-  logic signed [36:0] v0_imag_low;
-  logic signed [36:0] v0_imag_high;
-  logic signed [36:0] rkk_real_low;
-  logic signed [36:0] rkk_real_high;
-  logic signed [36:0] rkk_imag_low;
-  logic signed [36:0] rkk_imag_high;
+  // PRODUCTS
+  // One multiplier forms d, then v0' (real, imaginary) and the new R_kk (real, imaginary)
+  // on consecutive cycles. It is split on the 10 low bits of its unsigned operand, with
+  // the partial products in the first stage and their sum, the rounding bias and the
+  // sign of R_kk in the second.
+  localparam int PRODUCTS = 5;
 
-  logic        [36:0] d_low_q;
-  logic        [36:0] d_high_q;
-  logic signed [36:0] v0_real_low_q;
-  logic signed [36:0] v0_real_high_q;
-  logic signed [36:0] v0_imag_low_q;
-  logic signed [36:0] v0_imag_high_q;
-  logic signed [36:0] rkk_real_low_q;
-  logic signed [36:0] rkk_real_high_q;
-  logic signed [36:0] rkk_imag_low_q;
-  logic signed [36:0] rkk_imag_high_q;
+  logic [PRODUCTS-1:0] product_step;      // one-hot: d, v0 real, v0 imaginary, rkk real, rkk imaginary
+  logic signed [18:0]  mul_a;
+  logic [18:0]         mul_b;
 
-  assign d_low = xn_2 * sum_2[9:0];
-  assign d_high = xn_2 * sum_2[18:10];
-  assign v0_real_low = phasor_real * signed'({1'b0, sum_2[9:0]});
-  assign v0_real_high = phasor_real * signed'({1'b0, sum_2[18:10]});
-  assign v0_imag_low = phasor_imag * signed'({1'b0, sum_2[9:0]});
-  assign v0_imag_high = phasor_imag * signed'({1'b0, sum_2[18:10]});
-  assign rkk_real_low = phasor_real * signed'({1'b0, xn_2[9:0]});
-  assign rkk_real_high = phasor_real * signed'({1'b0, xn_2[17:10]});
-  assign rkk_imag_low = phasor_imag * signed'({1'b0, xn_2[9:0]});
-  assign rkk_imag_high = phasor_imag * signed'({1'b0, xn_2[17:10]});
-
-  logic stage2_valid;
-  logic stage3_valid;
-  logic stage4_valid;
-
-  always_ff @(posedge clk) begin
-    if (stage2_valid) begin
-      d_low_q <= d_low;
-      d_high_q <= d_high;
-      v0_real_low_q <= v0_real_low;
-      v0_real_high_q <= v0_real_high;
-      v0_imag_low_q <= v0_imag_low;
-      v0_imag_high_q <= v0_imag_high;
-      rkk_real_low_q <= rkk_real_low;
-      rkk_real_high_q <= rkk_real_high;
-      rkk_imag_low_q <= rkk_imag_low;
-      rkk_imag_high_q <= rkk_imag_high;
+  always_comb begin
+    mul_a = 19'(xn_2);
+    mul_b = sum_2;
+    if (product_step[1] || product_step[3]) begin
+      mul_a = 19'(phasor_real);
+    end
+    if (product_step[2] || product_step[4]) begin
+      mul_a = 19'(phasor_imag);
+    end
+    if (product_step[3] || product_step[4]) begin
+      mul_b = 19'(xn_2);
     end
   end
 
-  // Half an LSB of each rounding is added with the partial products, and the new
-  // R_kk is formed from -P xn, since rne(-v) = -rne(v).
+  logic signed [29:0] partial_low;
+  logic signed [28:0] partial_high;
+  logic signed [29:0] partial_low_q;
+  logic signed [28:0] partial_high_q;
+  logic [PRODUCTS-1:0] partial_step;
+
+  assign partial_low = mul_a * signed'({1'b0, mul_b[9:0]});
+  assign partial_high = mul_a * signed'({1'b0, mul_b[18:10]});
+
+  always_ff @(posedge clk) begin
+    if (|product_step) begin
+      partial_low_q <= partial_low;
+      partial_high_q <= partial_high;
+    end
+  end
+
+  // Half an LSB of each rounding is added here, and R_kk is formed from -P xn, since
+  // rne(-v) = -rne(v).
+  logic signed [37:0] product_sum;
+  logic signed [37:0] product_bias;
+  logic [5:0]         rkk_shift;
+  logic               product_negate;
+
+  assign rkk_shift = 6'(6'sd18 + 6'(s_1));
+  assign product_negate = partial_step[3] || partial_step[4];
+  assign product_bias = partial_step[0] ? 38'sd0
+                      : product_negate ? (38'sd1 <<< (rkk_shift - 6'd1)) : 38'sh20000;
+  assign product_sum = 38'(partial_low_q) + (38'(partial_high_q) <<< 10);
+
   logic        [36:0] d_4;
-  logic signed [36:0] v0_real_4;
-  logic signed [36:0] v0_imag_4;
-  logic signed [36:0] rkk_real_4;
-  logic signed [36:0] rkk_imag_4;
-  logic [4:0]         rkk_shift;
-  logic signed [36:0] rkk_bias;
-
-  assign rkk_shift = 5'(6'sd18 + 6'(s_1));
-  assign rkk_bias = 37'sd1 <<< (rkk_shift - 5'd1);
+  logic signed [37:0] rounding_q;
+  logic [PRODUCTS-1:0] rounding_step;
 
   always_ff @(posedge clk) begin
-    if (stage3_valid) begin
-      d_4 <= d_low_q + (d_high_q << 10);
-      v0_real_4 <= v0_real_low_q + (v0_real_high_q <<< 10) + 37'sh20000;
-      v0_imag_4 <= v0_imag_low_q + (v0_imag_high_q <<< 10) + 37'sh20000;
-      rkk_real_4 <= rkk_bias - rkk_real_low_q - (rkk_real_high_q <<< 10);
-      rkk_imag_4 <= rkk_bias - rkk_imag_low_q - (rkk_imag_high_q <<< 10);
+    if (partial_step[0]) begin
+      d_4 <= 37'(product_sum);
+    end
+    if (|partial_step[4:1]) begin
+      rounding_q <= product_bias + (product_negate ? -product_sum : product_sum);
     end
   end
 
-  // STAGE 5: V0' AND NEW R_KK
-  function automatic logic [15:0] shift_round(input logic signed [36:0] biased, input logic [4:0] amount);
-    logic signed [36:0] quotient;
-    logic [36:0]        low_mask;
+  // ROUNDING
+  // Round-half-even right shift of a value that already holds half an LSB, saturated to
+  // 16 bits. One barrel shift, a tie flag from the zero prefix of the low bits, and a fit
+  // flag from the run of copies of the sign bit.
+  function automatic logic [15:0] shift_round(input logic signed [42:0] biased, input logic [5:0] amount);
+    logic signed [42:0] quotient;
+    logic [43:0]        low_zero;
+    logic [63:0]        sign_run;
+    logic               tie;
+    logic               fits;
     quotient = biased >>> amount;
-    low_mask = (37'd1 << amount) - 37'd1;
-    if ((biased & low_mask) == 37'd0) begin
-      quotient[0] = 1'b0;
+    low_zero[0] = 1'b1;
+    for (int index = 0; index < 43; index++) begin
+      low_zero[index + 1] = low_zero[index] & ~biased[index];
     end
-    if (quotient > 37'sd32767) begin
-      return 16'h7fff;
-    end else if (quotient < -37'sd32768) begin
-      return 16'h8000;
+    sign_run = '1;
+    for (int index = 42; index >= 0; index--) begin
+      sign_run[index] = sign_run[index + 1] & (biased[index] == biased[42]);
     end
-    return quotient[15:0];
+    tie = low_zero[amount];
+    fits = sign_run[amount + 6'd15];
+    if (!fits) begin
+      return biased[42] ? 16'h8000 : 16'h7fff;
+    end
+    return {quotient[15:1], quotient[0] & ~tie};
   endfunction
 
+  logic [15:0] rounded_part;
+
+  assign rounded_part = shift_round(43'(rounding_q), (rounding_step[3] || rounding_step[4]) ? rkk_shift : 6'd18);
+
   always_ff @(posedge clk) begin
-    if (stage4_valid) begin
-      v0 <= {shift_round(v0_imag_4, 5'd18), shift_round(v0_real_4, 5'd18)};
-      rkk <= {shift_round(rkk_imag_4, rkk_shift), shift_round(rkk_real_4, rkk_shift)};
+    if (rounding_step[1]) begin
+      v0[15:0] <= rounded_part;
+    end
+    if (rounding_step[2]) begin
+      v0[31:16] <= rounded_part;
+    end
+    if (rounding_step[3]) begin
+      rkk[15:0] <= rounded_part;
+    end
+    if (rounding_step[4]) begin
+      rkk[31:16] <= rounded_part;
     end
   end
 
   // RECIPROCAL
+  logic        recip_start;
   logic        recip_done;
   logic [17:0] recip_mb;
   logic [2:0]  recip_eb;
@@ -197,7 +211,7 @@ module hqr_scale (
   hqr_recip u_recip (
     .clk   (clk),
     .rst_n (rst_n),
-    .start (stage4_valid),
+    .start (recip_start),
     .d     (d_4),
     .done  (recip_done),
     .mb    (recip_mb),
@@ -208,18 +222,22 @@ module hqr_scale (
   assign mb = zero_1 ? 18'd0 : recip_mb;
   assign eb = zero_1 ? 3'd0 : recip_eb;
 
-  // STAGE CONTROL
+  // STEP CONTROL
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage2_valid <= 1'b0;
-      stage3_valid <= 1'b0;
-      stage4_valid <= 1'b0;
+      product_step <= '0;
+      partial_step <= '0;
+      rounding_step <= '0;
+      recip_start <= 1'b0;
       pivot_valid <= 1'b0;
+      rkk_valid <= 1'b0;
     end else begin
-      stage2_valid <= xn_valid;
-      stage3_valid <= stage2_valid;
-      stage4_valid <= stage3_valid;
-      pivot_valid <= stage4_valid;
+      product_step <= {product_step[PRODUCTS-2:0], xn_valid};
+      partial_step <= product_step;
+      rounding_step <= partial_step;
+      recip_start <= partial_step[0];
+      pivot_valid <= rounding_step[2];
+      rkk_valid <= rounding_step[4];
     end
   end
 
@@ -295,26 +313,9 @@ module hqr_scale (
     end
   end
 
-  // The bias already holds half an LSB, so only ties need their low bit cleared.
-  function automatic logic [15:0] round_scale(input logic signed [42:0] biased, input logic [2:0] eb_value);
-    logic signed [42:0] quotient;
-    logic [42:0]        low_mask;
-    quotient = biased >>> (5'd18 + 5'(eb_value));
-    low_mask = (43'd1 << (5'd18 + 5'(eb_value))) - 43'd1;
-    if ((biased & low_mask) == 43'd0) begin
-      quotient[0] = 1'b0;
-    end
-    if (quotient > 43'sd32767) begin
-      return 16'h7fff;
-    end else if (quotient < -43'sd32768) begin
-      return 16'h8000;
-    end
-    return quotient[15:0];
-  endfunction
-
   always_ff @(posedge clk) begin
     if (m2_valid) begin
-      scale_s[m2_tag] <= {round_scale(m2_im, m2_eb), round_scale(m2_re, m2_eb)};
+      scale_s[m2_tag] <= {shift_round(m2_im, 6'd18 + 6'(m2_eb)), shift_round(m2_re, 6'd18 + 6'(m2_eb))};
     end
   end
 

@@ -42,7 +42,7 @@ module hqr_seq
   // REFLECTOR AND SCALE
   input  logic [3:0]              antenna_ready,
   input  logic                    v0_ready,
-  input  logic                    v0_load,
+  input  logic                    rkk_valid,
   input  logic [1:0]              scale_valid,
   output logic [1:0]              scale_clear,
   output logic                    boundary,
@@ -373,8 +373,9 @@ module hqr_seq
   assign norm_last_rows = (job_cycle == 9'd13);
 
   // NEW PIVOT ENTRY
-  assign pivot_write = v0_load;
-  assign pivot_index = pivot_position(current_row);
+  // Nothing reads R_kk after the column sum has taken it, so it is written when ready.
+  assign pivot_write = rkk_valid;
+  assign pivot_index = pivot_position(norm_column);
 
   // BUSY TIME
   logic [2:0] write_delay;
