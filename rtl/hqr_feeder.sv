@@ -111,16 +111,20 @@ module hqr_feeder
 
   // SRAM ACCESS
   // The node's burst owns the SRAM. A FIFO entry that needs no write (abort,
-  // dropped packet) leaves the FIFO even during a burst.
+  // dropped packet) leaves the FIFO even during a burst. A new packet that
+  // finds no free slot waits while the served slot is still being read,
+  // because the source may send job j+7 as soon as job j has started.
   logic        read_now;
   logic        need_write;
+  logic        wait_slot;
   logic        write_now;
   logic [7:0]  write_address;
   logic [7:0]  read_address;
   logic [63:0] sram_rdata;
 
   assign need_write = ~head_abort & (head_first ? free_found : filling);
-  assign pop = head_valid & (~need_write | ~read_now);
+  assign wait_slot = head_first & ~head_abort & ~free_found & reading;
+  assign pop = head_valid & ~wait_slot & (~need_write | ~read_now);
   assign write_now = pop & need_write;
   assign write_address = head_first ? slot_base(free_slot) : fill_address;
 
@@ -161,35 +165,54 @@ module hqr_feeder
   end
 
   // JOB START LOOKUP
+  // With twelve numbers and seven slots, a slot 6 jobs after the started one
+  // has the same distance as one 6 jobs before, and the source may already
+  // have sent it. Only slots 1 to 5 jobs before the started one are discarded.
   logic             start_seen;
   logic [3:0]       start_tag;
+  logic             started;                  // a job has started since reset
+  logic [3:0]       last_tag;
   logic [SLOTS-1:0] slot_match;
   logic [SLOTS-1:0] slot_older;
+  logic [SLOTS-1:0] slot_same;
   logic             match_found;
   logic [2:0]       match_slot;
   logic             commit;
+  logic             late;
+
+  // True when tag lies nearest to farthest jobs before reference, modulo 12.
+  function automatic logic behind(input logic [3:0] reference, input logic [3:0] tag,
+                                  input logic [4:0] nearest, input logic [4:0] farthest);
+    logic [4:0] distance;
+    distance = {1'b0, reference} - {1'b0, tag};
+    return ((distance >= nearest) && (distance <= farthest))
+        || ((distance >= nearest + 5'd20) && (distance <= farthest + 5'd20));
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_seen <= 1'b0;
+      started <= 1'b0;
     end else begin
       start_seen <= rows_start;
+      if (start_seen) begin
+        started <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     start_tag <= rows_tag;
+    if (start_seen) begin
+      last_tag <= start_tag;
+    end
   end
 
-  // A slot is older when its number lies 1 to 6 before the started job, modulo 12.
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      logic [4:0] distance;
-      distance = {1'b0, start_tag} - {1'b0, slot_tag[i]};
       slot_match[i] = slot_valid[i] & (slot_tag[i] == start_tag);
-      slot_older[i] = slot_valid[i]
-                    & (((distance >= 5'd1) && (distance <= 5'd6))
-                    || ((distance >= 5'd21) && (distance <= 5'd26)));
+      slot_older[i] = slot_valid[i] & behind(start_tag, slot_tag[i], 5'd1, 5'd5);
+      slot_same[i] = slot_valid[i] & (slot_tag[i] == fill_tag);
     end
     match_found = 1'b0;
     match_slot = '0;
@@ -201,7 +224,14 @@ module hqr_feeder
     end
   end
 
+  // A packet that completes after its job has started is discarded at once
+  // rather than at the next start, so that it never holds a slot that the
+  // packet seven jobs ahead needs. That packet may already come after the
+  // last start, which is why the test stops at 4 jobs before it. A packet
+  // replaces a committed slot of the same number.
   assign commit = pop & head_last & ~head_abort & ~head_first & filling;
+  assign late = start_seen ? behind(start_tag, fill_tag, 5'd0, 5'd4)
+                            : started & behind(last_tag, fill_tag, 5'd0, 5'd4);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -210,11 +240,13 @@ module hqr_feeder
       stale <= 1'b0;
     end else begin
       underrun <= start_seen & ~match_found;
-      stale <= start_seen & (|slot_older);
+      stale <= (start_seen & (|slot_older)) | (commit & late);
       for (int i = 0; i < SLOTS; i++) begin
-        if (commit && fill_slot == 3'(i)) begin
+        if (commit && !late && fill_slot == 3'(i)) begin
           slot_valid[i] <= 1'b1;
         end else if (start_seen && (slot_older[i] || (match_found && match_slot == 3'(i)))) begin
+          slot_valid[i] <= 1'b0;
+        end else if (commit && !late && slot_same[i]) begin
           slot_valid[i] <= 1'b0;
         end
       end
