@@ -22,7 +22,6 @@ module hqr_cordic (
   localparam logic [4:0] STEP_GAIN = 5'd19;
   localparam logic [4:0] STEP_ROUND = 5'd20;
   localparam logic signed [23:0] ROTATION_START = 24'sd636751;
-  localparam logic signed [17:0] GAIN_COMPENSATION = 18'sd39797;
 
   // CONTROL
   logic       busy;
@@ -130,43 +129,34 @@ module hqr_cordic (
   end
 
   // GAIN COMPENSATION AND PHASOR
-  logic signed [41:0] gain_product;
-  logic signed [41:0] magnitude_product;
-  logic signed [23:0] u_folded;
-  logic signed [23:0] v_folded;
+  // X * 39797 as signed powers of two, 2^15 + 2^13 - 2^10 - 2^7 - 2^3 - 2^2 + 1, with half
+  // an LSB of the rounding added in the same sum. The phasor's fold and its half LSB share
+  // one adder: -u + 32 = ~u + 33.
+  logic [38:0]        magnitude_biased;
+  logic signed [23:0] u_biased;
+  logic signed [23:0] v_biased;
+  logic [38:0]        x_wide;
 
-  assign gain_product = x * GAIN_COMPENSATION;
-
-  function automatic logic signed [35:0] rne_shift(input logic signed [41:0] value,
-                                                   input int amount);
-    logic signed [41:0] quotient;
-    logic signed [41:0] remainder;
-    logic signed [41:0] half;
-    quotient = value >>> amount;
-    remainder = value - (quotient <<< amount);
-    half = 42'sd1 <<< (amount - 1);
-    if ((remainder > half) || ((remainder == half) && quotient[0])) begin
-      quotient = quotient + 42'sd1;
-    end
-    return 36'(quotient);
-  endfunction
+  assign x_wide = 39'(x);
 
   always_ff @(posedge clk) begin
     if (step == STEP_GAIN) begin
-      magnitude_product <= gain_product;
-      u_folded <= fold ? -u : u;
-      v_folded <= fold ? -v : v;
+      magnitude_biased <= (x_wide << 15) + (x_wide << 13) - (x_wide << 10) - (x_wide << 7)
+                        - (x_wide << 3) - (x_wide << 2) + x_wide + 39'h8000;
+      u_biased <= fold ? (~u + 24'sd33) : (u + 24'sd32);
+      v_biased <= fold ? (~v + 24'sd33) : (v + 24'sd32);
     end
   end
 
   // RESULT
-  logic [35:0] rm_rounded;
-  logic [35:0] phasor_real;
-  logic [35:0] phasor_imag;
+  // A tie leaves the biased value's low bits zero, and its result is then made even.
+  logic [20:0] rm_rounded;
+  logic [15:0] phasor_real;
+  logic [15:0] phasor_imag;
 
-  assign rm_rounded = rne_shift(magnitude_product, 16);
-  assign phasor_real = rne_shift(42'(u_folded), 6);
-  assign phasor_imag = rne_shift(42'(v_folded), 6);
+  assign rm_rounded = {magnitude_biased[36:17], magnitude_biased[16] & (magnitude_biased[15:0] != 16'd0)};
+  assign phasor_real = {u_biased[21:7], u_biased[6] & (u_biased[5:0] != 6'd0)};
+  assign phasor_imag = {v_biased[21:7], v_biased[6] & (v_biased[5:0] != 6'd0)};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -184,9 +174,9 @@ module hqr_cordic (
         result_er <= '0;
         result_phasor <= {16'd0, 16'd16384};
       end else begin
-        result_rm <= rm_rounded[20:0];
+        result_rm <= rm_rounded;
         result_er <= er;
-        result_phasor <= {phasor_imag[15:0], phasor_real[15:0]};
+        result_phasor <= {phasor_imag, phasor_real};
       end
     end
   end

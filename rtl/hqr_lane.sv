@@ -1,4 +1,4 @@
-// One complex multiply-accumulate lane: operand select, two multiply stages and the update stage.
+// One complex multiply-accumulate lane: issue register, operand select, two multiply stages and the update stage.
 module hqr_lane (
   input  logic              clk,
   input  logic              rst_n,
@@ -13,6 +13,10 @@ module hqr_lane (
   input  logic              issue_norm,
   input  logic              issue_rz,
   input  logic [6:0]        issue_index,
+
+  // OPERANDS
+  output logic              read_rz,           // bank read address, from the issue register
+  output logic [6:0]        read_index,
   input  logic [31:0]       entry,
   input  logic [8:0][31:0]  refl_v,
   input  logic [1:0][31:0]  scale_s,
@@ -33,12 +37,46 @@ module hqr_lane (
   output logic [31:0]       wb_data
 );
 
+  // ISSUE REGISTER
+  // The bank read has a cycle of its own: its address comes from this register.
+  logic       iss_valid;
+  logic       iss_dot;
+  logic [3:0] iss_vsel;
+  logic       iss_tag;
+  logic       iss_first;
+  logic       iss_last;
+  logic       iss_norm;
+  logic       iss_rz;
+  logic [6:0] iss_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      iss_valid <= 1'b0;
+    end else begin
+      iss_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    iss_dot <= issue_dot;
+    iss_vsel <= issue_vsel;
+    iss_tag <= issue_tag;
+    iss_first <= issue_first;
+    iss_last <= issue_last;
+    iss_norm <= issue_norm;
+    iss_rz <= issue_rz;
+    iss_index <= issue_index;
+  end
+
+  assign read_rz = iss_rz;
+  assign read_index = iss_index;
+
   // OPERAND SELECT
   logic [31:0]        v_sel;
   logic signed [16:0] a_real_sel;
 
-  assign v_sel = refl_v[issue_vsel];
-  assign a_real_sel = issue_dot ? 17'(signed'(v_sel[15:0])) : -17'(signed'(v_sel[15:0]));
+  assign v_sel = refl_v[iss_vsel];
+  assign a_real_sel = iss_dot ? 17'(signed'(v_sel[15:0])) : -17'(signed'(v_sel[15:0]));
 
   logic               op_valid;
   logic               op_dot;
@@ -57,21 +95,21 @@ module hqr_lane (
     if (!rst_n) begin
       op_valid <= 1'b0;
     end else begin
-      op_valid <= issue_valid;
+      op_valid <= iss_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    op_dot <= issue_dot;
-    op_tag <= issue_tag;
-    op_first <= issue_first;
-    op_last <= issue_last;
-    op_norm <= issue_norm;
-    op_rz <= issue_rz;
-    op_index <= issue_index;
+    op_dot <= iss_dot;
+    op_tag <= iss_tag;
+    op_first <= iss_first;
+    op_last <= iss_last;
+    op_norm <= iss_norm;
+    op_rz <= iss_rz;
+    op_index <= iss_index;
     op_a_real <= a_real_sel;
     op_a_imag <= v_sel[31:16];
-    op_b <= issue_dot ? entry : scale_s[issue_tag];
+    op_b <= iss_dot ? entry : scale_s[iss_tag];
     op_entry <= entry;
   end
 

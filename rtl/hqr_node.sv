@@ -156,6 +156,8 @@ module hqr_node
   logic [LANES-1:0][6:0]  wb_index;
   logic [LANES-1:0][31:0] wb_data;
   logic [LANES-1:0][31:0] lane_entry;
+  logic [LANES-1:0]       read_rz;
+  logic [LANES-1:0][6:0]  read_index;
   logic [31:0]            rkk;
   logic [2:0]             pivot_column;
   logic [31:0]            pivot_entry;
@@ -181,8 +183,8 @@ module hqr_node
     .pivot_write   (pivot_write),
     .pivot_index   (pivot_index),
     .pivot_data    (rkk),
-    .rd_rz         (issue_rz),
-    .rd_index      (issue_index),
+    .rd_rz         (read_rz),
+    .rd_index      (read_index),
     .rd_data       (lane_entry),
     .pivot_column  (pivot_column),
     .pivot_entry   (pivot_entry),
@@ -347,6 +349,8 @@ module hqr_node
     .issue_norm  (issue_norm),
     .issue_rz    (issue_rz),
     .issue_index (issue_index),
+    .read_rz     (read_rz),
+    .read_index  (read_index),
     .entry       (lane_entry),
     .refl_v      (refl_v),
     .scale_s     (scale_s),

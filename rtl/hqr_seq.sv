@@ -228,8 +228,9 @@ module hqr_seq
   end
 
   // SLOT READINESS
-  // Reflection 0 reads antenna entries as soon as the row load has written them, and
-  // writes none back before the load has ended, since both share the antenna write buses.
+  // Reflection 0 reads antenna entries, a cycle after issue, as soon as the row load has
+  // written them, and writes none back before the load has ended, since both share the
+  // antenna write buses.
   localparam logic [8:0] ROWS_DONE = 9'(ROWS_DELAY + ROWS_WORDS - 1);
   logic [LANES-1:0][8:0] loaded_cycle;
   logic [LANES-1:0][1:0] slot_pair;
@@ -237,7 +238,7 @@ module hqr_seq
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       slot_pair[lane] = 2'(slot_position[lane] >> 1);
-      loaded_cycle[lane] = 9'd11 + {3'd0, slot_col[lane], 2'd0} + 9'(slot_pair[lane]);
+      loaded_cycle[lane] = 9'd10 + {3'd0, slot_col[lane], 2'd0} + 9'(slot_pair[lane]);
       if (!slot_dot[lane]) begin
         slot_ready[lane] = scale_valid[slot_tag[lane]] && ((slot_row[lane] != 3'd0) || (job_cycle >= ROWS_DONE));
       end else if (slot_entry[lane] == 4'd0) begin
@@ -341,9 +342,9 @@ module hqr_seq
   assign column = current_row;
 
   // NORM INPUT SCHEDULE
-  // R_kk enters the norm two cycles after the first update slot of column k, one
+  // R_kk enters the norm three cycles after the first update slot of column k, one
   // cycle ahead of the first written-back antenna entry.
-  logic [1:0] inject_delay;
+  logic [2:0] inject_delay;
   logic [2:0] inject_column;
 
   always_ff @(posedge clk) begin
@@ -351,7 +352,7 @@ module hqr_seq
       inject_delay <= '0;
       inject_column <= '0;
     end else begin
-      inject_delay <= {inject_delay[0], 1'b0};
+      inject_delay <= {inject_delay[1:0], 1'b0};
       for (int lane = 0; lane < LANES; lane++) begin
         if (slot_issue[lane] && norm_column_slot[lane] && (slot_position[lane] == 4'd0)) begin
           inject_delay[0] <= 1'b1;
@@ -364,12 +365,12 @@ module hqr_seq
   always_ff @(posedge clk) begin
     if (!rst_n || job_start) begin
       norm_column <= '0;
-    end else if (inject_delay[0]) begin
+    end else if (inject_delay[1]) begin
       norm_column <= inject_column;
     end
   end
 
-  assign norm_inject = (job_cycle == 9'd9) || inject_delay[1];
+  assign norm_inject = (job_cycle == 9'd9) || inject_delay[2];
   assign norm_last_rows = (job_cycle == 9'd13);
 
   // NEW PIVOT ENTRY
@@ -378,7 +379,7 @@ module hqr_seq
   assign pivot_index = pivot_position(norm_column);
 
   // BUSY TIME
-  logic [2:0] write_delay;
+  logic [3:0] write_delay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -387,14 +388,14 @@ module hqr_seq
       stat_job_done <= 1'b0;
       bank_sel <= 1'b0;
     end else begin
-      write_delay <= {write_delay[1:0], stream_done};
-      stat_job_done <= write_delay[2];
+      write_delay <= {write_delay[2:0], stream_done};
+      stat_job_done <= write_delay[3];
       if (job_start) begin
         stat_busy <= 1'b1;
-      end else if (write_delay[2]) begin
+      end else if (write_delay[3]) begin
         stat_busy <= 1'b0;
       end
-      if (write_delay[2]) begin
+      if (write_delay[3]) begin
         bank_sel <= ~bank_sel;
       end
     end
@@ -423,7 +424,7 @@ module hqr_seq
       if (out_active) begin
         chain_out_tag <= out_tag;
       end
-      if (write_delay[2]) begin
+      if (write_delay[3]) begin
         out_waiting <= 1'b1;
         out_countdown <= 6'(OUT_DELAY);
         out_bank_sel <= bank_sel;
