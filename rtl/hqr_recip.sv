@@ -1,4 +1,4 @@
-// Normalised 18-bit reciprocal of d, two restoring steps a cycle, fixed latency of ten cycles.
+// Normalised 18-bit reciprocal of d, one radix-4 digit a cycle, fixed latency of ten cycles.
 module hqr_recip (
   input  logic        clk,
   input  logic        rst_n,
@@ -28,32 +28,45 @@ module hqr_recip (
   end
 
   // RECURRENCE
-  // Quotient bit 17 is always one, so the recurrence starts from 2^37 - d at bit 16.
+  // Quotient bit 17 is always one, so the recurrence starts from 2^37 - d at bit 16. Each
+  // cycle takes a radix-4 digit by comparing 4r with d, 2d and 3d in parallel; the last
+  // cycle keeps only the digit's upper bit.
   logic [3:0]  count;
   logic        busy;
   logic        power_of_two;
   logic [36:0] divisor;
+  logic [38:0] divisor_3;
   logic [37:0] remainder;
   logic [17:0] quotient;
   logic [2:0]  eb_held;
 
-  // Returns the new remainder above the quotient bit.
-  function automatic logic [38:0] divide_step(input logic [37:0] rem_in, input logic [36:0] divisor_in);
-    logic [38:0] doubled;
-    doubled = {rem_in, 1'b0};
-    if (doubled >= {2'b00, divisor_in}) begin
-      return {38'(doubled - {2'b00, divisor_in}), 1'b1};
-    end
-    return {doubled[37:0], 1'b0};
-  endfunction
-
-  logic [37:0] rem_middle;
+  logic [39:0] quad;
+  logic [40:0] less_1;
+  logic [40:0] less_2;
+  logic [40:0] less_3;
+  logic [1:0]  digit;
   logic [37:0] rem_next;
-  logic        bit_high;
-  logic        bit_low;
 
-  assign {rem_middle, bit_high} = divide_step(remainder, divisor);
-  assign {rem_next, bit_low} = divide_step(rem_middle, divisor);
+  assign quad = {remainder, 2'b00};
+  assign less_1 = {1'b0, quad} - {4'd0, divisor};
+  assign less_2 = {1'b0, quad} - {3'd0, divisor, 1'b0};
+  assign less_3 = {1'b0, quad} - {2'd0, divisor_3};
+
+  always_comb begin
+    if (!less_3[40]) begin
+      digit = 2'd3;
+      rem_next = less_3[37:0];
+    end else if (!less_2[40]) begin
+      digit = 2'd2;
+      rem_next = less_2[37:0];
+    end else if (!less_1[40]) begin
+      digit = 2'd1;
+      rem_next = less_1[37:0];
+    end else begin
+      digit = 2'd0;
+      rem_next = quad[37:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -78,6 +91,7 @@ module hqr_recip (
   always_ff @(posedge clk) begin
     if (start) begin
       divisor <= d_normal;
+      divisor_3 <= {2'b00, d_normal} + {1'b0, d_normal, 1'b0};
       remainder <= 38'({1'b1, 37'd0} - {1'b0, d_normal});
       quotient <= 18'd1;
       power_of_two <= (d_normal == {1'b1, 36'd0});
@@ -85,9 +99,9 @@ module hqr_recip (
     end else if (busy) begin
       remainder <= rem_next;
       if (count == 4'd8) begin
-        quotient <= {quotient[16:0], bit_high};
+        quotient <= {quotient[16:0], digit[1]};
       end else begin
-        quotient <= {quotient[15:0], bit_high, bit_low};
+        quotient <= {quotient[15:0], digit};
       end
     end
   end
