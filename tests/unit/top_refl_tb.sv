@@ -181,6 +181,15 @@ module top_refl_tb;
       end
     end
 
+    // A core reset also resets the nodes, which start a new job.
+    if (!rst_n_core) begin
+      for (int n = 0; n < 8; n++) begin
+        if (writer_word[n] != 0 || writer_column[n] != 0) writer_job[n]++;
+        writer_word[n] = 0;
+        writer_column[n] = 0;
+      end
+    end
+
     // next cycle
     for (int n = 0; n < 8; n++) begin
       if (writers_on && rst_n_core && writer_pause[n] == 0) begin
@@ -268,11 +277,13 @@ module top_refl_tb;
     rst_n <= 1'b1;
     wait_cycles(5000);
     request_mode = 0;
-    wait_cycles(50);
+    writers_on = 1'b0;
+    wait_cycles(200);
     $display("%0d node writes, %0d responses, %0d of words 240 to 255, %0d replays", writes_done, responses, zero_reads, replays);
     if (pending_head != pending_tail) begin
       errors++;
-      $display("%0d requests without a response", pending_tail - pending_head);
+      $display("%0d requests without a response, first %h accepted %0d", pending_tail - pending_head,
+               pending_addr[pending_head % PENDING], pending_time[pending_head % PENDING]);
     end
     if (ready_in_reset != 0) begin
       errors++;
