@@ -99,7 +99,14 @@ module hqr_cordic (
   logic signed [16:0] start_real;
   logic signed [16:0] start_imag;
 
-  assign shift = 4'(step - STEP_FIRST_ITERATION);
+  always_ff @(posedge clk) begin
+    if (step == STEP_SHIFT) begin
+      shift <= '0;
+    end else begin
+      shift <= shift + 4'd1;
+    end
+  end
+
   assign x_shifted = x >>> shift;
   assign y_shifted = y >>> shift;
   assign u_shifted = u >>> shift;

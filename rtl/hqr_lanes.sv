@@ -77,43 +77,58 @@ module hqr_lanes
 
   // ACCUMULATORS
   // Consecutive dot products alternate between the two accumulators, so a column
-  // boundary inside one issue cycle needs no stall.
+  // boundary inside one issue cycle needs no stall. The clear selects the accumulator's
+  // own input, so each update is one multi-operand sum.
   logic signed [39:0] acc_re [2];
   logic signed [39:0] acc_im [2];
   logic [1:0]         acc_clear;
   logic [1:0]         acc_done;
-  logic signed [39:0] add_re [2];
-  logic signed [39:0] add_im [2];
+  logic [1:0][LANES-1:0] term_take;
 
   always_comb begin
     for (int tag = 0; tag < 2; tag++) begin
       acc_clear[tag] = 1'b0;
       acc_done[tag] = 1'b0;
-      add_re[tag] = '0;
-      add_im[tag] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (term_valid[lane] && (term_tag[lane] == tag[0])) begin
-          add_re[tag] = add_re[tag] + 40'(signed'(term_re[lane]));
-          add_im[tag] = add_im[tag] + 40'(signed'(term_im[lane]));
-          if (term_first[lane]) begin
-            acc_clear[tag] = 1'b1;
-          end
-          if (term_last[lane]) begin
-            acc_done[tag] = 1'b1;
-          end
+        term_take[tag][lane] = term_valid[lane] && (term_tag[lane] == tag[0]);
+        if (term_take[tag][lane] && term_first[lane]) begin
+          acc_clear[tag] = 1'b1;
+        end
+        if (term_take[tag][lane] && term_last[lane]) begin
+          acc_done[tag] = 1'b1;
         end
       end
     end
   end
 
   for (genvar tag = 0; tag < 2; tag++) begin : g_acc
-    always_ff @(posedge clk) begin
-      if (acc_clear[tag]) begin
-        acc_re[tag] <= add_re[tag];
-        acc_im[tag] <= add_im[tag];
-      end else begin
-        acc_re[tag] <= acc_re[tag] + add_re[tag];
-        acc_im[tag] <= acc_im[tag] + add_im[tag];
+    logic signed [39:0] base_re;
+    logic signed [39:0] base_im;
+    logic signed [LANES-1:0][39:0] add_re;
+    logic signed [LANES-1:0][39:0] add_im;
+
+    assign base_re = acc_clear[tag] ? 40'sd0 : acc_re[tag];
+    assign base_im = acc_clear[tag] ? 40'sd0 : acc_im[tag];
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_term
+      assign add_re[lane] = term_take[tag][lane] ? 40'(signed'(term_re[lane])) : 40'sd0;
+      assign add_im[lane] = term_take[tag][lane] ? 40'(signed'(term_im[lane])) : 40'sd0;
+    end
+
+    if (LANES == 1) begin : g_one
+      always_ff @(posedge clk) begin
+        acc_re[tag] <= base_re + add_re[0];
+        acc_im[tag] <= base_im + add_im[0];
+      end
+    end else if (LANES == 2) begin : g_two
+      always_ff @(posedge clk) begin
+        acc_re[tag] <= base_re + add_re[0] + add_re[1];
+        acc_im[tag] <= base_im + add_im[0] + add_im[1];
+      end
+    end else begin : g_three
+      always_ff @(posedge clk) begin
+        acc_re[tag] <= base_re + add_re[0] + add_re[1] + add_re[2];
+        acc_im[tag] <= base_im + add_im[0] + add_im[1] + add_im[2];
       end
     end
   end

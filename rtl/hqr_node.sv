@@ -202,6 +202,7 @@ module hqr_node
   logic               s_valid;
   logic signed [4:0]  s;
   logic               zero;
+  logic               xn_early;
   logic               xn_soon;
   logic               xn_valid;
   logic [17:0]        xn;
@@ -246,6 +247,7 @@ module hqr_node
     .s_valid       (s_valid),
     .s             (s),
     .zero          (zero),
+    .xn_early      (xn_early),
     .xn_soon       (xn_soon),
     .xn_valid      (xn_valid),
     .xn            (xn)
@@ -271,6 +273,7 @@ module hqr_node
   hqr_scale u_scale (
     .clk             (clk),
     .rst_n           (reset_n),
+    .xn_early        (xn_early),
     .xn_soon         (xn_soon),
     .xn_valid        (xn_valid),
     .xn              (xn),

@@ -22,6 +22,7 @@ module hqr_norm (
   output logic               s_valid,          // one cycle, s and zero hold until the next column
   output logic signed [4:0]  s,
   output logic               zero,
+  output logic               xn_early,         // two cycles before xn_valid
   output logic               xn_soon,          // one cycle before xn_valid
   output logic               xn_valid,         // one cycle, xn holds until the next column
   output logic [17:0]        xn
@@ -198,6 +199,7 @@ module hqr_norm (
     .rst_n    (rst_n),
     .start    (s_valid),
     .radicand (radicand),
+    .early    (xn_early),
     .last     (xn_soon),
     .done     (xn_valid),
     .root     (xn)

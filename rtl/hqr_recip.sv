@@ -3,7 +3,8 @@ module hqr_recip (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
-  input  logic [36:0] d,               // in [2^34, 2^37)
+  input  logic [36:0] d,               // in [2^34, 2^37) unless zero
+  input  logic        zero,            // zero column: mb and eb are zero
   output logic        done,
   output logic [17:0] mb,
   output logic [2:0]  eb
@@ -99,14 +100,23 @@ module hqr_recip (
     end else if (busy) begin
       remainder <= rem_next;
       if (count == 4'd8) begin
-        quotient <= {quotient[16:0], digit[1]};
+        if (zero) begin
+          quotient <= '0;
+          eb_held <= '0;
+        end else if (power_of_two) begin
+          quotient <= 18'h20000;
+          eb_held <= eb_held - 3'd1;
+        end else begin
+          quotient <= {quotient[16:0], digit[1]};
+        end
       end else begin
         quotient <= {quotient[15:0], digit};
       end
     end
   end
 
-  assign mb = power_of_two ? 18'h20000 : quotient;
-  assign eb = power_of_two ? 3'(eb_held - 3'd1) : eb_held;
+  // The last step writes the result in its final form, so the outputs are registers.
+  assign mb = quotient;
+  assign eb = eb_held;
 
 endmodule

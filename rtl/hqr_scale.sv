@@ -4,6 +4,7 @@ module hqr_scale (
   input  logic               rst_n,
 
   // COLUMN NORM
+  input  logic               xn_early,         // two cycles before xn_valid
   input  logic               xn_soon,
   input  logic               xn_valid,
   input  logic [17:0]        xn,
@@ -36,29 +37,52 @@ module hqr_scale (
 );
 
   // STAGE 1: RN BEFORE THE CLAMP
-  // rn is shifted in the last square root cycle, which needs only s and the pivot table.
+  // rn is formed in the two cycles before xn, which need only s and the pivot table: the
+  // first adds the rounding bias or shifts left, the second shifts right and fixes a tie.
   logic signed [5:0]  shift_amount;
+  logic [5:0]         right_amount;
   logic [33:0]        rm_left;
-  logic [20:0]        rm_right;
-  logic [20:0]        rm_remainder;
-  logic [20:0]        rm_half;
-  logic [18:0]        rn_shifted;
+  logic               rn_left;
+  logic               rn_over;
+  logic [18:0]        rn_left_value;
+  logic [21:0]        rm_biased;
+  logic [4:0]         rn_right_amount;
 
   assign shift_amount = 6'(s) - 6'(signed'({2'b00, er}));
+  assign right_amount = 6'(-shift_amount);
+  assign rm_left = 34'(rm) << shift_amount[3:0];
+
+  always_ff @(posedge clk) begin
+    if (xn_early) begin
+      rn_left <= !shift_amount[5];
+      rn_over <= (rm_left[33:18] != '0);
+      rn_left_value <= rm_left[18:0];
+      rm_biased <= 22'(rm) + (22'd1 << (right_amount - 6'd1));
+      rn_right_amount <= 5'(right_amount);
+    end
+  end
+
+  function automatic logic [22:0] low_zero_prefix(input logic [21:0] value);
+    logic [22:0] prefix;
+    prefix[0] = 1'b1;
+    for (int index = 0; index < 22; index++) begin
+      prefix[index + 1] = prefix[index] & ~value[index];
+    end
+    return prefix;
+  endfunction
+
+  logic [21:0] rm_right;
+  logic [22:0] rm_low_zero;
+  logic [18:0] rn_shifted;
+
+  assign rm_right = rm_biased >> rn_right_amount;
+  assign rm_low_zero = low_zero_prefix(rm_biased);
 
   always_comb begin
-    rm_left = 34'(rm) << shift_amount[3:0];
-    rm_right = rm >> (-shift_amount);
-    rm_remainder = rm & ((21'd1 << (-shift_amount)) - 21'd1);
-    rm_half = 21'd1 << ((-shift_amount) - 6'sd1);
-    if (!shift_amount[5]) begin
-      rn_shifted = (rm_left[33:18] != '0) ? 19'h7ffff : rm_left[18:0];
+    if (rn_left) begin
+      rn_shifted = rn_over ? 19'h7ffff : rn_left_value;
     end else begin
-      if ((rm_remainder > rm_half) || ((rm_remainder == rm_half) && rm_right[0])) begin
-        rn_shifted = 19'(rm_right + 21'd1);
-      end else begin
-        rn_shifted = 19'(rm_right);
-      end
+      rn_shifted = {rm_right[18:1], rm_right[0] & ~rm_low_zero[rn_right_amount]};
     end
   end
 
@@ -132,15 +156,18 @@ module hqr_scale (
 
   // Half an LSB of each rounding is added here, and R_kk is formed from -P xn, since
   // rne(-v) = -rne(v).
+  // The negation is an inversion of both partial products and two added LSBs, so the
+  // sum stays one carry-save tree.
   logic signed [37:0] product_sum;
   logic signed [37:0] product_bias;
+  logic signed [37:0] negate_mask;
   logic [5:0]         rkk_shift;
   logic               product_negate;
 
   assign rkk_shift = 6'(6'sd18 + 6'(s_1));
   assign product_negate = partial_step[3] || partial_step[4];
-  assign product_bias = partial_step[0] ? 38'sd0
-                      : product_negate ? (38'sd1 <<< (rkk_shift - 6'd1)) : 38'sh20000;
+  assign negate_mask = product_negate ? '1 : '0;
+  assign product_bias = product_negate ? ((38'sd1 <<< (rkk_shift - 6'd1)) + 38'sd2) : 38'sh20000;
   assign product_sum = 38'(partial_low_q) + (38'(partial_high_q) <<< 10);
 
   logic        [36:0] d_4;
@@ -152,7 +179,7 @@ module hqr_scale (
       d_4 <= 37'(product_sum);
     end
     if (|partial_step[4:1]) begin
-      rounding_q <= product_bias + (product_negate ? -product_sum : product_sum);
+      rounding_q <= product_bias + (38'(partial_low_q) ^ negate_mask) + ((38'(partial_high_q) <<< 10) ^ negate_mask);
     end
   end
 
@@ -213,14 +240,15 @@ module hqr_scale (
     .rst_n (rst_n),
     .start (recip_start),
     .d     (d_4),
+    .zero  (zero_1),
     .done  (recip_done),
     .mb    (recip_mb),
     .eb    (recip_eb)
   );
 
   assign beta_valid = recip_done;
-  assign mb = zero_1 ? 18'd0 : recip_mb;
-  assign eb = zero_1 ? 3'd0 : recip_eb;
+  assign mb = recip_mb;
+  assign eb = recip_eb;
 
   // STEP CONTROL
   always_ff @(posedge clk) begin
@@ -276,22 +304,34 @@ module hqr_scale (
 
   assign scale_start = refl_beta_valid && wr_valid[next_tag] && !scale_busy[next_tag];
 
+  // wr * mb in two stages: three 24 x 6 partial products per part, then their sum.
   logic        m1_valid;
   logic        m1_tag;
   logic [2:0]  m1_eb;
-  logic signed [33:0] m1_re_low;
-  logic signed [33:0] m1_re_high;
-  logic signed [33:0] m1_im_low;
-  logic signed [33:0] m1_im_high;
+  logic signed [23:0] wr_re_sel;
+  logic signed [23:0] wr_im_sel;
+  logic [2:0][30:0]   re_partial;     // elements are signed products
+  logic [2:0][30:0]   im_partial;
+  logic [2:0][30:0]   m1_re;
+  logic [2:0][30:0]   m1_im;
+
+  assign wr_re_sel = wr_re[next_tag];
+  assign wr_im_sel = wr_im[next_tag];
+
+  for (genvar piece = 0; piece < 3; piece++) begin : g_piece
+    logic signed [6:0] mb_piece;
+
+    assign mb_piece = signed'({1'b0, refl_mb[6 * piece +: 6]});
+    assign re_partial[piece] = wr_re_sel * mb_piece;
+    assign im_partial[piece] = wr_im_sel * mb_piece;
+  end
 
   always_ff @(posedge clk) begin
     if (scale_start) begin
       m1_tag <= next_tag;
       m1_eb <= refl_eb;
-      m1_re_low <= wr_re[next_tag] * signed'({1'b0, refl_mb[8:0]});
-      m1_re_high <= wr_re[next_tag] * signed'({1'b0, refl_mb[17:9]});
-      m1_im_low <= wr_im[next_tag] * signed'({1'b0, refl_mb[8:0]});
-      m1_im_high <= wr_im[next_tag] * signed'({1'b0, refl_mb[17:9]});
+      m1_re <= re_partial;
+      m1_im <= im_partial;
     end
   end
 
@@ -308,8 +348,10 @@ module hqr_scale (
     if (m1_valid) begin
       m2_tag <= m1_tag;
       m2_eb <= m1_eb;
-      m2_re <= 43'(m1_re_low) + (43'(m1_re_high) <<< 9) + round_bias;
-      m2_im <= 43'(m1_im_low) + (43'(m1_im_high) <<< 9) + round_bias;
+      m2_re <= 43'(signed'(m1_re[0])) + (43'(signed'(m1_re[1])) <<< 6) + (43'(signed'(m1_re[2])) <<< 12)
+             + round_bias;
+      m2_im <= 43'(signed'(m1_im[0])) + (43'(signed'(m1_im[1])) <<< 6) + (43'(signed'(m1_im[2])) <<< 12)
+             + round_bias;
     end
   end
 

@@ -1,9 +1,10 @@
-// Integer square root, two restoring steps a cycle, fixed latency of nine cycles.
+// Integer square root, one radix-4 root digit a cycle, fixed latency of nine cycles.
 module hqr_sqrt (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
   input  logic [35:0] radicand,
+  output logic        early,            // two cycles before done
   output logic        last,             // final cycle, done follows
   output logic        done,
   output logic [17:0] root
@@ -15,33 +16,42 @@ module hqr_sqrt (
   logic [19:0] remainder;
   logic [17:0] partial;
 
-  // Returns the new remainder above the new partial root.
-  function automatic logic [37:0] root_step(input logic [19:0] rem_in, input logic [17:0] root_in,
-                                            input logic [1:0] bits);
-    logic [21:0] widened;
-    logic [21:0] trial;
-    widened = {rem_in, bits};
-    trial = {2'b00, root_in, 2'b01};
-    if (widened >= trial) begin
-      return {20'(widened - trial), root_in[16:0], 1'b1};
-    end
-    return {widened[19:0], root_in[16:0], 1'b0};
-  endfunction
-
+  // DIGIT SELECTION
+  // With root R and remainder r, the digit q takes 16r + b - q (8R + q), which is
+  // compared for q = 1, 2 and 3 in parallel.
   logic [19:0] rem_source;
   logic [17:0] root_source;
   logic [3:0]  bits_source;
-  logic [19:0] rem_middle;
-  logic [17:0] root_middle;
+  logic [24:0] base;
+  logic [24:0] trial_1;
+  logic [24:0] trial_2;
+  logic [24:0] trial_3;
   logic [19:0] rem_next;
   logic [17:0] root_next;
 
   assign rem_source = start ? 20'd0 : remainder;
   assign root_source = start ? 18'd0 : partial;
   assign bits_source = start ? radicand[35:32] : pending[31:28];
+  assign base = {1'b0, rem_source, bits_source};
+  assign trial_1 = base - {4'd0, root_source, 3'd1};
+  assign trial_2 = base - {3'd0, root_source, 4'd4};
+  assign trial_3 = base - {3'd0, root_source, 4'd0} - {4'd0, root_source, 3'd0} - 25'd9;
 
-  assign {rem_middle, root_middle} = root_step(rem_source, root_source, bits_source[3:2]);
-  assign {rem_next, root_next} = root_step(rem_middle, root_middle, bits_source[1:0]);
+  always_comb begin
+    if (!trial_3[24]) begin
+      rem_next = trial_3[19:0];
+      root_next = {root_source[15:0], 2'd3};
+    end else if (!trial_2[24]) begin
+      rem_next = trial_2[19:0];
+      root_next = {root_source[15:0], 2'd2};
+    end else if (!trial_1[24]) begin
+      rem_next = trial_1[19:0];
+      root_next = {root_source[15:0], 2'd1};
+    end else begin
+      rem_next = base[19:0];
+      root_next = {root_source[15:0], 2'd0};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -72,6 +82,7 @@ module hqr_sqrt (
   end
 
   assign root = partial;
+  assign early = busy && (count == 4'd7);
   assign last = busy && (count == 4'd8);
 
 endmodule

@@ -87,6 +87,7 @@ module arith_units_tb;
     .rst_n (rst_n),
     .start (recip_start),
     .d     (recip_d),
+    .zero  (1'b0),
     .done  (recip_done),
     .mb    (recip_mb),
     .eb    (recip_eb)
