@@ -4,6 +4,7 @@ module hqr_feeder
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        write_valid,
   input  logic        write_first,
   input  logic        write_last,
@@ -30,24 +31,30 @@ module hqr_feeder
   endfunction
 
   // WRITE FIFO
-  logic        fifo_first [FIFO_DEPTH];
-  logic        fifo_last [FIFO_DEPTH];
-  logic        fifo_abort [FIFO_DEPTH];
-  logic [3:0]  fifo_tag [FIFO_DEPTH];
-  logic [63:0] fifo_data [FIFO_DEPTH];
+  logic [70:0] fifo_entry [FIFO_DEPTH];       // first, last, abort, tag, data
   logic [2:0]  fifo_write;
   logic [2:0]  fifo_read;
   logic [3:0]  fifo_count;
   logic        pop;
 
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      fifo_first[fifo_write] <= write_first;
-      fifo_last[fifo_write] <= write_last;
-      fifo_abort[fifo_write] <= write_abort;
-      fifo_tag[fifo_write] <= write_tag;
-      fifo_data[fifo_write] <= write_data;
+  // Each entry has its own clock gate, open while reset is asserted.
+  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    hqr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((write_valid && fifo_write == 3'(e)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [70:0] entry;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {write_first, write_last, write_abort, write_tag, write_data};
     end
+
+    assign fifo_entry[e] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -73,12 +80,10 @@ module hqr_feeder
   logic        head_last;
   logic        head_abort;
   logic [3:0]  head_tag;
+  logic [63:0] head_data;
 
   assign head_valid = fifo_count != 4'd0;
-  assign head_first = fifo_first[fifo_read];
-  assign head_last = fifo_last[fifo_read];
-  assign head_abort = fifo_abort[fifo_read];
-  assign head_tag = fifo_tag[fifo_read];
+  assign {head_first, head_last, head_abort, head_tag, head_data} = fifo_entry[fifo_read];
 
   // SLOT STATE
   logic [SLOTS-1:0] slot_valid;               // committed
@@ -133,7 +138,7 @@ module hqr_feeder
     .enable (read_now | write_now),
     .write  (~read_now),
     .addr   (read_now ? read_address : write_address),
-    .wdata  (fifo_data[fifo_read]),
+    .wdata  (head_data),
     .rdata  (sram_rdata)
   );
 

@@ -62,9 +62,7 @@ module hqr_refl_store
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid) begin
-      request_word <= read_word;
-    end
+    request_word <= read_word;
   end
 
   // SRAM

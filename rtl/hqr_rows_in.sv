@@ -6,6 +6,7 @@ module hqr_rows_in
   input  logic               rst_n,
   input  logic               rst_n_port,
   input  logic               rst_n_first,
+  input  logic               scan_en,
   input  logic               rows_tvalid,
   output logic               rows_tready,
   input  logic [127:0]       rows_tdata,
@@ -49,22 +50,29 @@ module hqr_rows_in
   end
 
   // SKID BUFFER
-  logic [127:0] skid_data [SKID_DEPTH];
-  logic         skid_last [SKID_DEPTH];
-  logic [2:0]   skid_dest [SKID_DEPTH];
-  logic [3:0]   skid_user [SKID_DEPTH];
+  logic [135:0] skid_entry [SKID_DEPTH];   // last, dest, user, data
   logic [1:0]   skid_write;
   logic [1:0]   skid_read;
   logic [2:0]   skid_count;
   logic         skid_pop;
 
-  always_ff @(posedge clk) begin
-    if (port_valid) begin
-      skid_data[skid_write] <= port_data;
-      skid_last[skid_write] <= port_last;
-      skid_dest[skid_write] <= port_dest;
-      skid_user[skid_write] <= port_user;
+  for (genvar e = 0; e < SKID_DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    hqr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((port_valid && skid_write == 2'(e)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [135:0] entry;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {port_last, port_dest, port_user, port_data};
     end
+
+    assign skid_entry[e] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -96,6 +104,8 @@ module hqr_rows_in
   logic         head_valid;
   logic [127:0] head_data;
   logic         head_last;
+  logic [2:0]   head_dest;
+  logic [3:0]   head_user;
   logic         phase;         // second word of the head beat
   logic [4:0]   beat_index;
   logic [2:0]   packet_dest;
@@ -110,10 +120,9 @@ module hqr_rows_in
   logic         send_abort;
 
   assign head_valid = skid_count != 3'd0;
-  assign head_data = skid_data[skid_read];
-  assign head_last = skid_last[skid_read];
-  assign dest = (beat_index == 5'd0) ? skid_dest[skid_read] : packet_dest;
-  assign tag = (beat_index == 5'd0) ? skid_user[skid_read] : packet_tag;
+  assign {head_last, head_dest, head_user, head_data} = skid_entry[skid_read];
+  assign dest = (beat_index == 5'd0) ? head_dest : packet_dest;
+  assign tag = (beat_index == 5'd0) ? head_user : packet_tag;
   assign credit_ok = credit[dest] != 4'd0;
 
   // A TLAST on beat 0 has sent nothing yet and is dropped here. A framing error
@@ -192,14 +201,12 @@ module hqr_rows_in
   end
 
   always_ff @(posedge clk) begin
-    if (send) begin
-      centre_dest <= dest;
-      centre_first <= ~phase & (beat_index == 5'd0);
-      centre_last <= phase & (beat_index == LAST_BEAT);
-      centre_abort <= bad_beat;
-      centre_tag <= tag;
-      centre_data <= phase ? head_data[127:64] : head_data[63:0];
-    end
+    centre_dest <= dest;
+    centre_first <= ~phase & (beat_index == 5'd0);
+    centre_last <= phase & (beat_index == LAST_BEAT);
+    centre_abort <= bad_beat;
+    centre_tag <= tag;
+    centre_data <= phase ? head_data[127:64] : head_data[63:0];
   end
 
   logic [3:0]       stage_valid;   // west inner, west outer, east inner, east outer

@@ -292,6 +292,7 @@ module hqr_top
     .rst_n         (rst_n_core),
     .rst_n_port    (rst_n),
     .rst_n_first   (rst_n_first),
+    .scan_en       (scan_en),
     .rows_tvalid   (rows_tvalid),
     .rows_tready   (rows_tready),
     .rows_tdata    (rows_tdata),
@@ -312,6 +313,7 @@ module hqr_top
     hqr_feeder u_feeder (
       .clk           (clk),
       .rst_n         (rst_n_core),
+      .scan_en       (scan_en),
       .write_valid   (feed_valid[n]),
       .write_first   (feed_first[n]),
       .write_last    (feed_last[n]),

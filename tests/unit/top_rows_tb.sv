@@ -49,6 +49,7 @@ module top_rows_tb;
     .rst_n         (rst_n_core),
     .rst_n_port    (rst_n),
     .rst_n_first   (rst_n_first),
+    .scan_en       (1'b0),
     .rows_tvalid   (rows_tvalid),
     .rows_tready   (rows_tready),
     .rows_tdata    (rows_tdata),
@@ -69,6 +70,7 @@ module top_rows_tb;
     hqr_feeder u_feeder (
       .clk           (clk),
       .rst_n         (rst_n_core),
+      .scan_en       (1'b0),
       .write_valid   (feed_valid[n]),
       .write_first   (feed_first[n]),
       .write_last    (feed_last[n]),
