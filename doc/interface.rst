@@ -90,15 +90,19 @@ Channel rows
 The rows input is an AXI4-Stream slave. A packet carries one node's rows for
 one job: 18 beats, TLAST on the last, ``rows_tdest`` the node and
 ``rows_tuser`` the job number, both taken from the first beat. Packets are not
-interleaved. ``rows_tready`` is registered and is low while ``rst_n`` is low.
+interleaved. ``rows_tready`` is registered. It is low from the cycle after
+``rst_n`` is first sampled low until the reset has ended, and a beat taken in
+that first cycle is abandoned.
 
 - The stream sustains one beat every two cycles into one feeder. It stalls
   while the head packet's feeder has no credit, and so does every packet
   behind it.
 - A TLAST before beat 17, or none on beat 17, drops the packet and sets
   ``STATUS.rows_framing``. The next beat starts a new packet.
-- A packet is committed once its last word is in the SRAM. A packet that finds
-  no free slot is dropped and sets ``STATUS.rows_overflow``.
+- A packet is committed once its last word is in the SRAM. A packet replaces
+  a committed slot with the same job number. A packet that finds no free slot
+  is dropped and sets ``STATUS.rows_overflow``, except that a packet waits in
+  the feeder's FIFO while the slot being served is still read.
 - The source must send node n's packet for job j after node n has started job
   j-7 and early enough to commit before node n starts job j.
 
@@ -113,11 +117,13 @@ Feeder state at ``rows_start``           Outcome
 =======================================  ===================================
 committed slot with number j             its 36 words are returned, the slot
                                          is freed
-committed slots 1 to 6 jobs before j     discarded, ``STALE`` bit n set
+committed slots 1 to 5 jobs before j     discarded, ``STALE`` bit n set
 (modulo 12)
 no committed slot with number j          36 zero words are returned,
 (including a packet still being          ``UNDERRUN`` bit n set
 written)
+packet for job j that commits after      discarded at once, ``STALE`` bit n
+node n started job j                     set
 =======================================  ===================================
 
 Node reads of the SRAM have priority over stream writes: a write waits in the
@@ -133,16 +139,17 @@ A request is accepted in a cycle in which ``refl_req_valid`` and
 plan. Words 240 to 255 read as zero. Each accepted request returns one
 response, in request order, with ``refl_rsp_valid`` high for one cycle, no
 sooner than ``REFL_RSP_LATENCY`` = 5 cycles after acceptance.
-``refl_req_ready`` is registered and is low while ``rst_n`` is low.
+``refl_req_ready`` is registered. It is low from the cycle after ``rst_n``
+is first sampled low until the reset has ended.
 
 =======================================  ===================================
 Contention                               Outcome
 =======================================  ===================================
-node n writes store n in the cycle a     the write goes first, the read waits
-read of store n would issue              and returns the new word
+a read of store n meets a write by        the read, and every request accepted
+node n                                   after it, is issued again; it returns
+                                         the new word
 read of a word that node n writes later  the old word
-requests to different stores             each waits only for its own store,
-                                         responses keep request order
+requests to different stores             responses keep request order
 =======================================  ===================================
 
 The read window of each store is given in the plan. Node n writes its 40 words
@@ -255,3 +262,8 @@ With the job's first beat present on ``chain_in`` in cycle t:
 
 The next job's first beat may come ``JOB_INTERVAL`` cycles after t, while
 the previous job is still streaming out.
+
+At the top, a beat present on ``chain_in`` in cycle t is present at node 0's
+input in cycle t+3, node n+1 sees node n's output in the same cycle as node
+n drives it, and node 7's output is present on ``chain_out`` one cycle later.
+A job's first beat therefore leaves the chip 8 L + 4 cycles after it arrived.

@@ -315,10 +315,13 @@ Rows stream and feeders
 - The source sends node n's packet for job j after node n has started job j-7
   and early enough to commit before node n starts job j.
 - At job start the feeder serves the committed slot whose number matches
-  ``rows_tag`` and frees it. Committed slots whose number lies 1 to 6 jobs
+  ``rows_tag`` and frees it. Committed slots whose number lies 1 to 5 jobs
   before ``rows_tag`` (modulo 12) are discarded and set the node's bit in
-  ``STALE``. If no slot matches, the feeder returns zero words, the node runs
-  on them, and the node's bit in ``UNDERRUN`` is set. A late or lost packet
+  ``STALE``. The window stops at 5 because the source may already have sent
+  the packet for job j+6, whose number equals that of job j-6. If no slot
+  matches, the feeder returns zero words, the node runs on them, and the
+  node's bit in ``UNDERRUN`` is set. A packet that commits after its job has
+  started is discarded at once and sets ``STALE``. A late or lost packet
   therefore costs one job.
 
 Reflector stores and read port
