@@ -85,28 +85,15 @@ module hqr_lanes
   logic [1:0]         acc_done;
   logic [1:0][LANES-1:0] term_take;
 
-  always_comb begin
-    for (int tag = 0; tag < 2; tag++) begin
-      acc_clear[tag] = 1'b0;
-      acc_done[tag] = 1'b0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        term_take[tag][lane] = term_valid[lane] && (term_tag[lane] == tag[0]);
-        if (term_take[tag][lane] && term_first[lane]) begin
-          acc_clear[tag] = 1'b1;
-        end
-        if (term_take[tag][lane] && term_last[lane]) begin
-          acc_done[tag] = 1'b1;
-        end
-      end
-    end
-  end
-
   for (genvar tag = 0; tag < 2; tag++) begin : g_acc
     logic signed [39:0] base_re;
     logic signed [39:0] base_im;
     logic signed [LANES-1:0][39:0] add_re;
     logic signed [LANES-1:0][39:0] add_im;
 
+    assign term_take[tag] = term_valid & (tag[0] ? term_tag : ~term_tag);
+    assign acc_clear[tag] = |(term_take[tag] & term_first);
+    assign acc_done[tag] = |(term_take[tag] & term_last);
     assign base_re = acc_clear[tag] ? 40'sd0 : acc_re[tag];
     assign base_im = acc_clear[tag] ? 40'sd0 : acc_im[tag];
 

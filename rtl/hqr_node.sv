@@ -265,9 +265,9 @@ module hqr_node
   logic signed [39:0] dot_im;
   logic [17:0]        refl_mb;
   logic [2:0]         refl_eb;
-  logic               beta_now;
-  logic [17:0]        now_mb;
-  logic [2:0]         now_eb;
+  logic               beta_soon;
+  logic [17:0]        mb_soon;
+  logic [2:0]         eb_soon;
   logic [1:0][31:0]   scale_s;
 
   hqr_scale u_scale (
@@ -286,6 +286,9 @@ module hqr_node
     .v0              (v0),
     .rkk_valid       (rkk_valid),
     .rkk             (rkk),
+    .beta_soon       (beta_soon),
+    .mb_soon         (mb_soon),
+    .eb_soon         (eb_soon),
     .beta_valid      (beta_valid),
     .mb              (mb),
     .eb              (eb),
@@ -293,9 +296,9 @@ module hqr_node
     .dot_tag         (dot_tag),
     .dot_re          (dot_re),
     .dot_im          (dot_im),
-    .refl_beta_valid (beta_now),
-    .refl_mb         (now_mb),
-    .refl_eb         (now_eb),
+    .refl_beta_valid (beta_ready),
+    .refl_mb         (refl_mb),
+    .refl_eb         (refl_eb),
     .scale_clear     (scale_clear),
     .scale_s         (scale_s),
     .scale_valid     (scale_valid)
@@ -322,6 +325,9 @@ module hqr_node
     .s             (s),
     .pivot_valid   (pivot_valid),
     .v0            (v0),
+    .beta_soon     (beta_soon),
+    .mb_soon       (mb_soon),
+    .eb_soon       (eb_soon),
     .beta_valid    (beta_valid),
     .mb            (mb),
     .eb            (eb),
@@ -329,9 +335,7 @@ module hqr_node
     .antenna_ready (antenna_ready),
     .v0_ready      (v0_ready),
     .beta_ready    (beta_ready),
-    .beta_now      (beta_now),
-    .now_mb        (now_mb),
-    .now_eb        (now_eb),
+
     .v0_load       (v0_load),
     .refl_mb       (refl_mb),
     .refl_eb       (refl_eb),

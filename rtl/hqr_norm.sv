@@ -64,9 +64,12 @@ module hqr_norm (
   // The injection of R_kk for the column sum takes the read port from the CORDIC.
   assign pivot_column = in_first ? table_column : cordic_column;
 
-  assign table_rm = rm_table[table_column];
-  assign table_er = er_table[table_column];
-  assign table_phasor = phasor_table[table_column];
+  // The selected entry is registered, a cycle behind a table write or a column change.
+  always_ff @(posedge clk) begin
+    table_rm <= rm_table[table_column];
+    table_er <= er_table[table_column];
+    table_phasor <= phasor_table[table_column];
+  end
 
   // SQUARES INPUT REGISTER
   logic [1:0]       sq_valid;

@@ -5,6 +5,9 @@ module hqr_recip (
   input  logic        start,
   input  logic [36:0] d,               // in [2^34, 2^37) unless zero
   input  logic        zero,            // zero column: mb and eb are zero
+  output logic        final_step,       // last cycle: mb_final and eb_final are the result
+  output logic [17:0] mb_final,
+  output logic [2:0]  eb_final,
   output logic        done,
   output logic [17:0] mb,
   output logic [2:0]  eb
@@ -100,22 +103,29 @@ module hqr_recip (
     end else if (busy) begin
       remainder <= rem_next;
       if (count == 4'd8) begin
-        if (zero) begin
-          quotient <= '0;
-          eb_held <= '0;
-        end else if (power_of_two) begin
-          quotient <= 18'h20000;
-          eb_held <= eb_held - 3'd1;
-        end else begin
-          quotient <= {quotient[16:0], digit[1]};
-        end
+        quotient <= mb_final;
+        eb_held <= eb_final;
       end else begin
         quotient <= {quotient[15:0], digit};
       end
     end
   end
 
-  // The last step writes the result in its final form, so the outputs are registers.
+  // The last step writes the result in its final form, so mb and eb are registers.
+  always_comb begin
+    if (zero) begin
+      mb_final = '0;
+      eb_final = '0;
+    end else if (power_of_two) begin
+      mb_final = 18'h20000;
+      eb_final = eb_held - 3'd1;
+    end else begin
+      mb_final = {quotient[16:0], digit[1]};
+      eb_final = eb_held;
+    end
+  end
+
+  assign final_step = busy && (count == 4'd8);
   assign mb = quotient;
   assign eb = eb_held;
 

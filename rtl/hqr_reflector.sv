@@ -23,6 +23,9 @@ module hqr_reflector
   input  logic signed [4:0]       s,
   input  logic                    pivot_valid,
   input  logic [31:0]             v0,
+  input  logic                    beta_soon,
+  input  logic [17:0]             mb_soon,
+  input  logic [2:0]              eb_soon,
   input  logic                    beta_valid,
   input  logic [17:0]             mb,
   input  logic [2:0]              eb,
@@ -32,9 +35,6 @@ module hqr_reflector
   output logic [3:0]              antenna_ready,   // one bit per antenna pair
   output logic                    v0_ready,
   output logic                    beta_ready,
-  output logic                    beta_now,        // mb and eb of the current reflection this cycle
-  output logic [17:0]             now_mb,
-  output logic [2:0]              now_eb,
   output logic                    v0_load,         // v0' taken, the new R_kk can be written
   output logic [17:0]             refl_mb,
   output logic [2:0]              refl_eb,
@@ -69,15 +69,16 @@ module hqr_reflector
   logic shift_busy;
   logic [1:0] shift_pair;
   logic v0_take;
-  logic beta_take;
+  logic beta_early;
+  logic beta_late;
 
   // A result is taken in the cycle it arrives when its reflection is already current.
   assign shift_start = (s_valid || s_pending) && !shift_started;
   assign v0_take = (pivot_valid || pivot_pending) && !v0_ready;
-  assign beta_take = (beta_valid || beta_pending) && !beta_ready;
-  assign beta_now = beta_ready || beta_take;
-  assign now_mb = beta_ready ? refl_mb : mb;
-  assign now_eb = beta_ready ? refl_eb : eb;
+  // mb and eb are taken from the reciprocal's last step when their reflection is
+  // current by then, so the s' multiplier always reads the reflector's registers.
+  assign beta_early = beta_soon && (!beta_ready || boundary);
+  assign beta_late = beta_pending && !beta_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_start) begin
@@ -95,9 +96,9 @@ module hqr_reflector
       end else if (pivot_valid) begin
         pivot_pending <= 1'b1;
       end
-      if (beta_take) begin
+      if (beta_late) begin
         beta_pending <= 1'b0;
-      end else if (beta_valid) begin
+      end else if (beta_soon && !beta_early) begin
         beta_pending <= 1'b1;
       end
     end
@@ -169,7 +170,10 @@ module hqr_reflector
     if (v0_take) begin
       refl_v[0] <= v0;
     end
-    if (beta_take) begin
+    if (beta_early) begin
+      refl_mb <= mb_soon;
+      refl_eb <= eb_soon;
+    end else if (beta_late) begin
       refl_mb <= mb;
       refl_eb <= eb;
     end
@@ -179,14 +183,20 @@ module hqr_reflector
   always_ff @(posedge clk) begin
     if (!rst_n || job_start || boundary) begin
       v0_ready <= 1'b0;
+    end else if (v0_take) begin
+      v0_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || job_start) begin
       beta_ready <= 1'b0;
-    end else begin
-      if (v0_take) begin
-        v0_ready <= 1'b1;
-      end
-      if (beta_take) begin
-        beta_ready <= 1'b1;
-      end
+    end else if (beta_early) begin
+      beta_ready <= 1'b1;
+    end else if (boundary) begin
+      beta_ready <= 1'b0;
+    end else if (beta_late) begin
+      beta_ready <= 1'b1;
     end
   end
 

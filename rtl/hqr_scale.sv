@@ -19,6 +19,9 @@ module hqr_scale (
   output logic [31:0]        v0,
   output logic               rkk_valid,        // one cycle, rkk holds until the next column
   output logic [31:0]        rkk,
+  output logic               beta_soon,        // one cycle before beta_valid, with mb_soon and eb_soon
+  output logic [17:0]        mb_soon,
+  output logic [2:0]         eb_soon,
   output logic               beta_valid,       // one cycle, mb and eb hold until the next column
   output logic [17:0]        mb,
   output logic [2:0]         eb,
@@ -28,7 +31,7 @@ module hqr_scale (
   input  logic               dot_tag,
   input  logic signed [39:0] dot_re,
   input  logic signed [39:0] dot_im,
-  input  logic               refl_beta_valid,  // the current reflection's mb and eb are available
+  input  logic               refl_beta_valid,  // the current reflection's mb and eb are in the reflector
   input  logic [17:0]        refl_mb,
   input  logic [2:0]         refl_eb,
   input  logic [1:0]         scale_clear,
@@ -88,6 +91,7 @@ module hqr_scale (
 
   logic [18:0]        rn_raw;
   logic signed [4:0]  s_1;
+  logic signed [37:0] rkk_bias;       // half an LSB of the R_kk rounding, and 2 for its negation
   logic               zero_1;
   logic signed [15:0] phasor_real;
   logic signed [15:0] phasor_imag;
@@ -96,6 +100,7 @@ module hqr_scale (
     if (xn_soon) begin
       rn_raw <= rn_shifted;
       s_1 <= s;
+      rkk_bias <= (38'sd1 <<< (6'sd17 + 6'(s))) + 38'sd2;
       zero_1 <= zero;
       phasor_real <= phasor[15:0];
       phasor_imag <= phasor[31:16];
@@ -103,13 +108,42 @@ module hqr_scale (
   end
 
   // STAGE 2: CLAMP AND SUM
-  logic [18:0] sum_2;
-  logic [17:0] xn_2;
+  // The multiplier's operands are registers, loaded a cycle ahead: xn and xn + rn with xn,
+  // then the pivot phasor's parts with xn + rn and with xn.
+  localparam int PRODUCTS = 5;
+
+  logic [18:0]         sum_2;
+  logic [17:0]         xn_2;
+  logic [18:0]         sum_now;
+  logic [PRODUCTS-1:0] product_step;      // one-hot: d, v0 real, v0 imaginary, rkk real, rkk imaginary
+  logic signed [18:0]  mul_a;
+  logic [18:0]         mul_b;
+
+  assign sum_now = 19'(xn) + ((rn_raw > 19'(xn)) ? 19'(xn) : rn_raw);
 
   always_ff @(posedge clk) begin
     if (xn_valid) begin
-      sum_2 <= 19'(xn) + ((rn_raw > 19'(xn)) ? 19'(xn) : rn_raw);
+      sum_2 <= sum_now;
       xn_2 <= xn;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (xn_valid) begin
+      mul_a <= 19'(xn);
+      mul_b <= sum_now;
+    end else if (product_step[0]) begin
+      mul_a <= 19'(phasor_real);
+      mul_b <= sum_2;
+    end else if (product_step[1]) begin
+      mul_a <= 19'(phasor_imag);
+      mul_b <= sum_2;
+    end else if (product_step[2]) begin
+      mul_a <= 19'(phasor_real);
+      mul_b <= 19'(xn_2);
+    end else if (product_step[3]) begin
+      mul_a <= 19'(phasor_imag);
+      mul_b <= 19'(xn_2);
     end
   end
 
@@ -118,26 +152,6 @@ module hqr_scale (
   // on consecutive cycles. It is split on the 10 low bits of its unsigned operand, with
   // the partial products in the first stage and their sum, the rounding bias and the
   // sign of R_kk in the second.
-  localparam int PRODUCTS = 5;
-
-  logic [PRODUCTS-1:0] product_step;      // one-hot: d, v0 real, v0 imaginary, rkk real, rkk imaginary
-  logic signed [18:0]  mul_a;
-  logic [18:0]         mul_b;
-
-  always_comb begin
-    mul_a = 19'(xn_2);
-    mul_b = sum_2;
-    if (product_step[1] || product_step[3]) begin
-      mul_a = 19'(phasor_real);
-    end
-    if (product_step[2] || product_step[4]) begin
-      mul_a = 19'(phasor_imag);
-    end
-    if (product_step[3] || product_step[4]) begin
-      mul_b = 19'(xn_2);
-    end
-  end
-
   logic signed [29:0] partial_low;
   logic signed [28:0] partial_high;
   logic signed [29:0] partial_low_q;
@@ -167,7 +181,7 @@ module hqr_scale (
   assign rkk_shift = 6'(6'sd18 + 6'(s_1));
   assign product_negate = partial_step[3] || partial_step[4];
   assign negate_mask = product_negate ? '1 : '0;
-  assign product_bias = product_negate ? ((38'sd1 <<< (rkk_shift - 6'd1)) + 38'sd2) : 38'sh20000;
+  assign product_bias = product_negate ? rkk_bias : 38'sh20000;
   assign product_sum = 38'(partial_low_q) + (38'(partial_high_q) <<< 10);
 
   logic        [36:0] d_4;
@@ -241,6 +255,9 @@ module hqr_scale (
     .start (recip_start),
     .d     (d_4),
     .zero  (zero_1),
+    .final_step (beta_soon),
+    .mb_final   (mb_soon),
+    .eb_final   (eb_soon),
     .done  (recip_done),
     .mb    (recip_mb),
     .eb    (recip_eb)
