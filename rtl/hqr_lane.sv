@@ -22,8 +22,7 @@ module hqr_lane (
   input  logic [1:0][31:0]  scale_s,
 
   // DOT PRODUCT TERM
-  output logic              term_valid,
-  output logic              term_tag,
+  output logic [1:0]        term_take,         // dot product term for accumulator 0 or 1
   output logic              term_first,
   output logic              term_last,
   output logic signed [33:0] term_re,
@@ -203,8 +202,8 @@ module hqr_lane (
                   - (34'(mul_ir_high) <<< 8) - 34'(mul_ir_low);
 
   logic               sum_valid;
+  logic [1:0]         sum_take;
   logic               sum_dot;
-  logic               sum_tag;
   logic               sum_first;
   logic               sum_last;
   logic               sum_norm;
@@ -216,14 +215,15 @@ module hqr_lane (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
+      sum_take <= '0;
     end else begin
       sum_valid <= mul_valid;
+      sum_take <= {mul_valid & mul_dot & mul_tag, mul_valid & mul_dot & ~mul_tag};
     end
   end
 
   always_ff @(posedge clk) begin
     sum_dot <= mul_dot;
-    sum_tag <= mul_tag;
     sum_first <= mul_first;
     sum_last <= mul_last;
     sum_norm <= mul_norm;
@@ -248,8 +248,7 @@ module hqr_lane (
     return rounded;
   endfunction
 
-  assign term_valid = sum_valid & sum_dot;
-  assign term_tag = sum_tag;
+  assign term_take = sum_take;
   assign term_first = sum_first;
   assign term_last = sum_last;
   assign term_re = sum_real_q;

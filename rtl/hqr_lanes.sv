@@ -35,8 +35,7 @@ module hqr_lanes
   output logic signed [39:0]            dot_im
 );
 
-  logic [LANES-1:0]              term_valid;
-  logic [LANES-1:0]              term_tag;
+  logic [LANES-1:0][1:0]         term_take_lane;
   logic [LANES-1:0]              term_first;
   logic [LANES-1:0]              term_last;
   logic [LANES-1:0][33:0]        term_re;
@@ -61,8 +60,7 @@ module hqr_lanes
       .entry       (entry[lane]),
       .refl_v      (refl_v),
       .scale_s     (scale_s),
-      .term_valid  (term_valid[lane]),
-      .term_tag    (term_tag[lane]),
+      .term_take   (term_take_lane[lane]),
       .term_first  (term_first[lane]),
       .term_last   (term_last[lane]),
       .term_re     (term_re[lane]),
@@ -91,7 +89,9 @@ module hqr_lanes
     logic signed [LANES-1:0][39:0] add_re;
     logic signed [LANES-1:0][39:0] add_im;
 
-    assign term_take[tag] = term_valid & (tag[0] ? term_tag : ~term_tag);
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_take
+      assign term_take[tag][lane] = term_take_lane[lane][tag];
+    end
     assign acc_clear[tag] = |(term_take[tag] & term_first);
     assign acc_done[tag] = |(term_take[tag] & term_last);
     assign base_re = acc_clear[tag] ? 40'sd0 : acc_re[tag];

@@ -132,9 +132,8 @@ module hqr_norm (
     end
   end
 
-  // SUM AND ACCUMULATE
+  // SUM
   logic [33:0] square_sum;
-  logic [35:0] sigma2;
 
   always_comb begin
     square_sum = '0;
@@ -143,13 +142,36 @@ module hqr_norm (
     end
   end
 
+  logic        sum_valid;
+  logic        sum_first;
+  logic        sum_last;
+  logic [33:0] sum_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+      sum_first <= 1'b0;
+      sum_last <= 1'b0;
+    end else begin
+      sum_valid <= prod_valid;
+      sum_first <= prod_first;
+      sum_last <= prod_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_q <= square_sum;
+  end
+
+  // ACCUMULATE
+  logic [35:0] sigma2;
   logic        sigma2_done;
 
   always_ff @(posedge clk) begin
-    if (prod_first) begin
-      sigma2 <= 36'(prod_valid ? square_sum : 34'd0);
-    end else if (prod_valid) begin
-      sigma2 <= sigma2 + 36'(square_sum);
+    if (sum_first) begin
+      sigma2 <= 36'(sum_valid ? sum_q : 34'd0);
+    end else if (sum_valid) begin
+      sigma2 <= sigma2 + 36'(sum_q);
     end
   end
 
@@ -157,7 +179,7 @@ module hqr_norm (
     if (!rst_n) begin
       sigma2_done <= 1'b0;
     end else begin
-      sigma2_done <= prod_last;
+      sigma2_done <= sum_last;
     end
   end
 
