@@ -15,7 +15,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* SDFL*
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
-  HQR_DESIGN_JSON=$($(1)_JSON) DONT_USE_CELLS='$(DONT_USE)'
+  HQR_DESIGN_JSON=$($(1)_JSON) HQR_NODE_VIEWS=$(views) DONT_USE_CELLS='$(DONT_USE)'
 results = $(WORK_HOME)/results/asap7/$(1)/base
 reports = $(WORK_HOME)/reports/asap7/$(1)/base
 objects = $(WORK_HOME)/objects/asap7/$(1)/base
@@ -28,15 +28,16 @@ all: hqr_node-final hqr_top-final
 # reruns only when that hash changes.
 synth_inputs = $$(shell $(PYTHON) flow/scripts/design_files.py $$($(1)_JSON)) $$($(1)_JSON) \
   flow/scripts/synth.tcl constraints/$(1)/*.sdc flow/common.mk\#SYNTHESIS flow/$(1)/config.mk\#SYNTHESIS
-floorplan_inputs = flow/scripts/tile_plan.py flow/scripts/scan_swap.tcl $$(wildcard flow/$(1)/floorplan.tcl \
-  flow/$(1)/pins.tcl flow/$(1)/pdn.tcl) flow/common.mk\#FLOORPLAN flow/$(1)/config.mk\#FLOORPLAN
+floorplan_inputs = flow/scripts/tile_plan.py flow/scripts/top_plan.py flow/scripts/place_pins.tcl \
+  flow/scripts/scan_swap.tcl $$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl) \
+  flow/common.mk\#FLOORPLAN flow/$(1)/config.mk\#FLOORPLAN
 place_inputs = flow/scripts/scan_stitch.tcl flow/scripts/slots.py $$(wildcard flow/$(1)/slots.tcl \
-  flow/$(1)/release_slots.tcl flow/$(1)/slot_report.tcl) flow/common.mk\#PLACEMENT flow/$(1)/config.mk\#PLACEMENT
+  flow/$(1)/global_place.tcl flow/$(1)/detail_place.tcl) flow/common.mk\#PLACEMENT flow/$(1)/config.mk\#PLACEMENT
 cts_inputs = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/vt_mix.tcl \
   flow/common.mk\#CTS flow/$(1)/config.mk\#CTS
 route_inputs = flow/common.mk\#ROUTING flow/$(1)/config.mk\#ROUTING
 final_inputs = flow/common.mk\#FINISH flow/$(1)/config.mk\#FINISH
-common_inputs = flow/common.mk\#COMMON flow/$(1)/config.mk\#COMMON Makefile
+common_inputs = flow/common.mk\#COMMON flow/$(1)/config.mk\#COMMON
 
 synth_result = 1_synth.odb
 floorplan_result = 2_floorplan.odb
@@ -52,11 +53,30 @@ cts_steps = do-cts
 route_steps = do-route
 final_steps = do-finish
 
+# TILE VIEWS
+# The top reads the tile as a macro, one Liberty view per corner, each written
+# in a session of its own. Hand-off views come from the final database; an
+# earlier stage (HQR_NODE_VIEW_STAGE=3_place) lets the top start sooner.
+HQR_NODE_VIEW_STAGE ?= 6_final
+views ?= build/views/hqr_node
+node_views := $(views)/hqr_node.lef $(views)/hqr_node_slow.lib $(views)/hqr_node_fast.lib
+
+$(views)/hqr_node.lef: $(call results,hqr_node)/$(HQR_NODE_VIEW_STAGE).odb flow/scripts/views.tcl constraints/hqr_node/*.sdc
+	$(call orfs,hqr_node) run RUN_SCRIPT=flow/scripts/views.tcl HQR_VIEW_CORNER=slow \
+	  HQR_VIEW_STAGE=$(HQR_NODE_VIEW_STAGE) HQR_VIEWS_DIR=$(views)
+	$(call orfs,hqr_node) run RUN_SCRIPT=flow/scripts/views.tcl HQR_VIEW_CORNER=fast \
+	  HQR_VIEW_STAGE=$(HQR_NODE_VIEW_STAGE) HQR_VIEWS_DIR=$(views)
+$(views)/hqr_node_slow.lib $(views)/hqr_node_fast.lib: $(views)/hqr_node.lef
+
+.PHONY: hqr_node-views
+hqr_node-views: $(views)/hqr_node.lef
+hqr_top_synth_inputs := $(node_views)
+
 # $(1) level, $(2) stage, $(3) stage before
 define stage_rules
-$(STAMPS)/$(1)/$(2): $(if $(3),$(STAMPS)/$(1)/$(3)) FORCE
+$(STAMPS)/$(1)/$(2): $(if $(3),$(STAMPS)/$(1)/$(3)) $($(1)_$(2)_inputs) FORCE
 	@$(PYTHON) flow/scripts/stamp.py $$@ $(if $(3),--after $(STAMPS)/$(1)/$(3)) \
-	  --var 'DONT_USE=$(DONT_USE)' $(call common_inputs,$(1)) $(call $(2)_inputs,$(1))
+	  --var 'DONT_USE=$(DONT_USE)' $(call common_inputs,$(1)) $(call $(2)_inputs,$(1)) $($(1)_$(2)_inputs)
 
 $(call results,$(1))/$($(2)_result): $(STAMPS)/$(1)/$(2) $(if $(3),$(call results,$(1))/$($(3)_result))
 	$(call orfs,$(1)) $($(2)_steps)
@@ -78,10 +98,19 @@ $(foreach level,$(LEVELS),\
 ci-place: $(call results,hqr_node)/$(place_result)
 	$(call orfs,hqr_node) run RUN_SCRIPT=flow/scripts/ci_check.tcl HQR_CHECK_ODB=3_3_place_gp.odb
 
-check-floorplan: $(call results,hqr_node)/$(place_result)
-	$(PYTHON) flow/scripts/check_floorplan.py --level hqr_node \
-	  --odb $(call results,hqr_node)/$(place_result) --config flow/hqr_node/config.mk \
-	  --chains $(call reports,hqr_node)/scan_chains.json --slots $(call reports,hqr_node)/slots.rpt
+check-floorplan: check-floorplan-hqr_node
+
+check-floorplan-%: $(WORK_HOME)/results/asap7/%/base/$(place_result)
+	openroad -no_splash -exit -python flow/scripts/check_floorplan.py --level $* \
+	  --odb $(call results,$*)/$(place_result) --config flow/$*/config.mk \
+	  --chains $(call reports,$*)/scan_chains.json $(if $(filter hqr_node,$*),--slots $(call reports,$*)/slots.rpt)
+
+# TIMING TRIAGE
+# The worst setup paths at the slow corner, by unit and logic depth.
+PATHS_STAGE ?= 3_place
+paths-%: $(WORK_HOME)/results/asap7/%/base/$(place_result)
+	$(call orfs,$*) run RUN_SCRIPT=flow/scripts/worst_paths.tcl \
+	  HQR_CHECK_ODB=$(PATHS_STAGE).odb HQR_CHECK_SDC=$(PATHS_STAGE).sdc
 
 clean:
 	rm -rf $(WORK_HOME) $(STAMPS)

@@ -21,6 +21,9 @@ export ABC_AREA = 0
 export SYNTH_SCRIPT = $(HQR_SCRIPTS)/synth.tcl
 
 # FLOORPLAN
+# The timing repair that ORFS runs on the bare netlist, without wires, is
+# slow and undone by placement; the synthesis buffers go instead.
+export REMOVE_ABC_BUFFERS = 1
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export POST_FLOORPLAN_TCL = $(HQR_SCRIPTS)/scan_swap.tcl
 export HQR_SCAN_CELL = SDFHx1_ASAP7_75t_L

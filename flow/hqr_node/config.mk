@@ -11,7 +11,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = flow/hqr_node/floorplan.tcl
-export FOOTPRINT_TCL = flow/hqr_node/pins.tcl
+export FOOTPRINT_TCL = flow/scripts/place_pins.tcl
 export PDN_TCL = flow/hqr_node/pdn.tcl
 export MAX_ROUTING_LAYER = M5
 export HQR_UTILISATION = 0.58
@@ -21,8 +21,8 @@ export HQR_SCAN_CHAINS = clk 0 4
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/hqr_node/slots.tcl
-export POST_GLOBAL_PLACE_TCL = flow/hqr_node/release_slots.tcl
-export POST_DETAIL_PLACE_TCL = flow/hqr_node/slot_report.tcl
+export POST_GLOBAL_PLACE_TCL = flow/hqr_node/global_place.tcl
+export POST_DETAIL_PLACE_TCL = flow/hqr_node/detail_place.tcl
 
 # CTS
 export CTS_CLUSTER_SIZE = 24

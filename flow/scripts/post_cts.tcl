@@ -9,5 +9,8 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 
+# SUPPLIES OF NEW CELLS
+global_connect
+
 # VT MIX
 source $::env(HQR_SCRIPTS)/vt_mix.tcl

@@ -1,9 +1,3 @@
-# Chains follow the clock domain of each scan flop. HQR_SCAN_CHAINS lists, for
-# each domain, the first scan port and the number of chains, for example
-# "clk 0 4". A synchroniser's stages (HQR_SCAN_SYNC names their registers,
-# stage number last) stay together and in order, so a first stage never ends
-# a chain and feeds only its own second stage.
-
 # ROUGH PLACEMENT
 # Pins are placed in the floorplan, so ORFS skipped this placement. The chains
 # are ordered by location, so place the cells once without the pins.
@@ -75,28 +69,8 @@ proc hqr_serpentine {insts band} {
   return [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}]
 }
 
-proc hqr_sync_groups {order} {
-  if {![info exists ::env(HQR_SCAN_SYNC)] || $::env(HQR_SCAN_SYNC) eq ""} {
-    return $order
-  }
-  set stages {}
-  set others {}
-  foreach inst $order {
-    if {[regexp $::env(HQR_SCAN_SYNC) [$inst getName] -> sync stage]} {
-      dict set stages $sync $stage $inst
-    } else {
-      lappend others $inst
-    }
-  }
-  set grouped {}
-  dict for {sync byStage} $stages {
-    foreach stage [lsort -integer [dict keys $byStage]] {
-      lappend grouped [dict get $byStage $stage]
-    }
-  }
-  return [concat $grouped $others]
-}
-
+# HQR_SCAN_CHAINS gives each clock domain's first scan port and number of
+# chains, for example "clk 0 4".
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {int(5.0 * $dbu)}]
 set chains {}
@@ -110,13 +84,53 @@ foreach {domain first count} $::env(HQR_SCAN_CHAINS) {
   for {set chain 0} {$chain < $count} {incr chain} {
     set from [expr {$total * $chain / $count}]
     set to [expr {$total * ($chain + 1) / $count - 1}]
-    set order [hqr_sync_groups [hqr_serpentine [lrange $byX $from $to] $band]]
+    set order [hqr_serpentine [lrange $byX $from $to] $band]
     lappend chains [list $domain [expr {$first + $chain}] $order]
   }
   dict unset domains $domain
 }
 if {[dict size $domains]} {
   error "scan flops in domains without chains: [dict keys $domains]"
+}
+
+# SYNCHRONISERS
+# A synchroniser's first stage (HQR_SCAN_SYNC) must feed only its second
+# stage, so that stage follows it in the chain and the chain never ends on it.
+proc hqr_next_stage {inst} {
+  set nets [list [[$inst findITerm QN] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "D"} {
+        return $load
+      }
+      if {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  error "no second stage after [$inst getName]"
+}
+
+if {[info exists ::env(HQR_SCAN_SYNC)] && $::env(HQR_SCAN_SYNC) ne ""} {
+  foreach inst [$block getInsts] {
+    if {![regexp $::env(HQR_SCAN_SYNC) [string map {\\ {}} [$inst getName]]]} {
+      continue
+    }
+    set second [hqr_next_stage $inst]
+    set chains [lmap chain $chains {
+      lassign $chain domain index order
+      set order [lsearch -all -inline -exact -not $order $second]
+      set at [lsearch -exact $order $inst]
+      if {$at >= 0} {
+        set order [linsert $order [expr {$at + 1}] $second]
+      }
+      list $domain $index $order
+    }]
+  }
 }
 
 # STITCH

@@ -8,36 +8,61 @@ import sys
 
 # REGISTER GROUPS
 # West to east. Each rule gives a register bit its slice: bit b of an even
-# entry sits in slice b and of an odd entry in slice 32 + b, a 64-bit word's
-# bit b in slice b, and a wider or narrower bus is spread over its slices.
+# entry sits in slice b and of an odd entry in slice 32 + b, and a part of a
+# complex value (real in bits 15:0 of an entry, imaginary in 31:16) is spread
+# over the slices of that part whatever its width. Lane l works in the slices
+# of entry parity l, and dot product accumulator t in those of parity t.
 # Names are the flattened RTL register names that synthesis keeps.
+
+LANE = r"u_lanes\.g_lane\[(?P<lane>\d)\]\.u_lane\."
 
 
 def entry(match):
     return int(match["bit"]) + 32 * (int(match["entry"]) % 2)
 
 
+def packed_entry(match):
+    index = int(match["bit"])
+    return index % 32 + 32 * (index // 32 % 2)
+
+
 def word(match):
     return int(match["bit"])
 
 
-def spread(low, high, width):
-    return lambda match: low + int(match["bit"]) * (high - low) // width
+def lane_word(match):
+    return int(match["bit"]) + 32 * int(match["lane"])
+
+
+def part(imaginary, owner="lane"):
+    """Spread a part over its 16 slices; the width is known only once all bits are seen."""
+    def rule(match, width):
+        base = 32 * int(match[owner]) + 16 * imaginary
+        return base + int(match["bit"]) * 16 // width
+    rule.spread = True
+    return rule
 
 
 GROUPS = [
-    ("chain in", [(r"in_data_q\[(?P<bit>\d+)\]", word)]),
-    ("arriving bank", [(r"arrive_q\[(?P<entry>\d+)\]\[(?P<bit>\d+)\]", entry)]),
-    ("antenna bank", [(r"ant_q\[(?P<entry>\d+)\]\[(?P<bit>\d+)\]", entry)]),
-    ("lanes", [
-        (r"opa_q\[(?P<bit>\d+)\]", word),
-        (r"opb_q\[(?P<bit>\d+)\]", lambda match: 32 + int(match["bit"])),
-        (r"prod_i_q\[(?P<bit>\d+)\]", spread(0, 32, 32)),
-        (r"prod_q_q\[(?P<bit>\d+)\]", spread(32, 64, 32)),
-        (r"acc_i_q\[(?P<bit>\d+)\]", spread(0, 32, 40)),
-        (r"acc_q_q\[(?P<bit>\d+)\]", spread(32, 64, 40)),
+    ("chain in", [(r"in_data\[(?P<bit>\d+)\]", word)]),
+    ("R/z bank a", [(r"u_columns\.rz_bank_a\[(?P<entry>\d+)\]\.entry\[(?P<bit>\d+)\]", entry)]),
+    ("antenna bank", [(r"u_columns\.ant_bank\[(?P<entry>\d+)\]\.entry\[(?P<bit>\d+)\]", entry)]),
+    ("reflector", [
+        (r"u_reflector\.refl_v\[(?P<bit>\d+)\]", packed_entry),
+        (r"u_reflector\.next_column\[(?P<entry>\d+)\]\[(?P<bit>\d+)\]", entry),
     ]),
-    ("departing bank", [(r"depart_q\[(?P<entry>\d+)\]\[(?P<bit>\d+)\]", entry)]),
+    ("lanes", [
+        (LANE + r"(op_b|op_entry|mul_entry)\[(?P<bit>\d+)\]", lane_word),
+        (LANE + r"op_a_real\[(?P<bit>\d+)\]", part(0)),
+        (LANE + r"op_a_imag\[(?P<bit>\d+)\]", part(1)),
+        (LANE + r"mul_(rr|ii)_(high|low)\[(?P<bit>\d+)\]", part(0)),
+        (LANE + r"mul_(ri|ir)_(high|low)\[(?P<bit>\d+)\]", part(1)),
+        (LANE + r"term_re\[(?P<bit>\d+)\]", part(0)),
+        (LANE + r"term_im\[(?P<bit>\d+)\]", part(1)),
+        (r"u_lanes\.acc_re\[(?P<tag>\d)\]\[(?P<bit>\d+)\]", part(0, "tag")),
+        (r"u_lanes\.acc_im\[(?P<tag>\d)\]\[(?P<bit>\d+)\]", part(1, "tag")),
+    ]),
+    ("R/z bank b", [(r"u_columns\.rz_bank_b\[(?P<entry>\d+)\]\.entry\[(?P<bit>\d+)\]", entry)]),
     ("chain out", [(r"chain_out_data\[(?P<bit>\d+)\]", word)]),
 ]
 
@@ -47,15 +72,27 @@ FILL = 0.5
 SLICES = 64
 
 
-def classify(name):
-    bare = name.replace("\\", "")
-    bare = re.sub(r"_reg$", "", bare)
-    for column, (_, rules) in enumerate(GROUPS):
-        for pattern, rule in rules:
-            match = re.fullmatch(r"(?:.*\.)?" + pattern, bare)
-            if match:
-                return column, rule(match), [int(n) for n in re.findall(r"\d+", bare)]
-    return None
+def classify(names):
+    """Column, slice and sort key of every slotted register."""
+    matched = {}
+    widths = {}
+    for name in names:
+        bare = re.sub(r"_reg$", "", name.replace("\\", ""))
+        for column, (_, rules) in enumerate(GROUPS):
+            for pattern, rule in rules:
+                match = re.fullmatch(pattern, bare)
+                if match:
+                    family = re.sub(r"\[\d+\]$", "", bare)
+                    widths[family] = max(widths.get(family, 0), int(match["bit"]) + 1)
+                    matched[name] = (column, rule, match, family, bare)
+                    break
+            if name in matched:
+                break
+    placed = {}
+    for name, (column, rule, match, family, bare) in matched.items():
+        index = rule(match, widths[family]) if getattr(rule, "spread", False) else rule(match)
+        placed[name] = (column, index, [int(n) for n in re.findall(r"\d+", bare)])
+    return placed
 
 
 def read_cells(path):
@@ -71,6 +108,38 @@ def read_cells(path):
         elif words[0] == "flop":
             flops.append((words[1], int(words[2])))
     return dbu, rows, blocked, flops
+
+
+def legalise(cells, start, end, taken, site):
+    """Sites for cells in x order, nearest their wish, around the fixed cells."""
+    def clear(x, width, step):
+        moved = True
+        while moved:
+            moved = False
+            for low, high in taken:
+                if x < high and x + width > low:
+                    x = high if step > 0 else low - width
+                    x = start + (math.ceil if step > 0 else math.floor)((x - start) / site) * site
+                    moved = True
+        return x
+
+    placed = []
+    cursor = start
+    for x, _, width in cells:
+        x = max(cursor, start + round((x - start) / site) * site)
+        x = clear(x, width, 1)
+        placed.append(x)
+        cursor = x + width
+    limit = end
+    for index in range(len(cells) - 1, -1, -1):
+        width = cells[index][2]
+        if placed[index] + width > limit:
+            x = start + math.floor((limit - width - start) / site) * site
+            placed[index] = clear(x, width, -1)
+        limit = placed[index]
+    if placed and placed[0] < start:
+        return None
+    return placed
 
 
 def place(args):
@@ -92,13 +161,12 @@ def place(args):
         sys.exit("slots: some slices have no rows")
 
     members = collections.defaultdict(list)
-    unmatched = 0
+    slotted = classify([name for name, _ in flops])
+    unmatched = len(flops) - len(slotted)
     for name, width in flops:
-        found = classify(name)
-        if found is None:
-            unmatched += 1
+        if name not in slotted:
             continue
-        column, index, key = found
+        column, index, key = slotted[name]
         if not 0 <= index < SLICES:
             sys.exit(f"slots: {name} maps to slice {index}")
         members[column, index].append((key, name, width))
@@ -110,7 +178,7 @@ def place(args):
     need = []
     for column in range(len(GROUPS)):
         widest = max((sum(w for _, _, w in members[column, index]) for index in range(SLICES)), default=0)
-        need.append(widest / (fewest_rows * FILL))
+        need.append(max(widest / (fewest_rows * FILL), 3.0 * dbu))
     if sum(need) > x1 - x0:
         sys.exit(f"slots: the groups need {sum(need) / dbu:.1f} um of {(x1 - x0) / dbu:.1f} um")
     scale = (x1 - x0) / sum(need)
@@ -138,21 +206,11 @@ def place(args):
     for row, cells in wanted.items():
         y, orient, start, end, _ = row
         taken = sorted(blocked[y])
-        cursor = start
-        for x, name, width in sorted(cells):
-            x = max(cursor, start + math.ceil((x - start) / site) * site)
-            moved = True
-            while moved:
-                moved = False
-                for low, high in taken:
-                    if x < high and x + width > low:
-                        x = high
-                        moved = True
-            if x + width > end:
-                sys.exit(f"slots: row at y = {y / dbu} is full")
+        placed = legalise(sorted(cells), start, end, taken, site)
+        if placed is None:
+            sys.exit(f"slots: row at y = {y / dbu} is full")
+        for (_, name, _), x in zip(sorted(cells), placed):
             slots[name] = (x, y, orient)
-            taken.append((x, x + width))
-            cursor = x + width
 
     with open(args.out + ".txt", "w") as file:
         for name, (x, y, orient) in slots.items():

@@ -1,3 +1,6 @@
+# SUPPLIES OF NEW CELLS
+global_connect
+
 # SLOT REPORT
 set block [ord::get_db_block]
 set cells $::env(OBJECTS_DIR)/slot_positions.txt

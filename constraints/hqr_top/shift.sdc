@@ -1,0 +1,2 @@
+set hqr_mode shift
+source constraints/hqr_top/top.sdc

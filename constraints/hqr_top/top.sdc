@@ -1,0 +1,91 @@
+# CLOCKS
+# hqr_mode is set by func.sdc or shift.sdc
+set clk_period [dict get {func 1000 shift 5000} $hqr_mode]
+set reg_clk_period [dict get {func 10000 shift 5000} $hqr_mode]
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [get_clocks {clk reg_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# Sign-off holds scan_en in each mode. The flow leaves it free, so that the
+# shift paths are timed and get hold repair together with the functional ones.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis [dict get {func 0 shift 1} $hqr_mode] [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+
+# CLOCK CROSSINGS
+# reg_clk and clk are asynchronous. Every crossing goes through the register
+# port's synchronisers or is data held stable by its handshake, so each
+# direction is bounded to one core cycle, counted from the launching edge
+# without either tree, and has no hold check.
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks reg_clk]
+# Hold between unrelated clocks has no meaning; the bounds above keep setup.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register_port [at_mean_arrival reg_clk]
+
+# Chain
+set_input_delay {*}$core -max 450 [get_ports {chain_in_valid chain_in_tag[*] chain_in_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {chain_in_valid chain_in_tag[*] chain_in_data[*]}]
+set_output_delay {*}$core -max 400 [get_ports {chain_out_valid chain_out_tag[*] chain_out_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {chain_out_valid chain_out_tag[*] chain_out_data[*]}]
+
+# Channel rows
+set rows_inputs [get_ports {rows_tvalid rows_tdata[*] rows_tlast rows_tdest[*] rows_tuser[*]}]
+set_input_delay {*}$core -max 500 $rows_inputs
+set_input_delay {*}$core -min 0 $rows_inputs
+set_output_delay {*}$core -max 500 [get_ports rows_tready]
+set_output_delay {*}$core -min 0 [get_ports rows_tready]
+
+# Reflector read port
+set_input_delay {*}$core -max 450 [get_ports {refl_req_valid refl_req_addr[*]}]
+set_input_delay {*}$core -min 0 [get_ports {refl_req_valid refl_req_addr[*]}]
+set_output_delay {*}$core -max 450 [get_ports {refl_req_ready refl_rsp_valid refl_rsp_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {refl_req_ready refl_rsp_valid refl_rsp_data[*]}]
+
+# Core reset
+# rst_n enters the reset pipeline's first register, so it gets the rows budget.
+set_input_delay {*}$core -max 500 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+
+# Register port
+set register_inputs [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$register_port -max 5000 $register_inputs
+set_input_delay {*}$register_port -min 0 $register_inputs
+set_output_delay {*}$register_port -max 5000 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$register_port -min 0 [get_ports {reg_ack reg_rdata[*]}]
+
+# Scan
+# The tester drives scan_en and the chains in clk, except the top's reg_clk
+# chain on bit 37. Half a core cycle is left outside the die, as for the
+# functional ports; the tile chains' pins are reached over the tiles.
+set clk_scan_in {}
+set clk_scan_out {}
+for {set bit 0} {$bit < 37} {incr bit} {
+  lappend clk_scan_in "scan_in\[$bit\]"
+  lappend clk_scan_out "scan_out\[$bit\]"
+}
+set_input_delay {*}$core -max 500 [get_ports [concat scan_en $clk_scan_in]]
+set_input_delay {*}$core -min 0 [get_ports [concat scan_en $clk_scan_in]]
+set_output_delay {*}$core -max 500 [get_ports $clk_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $clk_scan_out]
+set_input_delay {*}$register_port -max 2500 [get_ports {scan_in[37]}]
+set_input_delay {*}$register_port -min 0 [get_ports {scan_in[37]}]
+set_output_delay {*}$register_port -max 2500 [get_ports {scan_out[37]}]
+set_output_delay {*}$register_port -min 0 [get_ports {scan_out[37]}]

@@ -1,0 +1,41 @@
+# COMMON
+export DESIGN_NAME = hqr_top
+export HQR_DESIGN_JSON ?= designs/hqr_top.json
+export VERILOG_FILES = $(shell python3 flow/scripts/design_files.py $(HQR_DESIGN_JSON))
+export SDC_FILE = constraints/hqr_top/func.sdc
+export HQR_SDC = constraints/hqr_top/func.sdc
+
+# The tile comes in as its abstract, one Liberty view per corner.
+export HQR_NODE_VIEWS ?= build/views/hqr_node
+export HQR_SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export HQR_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(HQR_NODE_VIEWS)/hqr_node.lef $(HQR_SRAM_LEF)
+export HQR_SLOW_MACRO_LIBS = $(HQR_NODE_VIEWS)/hqr_node_slow.lib $(HQR_SRAM_LIB)
+export HQR_FAST_MACRO_LIBS = $(HQR_NODE_VIEWS)/hqr_node_fast.lib $(HQR_SRAM_LIB)
+include flow/common.mk
+
+# SYNTHESIS
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_BLACKBOXES = hqr_node
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = flow/hqr_top/floorplan.tcl
+export FOOTPRINT_TCL = flow/scripts/place_pins.tcl
+export MACRO_PLACEMENT_TCL = flow/hqr_top/macros.tcl
+export PDN_TCL = flow/hqr_top/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export HQR_SCAN_CHAINS = clk 32 5 reg_clk 37 1
+export HQR_SCAN_SYNC = ^(.*_sync)\.meta_reg$$
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = flow/hqr_top/global_place.tcl
+export POST_DETAIL_PLACE_TCL = flow/hqr_top/detail_place.tcl
+
+# CTS
+
+# ROUTING
+
+# FINISH

@@ -1,0 +1,2 @@
+# SUPPLIES OF NEW CELLS
+global_connect
