@@ -240,9 +240,9 @@ module hqr_reflector
   assign word_select = words_start ? 3'd0 : word_index;
 
   always_ff @(posedge clk) begin
-    if (word_select == 3'd0) begin
+    if (words_start) begin
       refl_data <= {4'd0, job_tag, column, refl_eb, refl_mb, refl_v[0]};
-    end else begin
+    end else if (words_busy) begin
       refl_data <= {refl_v[2 * word_select], refl_v[2 * word_select - 1]};
     end
   end

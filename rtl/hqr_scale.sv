@@ -303,23 +303,53 @@ module hqr_scale (
     return quotient[23:0];
   endfunction
 
-  logic signed [23:0] wr_re [2];
-  logic signed [23:0] wr_im [2];
-  logic [1:0]         wr_valid;
+  // Rounded dot products wait in a two-entry queue, oldest at the head, so the s'
+  // multiplier reads the head registers with no selection in front of it.
+  logic               head_valid;
+  logic               head_tag;
+  logic signed [23:0] head_re;
+  logic signed [23:0] head_im;
+  logic               second_valid;
+  logic               second_tag;
+  logic signed [23:0] second_re;
+  logic signed [23:0] second_im;
+  logic signed [23:0] dot_re_rounded;
+  logic signed [23:0] dot_im_rounded;
 
-  always_ff @(posedge clk) begin
-    if (dot_done) begin
-      wr_re[dot_tag] <= round_dot(dot_re);
-      wr_im[dot_tag] <= round_dot(dot_im);
-    end
-  end
+  assign dot_re_rounded = round_dot(dot_re);
+  assign dot_im_rounded = round_dot(dot_im);
 
   // S' PIPELINE
-  logic        next_tag;
   logic [1:0]  scale_busy;
   logic        scale_start;
 
-  assign scale_start = refl_beta_valid && wr_valid[next_tag] && !scale_busy[next_tag];
+  assign scale_start = refl_beta_valid && head_valid && !scale_busy[head_tag];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      second_valid <= 1'b0;
+    end else if (scale_start) begin
+      head_valid <= second_valid || dot_done;
+      second_valid <= second_valid && dot_done;
+    end else if (dot_done) begin
+      head_valid <= 1'b1;
+      second_valid <= head_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scale_start ? (second_valid || dot_done) : (!head_valid && dot_done)) begin
+      head_tag <= second_valid ? second_tag : dot_tag;
+      head_re <= second_valid ? second_re : dot_re_rounded;
+      head_im <= second_valid ? second_im : dot_im_rounded;
+    end
+    if (dot_done && (scale_start ? second_valid : head_valid)) begin
+      second_tag <= dot_tag;
+      second_re <= dot_re_rounded;
+      second_im <= dot_im_rounded;
+    end
+  end
 
   // wr * mb in two stages: three 24 x 6 partial products per part, then their sum.
   logic        m1_valid;
@@ -332,8 +362,8 @@ module hqr_scale (
   logic [2:0][30:0]   m1_re;
   logic [2:0][30:0]   m1_im;
 
-  assign wr_re_sel = wr_re[next_tag];
-  assign wr_im_sel = wr_im[next_tag];
+  assign wr_re_sel = head_re;
+  assign wr_im_sel = head_im;
 
   for (genvar piece = 0; piece < 3; piece++) begin : g_piece
     logic signed [6:0] mb_piece;
@@ -345,7 +375,7 @@ module hqr_scale (
 
   always_ff @(posedge clk) begin
     if (scale_start) begin
-      m1_tag <= next_tag;
+      m1_tag <= head_tag;
       m1_eb <= refl_eb;
       m1_re <= re_partial;
       m1_im <= im_partial;
@@ -380,8 +410,6 @@ module hqr_scale (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_valid <= '0;
-      next_tag <= 1'b0;
       scale_busy <= '0;
       scale_valid <= '0;
       m1_valid <= 1'b0;
@@ -390,12 +418,7 @@ module hqr_scale (
       m1_valid <= scale_start;
       m2_valid <= m1_valid;
       for (int tag = 0; tag < 2; tag++) begin
-        if (dot_done && (dot_tag == tag[0])) begin
-          wr_valid[tag] <= 1'b1;
-        end else if (scale_start && (next_tag == tag[0])) begin
-          wr_valid[tag] <= 1'b0;
-        end
-        if (scale_start && (next_tag == tag[0])) begin
+        if (scale_start && (head_tag == tag[0])) begin
           scale_busy[tag] <= 1'b1;
         end else if (scale_clear[tag]) begin
           scale_busy[tag] <= 1'b0;
@@ -405,9 +428,6 @@ module hqr_scale (
         end else if (scale_clear[tag]) begin
           scale_valid[tag] <= 1'b0;
         end
-      end
-      if (scale_start) begin
-        next_tag <= ~next_tag;
       end
     end
   end
