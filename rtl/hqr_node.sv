@@ -89,7 +89,6 @@ module hqr_node
   logic [3:0]             antenna_ready;
   logic                   v0_ready;
   logic                   beta_ready;
-  logic                   v0_load;
   logic                   rkk_valid;
   logic [1:0]             scale_valid;
   logic [1:0]             scale_clear;
@@ -256,7 +255,6 @@ module hqr_node
   // SCALE
   logic               pivot_valid;
   logic [31:0]        v0;
-  logic               beta_valid;
   logic [17:0]        mb;
   logic [2:0]         eb;
   logic               dot_done;
@@ -289,7 +287,6 @@ module hqr_node
     .beta_soon       (beta_soon),
     .mb_soon         (mb_soon),
     .eb_soon         (eb_soon),
-    .beta_valid      (beta_valid),
     .mb              (mb),
     .eb              (eb),
     .dot_done        (dot_done),
@@ -328,7 +325,6 @@ module hqr_node
     .beta_soon     (beta_soon),
     .mb_soon       (mb_soon),
     .eb_soon       (eb_soon),
-    .beta_valid    (beta_valid),
     .mb            (mb),
     .eb            (eb),
     .refl_v        (refl_v),
@@ -336,7 +332,6 @@ module hqr_node
     .v0_ready      (v0_ready),
     .beta_ready    (beta_ready),
 
-    .v0_load       (v0_load),
     .refl_mb       (refl_mb),
     .refl_eb       (refl_eb),
     .refl_valid    (refl_valid),

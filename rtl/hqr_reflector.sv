@@ -26,7 +26,6 @@ module hqr_reflector
   input  logic                    beta_soon,
   input  logic [17:0]             mb_soon,
   input  logic [2:0]              eb_soon,
-  input  logic                    beta_valid,
   input  logic [17:0]             mb,
   input  logic [2:0]              eb,
 
@@ -35,7 +34,6 @@ module hqr_reflector
   output logic [3:0]              antenna_ready,   // one bit per antenna pair
   output logic                    v0_ready,
   output logic                    beta_ready,
-  output logic                    v0_load,         // v0' taken, the new R_kk can be written
   output logic [17:0]             refl_mb,
   output logic [2:0]              refl_eb,
 
@@ -199,8 +197,6 @@ module hqr_reflector
       beta_ready <= 1'b1;
     end
   end
-
-  assign v0_load = v0_take;
 
   // REFLECTOR WORDS
   logic       words_sent;

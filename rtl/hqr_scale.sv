@@ -22,8 +22,7 @@ module hqr_scale (
   output logic               beta_soon,        // one cycle before beta_valid, with mb_soon and eb_soon
   output logic [17:0]        mb_soon,
   output logic [2:0]         eb_soon,
-  output logic               beta_valid,       // one cycle, mb and eb hold until the next column
-  output logic [17:0]        mb,
+  output logic [17:0]        mb,               // hold from the reciprocal's end to the next column
   output logic [2:0]         eb,
 
   // DOT PRODUCT SCALING
@@ -245,7 +244,6 @@ module hqr_scale (
 
   // RECIPROCAL
   logic        recip_start;
-  logic        recip_done;
   logic [17:0] recip_mb;
   logic [2:0]  recip_eb;
 
@@ -258,12 +256,11 @@ module hqr_scale (
     .final_step (beta_soon),
     .mb_final   (mb_soon),
     .eb_final   (eb_soon),
-    .done  (recip_done),
+    .done  (),
     .mb    (recip_mb),
     .eb    (recip_eb)
   );
 
-  assign beta_valid = recip_done;
   assign mb = recip_mb;
   assign eb = recip_eb;
 
