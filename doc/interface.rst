@@ -159,8 +159,8 @@ samples the job's first beat:
 ==============  ======================
 Figure          Cycles (two lanes)
 ==============  ======================
-REFL_FIRST      set by the node schedule
-REFL_LAST       set by the node schedule
+REFL_FIRST      42
+REFL_LAST       397
 ==============  ======================
 
 Register port
@@ -245,7 +245,7 @@ Port                   Dir   Width  Meaning
 ``refl_valid``         out   1      reflector word valid
 ``refl_data``          out   64     reflector word
 ``stat_job_done``      out   1      one cycle at the end of the busy time
-``stat_busy``          out   1      high from the first beat to the busy end
+``stat_busy``          out   1      high from cycle t+2 to the busy end
 ``scan_en``            in    1      scan shift enable
 ``scan_in``            in    4      scan chain inputs
 ``scan_out``           out   4      scan chain outputs
@@ -256,9 +256,11 @@ With the job's first beat present on ``chain_in`` in cycle t:
 - ``rows_start`` is high in cycle t+2 with the job number on ``rows_tag``;
 - the feeder's 36 words are present in cycles t+10 to t+45
   (``ROWS_DELAY`` = 8 after ``rows_start``);
-- the busy time ends at most ``JOB_INTERVAL`` cycles after t;
-- the first output beat is present in cycle t+L, L the node latency, the same
-  for every job and at most ``JOB_INTERVAL`` + 32.
+- the busy time ends 404 cycles after t (at most ``JOB_INTERVAL``), with
+  ``stat_job_done`` high in that cycle;
+- the first output beat is present in cycle t+L, where L is the node latency,
+  407 cycles at two lanes, the same for every job and at most
+  ``JOB_INTERVAL`` + 32.
 
 The next job's first beat may come ``JOB_INTERVAL`` cycles after t, while
 the previous job is still streaming out.
