@@ -1,5 +1,6 @@
 # TILES AND SRAMS FROM THE PLAN
 # Macros are found by instance name; every one must be in the plan.
+source $::env(OBJECTS_DIR)/top_plan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macros {}

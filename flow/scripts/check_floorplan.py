@@ -93,8 +93,13 @@ def main():
         cell_area += master.getWidth() * master.getHeight()
     utilisation = 100.0 * cell_area / (core.dx() * core.dy())
     if args.level == "hqr_node":
-        check.require(abs(utilisation - args.utilisation) <= args.tolerance,
-                      f"utilisation {utilisation:.1f}% against {args.utilisation}% +/- {args.tolerance}")
+        # The tile is sized for 58% once the tree and its repair are in. Before
+        # that, the growth still to come is taken off the target.
+        target = args.utilisation
+        if re.match(r"3_", args.odb.split("/")[-1]):
+            target *= (1 + float(config["HQR_PLACE_GROWTH"])) / (1 + float(config["HQR_GROWTH"]))
+        check.require(abs(utilisation - target) <= args.tolerance,
+                      f"utilisation {utilisation:.1f}% against {target:.1f}% +/- {args.tolerance}")
     else:
         print(f"check_floorplan: utilisation {utilisation:.1f}%")
 

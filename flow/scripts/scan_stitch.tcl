@@ -97,20 +97,32 @@ if {[dict size $domains]} {
 # A synchroniser's first stage (HQR_SCAN_SYNC) must feed only its second
 # stage, so that stage follows it in the chain and the chain never ends on it.
 proc hqr_next_stage {inst} {
+  # The second stage's D may come through the synchronous reset's gate, so the
+  # search passes up to three combinational cells.
   set nets [list [[$inst findITerm QN] getNet]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      set load [$iterm getInst]
-      set master [[$load getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match SDFH* $master] && $pin eq "D"} {
-        return $load
-      }
-      if {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
-        lappend nets [[$load findITerm Y] getNet]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {[string match SDFH* [$master getName]]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            return $load
+          }
+          continue
+        }
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
       }
     }
+    set nets $next
   }
   error "no second stage after [$inst getName]"
 }
