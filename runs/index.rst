@@ -1,0 +1,33 @@
+Runs
+====
+
+One row for each run of the physical flow. Slack is at the slow corner (SS,
+0.63 V, 100 C) with the 5% derate and 30 ps of setup uncertainty, in ps.
+Area is the standard-cell area in um2. A dash means the stage did not produce
+the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - node-1
+     - hqr_node
+     - 31470fc
+     - clock tree
+     - -260 (placed), -305 (tree)
+     - -120262 (placed)
+     - -280 (tree, before repair)
+     - -
+     - -
+     - 11397 (placed)
+     - node-1.rst
