@@ -20,7 +20,7 @@ results = $(WORK_HOME)/results/asap7/$(1)/base
 reports = $(WORK_HOME)/reports/asap7/$(1)/base
 objects = $(WORK_HOME)/objects/asap7/$(1)/base
 
-.PHONY: all ci-place check-floorplan clean FORCE
+.PHONY: all ci ci-place check-floorplan clean FORCE
 all: hqr_node-final hqr_top-final
 
 # STAGE INPUTS
@@ -94,6 +94,18 @@ $(foreach level,$(LEVELS),\
   $(eval $(call stage_rules,$(level),final,route)))
 
 # CI
+# Sign-off's function groups and the model's tests, the node through placement
+# with its floorplan check, and the early constraint checks of both levels: the
+# node on its global placement, the top on its netlist, synthesised against
+# the placed tile's views.
+ci: ci-place check-floorplan
+	signoff run signoff/hqr_node.toml --only lock,design,bench
+	signoff run signoff/hqr_top.toml --only lock,design,bench
+	$(PYTHON) -m pytest -q model
+	signoff run signoff/hqr_node.toml --early $(call results,hqr_node)/$(place_result)
+	$(MAKE) hqr_top-synth HQR_NODE_VIEW_STAGE=3_place
+	signoff run signoff/hqr_top.toml --early $(call results,hqr_top)/1_2_yosys.v
+
 # The node's global placement, held to its constraints, macros and supplies.
 ci-place: $(call results,hqr_node)/$(place_result)
 	$(call orfs,hqr_node) run RUN_SCRIPT=flow/scripts/ci_check.tcl HQR_CHECK_ODB=3_3_place_gp.odb

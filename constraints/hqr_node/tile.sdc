@@ -68,3 +68,12 @@ set_input_delay {*}$outside -max 620 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min -25 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 620 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -25 [get_ports {scan_out[*]}]
+
+# Scan enable
+# scan_en changes only while the clocks wait between shift and capture, so the
+# flow gives its fan-out five core cycles instead of a repair at full speed.
+# Sign-off holds scan_en by case analysis, where this has no path to cover.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_multicycle_path -setup 5 -from [get_ports scan_en]
+  set_multicycle_path -hold 4 -from [get_ports scan_en]
+}

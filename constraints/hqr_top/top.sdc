@@ -89,3 +89,12 @@ set_input_delay {*}$register_port -max 2500 [get_ports {scan_in[37]}]
 set_input_delay {*}$register_port -min 0 [get_ports {scan_in[37]}]
 set_output_delay {*}$register_port -max 2500 [get_ports {scan_out[37]}]
 set_output_delay {*}$register_port -min 0 [get_ports {scan_out[37]}]
+
+# Scan enable
+# scan_en changes only while the clocks wait between shift and capture, so the
+# flow gives its fan-out five core cycles instead of a repair at full speed.
+# Sign-off holds scan_en by case analysis, where this has no path to cover.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_multicycle_path -setup 5 -from [get_ports scan_en]
+  set_multicycle_path -hold 4 -from [get_ports scan_en]
+}

@@ -229,7 +229,8 @@ def main():
                 break
     for bterm in block.getBTerms():
         box = pin_box(bterm)
-        if box is not None and box.getTechLayer().getRoutingLevel() > routing_level:
+        if bterm.getSigType() not in ("POWER", "GROUND") and box is not None \
+                and box.getTechLayer().getRoutingLevel() > routing_level:
             high.add(bterm.getName())
     check.require(not high, f"no signal wire or pin above {top_layer} {sorted(high)[:4]}")
     supply_layer = {"hqr_node": "M5", "hqr_top": "M9"}[args.level]

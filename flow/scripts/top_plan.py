@@ -9,7 +9,7 @@ SITE = 0.054
 M4_TRACK = (0.012, 0.048)
 M5_TRACK = (0.012, 0.048)
 NODES = 8
-CHANNEL = 12.0  # between tiles, the most that the die cost allows
+CHANNEL = 11.9  # between tiles, under the 12 um that the die cost allows once snapped to sites
 END_COLUMN = 24.0  # chain port registers and the chain input logic
 LOGIC_COLUMN = 20.0  # west of each SRAM, facing its pins
 SRAM_GAP = 2.16  # between the macro rows: the SRAMs' halo
@@ -86,7 +86,8 @@ def main():
     store_y = feeder_y + sram_h + SRAM_GAP
     tile_y = snap(store_y + sram_h + SRAM_GAP, ROW, core[1])
     for node in range(NODES):
-        tile_x = snap(core[0] + END_COLUMN + node * (tile_w + CHANNEL), SITE, core[0])
+        tile_x = core[0] + math.floor((END_COLUMN + node * (tile_w + CHANNEL)) / SITE) * SITE
+        tile_x = round(tile_x, 3)
         sram_x = snap(tile_x + LOGIC_COLUMN, SITE, core[0])
         macros.append({"name": f"u_node_{node}", "x": tile_x, "y": tile_y, "orient": "R0"})
         macros.append({"name": f"g_store[{node}].u_store.u_sram.u_ram", "x": sram_x,
