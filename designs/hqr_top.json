@@ -11,7 +11,16 @@
              {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": true}],
-  "bench": null,
+  "bench": {"top": "hqr_top_tb", "files": ["tb/hqr_top_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 20,
+            "plusargs": {"workload": "+test=workload +case=workload",
+                         "second_chip": "+test=second_chip",
+                         "chain_errors": "+test=chain_errors",
+                         "rows_errors": "+test=rows_errors",
+                         "refl_window": "+test=refl_window",
+                         "registers": "+test=registers",
+                         "regport_resets": "+test=regport_resets",
+                         "regport_resets_random": "+test=regport_resets +reg_period_ns=10.07 +reg_phase_ns=3.1 +verilator+rand+reset+2 +verilator+seed+3",
+                         "core_reset": "+test=core_reset +seed=11 +verilator+rand+reset+2 +verilator+seed+11"}},
   "spec": "doc/plan.rst",
   "model": "model/hqr_model.py",
   "macros": ["fakeram_256x64"],

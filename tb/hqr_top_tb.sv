@@ -1,0 +1,1736 @@
+`timescale 1ns/1ps
+
+module hqr_top_tb;
+  import hqr_pkg::*;
+
+  localparam int RESET_CYCLES = 48;          // rst_n minimum, clk cycles
+  localparam int REG_RESET_CYCLES = 4;       // reg_rst_n minimum, reg_clk cycles
+  localparam int RESET_PIPE = 2;             // rst_n stages at the top
+  localparam int RESET_QUIET = 5;            // cycles after rst_n falls by which chain and reflector outputs are idle
+  localparam int NODE_LATENCY_MAX = JOB_INTERVAL + 32;
+  // Shortest node latency the bench plans with. Only the packet and read times rest on it, with wide margins.
+  localparam int NODE_LATENCY_MIN = JOB_INTERVAL - 40;
+  localparam int CHAIN_LATENCY_MAX = NODES * NODE_LATENCY_MAX + 40;
+  localparam int MAX_JOBS = 32;              // vector jobs
+  localparam int MAX_PLAN = 64;              // job positions planned in one run
+  localparam int MAX_PACKETS = MAX_PLAN * NODES + 16;
+  localparam int MAX_GROUPS = MAX_PLAN + 1;
+  localparam int NODE_REFL = NODES * REFL_WORDS;
+  localparam int RESPONSE_LIMIT = 400;
+  localparam int REG_TIMEOUT = 400;          // reg_clk cycles for one handshake
+  localparam int REPORT_LIMIT = 40;
+
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CTRL = 8'h01;
+  localparam logic [7:0] REG_STATUS = 8'h02;
+  localparam logic [7:0] REG_UNDERRUN = 8'h03;
+  localparam logic [7:0] REG_STALE = 8'h04;
+  localparam logic [7:0] REG_JOBS = 8'h05;
+  localparam logic [7:0] REG_SCRATCH = 8'h06;
+  localparam logic [7:0] REG_NODE_JOBS = 8'h08;
+  localparam logic [31:0] ID_VALUE = {16'h4851, 8'(LANES), 8'h01};
+
+  typedef enum int {
+    OUT_EXACT,
+    OUT_TAG,
+    OUT_EITHER
+  } out_mode_t;
+
+  typedef enum int {
+    PACKET_NORMAL,
+    PACKET_LOST,
+    PACKET_AT,          // earliest cycle given
+    PACKET_NO_TLAST,
+    PACKET_EARLY_TLAST,
+    PACKET_HOLD_LAST    // last beat held until the given cycle
+  } packet_kind_t;
+
+  typedef struct {
+    int         position;
+    int         index;
+    longint     start;
+    int         first_beats;
+    int         gap;
+    bit         send_rest;
+    int         extra;
+    logic [3:0] tag_in;
+    int         epoch;
+  } chain_send_t;
+
+  typedef struct {
+    int         position;
+    int         index;
+    logic [3:0] number;
+    longint     start;
+    out_mode_t  mode;
+    int         group;
+    int         epoch;
+  } out_expect_t;
+
+  typedef struct {
+    int         id;
+    int         position;
+    int         node;
+    logic [3:0] number;
+    int         index;
+    longint     earliest;
+    int         beats;
+    int         tlast_at;
+    longint     hold_last;
+    int         epoch;
+  } packet_t;
+
+  typedef struct {
+    longint      due;
+    logic [10:0] addr;
+    logic [63:0] expect_a;
+    logic [63:0] mask_a;
+    logic [63:0] expect_b;
+    logic [63:0] mask_b;
+    int          group;     // 0 must match a, above 0 a group that matches a or b as a whole, below 0 a hammer group
+    int          epoch;
+    longint      accepted;
+  } read_t;
+
+  typedef struct {
+    longint first;
+    longint stop;
+  } window_t;
+
+  // CLOCKS AND CYCLE COUNTS
+  real    period_ns;
+  real    reg_period_ns;
+  real    reg_phase_ns;
+  logic   clk;
+  logic   reg_clk;
+  longint cycle;
+  longint reg_cycle;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // reg_clk starts off the clk edges, and a period a little off 10 ns lets the phase drift over a run.
+  initial begin
+    reg_clk = 1'b0;
+    if (!$value$plusargs("reg_period_ns=%f", reg_period_ns)) begin
+      reg_period_ns = 10.0;
+    end
+    if (!$value$plusargs("reg_phase_ns=%f", reg_phase_ns)) begin
+      reg_phase_ns = 0.23;
+    end
+    #(reg_phase_ns);
+    forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_cycle <= reg_cycle + 1;
+  end
+
+  // DESIGN
+  logic         rst_n;
+  logic         chain_in_valid;
+  logic [3:0]   chain_in_tag;
+  logic [63:0]  chain_in_data;
+  logic         chain_out_valid;
+  logic [3:0]   chain_out_tag;
+  logic [63:0]  chain_out_data;
+  logic         rows_tvalid;
+  logic         rows_tready;
+  logic [127:0] rows_tdata;
+  logic         rows_tlast;
+  logic [2:0]   rows_tdest;
+  logic [3:0]   rows_tuser;
+  logic         refl_req_valid;
+  logic         refl_req_ready;
+  logic [10:0]  refl_req_addr;
+  logic         refl_rsp_valid;
+  logic [63:0]  refl_rsp_data;
+  logic         reg_rst_n;
+  logic         reg_req;
+  logic         reg_write;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en;
+  logic [37:0]  scan_in;
+  logic [37:0]  scan_out;
+
+  hqr_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .chain_in_valid  (chain_in_valid),
+    .chain_in_tag    (chain_in_tag),
+    .chain_in_data   (chain_in_data),
+    .chain_out_valid (chain_out_valid),
+    .chain_out_tag   (chain_out_tag),
+    .chain_out_data  (chain_out_data),
+    .rows_tvalid     (rows_tvalid),
+    .rows_tready     (rows_tready),
+    .rows_tdata      (rows_tdata),
+    .rows_tlast      (rows_tlast),
+    .rows_tdest      (rows_tdest),
+    .rows_tuser      (rows_tuser),
+    .refl_req_valid  (refl_req_valid),
+    .refl_req_ready  (refl_req_ready),
+    .refl_req_addr   (refl_req_addr),
+    .refl_rsp_valid  (refl_rsp_valid),
+    .refl_rsp_data   (refl_rsp_data),
+    .reg_clk         (reg_clk),
+    .reg_rst_n       (reg_rst_n),
+    .reg_req         (reg_req),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // VECTORS
+  logic [31:0]  meta_mem [1];
+  logic [3:0]   tag_mem  [MAX_JOBS];
+  logic [63:0]  in_mem   [MAX_JOBS * JOB_BEATS];
+  logic [127:0] rows_mem [MAX_JOBS * NODES * ROWS_BEATS];
+  logic [63:0]  out_mem  [MAX_JOBS * JOB_BEATS];
+  logic [63:0]  refl_mem [MAX_JOBS * NODE_REFL];
+  bit           input_zero [MAX_JOBS];
+  int           vector_jobs;           // loaded so far, over all sets
+  int           set_base;              // first job of the last set
+  int           set_jobs;              // jobs of the last set
+
+  // Sets are loaded one after the other; a job is named by its index over all of them.
+  function automatic int load_set(string name);
+    string folder;
+    int    count;
+    folder = {"tests/cases/top_", name, "/"};
+    $readmemh({folder, "meta.hex"}, meta_mem);
+    count = int'(meta_mem[0]);
+    if (count < 1 || vector_jobs + count > MAX_JOBS) begin
+      $display("BENCH FAIL: vector set %s holds %0d jobs, room for %0d", name, count, MAX_JOBS - vector_jobs);
+      $finish;
+    end
+    set_base = vector_jobs;
+    set_jobs = count;
+    vector_jobs += count;
+    $readmemh({folder, "tag.hex"}, tag_mem, set_base, vector_jobs - 1);
+    $readmemh({folder, "in.hex"}, in_mem, set_base * JOB_BEATS, vector_jobs * JOB_BEATS - 1);
+    $readmemh({folder, "rows.hex"}, rows_mem, set_base * NODES * ROWS_BEATS, vector_jobs * NODES * ROWS_BEATS - 1);
+    $readmemh({folder, "out.hex"}, out_mem, set_base * JOB_BEATS, vector_jobs * JOB_BEATS - 1);
+    $readmemh({folder, "refl.hex"}, refl_mem, set_base * NODE_REFL, vector_jobs * NODE_REFL - 1);
+    for (int j = set_base; j < vector_jobs; j++) begin
+      input_zero[j] = 1'b1;
+      for (int b = 0; b < JOB_BEATS; b++) begin
+        if (in_mem[j * JOB_BEATS + b] != 64'd0) begin
+          input_zero[j] = 1'b0;
+        end
+      end
+    end
+    $display("loaded top_%s: %0d jobs from index %0d", name, count, set_base);
+    return set_base;
+  endfunction
+
+  // ERROR REPORTING
+  int errors;
+  int checks;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= REPORT_LIMIT) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  function automatic void check_value(string what, logic [63:0] seen, logic [63:0] expected);
+    checks++;
+    if (seen !== expected) begin
+      fail($sformatf("%s: %h, expected %h", what, seen, expected));
+    end
+  endfunction
+
+  // PLAN
+  // A position is a job number used at the chain input, accepted or dropped, in the order of arrival.
+  int          plan_count;
+  int          plan_index [MAX_PLAN];
+  longint      plan_start [MAX_PLAN];
+  logic [3:0]  plan_number [MAX_PLAN];
+  bit          plan_accepted [MAX_PLAN];
+  bit          plan_rows [MAX_PLAN];
+  int          plan_zero_node [MAX_PLAN];  // node that runs on zero rows, -1 none
+  int          plan_group [MAX_PLAN];
+  int          plan_epoch [MAX_PLAN];
+  bit          plan_reads [MAX_PLAN];
+  packet_kind_t plan_packet_kind [MAX_PLAN][NODES];
+  longint      plan_packet_value [MAX_PLAN][NODES];
+  int          plan_packet_id [MAX_PLAN][NODES];
+  longint      epoch_start [8];            // first cycle a packet may be offered in each epoch
+  int          groups;
+
+  chain_send_t chain_q [$];
+  out_expect_t out_q [$];
+  packet_t     packet_q [$];
+  read_t       read_q [$];
+  read_t       pending_q [$];
+  window_t     reset_q [$];
+  window_t     reg_reset_q [$];
+  int          packets;
+
+  function automatic int add_position(int index, longint start, logic [3:0] number, bit accepted, int epoch);
+    int p;
+    p = plan_count;
+    plan_count++;
+    plan_index[p] = index;
+    plan_start[p] = start;
+    plan_number[p] = number;
+    plan_accepted[p] = accepted;
+    plan_rows[p] = 1'b1;
+    plan_zero_node[p] = -1;
+    plan_group[p] = 0;
+    plan_epoch[p] = epoch;
+    plan_reads[p] = accepted;
+    for (int n = 0; n < NODES; n++) begin
+      plan_packet_kind[p][n] = PACKET_NORMAL;
+      plan_packet_value[p][n] = 0;
+      plan_packet_id[p][n] = -1;
+    end
+    return p;
+  endfunction
+
+  function automatic void send_chain(int p, int first_beats, int gap, bit send_rest, int extra, logic [3:0] tag_in);
+    chain_send_t job;
+    job.position = p;
+    job.index = plan_index[p];
+    job.start = plan_start[p];
+    job.first_beats = first_beats;
+    job.gap = gap;
+    job.send_rest = send_rest;
+    job.extra = extra;
+    job.tag_in = tag_in;
+    job.epoch = plan_epoch[p];
+    chain_q.push_back(job);
+  endfunction
+
+  // a whole job of 22 beats, numbered by the chip (chain_first = 1)
+  function automatic int plan_job(int index, longint start, logic [3:0] number, int epoch);
+    int p;
+    p = add_position(index, start, number, 1'b1, epoch);
+    send_chain(p, JOB_BEATS, 0, 1'b0, 0, 4'($urandom));
+    return p;
+  endfunction
+
+  function automatic void mark_rows(int p, int node, packet_kind_t kind, longint value);
+    plan_packet_kind[p][node] = kind;
+    plan_packet_value[p][node] = value;
+  endfunction
+
+  // Latest cycle at which node n can have started the job of position p (the first accepted one at or after it).
+  function automatic longint node_started_by(int p, int node);
+    for (int q = p; q < plan_count; q++) begin
+      if (plan_accepted[q] && plan_epoch[q] == plan_epoch[p]) begin
+        return plan_start[q] + 6 + longint'(node) * NODE_LATENCY_MAX;
+      end
+    end
+    return plan_start[p] + 100000;
+  endfunction
+
+  function automatic longint node_start_earliest(int p, int node);
+    return plan_start[p] + 2 + longint'(node) * NODE_LATENCY_MIN;
+  endfunction
+
+  // Greedy source: node n's packet for job j goes once node n has started job j-7. With numbers missing, that is the
+  // first position whose number is at most 7 before j.
+  function automatic longint packet_earliest(int p, int node);
+    int first;
+    first = p;
+    while (first > 0 && plan_epoch[first - 1] == plan_epoch[p] && (int'(plan_number[p]) - int'(plan_number[first - 1]) + 24) % 12 <= 6
+           && p - first < 7) begin
+      first--;
+    end
+    if (first == 0 || plan_epoch[first - 1] != plan_epoch[p]) begin
+      return epoch_start[plan_epoch[p]];
+    end
+    return node_started_by(first - 1, node) + 60;
+  endfunction
+
+  function automatic longint read_time(int p, int node);
+    return plan_start[p] + 6 + longint'(node) * (JOB_INTERVAL + 16) + 2 * JOB_INTERVAL + 100;
+  endfunction
+
+  function automatic logic [63:0] refl_exact(int p, int node, int word);
+    logic [63:0] value;
+    value = refl_mem[plan_index[p] * NODE_REFL + node * REFL_WORDS + word];
+    if (word % 5 == 0) begin
+      value[59:56] = plan_number[p];
+    end
+    return value;
+  endfunction
+
+  // What a store holds when node `zero` ran on zero rows: its antenna words are zero, and only the column and job
+  // number fields of later pivot words are known, unless the chain input and so the whole column was zero.
+  task automatic refl_expect(input int p, input int node, input int word, input int zero, output logic [63:0] value,
+                             output logic [63:0] mask);
+    value = refl_exact(p, node, word);
+    mask = '1;
+    if (zero < 0 || node < zero) begin
+      return;
+    end
+    if (word % 5 == 0) begin
+      value = {4'd0, plan_number[p], 3'(word / 5), 53'd0};
+      mask = (node == 0 && zero == 0 && input_zero[plan_index[p]]) ? '1 : {11'h7ff, 53'd0};
+    end else if (node == zero) begin
+      value = 64'd0;
+    end else begin
+      mask = 64'd0;
+    end
+  endtask
+
+  function automatic void add_read(longint time_, logic [10:0] addr, logic [63:0] expect_a, logic [63:0] mask_a,
+                                   logic [63:0] expect_b, logic [63:0] mask_b, int group, int epoch);
+    read_t read;
+    read.due = time_;
+    read.addr = addr;
+    read.expect_a = expect_a;
+    read.mask_a = mask_a;
+    read.expect_b = expect_b;
+    read.mask_b = mask_b;
+    read.group = group;
+    read.epoch = epoch;
+    read.accepted = -1;
+    read_q.push_back(read);
+  endfunction
+
+  function automatic logic [10:0] store_addr(int node, logic [3:0] number, int word);
+    return {3'(node), 8'(40 * (int'(number) % 6) + word)};
+  endfunction
+
+  task automatic plan_store_reads(int p, int node, longint time_);
+    logic [63:0] value_a;
+    logic [63:0] mask_a;
+    logic [63:0] value_b;
+    logic [63:0] mask_b;
+    for (int w = 0; w < REFL_WORDS; w++) begin
+      refl_expect(p, node, w, plan_zero_node[p], value_a, mask_a);
+      if (plan_group[p] > 0) begin
+        refl_expect(p, node, w, 0, value_b, mask_b);
+      end else begin
+        value_b = value_a;
+        mask_b = mask_a;
+      end
+      add_read(time_, store_addr(node, plan_number[p], w), value_a, mask_a, value_b, mask_b, plan_group[p],
+               plan_epoch[p]);
+    end
+  endtask
+
+  task automatic finish_plan();
+    packet_t     packet;
+    out_expect_t expected;
+    for (int p = 0; p < plan_count; p++) begin
+      if (plan_accepted[p]) begin
+        expected.position = p;
+        expected.index = plan_index[p];
+        expected.number = plan_number[p];
+        expected.start = plan_start[p];
+        expected.mode = (plan_group[p] > 0) ? OUT_EITHER : ((plan_zero_node[p] >= 0) ? OUT_TAG : OUT_EXACT);
+        expected.group = plan_group[p];
+        expected.epoch = plan_epoch[p];
+        out_q.push_back(expected);
+        expected_accepted[plan_epoch[p]]++;
+      end else begin
+        expected_dropped[plan_epoch[p]]++;
+      end
+      if (plan_reads[p]) begin
+        for (int n = 0; n < NODES; n++) begin
+          plan_store_reads(p, n, read_time(p, n));
+        end
+      end
+      if (plan_rows[p]) begin
+        for (int n = 0; n < NODES; n++) begin
+          if (plan_packet_kind[p][n] == PACKET_LOST) begin
+            continue;
+          end
+          packet.id = packets;
+          packet.position = p;
+          packet.node = n;
+          packet.number = plan_number[p];
+          packet.index = plan_index[p];
+          packet.earliest = packet_earliest(p, n);
+          packet.beats = ROWS_BEATS;
+          packet.tlast_at = ROWS_BEATS - 1;
+          packet.hold_last = 0;
+          packet.epoch = plan_epoch[p];
+          case (plan_packet_kind[p][n])
+            PACKET_AT:          packet.earliest = plan_packet_value[p][n];
+            PACKET_NO_TLAST:    packet.tlast_at = -1;
+            PACKET_EARLY_TLAST: begin
+              packet.tlast_at = int'(plan_packet_value[p][n]);
+              packet.beats = packet.tlast_at + 1;
+            end
+            PACKET_HOLD_LAST: begin
+              packet.earliest = plan_packet_value[p][n] - 2 * ROWS_BEATS - 4;
+              packet.hold_last = plan_packet_value[p][n];
+            end
+            default: ;
+          endcase
+          plan_packet_id[p][n] = packets;
+          packets++;
+          packet_q.push_back(packet);
+        end
+      end
+    end
+    packet_q.sort(x) with ({x.earliest, 32'(x.position), 32'(x.node)});
+    read_q.sort(x) with (x.due);
+  endtask
+
+  // RESET DRIVERS
+  int epoch;             // resets seen since the first one
+  bit in_reset;
+  longint reset_seen;    // first cycle of the last rst_n pulse
+  longint reset_end;     // first cycle with rst_n high after it
+
+  function automatic bit reset_at(longint at);
+    foreach (reset_q[i]) begin
+      if (at >= reset_q[i].first && at < reset_q[i].stop) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit reg_reset_at(longint at);
+    foreach (reg_reset_q[i]) begin
+      if (at >= reg_reset_q[i].first && at < reg_reset_q[i].stop) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void schedule_reset(longint first, int length);
+    window_t window;
+    window.first = first;
+    window.stop = first + length;
+    reset_q.push_back(window);
+  endfunction
+
+  function automatic void schedule_reg_reset(longint first, int length);
+    window_t window;
+    window.first = first;
+    window.stop = first + length;
+    reg_reset_q.push_back(window);
+  endfunction
+
+  // rst_n is low in cycle c or was low in one of the cycles that the reset pipeline and a registered ready follow
+  function automatic bit ready_must_be_low(longint c);
+    for (longint k = 1; k <= RESET_PIPE + 1; k++) begin
+      if (reset_at(c - k)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  always @(posedge reg_clk) begin
+    reg_rst_n <= !reg_reset_at(reg_cycle + 1);
+  end
+
+  // CHAIN SOURCE
+  chain_send_t sending;
+  int          send_step;
+  bit          chain_first;
+
+  function automatic void chain_beat(input int step, output bit valid, output logic [63:0] data, output bit last);
+    int after_gap;
+    valid = 1'b0;
+    data = {$urandom, $urandom};
+    last = 1'b0;
+    if (step < sending.first_beats) begin
+      valid = 1'b1;
+      data = in_mem[sending.index * JOB_BEATS + step];
+      last = (step == JOB_BEATS - 1 && sending.extra == 0);
+      return;
+    end
+    after_gap = step - sending.first_beats - sending.gap;
+    if (step - sending.first_beats < sending.gap) begin
+      last = !sending.send_rest && sending.extra == 0;
+      return;
+    end
+    if (sending.send_rest && sending.first_beats + after_gap < JOB_BEATS) begin
+      valid = 1'b1;
+      data = in_mem[sending.index * JOB_BEATS + sending.first_beats + after_gap];
+      last = (sending.first_beats + after_gap == JOB_BEATS - 1 && sending.extra == 0);
+      return;
+    end
+    if (sending.first_beats == JOB_BEATS && step - JOB_BEATS < sending.extra) begin
+      valid = 1'b1;
+      last = (step - JOB_BEATS == sending.extra - 1);
+      return;
+    end
+    last = 1'b1;
+  endfunction
+
+  always @(posedge clk) begin : chain_driver
+    longint      next;
+    bit          valid;
+    bit          last;
+    logic [63:0] data;
+    next = cycle + 1;
+    rst_n <= !reset_at(next);
+    // The chain source is upstream of the chip and keeps going through its reset.
+    begin
+      if (send_step < 0) begin
+        while (chain_q.size() > 0 && chain_q[0].start < next) begin
+          fail($sformatf("bench schedule: chain job at cycle %0d is behind", chain_q[0].start));
+          void'(chain_q.pop_front());
+        end
+        if (chain_q.size() > 0 && chain_q[0].start == next) begin
+          sending = chain_q.pop_front();
+          send_step = 0;
+        end
+      end
+      if (send_step >= 0) begin
+        chain_beat(send_step, valid, data, last);
+        chain_in_valid <= valid;
+        chain_in_data <= data;
+        chain_in_tag <= (send_step == 0) ? sending.tag_in : 4'($urandom);
+        send_step = last ? -1 : send_step + 1;
+      end else begin
+        chain_in_valid <= 1'b0;
+        chain_in_data <= {$urandom, $urandom};
+        chain_in_tag <= 4'($urandom);
+      end
+    end
+  end
+
+  // ROWS SOURCE
+  packet_t current_packet;
+  int      packet_beat;      // beat on offer, -1 none
+  bit      packet_active;
+  longint  packet_last_accept [MAX_PACKETS];
+  int      rows_idle_percent;
+  longint  rows_valid_cycles;
+  longint  rows_ready_cycles;
+  longint  rows_beats;
+  longint  rows_first_beat;
+  longint  rows_last_beat;
+  longint  rows_ready_at_last;
+
+  always @(posedge clk) begin : rows_driver
+    longint next;
+    next = cycle + 1;
+
+    // sample
+    if (rows_tvalid) begin
+      rows_valid_cycles++;
+    end
+    if (rows_tready && !in_reset && rows_first_beat >= 0) begin
+      rows_ready_cycles++;
+    end
+    if (rows_tready && ready_must_be_low(cycle)) begin
+      fail("rows_tready high while the logic behind it is in reset");
+    end
+    if (rows_tvalid && rows_tready && packet_active) begin
+      rows_beats++;
+      if (rows_first_beat < 0) begin
+        rows_first_beat = cycle;
+      end
+      rows_last_beat = cycle;
+      rows_ready_at_last = rows_ready_cycles;
+      if (packet_beat == current_packet.beats - 1) begin
+        packet_last_accept[current_packet.id] = cycle;
+        packet_active = 1'b0;
+        packet_beat = -1;
+      end else begin
+        packet_beat++;
+      end
+    end
+
+    // offer
+    if (reset_at(next)) begin
+      packet_active = 1'b0;
+      packet_beat = -1;
+      while (packet_q.size() > 0 && packet_q[0].epoch < epoch_of(next)) begin
+        void'(packet_q.pop_front());
+      end
+    end else if (!packet_active && packet_q.size() > 0 && packet_q[0].earliest <= next) begin
+      current_packet = packet_q.pop_front();
+      if (current_packet.epoch == epoch_of(next)) begin
+        packet_active = 1'b1;
+        packet_beat = 0;
+      end
+    end
+
+    // A beat on offer stays on offer until taken; a new one may wait for the hold time or an idle cycle.
+    if (packet_active && !reset_at(next)
+        && ((rows_tvalid && !rows_tready)
+            || ((packet_beat != current_packet.beats - 1 || next >= current_packet.hold_last)
+                && $urandom_range(99, 0) >= rows_idle_percent))) begin
+      rows_tvalid <= 1'b1;
+      rows_tdata <= rows_mem[(current_packet.index * NODES + current_packet.node) * ROWS_BEATS + packet_beat];
+      rows_tlast <= (packet_beat == current_packet.tlast_at);
+      rows_tdest <= 3'(current_packet.node);
+      rows_tuser <= current_packet.number;
+    end else begin
+      rows_tvalid <= 1'b0;
+      rows_tdata <= {$urandom, $urandom, $urandom, $urandom};
+      rows_tlast <= 1'($urandom);
+      rows_tdest <= 3'($urandom);
+      rows_tuser <= 4'($urandom);
+    end
+  end
+
+  function automatic int epoch_of(longint at);
+    int count;
+    count = 0;
+    foreach (reset_q[i]) begin
+      if (reset_q[i].first > 0 && reset_q[i].first <= at) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // DETECTOR
+  read_t  offered;
+  bit     offering;
+  bit     hold_request_in_reset;
+  int     group_a_ok [MAX_GROUPS];
+  int     group_b_ok [MAX_GROUPS];
+  bit     group_chain_exact [MAX_GROUPS];
+  bit     group_chain_seen [MAX_GROUPS];
+  int     group_reads [MAX_GROUPS];
+  int     hammer_old [4];
+  int     hammer_new [4];
+  int     hammer_late_old [4];
+  longint reads_done;
+  longint read_lag;      // longest wait of a read behind its planned cycle
+
+  function automatic void check_response(read_t read);
+    bit match_a;
+    bit match_b;
+    int hammer;
+    match_a = ((refl_rsp_data ^ read.expect_a) & read.mask_a) == 64'd0;
+    match_b = ((refl_rsp_data ^ read.expect_b) & read.mask_b) == 64'd0;
+    checks++;
+    reads_done++;
+    if (cycle - read.accepted < REFL_RSP_LATENCY) begin
+      fail($sformatf("read of %h answered %0d cycles after acceptance", read.addr, cycle - read.accepted));
+    end
+    if (read.group == 0) begin
+      if (!match_a) begin
+        fail($sformatf("read of node %0d word %0d: %h, expected %h under mask %h", read.addr[10:8], read.addr[7:0],
+                       refl_rsp_data, read.expect_a, read.mask_a));
+      end
+    end else if (read.group > 0) begin
+      group_reads[read.group]++;
+      if (!match_a) begin
+        group_a_ok[read.group] = 0;
+      end
+      if (!match_b) begin
+        group_b_ok[read.group] = 0;
+      end
+    end else begin
+      hammer = -read.group;
+      if (match_b) begin
+        hammer_new[hammer]++;
+      end else if (match_a) begin
+        hammer_old[hammer]++;
+        if (hammer_new[hammer] > 0) begin
+          hammer_late_old[hammer]++;
+          fail($sformatf("read of node %0d word %0d returned the older job after the newer one", read.addr[10:8],
+                         read.addr[7:0]));
+        end
+      end else begin
+        fail($sformatf("read of node %0d word %0d: %h, neither the older %h nor the newer %h", read.addr[10:8],
+                       read.addr[7:0], refl_rsp_data, read.expect_a, read.expect_b));
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin : detector
+    longint next;
+    read_t  read;
+    next = cycle + 1;
+
+    // sample
+    if (refl_req_ready && ready_must_be_low(cycle)) begin
+      fail("refl_req_ready high while the logic behind it is in reset");
+    end
+    if (refl_req_valid && refl_req_ready && offering) begin
+      offered.accepted = cycle;
+      if (cycle - offered.due > read_lag) begin
+        read_lag = cycle - offered.due;
+      end
+      pending_q.push_back(offered);
+      offering = 1'b0;
+    end
+    if (refl_rsp_valid && rst_n && cycle >= reset_seen + RESET_QUIET) begin
+      if (pending_q.size() == 0) begin
+        fail("reflector response with no request pending");
+      end else begin
+        read = pending_q.pop_front();
+        check_response(read);
+      end
+    end
+    if (pending_q.size() > 0 && cycle > pending_q[0].accepted + RESPONSE_LIMIT) begin
+      fail($sformatf("no response to the read of %h accepted in cycle %0d", pending_q[0].addr, pending_q[0].accepted));
+      void'(pending_q.pop_front());
+    end
+
+    // offer
+    if (reset_at(next) && (!hold_request_in_reset || offering && offered.epoch != epoch_of(next))) begin
+      offering = 1'b0;
+      while (read_q.size() > 0 && read_q[0].epoch < epoch_of(next)) begin
+        void'(read_q.pop_front());
+      end
+    end else if (!offering && read_q.size() > 0 && read_q[0].due <= next) begin
+      offered = read_q.pop_front();
+      offering = (offered.epoch == epoch_of(next));
+    end
+    if (offering) begin
+      refl_req_valid <= 1'b1;
+      refl_req_addr <= offered.addr;
+    end else begin
+      refl_req_valid <= 1'b0;
+      refl_req_addr <= 11'($urandom);
+    end
+  end
+
+  // CHAIN OUTPUT MONITOR
+  int     out_beat;
+  int     chain_latency;
+  longint out_done_start [MAX_PLAN];
+  bit     out_ok [MAX_PLAN];
+  int     expected_accepted [8];
+  int     expected_dropped [8];
+  longint watchdog_cycles;
+
+  function automatic void check_chain_out();
+    out_expect_t expected;
+    int          measured;
+    logic [63:0] value;
+    if (chain_out_valid) begin
+      if (out_q.size() == 0) begin
+        fail("chain output beat with no job in flight");
+        return;
+      end
+      expected = out_q[0];
+      if (out_beat == 0) begin
+        measured = int'(cycle - expected.start);
+        out_ok[expected.position] = 1'b1;
+        if (chain_latency < 0) begin
+          chain_latency = measured;
+        end else if (measured != chain_latency) begin
+          fail($sformatf("job %0d came out %0d cycles after its first beat, earlier jobs %0d", expected.position, measured,
+                         chain_latency));
+          out_ok[expected.position] = 1'b0;
+        end
+        if (expected.group > 0) begin
+          group_chain_exact[expected.group] = 1'b1;
+          group_chain_seen[expected.group] = 1'b1;
+        end
+      end
+      value = out_mem[expected.index * JOB_BEATS + out_beat];
+      checks++;
+      if (chain_out_tag !== expected.number) begin
+        fail($sformatf("job %0d beat %0d: chain_out_tag %0d, expected %0d", expected.position, out_beat, chain_out_tag,
+                       expected.number));
+        out_ok[expected.position] = 1'b0;
+      end
+      if (chain_out_data !== value) begin
+        if (expected.mode == OUT_EXACT) begin
+          fail($sformatf("job %0d beat %0d: chain_out_data %h, expected %h", expected.position, out_beat,
+                         chain_out_data, value));
+        end
+        if (expected.group > 0) begin
+          group_chain_exact[expected.group] = 1'b0;
+        end
+        out_ok[expected.position] = 1'b0;
+      end
+      out_beat++;
+      if (out_beat == JOB_BEATS) begin
+        out_done_start[expected.position] = expected.start;
+        void'(out_q.pop_front());
+        out_beat = 0;
+      end
+    end else begin
+      if (out_beat != 0) begin
+        fail($sformatf("job %0d: chain_out_valid fell after %0d beats", out_q[0].position, out_beat));
+        out_ok[out_q[0].position] = 1'b0;
+        void'(out_q.pop_front());
+        out_beat = 0;
+      end else if (out_q.size() > 0 && cycle > out_q[0].start + CHAIN_LATENCY_MAX) begin
+        fail($sformatf("job %0d (number %0d): no chain output within %0d cycles", out_q[0].position, out_q[0].number,
+                       CHAIN_LATENCY_MAX));
+        out_ok[out_q[0].position] = 1'b0;
+        void'(out_q.pop_front());
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin : chain_monitor
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+    if (!rst_n) begin
+      if (!in_reset) begin
+        in_reset = 1'b1;
+        reset_seen = cycle;
+        if (cycle > 0) begin
+          epoch++;
+        end
+        out_q = out_q.find(x) with (x.epoch >= epoch);
+        read_q = read_q.find(x) with (x.epoch >= epoch);
+        pending_q.delete();
+        out_beat = 0;
+      end
+      if (cycle >= reset_seen + RESET_QUIET && (chain_out_valid || refl_rsp_valid)) begin
+        fail($sformatf("chain_out_valid %b refl_rsp_valid %b in reset", chain_out_valid, refl_rsp_valid));
+      end
+    end else begin
+      if (in_reset) begin
+        reset_end = cycle;
+      end
+      in_reset = 1'b0;
+      if (cycle >= reset_seen + RESET_QUIET) begin
+        check_chain_out();
+      end
+    end
+  end
+
+  // REGISTER PORT HOST AND MONITOR
+  logic        reg_req_seen;
+  logic        reg_ack_seen;
+  logic [31:0] reg_rdata_seen;
+  logic        reg_rst_seen;
+  int          reg_accesses;
+
+  always @(posedge reg_clk) begin : reg_monitor
+    if (reg_rst_n && reg_rst_seen) begin
+      if (reg_ack_seen && !reg_ack && reg_req_seen) begin
+        fail("reg_ack fell while reg_req was high");
+      end
+      if (!reg_ack_seen && reg_ack && !reg_req_seen) begin
+        fail("reg_ack rose with no request");
+      end
+      if (reg_ack_seen && reg_ack && reg_rdata !== reg_rdata_seen) begin
+        fail("reg_rdata changed while reg_ack was high");
+      end
+    end
+    if (!reg_rst_n && !reg_rst_seen && (reg_ack || reg_rdata != 32'd0)) begin
+      fail($sformatf("reg_ack %b reg_rdata %h in reg_rst_n", reg_ack, reg_rdata));
+    end
+    reg_req_seen = reg_req;
+    reg_ack_seen = reg_ack;
+    reg_rdata_seen = reg_rdata;
+    reg_rst_seen = reg_rst_n;
+  end
+
+  // Wait for the reg_clk edge that ends reg cycle `at` - 1, so that what is driven then is present in cycle `at`.
+  task automatic reg_wait(longint at);
+    @(posedge reg_clk);
+    while (reg_cycle < at - 1) begin
+      @(posedge reg_clk);
+    end
+  endtask
+
+  // One four-phase access, driven from the reg_clk edge the caller stands on. Returns 0 if it was abandoned.
+  task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata, output logic [31:0] rdata,
+                            output longint ack_cycle, output bit done);
+    int waited;
+    done = 1'b0;
+    rdata = 32'd0;
+    ack_cycle = -1;
+    reg_req <= 1'b1;
+    reg_write <= write;
+    reg_addr <= addr;
+    reg_wdata <= wdata;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (!reg_ack && reg_rst_n && waited < REG_TIMEOUT);
+    if (!reg_rst_n) begin
+      reg_req <= 1'b0;
+      return;
+    end
+    if (!reg_ack) begin
+      fail($sformatf("no reg_ack for %s of %h", write ? "a write" : "a read", addr));
+      reg_req <= 1'b0;
+      return;
+    end
+    rdata = reg_rdata;
+    ack_cycle = cycle;
+    reg_req <= 1'b0;
+    reg_write <= 1'($urandom);
+    reg_addr <= 8'($urandom);
+    reg_wdata <= $urandom;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack && reg_rst_n && waited < REG_TIMEOUT);
+    if (!reg_rst_n) begin
+      return;
+    end
+    if (reg_ack) begin
+      fail($sformatf("reg_ack stays high after the access to %h", addr));
+      return;
+    end
+    reg_accesses++;
+    done = 1'b1;
+  endtask
+
+  task automatic reg_read(input logic [7:0] addr, output logic [31:0] value);
+    longint ack_cycle;
+    bit     done;
+    @(posedge reg_clk);
+    reg_access(1'b0, addr, $urandom, value, ack_cycle, done);
+    if (!done) begin
+      fail($sformatf("read of register %h did not complete", addr));
+    end
+  endtask
+
+  task automatic reg_write_value(input logic [7:0] addr, input logic [31:0] value);
+    logic [31:0] ignored;
+    longint      ack_cycle;
+    bit          done;
+    @(posedge reg_clk);
+    reg_access(1'b1, addr, value, ignored, ack_cycle, done);
+    if (!done) begin
+      fail($sformatf("write of register %h did not complete", addr));
+    end
+  endtask
+
+  task automatic expect_reg(input logic [7:0] addr, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    reg_read(addr, value);
+    check_value($sformatf("register %s (%h)", name, addr), 64'(value), 64'(expected));
+  endtask
+
+  // RUN END
+  function automatic bit traffic_idle();
+    return chain_q.size() == 0 && send_step < 0 && out_q.size() == 0 && packet_q.size() == 0 && !packet_active
+           && read_q.size() == 0 && pending_q.size() == 0 && !offering;
+  endfunction
+
+  task automatic wait_cycle(longint at);
+    while (cycle < at) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic drain(longint limit);
+    while (!traffic_idle() && cycle < limit) begin
+      @(posedge clk);
+    end
+    if (!traffic_idle()) begin
+      fail($sformatf("traffic still in flight at cycle %0d: %0d chain jobs, %0d outputs, %0d packets, %0d reads, %0d pending",
+                     cycle, chain_q.size(), out_q.size(), packet_q.size(), read_q.size(), pending_q.size()));
+    end
+    repeat (50) @(posedge clk);
+  endtask
+
+  // Each group is one job whose node 0 either got its packet in time (a) or ran on zero rows (b).
+  function automatic int group_outcome(int g);
+    if (group_reads[g] == 0) begin
+      return -1;
+    end
+    if (group_a_ok[g] != 0) begin
+      return 1;
+    end
+    if (group_b_ok[g] != 0) begin
+      return 0;
+    end
+    return -1;
+  endfunction
+
+  string test;
+  string case_name;
+  int    seed;
+  bit    measure_interval;
+
+  function automatic void finish_run();
+    int interval;
+    int good;
+    longint previous;
+    if (chain_latency >= 0) begin
+      $display("FIGURE chain_latency_cycles %0d", chain_latency);
+    end
+    if (measure_interval) begin
+      interval = 0;
+      good = 0;
+      previous = -1;
+      for (int p = 0; p < plan_count; p++) begin
+        if (plan_accepted[p] && out_ok[p] && out_done_start[p] >= 0) begin
+          good++;
+          if (previous >= 0 && (interval == 0 || plan_start[p] - previous < interval)) begin
+            interval = int'(plan_start[p] - previous);
+          end
+          previous = plan_start[p];
+        end else if (plan_accepted[p]) begin
+          fail($sformatf("job %0d did not come out correctly", p));
+        end
+      end
+      if (good >= 2 && errors == 0) begin
+        $display("FIGURE job_interval_cycles %0d", interval);
+      end
+      if (rows_last_beat > rows_first_beat && rows_first_beat >= 0) begin
+        $display("FIGURE rows_tready_duty_percent %0d", 100 * (rows_ready_at_last + 1) / (rows_last_beat - rows_first_beat + 1));
+        $display("rows stream: %0d beats in %0d cycles, rows_tvalid high %0d cycles", rows_beats,
+                 rows_last_beat - rows_first_beat + 1, rows_valid_cycles);
+      end
+    end
+    $display("%0d checks, %0d reads (at most %0d cycles behind plan), %0d register accesses", checks, reads_done, read_lag,
+             reg_accesses);
+    if (errors == 0 && checks > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endfunction
+
+  // SHARED STEPS
+  task automatic check_counters(int accepted, int dropped, string when);
+    logic [31:0] value;
+    expect_reg(REG_JOBS, {16'(dropped), 16'(accepted)}, {"JOBS ", when});
+    for (int n = 0; n < NODES; n++) begin
+      expect_reg(REG_NODE_JOBS + 8'(n), 32'(accepted), $sformatf("NODE_JOBS %0d %s", n, when));
+    end
+  endtask
+
+  task automatic start_run(longint limit);
+    watchdog_cycles = limit;
+    schedule_reset(0, RESET_CYCLES);
+    schedule_reg_reset(0, REG_RESET_CYCLES);
+    epoch_start[0] = RESET_CYCLES + RESET_PIPE + 2;
+  endtask
+
+  // jobs at the shortest spacing, numbered by the chip from `number` on
+  task automatic plan_jobs(int base, int count, int jobs, longint first, int number, int epoch_number);
+    for (int i = 0; i < jobs; i++) begin
+      void'(plan_job(base + i % count, first + longint'(i) * JOB_INTERVAL, 4'((number + i) % JOB_NUMBERS), epoch_number));
+    end
+  endtask
+
+  // Cycle by which every planned read of the job at position p is answered.
+  function automatic longint reads_done_by(int p);
+    return read_time(p, NODES - 1) + 4 * REFL_WORDS + RESPONSE_LIMIT;
+  endfunction
+
+  // RUNS
+  task automatic run_workload();
+    int base;
+    int jobs;
+    jobs = 18;
+    start_run(40000);
+    base = load_set(case_name);
+    measure_interval = 1'b1;
+    plan_jobs(base, set_jobs, jobs, RESET_CYCLES + 300, 0, 0);
+    finish_plan();
+    drain(watchdog_cycles - 3000);
+    expect_reg(REG_STATUS, 32'd0, "STATUS");
+    expect_reg(REG_UNDERRUN, 32'd0, "UNDERRUN");
+    expect_reg(REG_STALE, 32'd0, "STALE");
+    check_counters(jobs, 0, "after the workload");
+  endtask
+
+  // numbers from chain_in_tag, with number 1 dropped before this chip
+  task automatic run_second_chip();
+    int     numbers [12] = '{5, 6, 7, 8, 9, 10, 11, 0, 2, 3, 4, 5};
+    int     base;
+    int     p;
+    longint first;
+    start_run(40000);
+    base = load_set("second_chip");
+    reg_wait(REG_RESET_CYCLES);
+    expect_reg(REG_CTRL, 32'd1, "CTRL after reset");
+    reg_write_value(REG_CTRL, 32'd0);
+    expect_reg(REG_CTRL, 32'd0, "CTRL");
+    epoch_start[0] = cycle + 2;
+    first = cycle + 400;
+    for (int i = 0; i < 12; i++) begin
+      p = add_position(base + i % set_jobs, first + longint'(i) * JOB_INTERVAL, 4'(numbers[i]), 1'b1, 0);
+      send_chain(p, JOB_BEATS, 0, 1'b0, 0, 4'(numbers[i]));
+    end
+    finish_plan();
+    drain(watchdog_cycles - 3000);
+    expect_reg(REG_STATUS, 32'd0, "STATUS");
+    expect_reg(REG_UNDERRUN, 32'd0, "UNDERRUN");
+    expect_reg(REG_STALE, 32'd0, "STALE");
+    check_counters(12, 0, "on the second chip");
+  endtask
+
+  // Whole jobs come from the second chip's set, whose chain input is not zero, so that a framing slip shows in the
+  // data. Gapped and short jobs come from the first chip's set, whose zero input makes the zero fill exact.
+  task automatic run_chain_errors();
+    int     zero_base;
+    int     base;
+    int     p;
+    longint start;
+    longint phantom;
+    longint regs_at;
+    longint cut;
+    chain_send_t tail;
+    start_run(50000);
+    zero_base = load_set("random");
+    base = load_set("second_chip");
+    start = RESET_CYCLES + 300;
+
+    p = plan_job(base, start, 4'd0, 0);
+    // gap after beat 8; the delayed beats follow and are discarded
+    p = add_position(zero_base + 1, start + JOB_INTERVAL, 4'd1, 1'b1, 0);
+    send_chain(p, 9, 3, 1'b1, 0, 4'($urandom));
+    p = plan_job(base + 1, start + 2 * JOB_INTERVAL, 4'd2, 0);
+    // short job of 15 beats
+    p = add_position(zero_base + 3, start + 3 * JOB_INTERVAL, 4'd3, 1'b1, 0);
+    send_chain(p, 15, 40, 1'b0, 0, 4'($urandom));
+    p = plan_job(base + 2, start + 4 * JOB_INTERVAL, 4'd4, 0);
+    // one cycle early: dropped, number 5 used, its rows discarded at the next start
+    p = add_position(base + 3, start + 5 * JOB_INTERVAL - 1, 4'd5, 1'b0, 0);
+    send_chain(p, JOB_BEATS, 0, 1'b0, 0, 4'($urandom));
+    start = start + 5 * JOB_INTERVAL + JOB_BEATS + 1;
+    p = plan_job(base, start, 4'd6, 0);
+    // long burst: 10 more beats start job 8, dropped as early; it keeps what follows for one interval
+    p = add_position(base + 1, start + JOB_INTERVAL, 4'd7, 1'b1, 0);
+    send_chain(p, JOB_BEATS, 0, 1'b0, 10, 4'($urandom));
+    phantom = start + JOB_INTERVAL + JOB_BEATS;
+    p = add_position(base + 2, phantom, 4'd8, 1'b0, 0);
+    plan_rows[p] = 1'b0;
+    for (int i = 0; i < 5; i++) begin
+      p = plan_job(base + (2 + i) % set_jobs, phantom + longint'(1 + i) * JOB_INTERVAL, 4'((9 + i) % JOB_NUMBERS), 0);
+    end
+    regs_at = reads_done_by(p);
+
+    // rst_n ends while a job arrives: its tail is ignored, and the next job is number 0
+    cut = regs_at + 3500;
+    schedule_reset(cut, RESET_CYCLES);
+    epoch_start[1] = cut + RESET_CYCLES + RESET_PIPE + 2;
+    tail.position = -1;
+    tail.index = base + 3;
+    tail.start = cut + RESET_CYCLES - 18;
+    tail.first_beats = JOB_BEATS;
+    tail.gap = 0;
+    tail.send_rest = 1'b0;
+    tail.extra = 0;
+    tail.tag_in = 4'd0;
+    tail.epoch = 1;
+    chain_q.push_back(tail);
+    p = plan_job(base + 3, cut + RESET_CYCLES + 300, 4'd0, 1);
+    p = plan_job(base, cut + RESET_CYCLES + 300 + JOB_INTERVAL, 4'd1, 1);
+    finish_plan();
+
+    wait_cycle(regs_at);
+    expect_reg(REG_STATUS, 32'h3, "STATUS after the chain errors");
+    expect_reg(REG_STALE, 32'hff, "STALE after the dropped job's rows");
+    expect_reg(REG_UNDERRUN, 32'd0, "UNDERRUN");
+    check_counters(12, 2, "after the chain errors");
+    reg_write_value(REG_STATUS, 32'h1);
+    expect_reg(REG_STATUS, 32'h2, "STATUS after clearing chain_gap");
+    reg_write_value(REG_STATUS, 32'h0);
+    expect_reg(REG_STATUS, 32'h2, "STATUS after writing zero");
+    reg_write_value(REG_STATUS, 32'hf);
+    expect_reg(REG_STATUS, 32'h0, "STATUS after clearing all");
+    reg_write_value(REG_STALE, 32'h0f);
+    expect_reg(REG_STALE, 32'hf0, "STALE after clearing bits 3:0");
+    reg_write_value(REG_STALE, 32'hff);
+    expect_reg(REG_STALE, 32'h0, "STALE after clearing all");
+    if (cycle >= cut) begin
+      fail("bench schedule: the register checks ran into the reset");
+    end
+
+    drain(watchdog_cycles - 3000);
+    expect_reg(REG_STATUS, 32'd0, "STATUS after the reset");
+    expect_reg(REG_STALE, 32'd0, "STALE after the reset");
+    check_counters(2, 0, "after the reset");
+  endtask
+
+  // late, lost and badly framed packets, an overflow, and the commit point swept over node 0's job start
+  task automatic run_rows_errors();
+    int     base;
+    int     p;
+    int     sweep_first;
+    int     sweep_count;
+    longint start;
+    int     committed_max;
+    int     underrun_min;
+    int     outcome;
+    int     delta;
+    bit     any_underrun;
+    start_run(60000);
+    base = load_set("random");
+    start = RESET_CYCLES + 300;
+    plan_jobs(base, set_jobs, 8, start, 0, 0);
+    plan_zero_node[1] = 1;
+    mark_rows(1, 1, PACKET_LOST, 0);
+    plan_zero_node[2] = 2;
+    mark_rows(2, 2, PACKET_AT, node_started_by(2, 2) + 150);
+    plan_zero_node[3] = 3;
+    mark_rows(3, 3, PACKET_NO_TLAST, 0);
+    plan_zero_node[4] = 4;
+    mark_rows(4, 4, PACKET_EARLY_TLAST, 9);
+    // node 7's packet for job 7 goes before node 7 has started job 0, when all seven slots are full
+    plan_zero_node[7] = 7;
+    mark_rows(7, 7, PACKET_AT, epoch_start[0] + 1);
+
+    // node 0's last beat from 24 cycles before to 5 after the job's first beat at the chip
+    sweep_first = 8;
+    sweep_count = 30;
+    for (int i = 0; i < sweep_count; i++) begin
+      p = plan_job(base + (sweep_first + i) % set_jobs, start + longint'(sweep_first + i) * JOB_INTERVAL,
+                   4'((sweep_first + i) % JOB_NUMBERS), 0);
+      groups++;
+      plan_group[p] = groups;
+      group_a_ok[groups] = 1;
+      group_b_ok[groups] = 1;
+      mark_rows(p, 0, PACKET_HOLD_LAST, plan_start[p] - 24 + i);
+    end
+    finish_plan();
+    packet_q.sort(x) with ({x.earliest, 32'(x.position == 7 && x.node == 7 ? 6 : x.position), 32'(x.node)});
+    drain(watchdog_cycles - 3000);
+
+    committed_max = -1000;
+    underrun_min = 1000;
+    any_underrun = 1'b0;
+    for (int i = 0; i < sweep_count; i++) begin
+      p = sweep_first + i;
+      delta = int'(packet_last_accept[plan_packet_id[p][0]] - plan_start[p]);
+      outcome = group_outcome(plan_group[p]);
+      if (outcome < 0) begin
+        fail($sformatf("job %0d: node 0's words are neither this job's rows nor zero rows (last beat at t%0d)", p, delta));
+      end else if (outcome == 1) begin
+        if (!group_chain_exact[plan_group[p]]) begin
+          fail($sformatf("job %0d: node 0 used the packet but the chain output differs", p));
+        end
+        committed_max = (delta > committed_max) ? delta : committed_max;
+      end else begin
+        any_underrun = 1'b1;
+        underrun_min = (delta < underrun_min) ? delta : underrun_min;
+      end
+    end
+    $display("commit point: last beat at t%0d or before is used, at t%0d or after is not", committed_max, underrun_min);
+    if (committed_max < -24 || underrun_min > sweep_count - 25) begin
+      fail("the sweep did not cross the commit point");
+    end
+    if (committed_max >= underrun_min) begin
+      fail("a packet was used although an earlier one was not");
+    end
+    expect_reg(REG_UNDERRUN, 32'b1001_1110 | 32'(any_underrun), "UNDERRUN");
+    expect_reg(REG_STALE, 32'b0000_0100 | 32'(any_underrun), "STALE");
+    expect_reg(REG_STATUS, 32'hc, "STATUS");
+    reg_write_value(REG_UNDERRUN, 32'hff);
+    reg_write_value(REG_STATUS, 32'h4);
+    expect_reg(REG_UNDERRUN, 32'd0, "UNDERRUN after clearing");
+    expect_reg(REG_STATUS, 32'h8, "STATUS after clearing rows_framing");
+    check_counters(plan_count, 0, "after the rows errors");
+  endtask
+
+  task automatic run_refl_window();
+    int          base;
+    int          jobs;
+    longint      t;
+    longint      from;
+    longint      stop;
+    logic [63:0] mask;
+    jobs = 14;
+    start_run(40000);
+    base = load_set("workload");
+    plan_jobs(base, set_jobs, jobs, RESET_CYCLES + 300, 0, 0);
+
+    // Whole jobs are read for a few positions only, so that the port keeps up with the reads around the writes.
+    for (int q = 0; q < jobs; q++) begin
+      plan_reads[q] = (q < 2);
+    end
+    for (int q = 2; q <= 9; q++) begin
+      if (q == 2 || q == 8) begin
+        plan_store_reads(q, 3, read_time(q, 3));
+      end
+      if (q == 3 || q == 9) begin
+        plan_store_reads(q, 6, read_time(q, 6));
+      end
+    end
+
+    // one word read over the write of the job six later: the older job until the write, the newer one after it
+    mask = '1;
+    from = plan_start[8] + longint'(3) * NODE_LATENCY_MIN - 200;
+    stop = plan_start[8] + longint'(3) * NODE_LATENCY_MAX + 200;
+    for (t = from; t < stop; t += 2) begin
+      add_read(t, store_addr(3, plan_number[2], 0), refl_exact(2, 3, 0), mask, refl_exact(8, 3, 0), mask, -1, 0);
+    end
+    // the last word of a job, whose data differs between the two jobs, with reads of other stores and of words beyond the slots in between
+    from = plan_start[9] + longint'(6) * NODE_LATENCY_MIN - 100;
+    stop = plan_start[9] + longint'(6) * NODE_LATENCY_MAX + JOB_INTERVAL + 100;
+    for (t = from; t < stop; t += 2) begin
+      add_read(t, store_addr(6, plan_number[3], 39), refl_exact(3, 6, 39), mask, refl_exact(9, 6, 39), mask, -2, 0);
+      add_read(t + 1, {3'(t % 8), 8'(240 + t % 16)}, 64'd0, mask, 64'd0, mask, 0, 0);
+    end
+    finish_plan();
+    drain(watchdog_cycles - 3000);
+    for (int h = 1; h <= 2; h++) begin
+      $display("hammer %0d: %0d reads of the older job, then %0d of the newer", h, hammer_old[h], hammer_new[h]);
+      if (hammer_old[h] == 0 || hammer_new[h] == 0) begin
+        fail($sformatf("hammer %0d did not see both jobs", h));
+      end
+    end
+    check_counters(jobs, 0, "after the reflector reads");
+  endtask
+
+  task automatic run_registers();
+    int          base;
+    int          p;
+    longint      start;
+    start_run(30000);
+    base = load_set("random");
+    reg_wait(REG_RESET_CYCLES);
+
+    // reset values, the first access in the first cycle after reg_rst_n
+    expect_reg(REG_ID, ID_VALUE, "ID");
+    expect_reg(REG_CTRL, 32'd1, "CTRL");
+    expect_reg(REG_STATUS, 32'd0, "STATUS");
+    expect_reg(REG_UNDERRUN, 32'd0, "UNDERRUN");
+    expect_reg(REG_STALE, 32'd0, "STALE");
+    expect_reg(REG_JOBS, 32'd0, "JOBS");
+    expect_reg(REG_SCRATCH, 32'd0, "SCRATCH");
+    expect_reg(8'h07, 32'd0, "unlisted 07");
+    for (int n = 0; n < NODES; n++) begin
+      expect_reg(REG_NODE_JOBS + 8'(n), 32'd0, $sformatf("NODE_JOBS %0d", n));
+    end
+
+    // access types
+    reg_write_value(REG_SCRATCH, 32'ha5c3_5a3c);
+    expect_reg(REG_SCRATCH, 32'ha5c3_5a3c, "SCRATCH");
+    reg_write_value(REG_SCRATCH, 32'hffff_ffff);
+    expect_reg(REG_SCRATCH, 32'hffff_ffff, "SCRATCH all ones");
+    reg_write_value(REG_ID, 32'h0);
+    expect_reg(REG_ID, ID_VALUE, "ID after a write");
+    reg_write_value(REG_CTRL, 32'h0);
+    expect_reg(REG_CTRL, 32'h0, "CTRL cleared");
+    reg_write_value(REG_CTRL, 32'hffff_ffff);
+    expect_reg(REG_CTRL, 32'h1, "CTRL after writing all ones");
+    reg_write_value(REG_JOBS, 32'hffff_ffff);
+    expect_reg(REG_JOBS, 32'h0, "JOBS after a write");
+    reg_write_value(REG_NODE_JOBS + 8'd3, 32'hffff_ffff);
+    expect_reg(REG_NODE_JOBS + 8'd3, 32'h0, "NODE_JOBS 3 after a write");
+    reg_write_value(REG_STATUS, 32'hffff_ffff);
+    expect_reg(REG_STATUS, 32'h0, "STATUS after writing ones");
+    reg_write_value(8'h07, 32'hffff_ffff);
+    expect_reg(8'h07, 32'h0, "unlisted 07 after a write");
+    reg_write_value(8'h10, 32'h1234_5678);
+    expect_reg(8'h10, 32'h0, "unlisted 10");
+    reg_write_value(8'hff, 32'h1234_5678);
+    expect_reg(8'hff, 32'h0, "unlisted ff");
+    expect_reg(8'h3f, 32'h0, "unlisted 3f");
+    expect_reg(8'h80, 32'h0, "unlisted 80");
+    expect_reg(REG_SCRATCH, 32'hffff_ffff, "SCRATCH after the other writes");
+
+    // sticky bits from traffic: a stale slot (number 11 before job 0), underruns, a gap, an early job, bad framing
+    start = cycle + 800;
+    epoch_start[0] = cycle + 2;
+    p = add_position(base, start - 2 * JOB_INTERVAL, 4'd11, 1'b0, 0);
+    p = plan_job(base, start, 4'd0, 0);
+    p = plan_job(base + 1, start + JOB_INTERVAL, 4'd1, 0);
+    plan_zero_node[p] = 0;
+    plan_rows[p] = 1'b0;
+    p = add_position(base + 2, start + 2 * JOB_INTERVAL, 4'd2, 1'b1, 0);
+    send_chain(p, 20, 5, 1'b0, 0, 4'($urandom));
+    // A job with a gap keeps what follows for one interval, so the early job follows a whole one.
+    p = plan_job(base + 3, start + 3 * JOB_INTERVAL, 4'd3, 0);
+    p = add_position(base + 4, start + 4 * JOB_INTERVAL - 10, 4'd4, 1'b0, 0);
+    send_chain(p, JOB_BEATS, 0, 1'b0, 0, 4'($urandom));
+    plan_rows[p] = 1'b0;
+    p = plan_job(base + 5, start + 4 * JOB_INTERVAL + 30, 4'd5, 0);
+    mark_rows(p, 5, PACKET_EARLY_TLAST, 3);
+    plan_zero_node[p] = 5;
+    finish_plan();
+    drain(watchdog_cycles - 3000);
+    expect_reg(REG_STALE, 32'hff, "STALE");
+    expect_reg(REG_UNDERRUN, 32'hff, "UNDERRUN");
+    expect_reg(REG_STATUS, 32'h7, "STATUS");
+    check_counters(5, 1, "after the register traffic");
+    reg_write_value(REG_UNDERRUN, 32'h0);
+    expect_reg(REG_UNDERRUN, 32'hff, "UNDERRUN after writing zero");
+    reg_write_value(REG_UNDERRUN, 32'h81);
+    expect_reg(REG_UNDERRUN, 32'h7e, "UNDERRUN after clearing bits 7 and 0");
+    reg_write_value(REG_STATUS, 32'h5);
+    expect_reg(REG_STATUS, 32'h2, "STATUS after clearing bits 2 and 0");
+    reg_write_value(REG_STALE, 32'hff);
+    expect_reg(REG_STALE, 32'h0, "STALE after clearing all");
+    expect_reg(REG_SCRATCH, 32'hffff_ffff, "SCRATCH at the end");
+  endtask
+
+  // rst_n starting in each clk cycle of four reg_clk periods after a request rises, during a read and a write
+  task automatic run_regport_resets();
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    longint      ack_cycle;
+    longint      first;
+    bit          done;
+    start_run(60000);
+    reg_wait(REG_RESET_CYCLES);
+    // an access in the first cycle after reg_rst_n, waiting for the longer rst_n
+    reg_access(1'b0, REG_CTRL, 32'd0, value, ack_cycle, done);
+    check_value("CTRL read in the first cycle after reg_rst_n", 64'(value), 64'd1);
+
+    for (int write = 0; write < 2; write++) begin
+      for (int k = 0; k < 40; k++) begin
+        old_value = 32'h5a00_0000 | 32'(write << 16) | 32'(k);
+        new_value = ~old_value;
+        reg_write_value(REG_SCRATCH, old_value);
+        @(posedge reg_clk);
+        first = cycle + 1 + k;
+        schedule_reset(first, RESET_CYCLES);
+        reg_access(1'(write), REG_SCRATCH, new_value, value, ack_cycle, done);
+        if (!done) begin
+          fail($sformatf("access with rst_n from %0d cycles after the request did not complete", k + 1));
+        end else if (!write && ack_cycle < first + RESET_CYCLES) begin
+          check_value($sformatf("read acknowledged before the end of rst_n %0d cycles after the request", k + 1),
+                      64'(value), 64'(old_value));
+        end else if (!write) begin
+          check_value($sformatf("read acknowledged after rst_n %0d cycles after the request", k + 1), 64'(value), 64'd0);
+        end
+        wait_cycle(first + RESET_CYCLES + 4);
+        reg_read(REG_SCRATCH, value);
+        if (write && ack_cycle >= first + RESET_CYCLES) begin
+          check_value($sformatf("SCRATCH after a write executed after rst_n %0d cycles in", k + 1), 64'(value),
+                      64'(new_value));
+        end else if (write) begin
+          checks++;
+          if (value != new_value && value != 32'd0) begin
+            fail($sformatf("SCRATCH %h after a write met by rst_n %0d cycles in", value, k + 1));
+          end
+        end else begin
+          check_value("SCRATCH after rst_n", 64'(value), 64'd0);
+        end
+      end
+    end
+
+    // reg_rst_n alone at each reg_clk cycle of a read and a write; the next access comes in its first cycle after
+    for (int write = 0; write < 2; write++) begin
+      for (int m = 0; m < 6; m++) begin
+        old_value = 32'h3c00_0000 | 32'(write << 8) | 32'(m);
+        new_value = ~old_value;
+        reg_write_value(REG_SCRATCH, old_value);
+        @(posedge reg_clk);
+        schedule_reg_reset(reg_cycle + 1 + m, REG_RESET_CYCLES);
+        reg_access(1'(write), REG_SCRATCH, new_value, value, ack_cycle, done);
+        if (done && !write) begin
+          check_value($sformatf("read completed before reg_rst_n %0d cycles after the request", m), 64'(value),
+                      64'(old_value));
+        end
+        reg_wait(reg_reset_q[$].stop);
+        reg_access(1'b0, REG_ID, 32'd0, value, ack_cycle, done);
+        check_value($sformatf("ID read in the first cycle after reg_rst_n (%0d)", m), 64'(value), 64'(ID_VALUE));
+        reg_read(REG_SCRATCH, value);
+        checks++;
+        if (value != old_value && !(write && value == new_value)) begin
+          fail($sformatf("SCRATCH %h after reg_rst_n, expected %h%s", value, old_value,
+                         write ? " or the abandoned write" : ""));
+        end
+      end
+    end
+
+    // both resets together during a write; an access in the first reg_clk cycle after reg_rst_n ends
+    for (int m = 0; m < 4; m++) begin
+      reg_write_value(REG_SCRATCH, 32'h0f0f_0000 | 32'(m));
+      @(posedge reg_clk);
+      schedule_reg_reset(reg_cycle + 1 + m, REG_RESET_CYCLES);
+      schedule_reset(cycle + 1 + 10 * m + 3, RESET_CYCLES);
+      reg_access(1'b1, REG_SCRATCH, 32'h1234_0000 | 32'(m), value, ack_cycle, done);
+      reg_wait(reg_reset_q[$].stop);
+      reg_access(1'b0, REG_CTRL, 32'd0, value, ack_cycle, done);
+      check_value("CTRL read in the first cycle after both resets", 64'(value), 64'd1);
+      reg_read(REG_SCRATCH, value);
+      check_value("SCRATCH after both resets", 64'(value), 64'd0);
+    end
+
+    // rst_n alone, then an access in the first reg_clk cycle after it ends
+    reg_write_value(REG_SCRATCH, 32'hfeed_f00d);
+    first = cycle + 20;
+    schedule_reset(first, RESET_CYCLES);
+    wait_cycle(first + RESET_CYCLES);
+    @(posedge reg_clk);
+    reg_access(1'b0, REG_SCRATCH, 32'd0, value, ack_cycle, done);
+    check_value("SCRATCH read in the first reg_clk cycle after rst_n", 64'(value), 64'd0);
+    expect_reg(REG_ID, ID_VALUE, "ID at the end");
+  endtask
+
+  // rst_n in the middle of traffic, from a random start, with every port used in the first cycle after it
+  task automatic run_core_reset();
+    int          base;
+    longint      cut;
+    longint      restart;
+    int          p;
+    int          first_position;
+    logic [31:0] value;
+    longint      ack_cycle;
+    bit          done;
+    start_run(60000);
+    base = load_set("random");
+    hold_request_in_reset = 1'b1;
+    plan_jobs(base, set_jobs, 6, RESET_CYCLES + 300, 0, 0);
+    cut = plan_start[5] + JOB_BEATS + $urandom_range(2 * JOB_INTERVAL, 1);
+    for (int e = 1; e <= 2; e++) begin
+      schedule_reset(cut, RESET_CYCLES);
+      restart = cut + RESET_CYCLES;
+      epoch_start[e] = restart;
+      // a read offered through the reset, taken after it
+      add_read(cut + 5, {3'd1, 8'd245}, 64'd0, '1, 64'd0, '1, 0, e);
+      // a job in the first cycle after reset: node 0 cannot have its packet yet
+      first_position = plan_job(base + e, restart, 4'd0, e);
+      plan_zero_node[first_position] = 0;
+      mark_rows(first_position, 0, PACKET_LOST, 0);
+      for (int i = 1; i < 5; i++) begin
+        p = plan_job(base + (e + i) % set_jobs, restart + longint'(i) * JOB_INTERVAL + 60, 4'(i), e);
+      end
+      // reads in the first cycle: a word beyond the slots, and one of a job written before the reset
+      add_read(restart, {3'd2, 8'd250}, 64'd0, '1, 64'd0, '1, 0, e);
+      if (e == 1) begin
+        add_read(restart + 1, store_addr(0, plan_number[1], 3), refl_exact(1, 0, 3), '1, 64'd0, '1, 0, e);
+      end
+      cut = plan_start[p] + JOB_BEATS + $urandom_range(2 * JOB_INTERVAL, 1);
+    end
+    finish_plan();
+    chain_q.sort(x) with (x.start);
+
+    reg_wait(REG_RESET_CYCLES);
+    reg_write_value(REG_SCRATCH, 32'h1357_9bdf);
+    wait_cycle(reset_q[1].stop - 1);
+    @(posedge reg_clk);
+    reg_access(1'b0, REG_SCRATCH, 32'd0, value, ack_cycle, done);
+    check_value("SCRATCH read in the first reg_clk cycle after rst_n", 64'(value), 64'd0);
+    drain(watchdog_cycles - 3000);
+    expect_reg(REG_UNDERRUN, 32'h1, "UNDERRUN after the job that met no packet");
+    expect_reg(REG_STALE, 32'h0, "STALE");
+    expect_reg(REG_STATUS, 32'h0, "STATUS");
+    check_counters(5, 0, "after the last reset");
+  endtask
+
+  initial begin
+    cycle = 0;
+    reg_cycle = 0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    errors = 0;
+    checks = 0;
+    plan_count = 0;
+    vector_jobs = 0;
+    set_base = 0;
+    set_jobs = 0;
+    packets = 0;
+    groups = 0;
+    epoch = 0;
+    in_reset = 1'b0;
+    reset_seen = 0;
+    reset_end = 0;
+    send_step = -1;
+    chain_first = 1'b1;
+    packet_beat = -1;
+    packet_active = 1'b0;
+    rows_idle_percent = 0;
+    rows_valid_cycles = 0;
+    rows_ready_cycles = 0;
+    rows_beats = 0;
+    rows_first_beat = -1;
+    rows_last_beat = -1;
+    offering = 1'b0;
+    hold_request_in_reset = 1'b0;
+    reads_done = 0;
+    read_lag = 0;
+    rows_ready_at_last = 0;
+    out_beat = 0;
+    chain_latency = -1;
+    measure_interval = 1'b0;
+    watchdog_cycles = 100000;
+    reg_accesses = 0;
+    reg_req_seen = 1'b0;
+    reg_ack_seen = 1'b0;
+    reg_rdata_seen = 32'd0;
+    reg_rst_seen = 1'b1;
+    foreach (epoch_start[i]) begin
+      epoch_start[i] = 0;
+    end
+    foreach (expected_accepted[i]) begin
+      expected_accepted[i] = 0;
+      expected_dropped[i] = 0;
+    end
+    foreach (out_ok[i]) begin
+      out_ok[i] = 1'b0;
+      out_done_start[i] = -1;
+    end
+    foreach (packet_last_accept[i]) begin
+      packet_last_accept[i] = -1;
+    end
+    foreach (group_a_ok[i]) begin
+      group_a_ok[i] = 0;
+      group_b_ok[i] = 0;
+      group_chain_exact[i] = 1'b0;
+      group_chain_seen[i] = 1'b0;
+      group_reads[i] = 0;
+    end
+    foreach (hammer_old[i]) begin
+      hammer_old[i] = 0;
+      hammer_new[i] = 0;
+      hammer_late_old[i] = 0;
+    end
+    chain_in_valid = 1'b0;
+    chain_in_tag = 4'd0;
+    chain_in_data = 64'd0;
+    rows_tvalid = 1'b0;
+    rows_tdata = '0;
+    rows_tlast = 1'b0;
+    rows_tdest = 3'd0;
+    rows_tuser = 4'd0;
+    refl_req_valid = 1'b0;
+    refl_req_addr = 11'd0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = 8'd0;
+    reg_wdata = 32'd0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("rows_idle=%d", rows_idle_percent)) begin
+      rows_idle_percent = 0;
+    end
+    void'($urandom(seed));
+    $display("top bench: test %s, case %s, seed %0d, LANES %0d, JOB_INTERVAL %0d", test, case_name, seed, LANES,
+             JOB_INTERVAL);
+
+    @(posedge clk);
+    case (test)
+      "workload":       run_workload();
+      "second_chip":    run_second_chip();
+      "chain_errors":   run_chain_errors();
+      "rows_errors":    run_rows_errors();
+      "refl_window":    run_refl_window();
+      "registers":      run_registers();
+      "regport_resets": run_regport_resets();
+      "core_reset":     run_core_reset();
+      default:          fail({"unknown test ", test});
+    endcase
+    finish_run();
+  end
+
+endmodule
