@@ -1,6 +1,7 @@
 {
   "top": "hqr_top",
-  "files": ["rtl/hqr_pkg.sv", "rtl/hqr_clock_gate.sv", "rtl/hqr_cordic.sv", "rtl/hqr_sqrt.sv",
+  "files": ["rtl/hqr_pkg.sv", "rtl/hqr_clock_gate.sv", "rtl/hqr_compress.sv", "rtl/hqr_product_rows.sv",
+            "rtl/hqr_cordic.sv", "rtl/hqr_sqrt.sv",
             "rtl/hqr_recip.sv", "rtl/hqr_norm.sv", "rtl/hqr_scale.sv", "rtl/hqr_lane.sv",
             "rtl/hqr_lanes.sv", "rtl/hqr_reflector.sv", "rtl/hqr_columns.sv", "rtl/hqr_seq.sv",
             "rtl/hqr_node.sv", "rtl/hqr_sync.sv", "rtl/hqr_sram_256x64.sv", "rtl/hqr_reset_pipe.sv",

@@ -71,11 +71,11 @@ module hqr_lane (
   assign read_index = iss_index;
 
   // OPERAND SELECT
-  logic [31:0]        v_sel;
-  logic signed [16:0] a_real_sel;
+  // An update negates v's real part as its one's complement; the missing LSB comes back
+  // in the multiplier as one more row of s.
+  logic [31:0] v_sel;
 
   assign v_sel = refl_v[iss_vsel];
-  assign a_real_sel = iss_dot ? 17'(signed'(v_sel[15:0])) : -17'(signed'(v_sel[15:0]));
 
   logic               op_valid;
   logic               op_dot;
@@ -85,8 +85,8 @@ module hqr_lane (
   logic               op_norm;
   logic               op_rz;
   logic [6:0]         op_index;
-  logic signed [16:0] op_a_real;       // v real part, negated for an update
-  logic signed [15:0] op_a_imag;
+  logic [15:0]        op_a_real;       // v real part, inverted for an update
+  logic [15:0]        op_a_imag;
   logic [31:0]        op_b;            // entry for a dot product, s for an update
   logic [31:0]        op_entry;
 
@@ -106,41 +106,89 @@ module hqr_lane (
     op_norm <= iss_norm;
     op_rz <= iss_rz;
     op_index <= iss_index;
-    op_a_real <= a_real_sel;
+    op_a_real <= v_sel[15:0] ^ {16{!iss_dot}};
     op_a_imag <= v_sel[31:16];
     op_b <= iss_dot ? entry : scale_s[iss_tag];
     op_entry <= entry;
   end
 
   // MULTIPLY STAGE 1
-  // Each 16-bit b part is split into a signed high byte and an unsigned low byte.
-  logic signed [8:0] b_real_high;
-  logic signed [8:0] b_real_low;
-  logic signed [8:0] b_imag_high;
-  logic signed [8:0] b_imag_low;
+  // Partial products of both parts reduced to four carry-save rows each. The real part
+  // is a_real b_real + a_imag b_imag, the imaginary part a_real b_imag - a_imag b_real,
+  // with the subtraction as ~a_imag b_real + b_real. An update adds entry * 2^12 plus
+  // half an LSB here, so the update stage only fixes ties.
+  localparam int WIDTH = 34;
+  localparam int PRODUCT_ROWS = 17;
+  localparam int REAL_ROWS = 2 * PRODUCT_ROWS + 2;
+  localparam int IMAG_ROWS = 2 * PRODUCT_ROWS + 3;
+  localparam int OUT_ROWS = 4;
 
-  assign b_real_high = 9'(signed'(op_b[15:8]));
-  assign b_real_low = {1'b0, op_b[7:0]};
-  assign b_imag_high = 9'(signed'(op_b[31:24]));
-  assign b_imag_low = {1'b0, op_b[23:16]};
+  logic [15:0] b_real;
+  logic [15:0] b_imag;
+  logic        op_update;
 
-  logic signed [25:0] rr_high;
-  logic signed [25:0] rr_low;
-  logic signed [25:0] ii_high;
-  logic signed [25:0] ii_low;
-  logic signed [25:0] ri_high;
-  logic signed [25:0] ri_low;
-  logic signed [25:0] ir_high;
-  logic signed [25:0] ir_low;
+  assign b_real = op_b[15:0];
+  assign b_imag = op_b[31:16];
+  assign op_update = !op_dot;
 
-  assign rr_high = op_a_real * b_real_high;
-  assign rr_low = op_a_real * b_real_low;
-  assign ii_high = op_a_imag * b_imag_high;
-  assign ii_low = op_a_imag * b_imag_low;
-  assign ri_high = op_a_real * b_imag_high;
-  assign ri_low = op_a_real * b_imag_low;
-  assign ir_high = op_a_imag * b_real_high;
-  assign ir_low = op_a_imag * b_real_low;
+  logic [PRODUCT_ROWS-1:0][WIDTH-1:0] rr_rows;
+  logic [PRODUCT_ROWS-1:0][WIDTH-1:0] ii_rows;
+  logic [PRODUCT_ROWS-1:0][WIDTH-1:0] ri_rows;
+  logic [PRODUCT_ROWS-1:0][WIDTH-1:0] ir_rows;
+
+  hqr_product_rows #(.A_WIDTH(16), .B_WIDTH(16), .WIDTH(WIDTH)) u_rr (
+    .a    (op_a_real),
+    .b    (b_real),
+    .rows (rr_rows)
+  );
+
+  hqr_product_rows #(.A_WIDTH(16), .B_WIDTH(16), .WIDTH(WIDTH)) u_ii (
+    .a    (op_a_imag),
+    .b    (b_imag),
+    .rows (ii_rows)
+  );
+
+  hqr_product_rows #(.A_WIDTH(16), .B_WIDTH(16), .WIDTH(WIDTH)) u_ri (
+    .a    (op_a_real),
+    .b    (b_imag),
+    .rows (ri_rows)
+  );
+
+  hqr_product_rows #(.A_WIDTH(16), .B_WIDTH(16), .WIDTH(WIDTH)) u_ir (
+    .a    (~op_a_imag),
+    .b    (b_real),
+    .rows (ir_rows)
+  );
+
+  logic [WIDTH-1:0] base_real;
+  logic [WIDTH-1:0] base_imag;
+  logic [WIDTH-1:0] fix_real;
+  logic [WIDTH-1:0] fix_imag;
+  logic [WIDTH-1:0] b_real_wide;
+
+  assign base_real = op_update ? {{6{op_entry[15]}}, op_entry[15:0], 12'h800} : '0;
+  assign base_imag = op_update ? {{6{op_entry[31]}}, op_entry[31:16], 12'h800} : '0;
+  assign b_real_wide = WIDTH'(signed'(b_real));
+  assign fix_real = op_update ? b_real_wide : '0;
+  assign fix_imag = op_update ? WIDTH'(signed'(b_imag)) : '0;
+
+  logic [REAL_ROWS-1:0][WIDTH-1:0] real_rows;
+  logic [IMAG_ROWS-1:0][WIDTH-1:0] imag_rows;
+  logic [OUT_ROWS-1:0][WIDTH-1:0]  real_reduced;
+  logic [OUT_ROWS-1:0][WIDTH-1:0]  imag_reduced;
+
+  assign real_rows = {base_real, fix_real, ii_rows, rr_rows};
+  assign imag_rows = {base_imag, fix_imag, b_real_wide, ir_rows, ri_rows};
+
+  hqr_compress #(.ROWS(REAL_ROWS), .OUT_ROWS(OUT_ROWS), .WIDTH(WIDTH)) u_real_tree (
+    .rows (real_rows),
+    .sums (real_reduced)
+  );
+
+  hqr_compress #(.ROWS(IMAG_ROWS), .OUT_ROWS(OUT_ROWS), .WIDTH(WIDTH)) u_imag_tree (
+    .rows (imag_rows),
+    .sums (imag_reduced)
+  );
 
   logic               mul_valid;
   logic               mul_dot;
@@ -150,15 +198,8 @@ module hqr_lane (
   logic               mul_norm;
   logic               mul_rz;
   logic [6:0]         mul_index;
-  logic [31:0]        mul_entry;
-  logic signed [25:0] mul_rr_high;     // a_real * b_real
-  logic signed [25:0] mul_rr_low;
-  logic signed [25:0] mul_ii_high;     // a_imag * b_imag
-  logic signed [25:0] mul_ii_low;
-  logic signed [25:0] mul_ri_high;     // a_real * b_imag
-  logic signed [25:0] mul_ri_low;
-  logic signed [25:0] mul_ir_high;     // a_imag * b_real
-  logic signed [25:0] mul_ir_low;
+  logic [WIDTH-1:0]   mul_real_rows [OUT_ROWS];
+  logic [WIDTH-1:0]   mul_imag_rows [OUT_ROWS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -176,30 +217,18 @@ module hqr_lane (
     mul_norm <= op_norm;
     mul_rz <= op_rz;
     mul_index <= op_index;
-    mul_entry <= op_entry;
-    mul_rr_high <= rr_high;
-    mul_rr_low <= rr_low;
-    mul_ii_high <= ii_high;
-    mul_ii_low <= ii_low;
-    mul_ri_high <= ri_high;
-    mul_ri_low <= ri_low;
-    mul_ir_high <= ir_high;
-    mul_ir_low <= ir_low;
+    for (int row = 0; row < OUT_ROWS; row++) begin
+      mul_real_rows[row] <= real_reduced[row];
+      mul_imag_rows[row] <= imag_reduced[row];
+    end
   end
 
   // MULTIPLY STAGE 2
-  // An update adds entry * 2^12 plus half an LSB here, so the update stage only fixes ties.
-  logic signed [33:0] base_real;
-  logic signed [33:0] base_imag;
   logic signed [33:0] sum_real;
   logic signed [33:0] sum_imag;
 
-  assign base_real = mul_dot ? 34'sd0 : {{6{mul_entry[15]}}, mul_entry[15:0], 12'h800};
-  assign base_imag = mul_dot ? 34'sd0 : {{6{mul_entry[31]}}, mul_entry[31:16], 12'h800};
-  assign sum_real = base_real + (34'(mul_rr_high) <<< 8) + 34'(mul_rr_low)
-                  + (34'(mul_ii_high) <<< 8) + 34'(mul_ii_low);
-  assign sum_imag = base_imag + (34'(mul_ri_high) <<< 8) + 34'(mul_ri_low)
-                  - (34'(mul_ir_high) <<< 8) - 34'(mul_ir_low);
+  assign sum_real = mul_real_rows[0] + mul_real_rows[1] + mul_real_rows[2] + mul_real_rows[3];
+  assign sum_imag = mul_imag_rows[0] + mul_imag_rows[1] + mul_imag_rows[2] + mul_imag_rows[3];
 
   logic               sum_valid;
   logic [1:0]         sum_take;

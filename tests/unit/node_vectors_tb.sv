@@ -143,6 +143,8 @@ module node_vectors_tb;
   int errors = 0;
   int latency [MAX_JOBS];
   int busy [MAX_JOBS];
+  int refl_first [MAX_JOBS];
+  int refl_last [MAX_JOBS];
   int done_count = 0;
 
   always @(negedge clk) begin
@@ -162,6 +164,12 @@ module node_vectors_tb;
       out_count++;
     end
     if (rst_n && refl_valid) begin
+      if (refl_count % REFL_WORDS == 0) begin
+        refl_first[refl_count / REFL_WORDS] = cycle - start_cycle[refl_count / REFL_WORDS];
+      end
+      if (refl_count % REFL_WORDS == REFL_WORDS - 1) begin
+        refl_last[refl_count / REFL_WORDS] = cycle - start_cycle[refl_count / REFL_WORDS];
+      end
       if (refl_data !== refl_words[refl_count]) begin
         if (errors < 20) begin
           $display("mismatch refl job %0d word %0d: got %h want %h", refl_count / REFL_WORDS,
@@ -201,10 +209,17 @@ module node_vectors_tb;
         $display("latency differs: job %0d %0d, job 0 %0d", job, latency[job], latency[0]);
         errors++;
       end
+      if ((refl_first[job] != refl_first[0]) || (refl_last[job] != refl_last[0])) begin
+        $display("reflector offsets differ: job %0d %0d to %0d, job 0 %0d to %0d", job, refl_first[job],
+                 refl_last[job], refl_first[0], refl_last[0]);
+        errors++;
+      end
     end
     if (errors == 0) begin
       $display("FIGURE node_latency_cycles %0d", latency[0]);
       $display("FIGURE node_busy_cycles %0d", busy[0]);
+      $display("FIGURE refl_first_cycles %0d", refl_first[0]);
+      $display("FIGURE refl_last_cycles %0d", refl_last[0]);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors", errors);
