@@ -90,7 +90,7 @@ module hqr_scale (
 
   logic [18:0]        rn_raw;
   logic signed [4:0]  s_1;
-  logic signed [37:0] rkk_bias;       // half an LSB of the R_kk rounding, and 2 for its negation
+  logic signed [37:0] rkk_bias;       // half an LSB of the R_kk rounding, and 3 for its negation
   logic               zero_1;
   logic signed [15:0] phasor_real;
   logic signed [15:0] phasor_imag;
@@ -99,7 +99,7 @@ module hqr_scale (
     if (xn_soon) begin
       rn_raw <= rn_shifted;
       s_1 <= s;
-      rkk_bias <= (38'sd1 <<< (6'sd17 + 6'(s))) + 38'sd2;
+      rkk_bias <= (38'sd1 <<< (6'sd17 + 6'(s))) + 38'sd3;
       zero_1 <= zero;
       phasor_real <= phasor[15:0];
       phasor_imag <= phasor[31:16];
@@ -148,30 +148,38 @@ module hqr_scale (
 
   // PRODUCTS
   // One multiplier forms d, then v0' (real, imaginary) and the new R_kk (real, imaginary)
-  // on consecutive cycles. It is split on the 10 low bits of its unsigned operand, with
-  // the partial products in the first stage and their sum, the rounding bias and the
-  // sign of R_kk in the second.
-  logic signed [29:0] partial_low;
-  logic signed [28:0] partial_high;
-  logic signed [29:0] partial_low_q;
-  logic signed [28:0] partial_high_q;
-  logic [PRODUCTS-1:0] partial_step;
+  // on consecutive cycles. The first stage reduces its partial products to three
+  // carry-save rows, the second adds them with the rounding bias and the sign of R_kk.
+  localparam int PRODUCT_WIDTH = 38;
+  localparam int PRODUCT_ROWS = 3;
 
-  assign partial_low = mul_a * signed'({1'b0, mul_b[9:0]});
-  assign partial_high = mul_a * signed'({1'b0, mul_b[18:10]});
+  logic [19:0][PRODUCT_WIDTH-1:0]           product_rows;
+  logic [PRODUCT_ROWS-1:0][PRODUCT_WIDTH-1:0] product_reduced;
+  logic [PRODUCT_WIDTH-1:0]                  partial_q [PRODUCT_ROWS];
+  logic [PRODUCTS-1:0]                       partial_step;
+
+  hqr_product_rows #(.A_WIDTH(19), .B_WIDTH(19), .B_SIGNED(1'b0), .WIDTH(PRODUCT_WIDTH)) u_product_rows (
+    .a    (mul_a),
+    .b    (mul_b),
+    .rows (product_rows)
+  );
+
+  hqr_compress #(.ROWS(20), .OUT_ROWS(PRODUCT_ROWS), .WIDTH(PRODUCT_WIDTH)) u_product_tree (
+    .rows (product_rows),
+    .sums (product_reduced)
+  );
 
   always_ff @(posedge clk) begin
     if (|product_step) begin
-      partial_low_q <= partial_low;
-      partial_high_q <= partial_high;
+      for (int row = 0; row < PRODUCT_ROWS; row++) begin
+        partial_q[row] <= product_reduced[row];
+      end
     end
   end
 
   // Half an LSB of each rounding is added here, and R_kk is formed from -P xn, since
-  // rne(-v) = -rne(v).
-  // The negation is an inversion of both partial products and two added LSBs, so the
+  // rne(-v) = -rne(v). The negation inverts the three rows and adds three LSBs, so the
   // sum stays one carry-save tree.
-  logic signed [37:0] product_sum;
   logic signed [37:0] product_bias;
   logic signed [37:0] negate_mask;
   logic [5:0]         rkk_shift;
@@ -181,7 +189,6 @@ module hqr_scale (
   assign product_negate = partial_step[3] || partial_step[4];
   assign negate_mask = product_negate ? '1 : '0;
   assign product_bias = product_negate ? rkk_bias : 38'sh20000;
-  assign product_sum = 38'(partial_low_q) + (38'(partial_high_q) <<< 10);
 
   logic        [36:0] d_4;
   logic signed [37:0] rounding_q;
@@ -189,43 +196,56 @@ module hqr_scale (
 
   always_ff @(posedge clk) begin
     if (partial_step[0]) begin
-      d_4 <= 37'(product_sum);
+      d_4 <= 37'(partial_q[0] + partial_q[1] + partial_q[2]);
     end
     if (|partial_step[4:1]) begin
-      rounding_q <= product_bias + (38'(partial_low_q) ^ negate_mask) + ((38'(partial_high_q) <<< 10) ^ negate_mask);
+      rounding_q <= product_bias + (partial_q[0] ^ negate_mask) + (partial_q[1] ^ negate_mask)
+                  + (partial_q[2] ^ negate_mask);
     end
   end
 
   // ROUNDING
   // Round-half-even right shift of a value that already holds half an LSB, saturated to
-  // 16 bits. One barrel shift, a tie flag from the zero prefix of the low bits, and a fit
-  // flag from the run of copies of the sign bit.
-  function automatic logic [15:0] shift_round(input logic signed [42:0] biased, input logic [5:0] amount);
+  // 16 bits. The shift amount and its two masks are registers: the tie mask covers the
+  // bits shifted out, the fit mask the bits above the result that must equal the sign.
+  function automatic logic [42:0] tie_mask(input logic [5:0] amount);
+    return (43'd1 << amount) - 43'd1;
+  endfunction
+
+  function automatic logic [42:0] fit_mask(input logic [5:0] amount);
+    return ~((43'd1 << (amount + 6'd15)) - 43'd1) & {1'b0, {42{1'b1}}};
+  endfunction
+
+  function automatic logic [15:0] shift_round(input logic signed [42:0] biased, input logic [5:0] amount,
+                                              input logic [42:0] ties, input logic [42:0] fits);
     logic signed [42:0] quotient;
-    logic [43:0]        low_zero;
-    logic [63:0]        sign_run;
     logic               tie;
-    logic               fits;
+    logic               fit;
     quotient = biased >>> amount;
-    low_zero[0] = 1'b1;
-    for (int index = 0; index < 43; index++) begin
-      low_zero[index + 1] = low_zero[index] & ~biased[index];
-    end
-    sign_run = '1;
-    for (int index = 42; index >= 0; index--) begin
-      sign_run[index] = sign_run[index + 1] & (biased[index] == biased[42]);
-    end
-    tie = low_zero[amount];
-    fits = sign_run[amount + 6'd15];
-    if (!fits) begin
+    tie = ((biased & ties) == '0);
+    fit = (((biased ^ {43{biased[42]}}) & fits) == '0);
+    if (!fit) begin
       return biased[42] ? 16'h8000 : 16'h7fff;
     end
     return {quotient[15:1], quotient[0] & ~tie};
   endfunction
 
+  logic [5:0]  round_amount;
+  logic [42:0] round_ties;
+  logic [42:0] round_fits;
+  logic [5:0]  round_amount_next;
+
+  assign round_amount_next = product_negate ? rkk_shift : 6'd18;
+
+  always_ff @(posedge clk) begin
+    round_amount <= round_amount_next;
+    round_ties <= tie_mask(round_amount_next);
+    round_fits <= fit_mask(round_amount_next);
+  end
+
   logic [15:0] rounded_part;
 
-  assign rounded_part = shift_round(43'(rounding_q), (rounding_step[3] || rounding_step[4]) ? rkk_shift : 6'd18);
+  assign rounded_part = shift_round(43'(rounding_q), round_amount, round_ties, round_fits);
 
   always_ff @(posedge clk) begin
     if (rounding_step[1]) begin
@@ -348,60 +368,80 @@ module hqr_scale (
     end
   end
 
-  // wr * mb in two stages: three 24 x 6 partial products per part, then their sum.
-  logic        m1_valid;
-  logic        m1_tag;
-  logic [2:0]  m1_eb;
-  logic signed [23:0] wr_re_sel;
-  logic signed [23:0] wr_im_sel;
-  logic [2:0][30:0]   re_partial;     // elements are signed products
-  logic [2:0][30:0]   im_partial;
-  logic [2:0][30:0]   m1_re;
-  logic [2:0][30:0]   m1_im;
+  // wr * mb in two stages: the partial products with the rounding bias reduced to three
+  // carry-save rows, then their sum. Both stages load every cycle and m1_valid and
+  // m2_valid mark the product, so scale_start drives no load enables.
+  localparam int S_WIDTH = 43;
+  localparam int S_ROWS = 3;
 
-  assign wr_re_sel = head_re;
-  assign wr_im_sel = head_im;
+  logic [18:0][S_WIDTH-1:0]       re_rows;
+  logic [18:0][S_WIDTH-1:0]       im_rows;
+  logic [S_WIDTH-1:0]             s_bias;
+  logic [S_ROWS-1:0][S_WIDTH-1:0] re_reduced;
+  logic [S_ROWS-1:0][S_WIDTH-1:0] im_reduced;
 
-  for (genvar piece = 0; piece < 3; piece++) begin : g_piece
-    logic signed [6:0] mb_piece;
+  assign s_bias = S_WIDTH'(1) << (5'd17 + 5'(refl_eb));
 
-    assign mb_piece = signed'({1'b0, refl_mb[6 * piece +: 6]});
-    assign re_partial[piece] = wr_re_sel * mb_piece;
-    assign im_partial[piece] = wr_im_sel * mb_piece;
-  end
+  hqr_product_rows #(.A_WIDTH(24), .B_WIDTH(18), .B_SIGNED(1'b0), .WIDTH(S_WIDTH)) u_re_rows (
+    .a    (head_re),
+    .b    (refl_mb),
+    .rows (re_rows)
+  );
+
+  hqr_product_rows #(.A_WIDTH(24), .B_WIDTH(18), .B_SIGNED(1'b0), .WIDTH(S_WIDTH)) u_im_rows (
+    .a    (head_im),
+    .b    (refl_mb),
+    .rows (im_rows)
+  );
+
+  hqr_compress #(.ROWS(20), .OUT_ROWS(S_ROWS), .WIDTH(S_WIDTH)) u_re_tree (
+    .rows ({s_bias, re_rows}),
+    .sums (re_reduced)
+  );
+
+  hqr_compress #(.ROWS(20), .OUT_ROWS(S_ROWS), .WIDTH(S_WIDTH)) u_im_tree (
+    .rows ({s_bias, im_rows}),
+    .sums (im_reduced)
+  );
+
+  logic               m1_valid;
+  logic               m1_tag;
+  logic [2:0]         m1_eb;
+  logic [S_WIDTH-1:0] m1_re [S_ROWS];
+  logic [S_WIDTH-1:0] m1_im [S_ROWS];
 
   always_ff @(posedge clk) begin
-    if (scale_start) begin
-      m1_tag <= head_tag;
-      m1_eb <= refl_eb;
-      m1_re <= re_partial;
-      m1_im <= im_partial;
+    m1_tag <= head_tag;
+    m1_eb <= refl_eb;
+    for (int row = 0; row < S_ROWS; row++) begin
+      m1_re[row] <= re_reduced[row];
+      m1_im[row] <= im_reduced[row];
     end
   end
 
-  logic        m2_valid;
-  logic        m2_tag;
-  logic [2:0]  m2_eb;
+  logic               m2_valid;
+  logic               m2_tag;
+  logic [5:0]         m2_amount;
+  logic [42:0]        m2_ties;
+  logic [42:0]        m2_fits;
   logic signed [42:0] m2_re;
   logic signed [42:0] m2_im;
-  logic signed [42:0] round_bias;
+  logic [5:0]         m1_amount;
 
-  assign round_bias = 43'sd1 <<< (5'd17 + 5'(m1_eb));
+  assign m1_amount = 6'd18 + 6'(m1_eb);
 
   always_ff @(posedge clk) begin
-    if (m1_valid) begin
-      m2_tag <= m1_tag;
-      m2_eb <= m1_eb;
-      m2_re <= 43'(signed'(m1_re[0])) + (43'(signed'(m1_re[1])) <<< 6) + (43'(signed'(m1_re[2])) <<< 12)
-             + round_bias;
-      m2_im <= 43'(signed'(m1_im[0])) + (43'(signed'(m1_im[1])) <<< 6) + (43'(signed'(m1_im[2])) <<< 12)
-             + round_bias;
-    end
+    m2_tag <= m1_tag;
+    m2_amount <= m1_amount;
+    m2_ties <= tie_mask(m1_amount);
+    m2_fits <= fit_mask(m1_amount);
+    m2_re <= m1_re[0] + m1_re[1] + m1_re[2];
+    m2_im <= m1_im[0] + m1_im[1] + m1_im[2];
   end
 
   always_ff @(posedge clk) begin
     if (m2_valid) begin
-      scale_s[m2_tag] <= {shift_round(m2_im, 6'd18 + 6'(m2_eb)), shift_round(m2_re, 6'd18 + 6'(m2_eb))};
+      scale_s[m2_tag] <= {shift_round(m2_im, m2_amount, m2_ties, m2_fits), shift_round(m2_re, m2_amount, m2_ties, m2_fits)};
     end
   end
 
