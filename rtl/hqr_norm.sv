@@ -89,29 +89,47 @@ module hqr_norm (
     end
   end
 
+  // An invalid part is loaded as zero, so its square adds nothing.
   always_ff @(posedge clk) begin
-    sq_data <= in_data;
-  end
-
-  // SQUARES STAGE 1
-  // Each part is squared as part * high byte * 256 + part * low byte.
-  logic signed [15:0] part [4];
-  logic signed [24:0] square_high [4];
-  logic signed [24:0] square_low [4];
-
-  always_comb begin
     for (int index = 0; index < 4; index++) begin
-      part[index] = sq_valid[index / 2] ? sq_data[16 * index +: 16] : 16'sd0;
-      square_high[index] = part[index] * 9'(signed'(part[index][15:8]));
-      square_low[index] = part[index] * signed'({1'b0, part[index][7:0]});
+      sq_data[16 * index +: 16] <= in_valid[index / 2] ? in_data[index / 2][16 * (index % 2) +: 16] : 16'd0;
     end
   end
 
-  logic               prod_valid;
-  logic               prod_first;
-  logic               prod_last;
-  logic signed [24:0] prod_high [4];
-  logic signed [24:0] prod_low [4];
+  // SQUARES STAGE 1
+  // Each square uses the symmetry of its partial products: p_i p_j and p_j p_i merge into
+  // one bit of twice the weight, and p_i p_i is p_i. Bits of negative weight (one index
+  // at the sign) enter inverted with a constant row. Each square leaves as two rows.
+  localparam int SQUARE_WIDTH = 36;
+
+  function automatic logic [16:0][SQUARE_WIDTH-1:0] square_rows(input logic [15:0] value);
+    logic [16:0][SQUARE_WIDTH-1:0] rows;
+    rows = '0;
+    for (int i = 0; i < 16; i++) begin
+      rows[i][2 * i] = value[i];
+      for (int j = i + 1; j < 16; j++) begin
+        rows[i][i + j + 1] = (value[i] & value[j]) ^ (j == 15);
+      end
+    end
+    for (int i = 0; i < 15; i++) begin
+      rows[16] = rows[16] - (SQUARE_WIDTH'(1) << (i + 16));
+    end
+    return rows;
+  endfunction
+
+  logic [3:0][1:0][SQUARE_WIDTH-1:0] square_pairs;
+
+  for (genvar index = 0; index < 4; index++) begin : g_square
+    hqr_compress #(.ROWS(17), .OUT_ROWS(2), .WIDTH(SQUARE_WIDTH)) u_tree (
+      .rows (square_rows(sq_data[16 * index +: 16])),
+      .sums (square_pairs[index])
+    );
+  end
+
+  logic                    prod_valid;
+  logic                    prod_first;
+  logic                    prod_last;
+  logic [SQUARE_WIDTH-1:0] prod_rows [8];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -127,25 +145,31 @@ module hqr_norm (
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 4; index++) begin
-      prod_high[index] <= square_high[index];
-      prod_low[index] <= square_low[index];
+      prod_rows[2 * index] <= square_pairs[index][0];
+      prod_rows[2 * index + 1] <= square_pairs[index][1];
     end
   end
 
   // SUM
-  logic [33:0] square_sum;
+  // The eight rows are reduced to two, which the accumulator adds.
+  logic [7:0][SQUARE_WIDTH-1:0] prod_packed;
+  logic [1:0][SQUARE_WIDTH-1:0] square_sum;
 
   always_comb begin
-    square_sum = '0;
-    for (int index = 0; index < 4; index++) begin
-      square_sum = square_sum + (34'(prod_high[index]) <<< 8) + 34'(prod_low[index]);
+    for (int row = 0; row < 8; row++) begin
+      prod_packed[row] = prod_rows[row];
     end
   end
 
-  logic        sum_valid;
-  logic        sum_first;
-  logic        sum_last;
-  logic [33:0] sum_q;
+  hqr_compress #(.ROWS(8), .OUT_ROWS(2), .WIDTH(SQUARE_WIDTH)) u_sum_tree (
+    .rows (prod_packed),
+    .sums (square_sum)
+  );
+
+  logic                    sum_valid;
+  logic                    sum_first;
+  logic                    sum_last;
+  logic [SQUARE_WIDTH-1:0] sum_q [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -160,18 +184,20 @@ module hqr_norm (
   end
 
   always_ff @(posedge clk) begin
-    sum_q <= square_sum;
+    sum_q[0] <= square_sum[0];
+    sum_q[1] <= square_sum[1];
   end
 
   // ACCUMULATE
   logic [35:0] sigma2;
   logic        sigma2_done;
+  logic [35:0] sigma2_base;
+
+  assign sigma2_base = sum_first ? 36'd0 : sigma2;
 
   always_ff @(posedge clk) begin
-    if (sum_first) begin
-      sigma2 <= 36'(sum_valid ? sum_q : 34'd0);
-    end else if (sum_valid) begin
-      sigma2 <= sigma2 + 36'(sum_q);
+    if (sum_first || sum_valid) begin
+      sigma2 <= sum_valid ? (sigma2_base + sum_q[0] + sum_q[1]) : 36'd0;
     end
   end
 
@@ -200,8 +226,6 @@ module hqr_norm (
   assign normal_shift = sigma2_length[0] ? 6'(6'd35 - sigma2_length) : 6'(6'd36 - sigma2_length);
   assign sigma2_normal = sigma2 << normal_shift;
 
-  logic [35:0] radicand;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s_valid <= 1'b0;
@@ -212,7 +236,6 @@ module hqr_norm (
 
   always_ff @(posedge clk) begin
     if (sigma2_done) begin
-      radicand <= sigma2_normal;
       zero <= (sigma2_length == 6'd0);
       s <= (sigma2_length == 6'd0) ? 5'sd0 : 5'(signed'(7'sd28 - 7'(sigma2_length)) >>> 1);
     end
@@ -222,8 +245,9 @@ module hqr_norm (
   hqr_sqrt u_sqrt (
     .clk      (clk),
     .rst_n    (rst_n),
+    .load     (sigma2_done),
+    .radicand (sigma2_normal),
     .start    (s_valid),
-    .radicand (radicand),
     .early    (xn_early),
     .last     (xn_soon),
     .done     (xn_valid),
