@@ -60,6 +60,7 @@ module arith_units_tb;
 
   // SQUARE ROOT
   logic [67:0] sqrt_vectors [4200];
+  logic        sqrt_load = 1'b0;
   logic        sqrt_start = 1'b0;
   logic [35:0] sqrt_radicand = '0;
   logic        sqrt_done;
@@ -68,8 +69,9 @@ module arith_units_tb;
   hqr_sqrt u_sqrt (
     .clk      (clk),
     .rst_n    (rst_n),
-    .start    (sqrt_start),
+    .load     (sqrt_load),
     .radicand (sqrt_radicand),
+    .start    (sqrt_start),
     .done     (sqrt_done),
     .root     (sqrt_root)
   );
@@ -114,8 +116,11 @@ module arith_units_tb;
 
     count = int'(sqrt_vectors[0]);
     for (int index = 1; index <= count; index++) begin
-      sqrt_start <= 1'b1;
+      sqrt_load <= 1'b1;
       sqrt_radicand <= sqrt_vectors[index][67:32];
+      @(posedge clk);
+      sqrt_load <= 1'b0;
+      sqrt_start <= 1'b1;
       @(posedge clk);
       sqrt_start <= 1'b0;
       cycles = 1;
