@@ -49,9 +49,14 @@ proc latency {pin} {
   return [expr {($early + $late) / 2.0 - $::edge_time}]
 }
 
+# SRAM clock pins count as registers here, and are also shown apart.
 set registers {}
+set macros {}
 foreach pin [all_registers -clock_pins -clock $clock] {
   dict set registers [get_full_name $pin] [latency $pin]
+  if {![string match *_ASAP7_75t_* [get_property [sta::Pin_instance $pin] ref_name]]} {
+    lappend macros [get_full_name $pin]
+  }
 }
 if {![dict size $registers]} {
   check_fail "$clock_name reaches no register"
@@ -89,8 +94,8 @@ for {set index 0} {$index < [llength $queue]} {incr index} {
   }
 }
 
-# Clock pins at the end of the tree that belong to no register (SRAMs) are
-# shown, not held.
+# Clock pins at the end of the tree that belong to no register are shown,
+# not held.
 set other [dict filter $leaves script {name pin} {expr {![dict exists $registers $name]}}]
 
 # INSERTION AND SKEW
@@ -131,6 +136,10 @@ set own [lsearch -all -inline -not -regexp $top_names "^([join $copies |])/"]
 if {[llength $own]} {
   lassign [spread $own] count low high
   puts [format "%-10s %9d %-12s %9.1f %9.1f %9.1f" own $count port $low $high [expr {$high - $low}]]
+}
+if {[llength $macros]} {
+  lassign [spread $macros] count low high
+  puts [format "%-10s %9d %-12s %9.1f %9.1f %9.1f" macros $count port $low $high [expr {$high - $low}]]
 }
 lassign [spread $top_names] count low high
 set skew [expr {$high - $low}]
