@@ -129,14 +129,15 @@ module hqr_reflector
     return quotient;
   endfunction
 
-  logic [1:0]  pair;
-  logic [31:0] shifted_even;
-  logic [31:0] shifted_odd;
+  // The pair to scale is picked into registers a cycle ahead, so the scaling starts from
+  // flops and not from the entry multiplexer. Between shifts they follow pair 0, whose
+  // entries are final several cycles before s arrives.
+  logic [1:0]  pick_pair;
+  logic [1:0]  pick_next;
+  logic [31:0] pick_even;
+  logic [31:0] pick_odd;
 
-  assign pair = shift_start ? 2'd0 : shift_pair;
-  assign shifted_even = {scale_part(next_column[2 * pair][31:16], s), scale_part(next_column[2 * pair][15:0], s)};
-  assign shifted_odd = {scale_part(next_column[2 * pair + 1][31:16], s),
-                        scale_part(next_column[2 * pair + 1][15:0], s)};
+  assign pick_next = shift_start ? 2'd1 : (shift_busy ? shift_pair + 2'd1 : 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_start || boundary) begin
@@ -161,9 +162,21 @@ module hqr_reflector
   end
 
   always_ff @(posedge clk) begin
+    pick_pair <= pick_next;
+    pick_even <= next_column[2 * pick_next];
+    pick_odd <= next_column[2 * pick_next + 1];
+  end
+
+  logic [31:0] shifted_even;
+  logic [31:0] shifted_odd;
+
+  assign shifted_even = {scale_part(pick_even[31:16], s), scale_part(pick_even[15:0], s)};
+  assign shifted_odd = {scale_part(pick_odd[31:16], s), scale_part(pick_odd[15:0], s)};
+
+  always_ff @(posedge clk) begin
     if (shift_start || shift_busy) begin
-      refl_v[2 * pair + 1] <= shifted_even;
-      refl_v[2 * pair + 2] <= shifted_odd;
+      refl_v[2 * pick_pair + 1] <= shifted_even;
+      refl_v[2 * pick_pair + 2] <= shifted_odd;
     end
     if (v0_take) begin
       refl_v[0] <= v0;
