@@ -280,7 +280,12 @@ def main():
         result = "pass" if good else "FAIL"
         if not good:
             others = [other for other in range(width_out) if other != bit and measure(sent[bit], seen[other])]
-            result += f", comes out on scan_out[{others[0]}]" if others else ", pattern not seen" if not found else ""
+            if others:
+                result += f", comes out on scan_out[{others[0]}]"
+            elif not found:
+                result += ", pattern not seen"
+            elif port not in own:
+                result += ", like no block chain left (" + ", ".join(f"{count} of {length}/{inverting}" for (length, inverting), count in sorted(unclaimed.items()) if count) + ")"
             failed.append(port)
         expected = f"{length:>9}" if length else f"{'-':>9}"
         print(f"{bit:<8} {clock:<8} {expected} {shown}  {result}")
