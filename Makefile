@@ -35,7 +35,7 @@ place_inputs = flow/scripts/scan_stitch.tcl flow/scripts/slots.py $$(wildcard fl
   flow/$(1)/global_place.tcl flow/$(1)/detail_place.tcl) flow/common.mk\#PLACEMENT flow/$(1)/config.mk\#PLACEMENT
 cts_inputs = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/vt_mix.tcl \
   flow/common.mk\#CTS flow/$(1)/config.mk\#CTS
-route_inputs = flow/common.mk\#ROUTING flow/$(1)/config.mk\#ROUTING
+route_inputs = flow/scripts/vt_mix.tcl flow/common.mk\#ROUTING flow/$(1)/config.mk\#ROUTING
 final_inputs = flow/common.mk\#FINISH flow/$(1)/config.mk\#FINISH
 common_inputs = flow/common.mk\#COMMON flow/$(1)/config.mk\#COMMON
 

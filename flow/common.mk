@@ -15,9 +15,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(HQR_FAST_MACRO_LIBS)
 export ADDITIONAL_LIBS = $(HQR_SLOW_MACRO_LIBS)
 
 # SYNTHESIS
+# ABC's area script, which maps for delay, against its speed script on the same
+# node RTL after placement at SS: worst slack -89 against -118 ps, total
+# negative slack -2.4 against -31.7 ns, and 6% less placed area.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-export ABC_AREA = 0
+export ABC_AREA = 1
 export SYNTH_SCRIPT = $(HQR_SCRIPTS)/synth.tcl
 
 # FLOORPLAN
@@ -45,6 +48,8 @@ export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
+# Repair after global routing may take SLVT again, so the share is capped there too.
+export POST_GLOBAL_ROUTE_TCL = $(HQR_SCRIPTS)/vt_mix.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 
