@@ -153,8 +153,9 @@ if {$skew > $top_skew_limit} {
 }
 if {[dict size $other]} {
   set values [lmap pin [dict values $other] {latency $pin}]
-  puts [format "%-10s %9d %-12s %9.1f %9.1f %9s  not registers, not held" \
-    other [dict size $other] port [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] -]
+  puts [format "%-10s %9d %-12s %9.1f %9.1f %9s  not registers, not held (%s)" \
+    other [dict size $other] port [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] - \
+    [join [lrange [lsort [dict keys $other]] 0 2] ", "]]
 }
 
 # SLEW
