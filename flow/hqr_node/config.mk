@@ -15,10 +15,10 @@ export FOOTPRINT_TCL = flow/scripts/place_pins.tcl
 export PDN_TCL = flow/hqr_node/pdn.tcl
 export MAX_ROUTING_LAYER = M5
 export HQR_UTILISATION = 0.58
-# Cell area over the scan netlist's: 10.7% once placed and 17.7% after the tree
-# and its repair, as measured on the first full run of the node.
-export HQR_PLACE_GROWTH = 0.107
-export HQR_GROWTH = 0.177
+# Cell area over the scan netlist's, measured on the node synthesised with the
+# area script: 0.4% once placed and 6.3% after the tree and its repair.
+export HQR_PLACE_GROWTH = 0.004
+export HQR_GROWTH = 0.063
 export HQR_SCAN_CHAINS = clk 0 4
 
 # PLACEMENT
