@@ -87,32 +87,48 @@ module hqr_cordic (
   end
 
   // ITERATIONS
+  // Each variable is also kept shifted right by the next iteration's amount, so the
+  // additions start from registers and the shift follows them with its select settled.
   logic signed [23:0] x;
   logic signed [23:0] y;
   logic signed [23:0] u;
   logic signed [23:0] v;
-  logic [3:0]         shift;
   logic signed [23:0] x_shifted;
   logic signed [23:0] y_shifted;
   logic signed [23:0] u_shifted;
   logic signed [23:0] v_shifted;
+  logic [3:0]         shift;           // amount for the next iteration
+  logic signed [23:0] x_next;
+  logic signed [23:0] y_next;
+  logic signed [23:0] u_next;
+  logic signed [23:0] v_next;
   logic signed [16:0] start_real;
   logic signed [16:0] start_imag;
 
   always_ff @(posedge clk) begin
     if (step == STEP_SHIFT) begin
-      shift <= '0;
+      shift <= 4'd1;
     end else begin
       shift <= shift + 4'd1;
     end
   end
 
-  assign x_shifted = x >>> shift;
-  assign y_shifted = y >>> shift;
-  assign u_shifted = u >>> shift;
-  assign v_shifted = v >>> shift;
   assign start_real = fold ? -17'(r_real) : 17'(r_real);
   assign start_imag = fold ? -17'(r_imag) : 17'(r_imag);
+
+  always_comb begin
+    if (!y[23]) begin
+      x_next = x + y_shifted;
+      y_next = y - x_shifted;
+      u_next = u - v_shifted;
+      v_next = v + u_shifted;
+    end else begin
+      x_next = x - y_shifted;
+      y_next = y + x_shifted;
+      u_next = u + v_shifted;
+      v_next = v - u_shifted;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (step == STEP_SHIFT) begin
@@ -120,18 +136,19 @@ module hqr_cordic (
       y <= 24'(start_imag) <<< (5'(er) + 5'd4);
       u <= ROTATION_START;
       v <= '0;
+      x_shifted <= 24'(start_real) <<< (5'(er) + 5'd4);
+      y_shifted <= 24'(start_imag) <<< (5'(er) + 5'd4);
+      u_shifted <= ROTATION_START;
+      v_shifted <= '0;
     end else if ((step >= STEP_FIRST_ITERATION) && (step <= STEP_LAST_ITERATION)) begin
-      if (!y[23]) begin
-        x <= x + y_shifted;
-        y <= y - x_shifted;
-        u <= u - v_shifted;
-        v <= v + u_shifted;
-      end else begin
-        x <= x - y_shifted;
-        y <= y + x_shifted;
-        u <= u + v_shifted;
-        v <= v - u_shifted;
-      end
+      x <= x_next;
+      y <= y_next;
+      u <= u_next;
+      v <= v_next;
+      x_shifted <= x_next >>> shift;
+      y_shifted <= y_next >>> shift;
+      u_shifted <= u_next >>> shift;
+      v_shifted <= v_next >>> shift;
     end
   end
 
