@@ -116,23 +116,30 @@ def main():
     south = sorted((name for name in names if name.startswith("rows_")), key=lambda n: (n.split("[")[0], bit(n)))
     spread(south, core[0], core[2], "south")
 
-    # North: the register port and the top's own chains west of the clock, the
-    # reflector port east of it, and each tile's chains over that tile.
+    # North: the register port, scan_en and the reg_clk chain west of the clock,
+    # the reflector port east of it, each tile's chains over that tile, and
+    # each of the top's five clk chains over the fifth of the die that the
+    # stitcher gives it.
     middle = die[2] / 2
     register = sorted((n for n in names if n.startswith("reg_")), key=lambda n: (n.split("[")[0], bit(n)))
-    own_scan = ["scan_en"] + [f"scan_in[{b}]" for b in range(32, 38)] + [f"scan_out[{b}]" for b in range(32, 38)]
     reflector = sorted((n for n in names if n.startswith("refl_")), key=lambda n: (n.split("[")[0], bit(n)))
-    spread(register + own_scan, core[0] + END_COLUMN / 2, middle - 4.0, "north")
+    spread(register + ["scan_en", "scan_in[37]", "scan_out[37]"], core[0] + END_COLUMN / 2, middle - 4.0, "north")
     spread(reflector, middle + 4.0, core[2] - END_COLUMN / 2, "north")
     for offset, name in zip((-0.96, 0.96), ("clk", "rst_n")):
         pins.append({"name": name, "edge": "north", "layer": "M5",
                      "x": snap(middle + offset, M5_TRACK[1], M5_TRACK[0]), "y": die[3]})
-    taken = {pin["x"] for pin in pins if pin["edge"] == "north"}
+    groups = []
     for node in range(NODES):
         centre = core[0] + END_COLUMN + node * (tile_w + CHANNEL) + tile_w / 2
-        chain = [f"scan_in[{4 * node + c}]" for c in range(4)] + [f"scan_out[{4 * node + c}]" for c in range(4)]
-        x = snap(centre - 4 * 0.48, M5_TRACK[1], M5_TRACK[0])
-        for name in chain:
+        groups.append((centre, [f"scan_in[{4 * node + c}]" for c in range(4)]
+                       + [f"scan_out[{4 * node + c}]" for c in range(4)]))
+    for chain in range(5):
+        centre = core[0] + (chain + 0.5) * core_w / 5
+        groups.append((centre, [f"scan_in[{32 + chain}]", f"scan_out[{32 + chain}]"]))
+    taken = {pin["x"] for pin in pins if pin["edge"] == "north"}
+    for centre, group in groups:
+        x = snap(centre - len(group) / 2 * 0.48, M5_TRACK[1], M5_TRACK[0])
+        for name in group:
             while any(abs(x - other) < 0.2 for other in taken):
                 x = round(x + M5_TRACK[1], 4)
             pins.append({"name": name, "edge": "north", "layer": "M5", "x": x, "y": die[3]})
