@@ -71,8 +71,8 @@ module hqr_lane (
   assign read_index = iss_index;
 
   // OPERAND SELECT
-  // An update negates v's real part as its one's complement; the missing LSB comes back
-  // in the multiplier as one more row of s.
+  // An update negates v's real part as its one's complement, and the missing LSB comes
+  // back in the multiplier as one more row of s.
   logic [31:0] v_sel;
 
   assign v_sel = refl_v[iss_vsel];

@@ -206,8 +206,8 @@ module hqr_scale (
 
   // ROUNDING
   // Round-half-even right shift of a value that already holds half an LSB, saturated to
-  // 16 bits. The shift amount and its two masks are registers: the tie mask covers the
-  // bits shifted out, the fit mask the bits above the result that must equal the sign.
+  // 16 bits. The shift amount and its two masks are registers. The tie mask covers the
+  // bits shifted out, and the fit mask the bits above the result that must equal the sign.
   function automatic logic [42:0] tie_mask(input logic [5:0] amount);
     return (43'd1 << amount) - 43'd1;
   endfunction
