@@ -60,25 +60,49 @@ module hqr_node_tb;
   logic [3:0]  scan_in;
   logic [3:0]  scan_out;
 
+
+  // INPUT DRIVE
+  // Inputs reach the design a little after the clock edge that the bench
+  // drives them on, so no simulator can order them against the edge.
+  localparam real DRIVE_NS = 0.1;
+
+  wire rst_n_pin;
+  wire chain_in_valid_pin;
+  wire [3:0] chain_in_tag_pin;
+  wire [63:0] chain_in_data_pin;
+  wire rows_valid_pin;
+  wire [63:0] rows_data_pin;
+  wire scan_en_pin;
+  wire [3:0] scan_in_pin;
+
+  assign #(DRIVE_NS) rst_n_pin = rst_n;
+  assign #(DRIVE_NS) chain_in_valid_pin = chain_in_valid;
+  assign #(DRIVE_NS) chain_in_tag_pin = chain_in_tag;
+  assign #(DRIVE_NS) chain_in_data_pin = chain_in_data;
+  assign #(DRIVE_NS) rows_valid_pin = rows_valid;
+  assign #(DRIVE_NS) rows_data_pin = rows_data;
+  assign #(DRIVE_NS) scan_en_pin = scan_en;
+  assign #(DRIVE_NS) scan_in_pin = scan_in;
+
   hqr_node dut (
     .clk             (clk),
-    .rst_n           (rst_n),
-    .chain_in_valid  (chain_in_valid),
-    .chain_in_tag    (chain_in_tag),
-    .chain_in_data   (chain_in_data),
+    .rst_n           (rst_n_pin),
+    .chain_in_valid  (chain_in_valid_pin),
+    .chain_in_tag    (chain_in_tag_pin),
+    .chain_in_data   (chain_in_data_pin),
     .chain_out_valid (chain_out_valid),
     .chain_out_tag   (chain_out_tag),
     .chain_out_data  (chain_out_data),
     .rows_start      (rows_start),
     .rows_tag        (rows_tag),
-    .rows_valid      (rows_valid),
-    .rows_data       (rows_data),
+    .rows_valid      (rows_valid_pin),
+    .rows_data       (rows_data_pin),
     .refl_valid      (refl_valid),
     .refl_data       (refl_data),
     .stat_job_done   (stat_job_done),
     .stat_busy       (stat_busy),
-    .scan_en         (scan_en),
-    .scan_in         (scan_in),
+    .scan_en         (scan_en_pin),
+    .scan_in         (scan_in_pin),
     .scan_out        (scan_out)
   );
 

@@ -165,36 +165,80 @@ module hqr_top_tb;
   logic [37:0]  scan_in;
   logic [37:0]  scan_out;
 
+
+  // INPUT DRIVE
+  // Inputs reach the design a little after the clock edge that the bench
+  // drives them on, so no simulator can order them against the edge.
+  localparam real DRIVE_NS = 0.1;
+
+  wire rst_n_pin;
+  wire chain_in_valid_pin;
+  wire [3:0] chain_in_tag_pin;
+  wire [63:0] chain_in_data_pin;
+  wire rows_tvalid_pin;
+  wire [127:0] rows_tdata_pin;
+  wire rows_tlast_pin;
+  wire [2:0] rows_tdest_pin;
+  wire [3:0] rows_tuser_pin;
+  wire refl_req_valid_pin;
+  wire [10:0] refl_req_addr_pin;
+  wire reg_rst_n_pin;
+  wire reg_req_pin;
+  wire reg_write_pin;
+  wire [7:0] reg_addr_pin;
+  wire [31:0] reg_wdata_pin;
+  wire scan_en_pin;
+  wire [37:0] scan_in_pin;
+
+  assign #(DRIVE_NS) rst_n_pin = rst_n;
+  assign #(DRIVE_NS) chain_in_valid_pin = chain_in_valid;
+  assign #(DRIVE_NS) chain_in_tag_pin = chain_in_tag;
+  assign #(DRIVE_NS) chain_in_data_pin = chain_in_data;
+  assign #(DRIVE_NS) rows_tvalid_pin = rows_tvalid;
+  assign #(DRIVE_NS) rows_tdata_pin = rows_tdata;
+  assign #(DRIVE_NS) rows_tlast_pin = rows_tlast;
+  assign #(DRIVE_NS) rows_tdest_pin = rows_tdest;
+  assign #(DRIVE_NS) rows_tuser_pin = rows_tuser;
+  assign #(DRIVE_NS) refl_req_valid_pin = refl_req_valid;
+  assign #(DRIVE_NS) refl_req_addr_pin = refl_req_addr;
+  assign #(DRIVE_NS) reg_rst_n_pin = reg_rst_n;
+  assign #(DRIVE_NS) reg_req_pin = reg_req;
+  assign #(DRIVE_NS) reg_write_pin = reg_write;
+  assign #(DRIVE_NS) reg_addr_pin = reg_addr;
+  assign #(DRIVE_NS) reg_wdata_pin = reg_wdata;
+  assign #(DRIVE_NS) scan_en_pin = scan_en;
+  assign #(DRIVE_NS) scan_in_pin = scan_in;
+
   hqr_top dut (
     .clk             (clk),
-    .rst_n           (rst_n),
-    .chain_in_valid  (chain_in_valid),
-    .chain_in_tag    (chain_in_tag),
-    .chain_in_data   (chain_in_data),
+    .rst_n           (rst_n_pin),
+    .chain_in_valid  (chain_in_valid_pin),
+    .chain_in_tag    (chain_in_tag_pin),
+    .chain_in_data   (chain_in_data_pin),
     .chain_out_valid (chain_out_valid),
     .chain_out_tag   (chain_out_tag),
     .chain_out_data  (chain_out_data),
-    .rows_tvalid     (rows_tvalid),
+    .rows_tvalid     (rows_tvalid_pin),
     .rows_tready     (rows_tready),
-    .rows_tdata      (rows_tdata),
-    .rows_tlast      (rows_tlast),
-    .rows_tdest      (rows_tdest),
-    .rows_tuser      (rows_tuser),
-    .refl_req_valid  (refl_req_valid),
+    .rows_tdata      (rows_tdata_pin),
+    .rows_tlast      (rows_tlast_pin),
+    .rows_tdest      (rows_tdest_pin),
+    .rows_tuser      (rows_tuser_pin),
+    .refl_req_valid  (refl_req_valid_pin),
     .refl_req_ready  (refl_req_ready),
-    .refl_req_addr   (refl_req_addr),
+    .refl_req_addr   (refl_req_addr_pin),
     .refl_rsp_valid  (refl_rsp_valid),
     .refl_rsp_data   (refl_rsp_data),
     .reg_clk         (reg_clk),
-    .reg_rst_n       (reg_rst_n),
-    .reg_req         (reg_req),
-    .reg_write       (reg_write),
-    .reg_addr        (reg_addr),
-    .reg_wdata       (reg_wdata),
+    .reg_rst_n       (reg_rst_n_pin),
+    .reg_req         (reg_req_pin),
+    .reg_write       (reg_write_pin),
+    .reg_addr        (reg_addr_pin),
+    .reg_wdata       (reg_wdata_pin),
     .reg_ack         (reg_ack),
     .reg_rdata       (reg_rdata),
-    .scan_en         (scan_en),
-    .scan_in         (scan_in),
+    .scan_en         (scan_en_pin),
+    .scan_in         (scan_in_pin),
     .scan_out        (scan_out)
   );
 
