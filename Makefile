@@ -28,7 +28,7 @@ all: hqr_node-final hqr_top-final
 # reruns only when that hash changes.
 synth_inputs = $$(shell $(PYTHON) flow/scripts/design_files.py $$($(1)_JSON)) $$($(1)_JSON) \
   flow/scripts/synth.tcl constraints/$(1)/*.sdc flow/common.mk\#SYNTHESIS flow/$(1)/config.mk\#SYNTHESIS
-floorplan_inputs = flow/scripts/tile_plan.py flow/scripts/top_plan.py flow/scripts/place_pins.tcl \
+floorplan_inputs = $($(1)_plan) flow/scripts/place_pins.tcl \
   flow/scripts/scan_swap.tcl $$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl) \
   flow/common.mk\#FLOORPLAN flow/$(1)/config.mk\#FLOORPLAN
 place_inputs = flow/scripts/scan_stitch.tcl flow/scripts/slots.py $$(wildcard flow/$(1)/slots.tcl \
@@ -38,6 +38,9 @@ cts_inputs = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/vt_
 route_inputs = flow/scripts/vt_mix.tcl flow/common.mk\#ROUTING flow/$(1)/config.mk\#ROUTING
 final_inputs = flow/common.mk\#FINISH flow/$(1)/config.mk\#FINISH
 common_inputs = flow/common.mk\#COMMON flow/$(1)/config.mk\#COMMON
+
+hqr_node_plan := flow/scripts/tile_plan.py
+hqr_top_plan := flow/scripts/top_plan.py
 
 synth_result = 1_synth.odb
 floorplan_result = 2_floorplan.odb
