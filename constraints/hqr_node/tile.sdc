@@ -21,9 +21,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # DRIVERS AND LOADS
 # The timing views are written without drivers, because write_timing_model
 # would fold the driver's delay into every arc of the tile.
-set data_inputs [all_inputs -no_clocks]
 if {![info exists ::hqr_views]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 3 [all_outputs]
 
