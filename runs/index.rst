@@ -31,3 +31,14 @@ the figure.
      - -
      - 11397 (placed)
      - node-1.rst
+   * - node-2
+     - hqr_node
+     - a1f912d
+     - placement
+     - +5.4
+     - 0
+     - -
+     - -
+     - -
+     - 10011
+     - node-2.rst
