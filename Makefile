@@ -62,14 +62,12 @@ final_steps = do-finish
 # earlier stage (HQR_NODE_VIEW_STAGE=3_place) lets the top start sooner.
 HQR_NODE_VIEW_STAGE ?= 6_final
 views ?= build/views/hqr_node
-node_views := $(views)/hqr_node.lef $(views)/hqr_node_slow.lib $(views)/hqr_node_fast.lib
+node_views := $(views)/hqr_node.lef $(views)/hqr_node_slow.lib $(views)/hqr_node_typical.lib $(views)/hqr_node_fast.lib
 
 $(views)/hqr_node.lef: $(call results,hqr_node)/$(HQR_NODE_VIEW_STAGE).odb flow/scripts/views.tcl constraints/hqr_node/*.sdc
-	$(call orfs,hqr_node) run RUN_SCRIPT=flow/scripts/views.tcl HQR_VIEW_CORNER=slow \
-	  HQR_VIEW_STAGE=$(HQR_NODE_VIEW_STAGE) HQR_VIEWS_DIR=$(views)
-	$(call orfs,hqr_node) run RUN_SCRIPT=flow/scripts/views.tcl HQR_VIEW_CORNER=fast \
-	  HQR_VIEW_STAGE=$(HQR_NODE_VIEW_STAGE) HQR_VIEWS_DIR=$(views)
-$(views)/hqr_node_slow.lib $(views)/hqr_node_fast.lib: $(views)/hqr_node.lef
+	$(foreach corner,slow typical fast,$(call orfs,hqr_node) run RUN_SCRIPT=flow/scripts/views.tcl \
+	  HQR_VIEW_CORNER=$(corner) HQR_VIEW_STAGE=$(HQR_NODE_VIEW_STAGE) HQR_VIEWS_DIR=$(views) &&) true
+$(views)/hqr_node_slow.lib $(views)/hqr_node_typical.lib $(views)/hqr_node_fast.lib: $(views)/hqr_node.lef
 
 .PHONY: hqr_node-views
 hqr_node-views: $(views)/hqr_node.lef

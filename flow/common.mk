@@ -12,6 +12,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(HQR_SLOW_MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(HQR_FAST_MACRO_LIBS)
+# Only for the tile's timing views: sign-off asks every macro for a typical one too.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(HQR_TYPICAL_MACRO_LIBS)
 export ADDITIONAL_LIBS = $(HQR_SLOW_MACRO_LIBS)
 
 # SYNTHESIS

@@ -12,6 +12,7 @@ export HQR_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(HQR_NODE_VIEWS)/hqr_node.lef $(HQR_SRAM_LEF)
 export HQR_SLOW_MACRO_LIBS = $(HQR_NODE_VIEWS)/hqr_node_slow.lib $(HQR_SRAM_LIB)
 export HQR_FAST_MACRO_LIBS = $(HQR_NODE_VIEWS)/hqr_node_fast.lib $(HQR_SRAM_LIB)
+export HQR_TYPICAL_MACRO_LIBS = $(HQR_NODE_VIEWS)/hqr_node_typical.lib $(HQR_SRAM_LIB)
 include flow/common.mk
 
 # SYNTHESIS
