@@ -100,9 +100,10 @@ $(foreach level,$(LEVELS),\
 # node on its global placement, the top on its netlist, synthesised against
 # the placed tile's views.
 ci: ci-place check-floorplan
-	signoff run signoff/hqr_node.toml --only lock,design,bench
-	signoff run signoff/hqr_top.toml --only lock,design,bench
-	$(PYTHON) -m pytest -q model
+	signoff run signoff/hqr_node.toml --only lock,design,bench,mutants --out build/signoff/ci_hqr_node
+	signoff run signoff/hqr_top.toml --only lock,design,bench,mutants --out build/signoff/ci_hqr_top
+	$(PYTHON) model/test_model.py
+	tests/xcheck/run.sh
 	signoff run signoff/hqr_node.toml --early $(call results,hqr_node)/$(place_result)
 	$(MAKE) hqr_top-synth HQR_NODE_VIEW_STAGE=3_place
 	signoff run signoff/hqr_top.toml --early $(call results,hqr_top)/1_2_yosys.v
