@@ -29,6 +29,13 @@ Job interval (cycles)          740         416
 Node latency bound (cycles)    772         448
 =============================  ==========  ==========
 
+Synthesis of the two-lane tile gives about 73,000 cells (9,816 flip-flops),
+against an early estimate of 28,000, so the chip holds about 8 x 74,000 tile
+cells and 29,000 of the top's own instead of 242,000. The excess is in the
+multipliers and in the read and write multiplexers of the 5,120-bit banks. We
+keep two lanes, because one lane misses the 416-cycle interval and would save
+only about a quarter of the tile.
+
 The job interval is the shortest spacing of jobs that the chain accepts. It is
 also the bound on the node's busy time, from the job's first beat to the write
 of its last update. The node latency (first beat in to first beat out) is the
@@ -384,8 +391,12 @@ Tile
 ~~~~
 
 The tile is square and routes on M1 to M5. It is sized from the
-scan-inserted netlist, with the growth that repair and the clock tree add
-(8 to 24% on this kit), so that the placed tile is at 58% utilisation. The
+scan-inserted netlist, with the growth that repair and the clock tree add, so
+that the placed tile is at 58% utilisation. With 9,973 um2 after the scan swap
+and the 6% growth measured on a tile that met timing, the cells take
+10,600 um2, so the core is 10,600 / 0.58 = 18,300 um2, 135.2 um a side, and
+the die 137.4 um with its margins. The 64 slices then have a pitch of
+1.92 um. The
 datapath registers sit in 64 horizontal bit slices, slice i at the height of
 chain bit i, with data flowing west to east: the arriving R/z bank by the west
 edge, the antenna bank and the lanes in the middle, the departing bank by the
