@@ -989,6 +989,16 @@ module hqr_top_tb;
     end
   endtask
 
+  // The host drives a quarter period after the edge. Driven at the edge from this task, a netlist's flops may take
+  // some of the new values in that same edge and not others.
+  task automatic host_drive(input bit request, input bit write, input logic [7:0] addr, input logic [31:0] wdata);
+    #(reg_period_ns / 4.0);
+    reg_req = request;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+  endtask
+
   // One four-phase access, driven from the reg_clk edge the caller stands on. Returns 0 if it was abandoned.
   task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata, output logic [31:0] rdata,
                             output longint ack_cycle, output bit done);
@@ -996,30 +1006,24 @@ module hqr_top_tb;
     done = 1'b0;
     rdata = 32'd0;
     ack_cycle = -1;
-    reg_req <= 1'b1;
-    reg_write <= write;
-    reg_addr <= addr;
-    reg_wdata <= wdata;
+    host_drive(1'b1, write, addr, wdata);
     waited = 0;
     do begin
       @(posedge reg_clk);
       waited++;
     end while (!reg_ack && reg_rst_n && waited < REG_TIMEOUT);
     if (!reg_rst_n) begin
-      reg_req <= 1'b0;
+      host_drive(1'b0, 1'($urandom), 8'($urandom), $urandom);
       return;
     end
     if (!reg_ack) begin
       fail($sformatf("no reg_ack for %s of %h", write ? "a write" : "a read", addr));
-      reg_req <= 1'b0;
+      host_drive(1'b0, 1'($urandom), 8'($urandom), $urandom);
       return;
     end
     rdata = reg_rdata;
     ack_cycle = cycle;
-    reg_req <= 1'b0;
-    reg_write <= 1'($urandom);
-    reg_addr <= 8'($urandom);
-    reg_wdata <= $urandom;
+    host_drive(1'b0, 1'($urandom), 8'($urandom), $urandom);
     waited = 0;
     do begin
       @(posedge reg_clk);
