@@ -5,7 +5,6 @@ STAMPS := build/stamps
 PYTHON := python3
 
 LEVELS := hqr_node hqr_top
-STAGES := synth floorplan place cts route final
 hqr_node_JSON ?= designs/hqr_node.json
 hqr_top_JSON ?= designs/hqr_top.json
 
@@ -18,7 +17,6 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   HQR_DESIGN_JSON=$($(1)_JSON) HQR_NODE_VIEWS=$(views) DONT_USE_CELLS='$(DONT_USE)'
 results = $(WORK_HOME)/results/asap7/$(1)/base
 reports = $(WORK_HOME)/reports/asap7/$(1)/base
-objects = $(WORK_HOME)/objects/asap7/$(1)/base
 
 .PHONY: all ci ci-place check-floorplan clean FORCE
 all: hqr_node-final hqr_top-final
@@ -97,7 +95,7 @@ $(foreach level,$(LEVELS),\
 # CI
 # Sign-off's function groups and the model's tests, the node through placement
 # with its floorplan check, and the early constraint checks of both levels: the
-# node on its global placement, the top on its netlist, synthesised against
+# node on its placed database, the top on its netlist, synthesised against
 # the placed tile's views.
 ci: ci-place check-floorplan
 	signoff run signoff/hqr_node.toml --only lock,design,bench,mutants --out build/signoff/ci_hqr_node
