@@ -42,3 +42,14 @@ the figure.
      - -
      - 10011
      - node-2.rst
+   * - top-1
+     - hqr_top
+     - 31470fc (top), tile views of a placed tile
+     - placement
+     - -216.3
+     - -971
+     - -7.5 (placed, ideal clocks)
+     - -
+     - -
+     - 194749 (with macros)
+     - top-1.rst
