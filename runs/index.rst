@@ -44,7 +44,7 @@ the figure.
      - node-2.rst
    * - top-1
      - hqr_top
-     - 29fc113 (synthesised 02:44), views of a placed tile
+     - 2868410, views of a placed tile
      - placement
      - -216.3
      - -971
