@@ -575,7 +575,11 @@ module hqr_top_tb;
   endfunction
 
   // rst_n is low in cycle c or was low in one of the cycles that the reset pipeline and a registered ready follow
+  // From the start state the reset has acted only once it has passed the pipeline.
   function automatic bit ready_must_be_low(longint c);
+    if (c <= RESET_PIPE + 1) begin
+      return 1'b0;
+    end
     for (longint k = 1; k <= RESET_PIPE + 1; k++) begin
       if (reset_at(c - k)) begin
         return 1'b1;
