@@ -24,7 +24,7 @@
                          "core_reset": "+test=core_reset +seed=11 +verilator+rand+reset+2 +verilator+seed+11"}},
   "spec": "doc/plan.rst",
   "model": "model/hqr_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": ["fakeram_256x64", "hqr_node"],
   "platform": "asap7",
   "flow": {"config": "flow/hqr_top/config.mk", "sdc": ["constraints/hqr_top/func.sdc"]},
   "goal": {"figure": "bench_job_interval_cycles", "claimed": 416},
