@@ -53,3 +53,14 @@ the figure.
      - -
      - 194749 (with macros)
      - top-1.rst
+   * - top-2
+     - hqr_top
+     - b149199, views of the node-2 tile
+     - placement
+     - -184.6
+     - -3838
+     - -6.6 (placed, ideal clocks)
+     - -
+     - -
+     - 169082 (with macros)
+     - top-2.rst

@@ -31,14 +31,14 @@ measured yet.
 | Chip latency, first beat in to out | follows | 3260 cycles (8 x 407 + 4) | top bench, workload |
 | Rows stream duty in the workload | no underrun | 64% `rows_tready`, no underrun | top bench, workload |
 | Tile setup slack at SS, 1.0 GHz, 5% OCV | at least 0 at sign-off | +5.4 ps after placement | node-2 |
-| Top setup slack at SS | at least 0 at sign-off | -216 ps after placement (port paths) | top-1 |
+| Top setup slack at SS | at least 0 at sign-off | -184.6 ps after placement (reflector port merge and one port) | top-2 |
 | Hold at FF, skew, insertion | 80 / 100 ps skew, 350 / 600 ps insertion | open | |
 | Tile outline and utilisation | square, 58% | 137.4 um square; 54.7% placed, sized for 58% after the tree | node-2 |
 | Slot registers within 2 um | at least 95% | 100% (6,774 of 6,774) | node-2 |
 | Chain pins | bit i at the same height within one track | 69 pairs, 0 apart | node-2, `make check-floorplan` |
 | SLVT share | at most 32% of cells | 17.1% of the placed tile | node-2 settings, synthesis comparison |
 | Cells | about 28,000 a tile, 242,000 in all | 73,165 a tile at synthesis; about 620,000 in all | node-2 |
-| Top outline | about 3:1, channels at most 12 um | 2.99:1 | top-1 |
+| Top outline | about 3:1, channels at most 12 um | 1232.5 x 412.3 um, 2.99:1 | top-2 |
 | Static IR drop | 0.5% tile, 1.5% top | open | |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at both levels | `signoff run --only coverage,mutants` |
 | Sign-off | SIGNOFF PASS at both levels | not run: no routed database yet | |
