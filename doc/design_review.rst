@@ -61,7 +61,8 @@ First round
      - serious
      - The tile is sized from the scan-inserted netlist with the measured
        growth, and 58% is checked on the placed tile.
-     - ``make check-floorplan`` on the placed tile; first sizing run record
+     - ``make check-floorplan`` on the placed tile; run records node-1 and
+       node-2
    * - 6
      - Balancing the trunk at the tile pins put the tile registers 300 ps
        after the SRAM pins.
@@ -82,8 +83,8 @@ First round
        registers.
      - minor
      - An end column at each end of the tile row.
-     - ``make check-floorplan`` on the top; chain port budgets in
-       ``signoff run``
+     - top plan of runs top-1 and top-2 (end columns, channels under
+       12 um); chain port budgets in ``signoff run`` (not run yet)
    * - 9
      - Node 0 overwrites job j before node 7 has written it, so no moment
        holds a whole job in all stores.
@@ -103,7 +104,8 @@ First round
        edge and stays unknown.
      - minor
      - Gate enables are held high during reset.
-     - four-state Icarus run after reset (not run yet)
+     - ``tests/xcheck/run.sh``, the four-state Icarus run of both levels
+       (passes; the planted lost reset of ``tests/faults`` fails it)
    * - 12
      - A packet marked committed at TLAST still had its last beat in the
        write buffer when ``rows_start`` came.
@@ -115,6 +117,7 @@ First round
      - minor
      - The mantissa is returned as 0.5 with the exponent raised by one.
      - model tests at d = 2^34, 2^35, 2^36; node/cases on power_of_two
+       (24 columns hit the rule)
    * - 14
      - Updates that ran past the next job's start would overwrite live
        antenna entries.
@@ -141,7 +144,8 @@ Second round
      - serious
      - Job numbers count 0 to 11 and wrap, at the chain input and in the
        rows source; the slot is the number modulo 6.
-     - top/workload (more than twelve jobs, every word checked)
+     - top/workload (18 jobs, so the numbers wrap, every reflector word
+       checked)
    * - 16
      - abs(r) rounded to Q4.12 before scaling: with R_kk = 1+1j LSB, a zero
        antenna column and R_kj = 4.0, R_kj came out as -2.83.
