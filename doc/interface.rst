@@ -185,9 +185,10 @@ Reset during an access              Outcome
 ==================================  ==========================================
 ``rst_n`` alone, before the         the access is executed once after the
 acknowledge is seen                 reset ends, on the reset register values
-``rst_n`` alone, after the          the access completes with its data; it is
-acknowledge is seen                 executed once more after the reset, which
-                                    a write makes harmless
+``rst_n`` alone, after the          the access completes with its data; if
+acknowledge is seen                 ``reg_req`` is still high when the reset
+                                    ends it is executed once more, so a write
+                                    ends as written or as the reset value
 ``reg_rst_n`` alone                 the access is abandoned; a write may or may
                                     not have taken effect; the next access
                                     starts once both sides are idle
@@ -263,7 +264,9 @@ With the job's first beat present on ``chain_in`` in cycle t:
   ``JOB_INTERVAL`` + 32.
 
 The next job's first beat may come ``JOB_INTERVAL`` cycles after t, while
-the previous job is still streaming out.
+the previous job is still streaming out. Because the tile registers
+``rst_n`` once, the first beat after a reset may come no sooner than the
+second cycle in which ``rst_n`` is high at the tile's port.
 
 At the top, a beat present on ``chain_in`` in cycle t is present at node 0's
 input in cycle t+3, node n+1 sees node n's output in the same cycle as node
