@@ -90,8 +90,8 @@ module hqr_norm (
   end
 
   // An invalid part is loaded as zero, so its square adds nothing.
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < 4; index++) begin
+  for (genvar index = 0; index < 4; index++) begin : g_sq_data
+    always_ff @(posedge clk) begin
       sq_data[16 * index +: 16] <= in_valid[index / 2] ? in_data[index / 2][16 * (index % 2) +: 16] : 16'd0;
     end
   end
@@ -103,17 +103,20 @@ module hqr_norm (
   localparam int SQUARE_WIDTH = 36;
 
   function automatic logic [16:0][SQUARE_WIDTH-1:0] square_rows(input logic [15:0] value);
-    logic [16:0][SQUARE_WIDTH-1:0] rows;
+    logic [17*SQUARE_WIDTH-1:0] rows;
+    logic [SQUARE_WIDTH-1:0]    constant_row;
     rows = '0;
     for (int i = 0; i < 16; i++) begin
-      rows[i][2 * i] = value[i];
+      rows[SQUARE_WIDTH * i + 2 * i] = value[i];
       for (int j = i + 1; j < 16; j++) begin
-        rows[i][i + j + 1] = (value[i] & value[j]) ^ (j == 15);
+        rows[SQUARE_WIDTH * i + i + j + 1] = (value[i] & value[j]) ^ (j == 15);
       end
     end
+    constant_row = '0;
     for (int i = 0; i < 15; i++) begin
-      rows[16] = rows[16] - (SQUARE_WIDTH'(1) << (i + 16));
+      constant_row = constant_row - (SQUARE_WIDTH'(1) << (i + 16));
     end
+    rows[SQUARE_WIDTH * 16 +: SQUARE_WIDTH] = constant_row;
     return rows;
   endfunction
 
@@ -143,8 +146,8 @@ module hqr_norm (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < 4; index++) begin
+  for (genvar index = 0; index < 4; index++) begin : g_prod_rows
+    always_ff @(posedge clk) begin
       prod_rows[2 * index] <= square_pairs[index][0];
       prod_rows[2 * index + 1] <= square_pairs[index][1];
     end

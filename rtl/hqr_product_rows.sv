@@ -31,14 +31,18 @@ module hqr_product_rows #(
   endfunction
 
   for (genvar b_index = 0; b_index < B_WIDTH; b_index++) begin : g_row
+    logic [WIDTH-1:0] row;
+
     always_comb begin
-      rows[b_index] = '0;
+      row = '0;
       for (int a_index = 0; a_index < A_WIDTH; a_index++) begin
         if (a_index + b_index + SHIFT < WIDTH) begin
-          rows[b_index][a_index + b_index + SHIFT] = (a[a_index] & b[b_index]) ^ negative(a_index, b_index);
+          row[a_index + b_index + SHIFT] = (a[a_index] & b[b_index]) ^ negative(a_index, b_index);
         end
       end
     end
+
+    assign rows[b_index] = row;
   end
 
   assign rows[B_WIDTH] = correction();
