@@ -64,3 +64,14 @@ the figure.
      - -
      - 169082 (with macros)
      - top-2.rst
+   * - node-3
+     - hqr_node
+     - 766e24a
+     - global route (detailed route stopped)
+     - -2.4
+     - -
+     - +11.6
+     - 0
+     - 6376 at 50% of detailed route
+     - -
+     - node-3.rst

@@ -13,9 +13,11 @@ core clock is 1.0 GHz at SS, 0.63 V, 100 C.
 The tile after placement (run node-2, RTL a1f912d, drawn by `runs/picture.py`).
 
 **Status: not signed off.** The RTL, the model and both testbenches are
-complete and pass. The tile and the top have been taken through placement
-only. Routing, GDS, the hand-off views and a whole `signoff run` are still
-open. Every figure below names the run that produced it; runs are recorded in
+complete and pass, with coverage and mutants in CI. The tile has been taken
+through global routing and the top through placement. Detailed routing, GDS,
+the hand-off views and a whole `signoff run` are still open, as are the
+tile's clock skew and the top's placed slack (see `signoff/pending`). RTL
+freeze has not been declared. Every figure below names the run that produced it; runs are recorded in
 [runs/index.rst](runs/index.rst).
 
 ## Targets and results
@@ -32,7 +34,8 @@ measured yet.
 | Rows stream duty in the workload | no underrun | 64% `rows_tready`, no underrun | top bench, workload |
 | Tile setup slack at SS, 1.0 GHz, 5% OCV | at least 0 at sign-off | +5.4 ps after placement | node-2 |
 | Top setup slack at SS | at least 0 at sign-off | -184.6 ps after placement (reflector port merge and one port) | top-2 |
-| Hold at FF, skew, insertion | 80 / 100 ps skew, 350 / 600 ps insertion | open | |
+| Tile after the tree, at global route | setup and hold at least 0, skew 80 ps | setup -2.4 ps, hold +11.6 ps, skew 163 ps, 0 overflow | node-3 |
+| Hold at FF on the routed layout, insertion | 350 / 600 ps insertion | open | |
 | Tile outline and utilisation | square, 58% | 137.4 um square; 54.7% placed, sized for 58% after the tree | node-2 |
 | Slot registers within 2 um | at least 95% | 100% (6,774 of 6,774) | node-2 |
 | Chain pins | bit i at the same height within one track | 69 pairs, 0 apart | node-2, `make check-floorplan` |
