@@ -106,6 +106,16 @@ ci: ci-place check-floorplan
 	$(MAKE) hqr_top-synth HQR_NODE_VIEW_STAGE=3_place
 	signoff run signoff/hqr_top.toml --early $(call results,hqr_top)/1_2_yosys.v
 
+# SIGN-OFF
+# Every level to GDS, the sign-off command at each, then the project's own checks.
+# It runs for hours, outside CI.
+signoff: hqr_node-final hqr_top-final
+	status=0; \
+	signoff run signoff/hqr_node.toml || status=1; \
+	signoff run signoff/hqr_top.toml || status=1; \
+	signoff/checks/run_all.sh || status=1; \
+	exit $$status
+
 # The node's global placement, held to its constraints, macros and supplies.
 ci-place: $(call results,hqr_node)/$(place_result)
 	$(call orfs,hqr_node) run RUN_SCRIPT=flow/scripts/ci_check.tcl HQR_CHECK_ODB=3_3_place_gp.odb
