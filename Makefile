@@ -18,7 +18,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 results = $(WORK_HOME)/results/asap7/$(1)/base
 reports = $(WORK_HOME)/reports/asap7/$(1)/base
 
-.PHONY: all ci ci-place check-floorplan clean FORCE
+.PHONY: all ci ci-place check-floorplan signoff clean FORCE
 all: hqr_node-final hqr_top-final
 
 # STAGE INPUTS
