@@ -83,7 +83,10 @@ Pivot magnitude and phase
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These are computed from R_kk alone, as soon as row k arrives, off the column
-loop. Let r = (rI, rQ) be the raw values of R_kk.
+loop. The unit uses the shift-and-add rotation with a fixed gain compensation
+described in *The IRNSS Receiver Tracking, Implementation and Design*,
+section 4.3.1 (The NCO), in vectoring mode for abs(r) and theta and in
+rotation mode for the phasor. Let r = (rI, rQ) be the raw values of R_kk.
 
 1. If r = 0: ``rm = 0``, ``er = 0`` and the phasor is P = (16384, 0), that is
    theta = 0.
