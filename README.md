@@ -13,12 +13,13 @@ core clock is 1.0 GHz at SS, 0.63 V, 100 C.
 The tile after placement (run node-2, RTL a1f912d, drawn by `runs/picture.py`).
 
 **Status: not signed off.** The RTL, the model and both testbenches are
-complete and pass, with coverage and mutants in CI. The tile has been taken
+complete and pass, with mutants in CI (coverage passes and joins CI at RTL freeze). The tile has been taken
 through global routing and the top through placement. Detailed routing, GDS,
 the hand-off views and a whole `signoff run` are still open, as are the
 tile's clock skew and the top's placed slack (see `signoff/pending`). RTL
-freeze has not been declared. Every figure below names the run that produced it; runs are recorded in
-[runs/index.rst](runs/index.rst).
+freeze has not been declared. Every figure below names the run that
+produced it; runs are recorded in [runs/index.rst](runs/index.rst). The test
+command is `make ci`, which `.ci/run` calls.
 
 ## Targets and results
 
@@ -36,10 +37,10 @@ measured yet.
 | Top setup slack at SS | at least 0 at sign-off | -184.6 ps after placement (reflector port merge and one port) | top-2 |
 | Tile after the tree, at global route | setup and hold at least 0, skew 80 ps | setup -2.4 ps, hold +11.6 ps, skew 163 ps, 0 overflow | node-3 |
 | Hold at FF on the routed layout, insertion | 350 / 600 ps insertion | open | |
-| Tile outline and utilisation | square, 58% | 137.4 um square; 54.7% placed, sized for 58% after the tree | node-2 |
+| Tile outline and utilisation | square, 58% | 137.4 um square; 54.7% placed, 58.4% at global route | node-2, node-3 |
 | Slot registers within 2 um | at least 95% | 100% (6,774 of 6,774) | node-2 |
 | Chain pins | bit i at the same height within one track | 69 pairs, 0 apart | node-2, `make check-floorplan` |
-| SLVT share | at most 32% of cells | 17.1% of the placed tile | node-2 settings, synthesis comparison |
+| SLVT share | at most 32% of cells | 15.9% of the tile's cells after the tree | node-3 |
 | Cells | about 28,000 a tile, 242,000 in all | 73,165 a tile at synthesis; about 620,000 in all | node-2 |
 | Top outline | about 3:1, channels at most 12 um | 1232.5 x 412.3 um, 2.99:1 | top-2 |
 | Static IR drop | 0.5% tile, 1.5% top | open | |
