@@ -14,7 +14,8 @@ global routing, with both corners loaded.
   Total overflow                              0 / 0 / 0   (M2 52.7%, M3 55.2%, M4 33.1%, M5 29.4%)
 
 Global routing has no overflow and the tile ends at 58.4% utilisation,
-which confirms the 6% growth that the tile plan assumed. Setup is within
+which confirms the 6% growth that the tile plan assumed. SLVT cells are
+15.9% of the tile's cells after the tree, against the limit of 32%. Setup is within
 3 ps of closure and hold is met at global route.
 
 Two items remain open:
