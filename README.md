@@ -48,6 +48,22 @@ measured yet.
 | Sign-off | SIGNOFF PASS at both levels | not run: no routed database yet | |
 
 
+## Known weaknesses
+
+- The top bench checks a job that met an underrun only on its tag, its zero
+  antenna words and its pivot word fields, not bit for bit.
+- Not tested: the stale rule at exactly six jobs before, a change of
+  `CTRL.chain_first` in mid-run, random idle cycles from the rows source
+  (the bench option exists, no run uses it), counter wrap.
+- The reflector read check accepts any value that the word held while the
+  read was outstanding, not the value of one exact cycle.
+- No vector set has pivot columns with sigma2 of 7 to 16 bits; the wr
+  saturation to 24 bits is never reached, and is believed unreachable.
+- The CORDIC's reference values on the axes and diagonals come from the
+  model itself, checked against exact trigonometry only within a tolerance.
+- The tile's clock skew (163 ps at global route) is over its limit, and
+  nothing has been routed in detail.
+
 ## Tools
 
 The project needs the installed sign-off command `signoff` (its verdict
