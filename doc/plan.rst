@@ -177,8 +177,9 @@ Word       Contents
 =========  ==========================================================
 
 A zero column gives a pivot word with v0', mb and eb zero (k and the job
-number are still written), and zero antenna words. The detector applies the column's reflection to its own receive vector
-as y -= v' beta' (v'^H y), which equals the unscaled reflection.
+number are still written), and zero antenna words. The detector applies the
+column's reflection to its own receive vector as y -= v' beta' (v'^H y),
+which equals the unscaled reflection.
 
 Accuracy
 ~~~~~~~~
