@@ -29,9 +29,10 @@ synth_inputs = $$(shell $(PYTHON) flow/scripts/design_files.py $$($(1)_JSON)) $$
 floorplan_inputs = $($(1)_plan) flow/scripts/place_pins.tcl \
   flow/scripts/scan_swap.tcl $$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl) \
   flow/common.mk\#FLOORPLAN flow/$(1)/config.mk\#FLOORPLAN
-place_inputs = flow/scripts/scan_stitch.tcl flow/scripts/slots.py $$(wildcard flow/$(1)/slots.tcl \
+place_inputs = flow/scripts/scan_stitch.tcl flow/scripts/slots.py $$(wildcard flow/$(1)/slots.tcl flow/$(1)/port_regs.tcl \
   flow/$(1)/global_place.tcl flow/$(1)/detail_place.tcl) flow/common.mk\#PLACEMENT flow/$(1)/config.mk\#PLACEMENT
-cts_inputs = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/vt_mix.tcl \
+cts_inputs = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/vt_mix.tcl flow/scripts/balance_clock.tcl \
+  $$(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl flow/$(1)/sram_clock.tcl) \
   flow/common.mk\#CTS flow/$(1)/config.mk\#CTS
 route_inputs = flow/scripts/vt_mix.tcl flow/common.mk\#ROUTING flow/$(1)/config.mk\#ROUTING
 final_inputs = flow/common.mk\#FINISH flow/$(1)/config.mk\#FINISH
@@ -138,3 +139,10 @@ clean:
 	rm -rf $(WORK_HOME) $(STAMPS)
 
 FORCE:
+
+# CLOCK TRIAGE
+# Clock arrivals of gated and free registers on a database after the tree.
+CLOCK_STAGE ?= 4_1_cts
+clocks-%:
+	$(call orfs,$*) run RUN_SCRIPT=flow/scripts/clock_report.tcl \
+	  HQR_CHECK_ODB=$(CLOCK_STAGE).odb HQR_CHECK_SDC=3_place.sdc

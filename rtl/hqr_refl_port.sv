@@ -16,7 +16,7 @@ module hqr_refl_port (
 );
 
   localparam int QUEUE_DEPTH = 16;
-  localparam int TRIP = 6;   // issue to response check
+  localparam int TRIP = 7;   // issue to response check
 
   // PORT REGISTERS
   logic        port_valid;
@@ -161,6 +161,23 @@ module hqr_refl_port (
     end
   end
 
+  // Second merge stage, at the port: the pairs' merge registers lie beside
+  // their stores, across the die, so the four are combined a cycle later.
+  logic        merged_miss;
+  logic [63:0] merged_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merged_miss <= 1'b0;
+    end else begin
+      merged_miss <= |merge_miss;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    merged_data <= merge_data[0] | merge_data[1] | merge_data[2] | merge_data[3];
+  end
+
   // RESPONSE CHECK
   // Responses of the old epoch belong to requests issued before the last
   // replay and are dropped, since those requests are issued again.
@@ -168,7 +185,7 @@ module hqr_refl_port (
   logic        missed;
 
   assign current = trip_valid[TRIP-1] & (trip_epoch[TRIP-1] == epoch);
-  assign missed = |merge_miss;
+  assign missed = merged_miss;
   assign replay = current & ~trip_zero[TRIP-1] & missed;
   assign respond = current & ~replay;
 
@@ -189,7 +206,7 @@ module hqr_refl_port (
       if (trip_zero[TRIP-1]) begin
         refl_rsp_data <= '0;
       end else begin
-        refl_rsp_data <= merge_data[0] | merge_data[1] | merge_data[2] | merge_data[3];
+        refl_rsp_data <= merged_data;
       end
     end
   end

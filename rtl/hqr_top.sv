@@ -37,10 +37,25 @@ module hqr_top
 );
 
   // RESET
-  logic rst_n_first;
-  logic rst_n_core;
+  // One copy of the core reset for each unit: the chain input and output,
+  // the nodes, the rows input, the feeders, the reflector port, the stores and
+  // the register port.
+  localparam int RST_CHAIN_IN = 0;
+  localparam int RST_CHAIN_OUT = 1;
+  localparam int RST_NODE = 2;
+  localparam int RST_ROWS_IN = RST_NODE + NODES;
+  localparam int RST_FEEDER = RST_ROWS_IN + 1;
+  localparam int RST_REFL_PORT = RST_FEEDER + NODES;
+  localparam int RST_STORE = RST_REFL_PORT + 1;
+  localparam int RST_REGPORT = RST_STORE + NODES;
+  localparam int RST_COPIES = RST_REGPORT + 1;
 
-  hqr_reset_pipe u_reset_pipe (
+  logic                  rst_n_first;
+  logic [RST_COPIES-1:0] rst_n_core;
+
+  hqr_reset_pipe #(
+    .COPIES (RST_COPIES)
+  ) u_reset_pipe (
     .clk         (clk),
     .rst_n_in    (rst_n),
     .rst_n_first (rst_n_first),
@@ -58,7 +73,7 @@ module hqr_top
 
   hqr_chain_in u_chain_in (
     .clk          (clk),
-    .rst_n        (rst_n_core),
+    .rst_n        (rst_n_core[RST_CHAIN_IN]),
     .chain_first  (chain_first),
     .in_valid     (chain_in_valid),
     .in_tag       (chain_in_tag),
@@ -73,7 +88,7 @@ module hqr_top
 
   hqr_chain_out u_chain_out (
     .clk        (clk),
-    .rst_n      (rst_n_core),
+    .rst_n      (rst_n_core[RST_CHAIN_OUT]),
     .node_valid (link_valid[NODES]),
     .node_tag   (link_tag[NODES]),
     .node_data  (link_data[NODES]),
@@ -95,7 +110,7 @@ module hqr_top
 
   hqr_node u_node_0 (
     .clk            (clk),
-    .rst_n          (rst_n_core),
+    .rst_n          (rst_n_core[RST_NODE + 0]),
     .chain_in_valid (link_valid[0]),
     .chain_in_tag   (link_tag[0]),
     .chain_in_data  (link_data[0]),
@@ -117,7 +132,7 @@ module hqr_top
 
   hqr_node u_node_1 (
     .clk            (clk),
-    .rst_n          (rst_n_core),
+    .rst_n          (rst_n_core[RST_NODE + 1]),
     .chain_in_valid (link_valid[1]),
     .chain_in_tag   (link_tag[1]),
     .chain_in_data  (link_data[1]),
@@ -139,7 +154,7 @@ module hqr_top
 
   hqr_node u_node_2 (
     .clk            (clk),
-    .rst_n          (rst_n_core),
+    .rst_n          (rst_n_core[RST_NODE + 2]),
     .chain_in_valid (link_valid[2]),
     .chain_in_tag   (link_tag[2]),
     .chain_in_data  (link_data[2]),
@@ -161,7 +176,7 @@ module hqr_top
 
   hqr_node u_node_3 (
     .clk            (clk),
-    .rst_n          (rst_n_core),
+    .rst_n          (rst_n_core[RST_NODE + 3]),
     .chain_in_valid (link_valid[3]),
     .chain_in_tag   (link_tag[3]),
     .chain_in_data  (link_data[3]),
@@ -183,7 +198,7 @@ module hqr_top
 
   hqr_node u_node_4 (
     .clk            (clk),
-    .rst_n          (rst_n_core),
+    .rst_n          (rst_n_core[RST_NODE + 4]),
     .chain_in_valid (link_valid[4]),
     .chain_in_tag   (link_tag[4]),
     .chain_in_data  (link_data[4]),
@@ -205,7 +220,7 @@ module hqr_top
 
   hqr_node u_node_5 (
     .clk            (clk),
-    .rst_n          (rst_n_core),
+    .rst_n          (rst_n_core[RST_NODE + 5]),
     .chain_in_valid (link_valid[5]),
     .chain_in_tag   (link_tag[5]),
     .chain_in_data  (link_data[5]),
@@ -227,7 +242,7 @@ module hqr_top
 
   hqr_node u_node_6 (
     .clk            (clk),
-    .rst_n          (rst_n_core),
+    .rst_n          (rst_n_core[RST_NODE + 6]),
     .chain_in_valid (link_valid[6]),
     .chain_in_tag   (link_tag[6]),
     .chain_in_data  (link_data[6]),
@@ -249,7 +264,7 @@ module hqr_top
 
   hqr_node u_node_7 (
     .clk            (clk),
-    .rst_n          (rst_n_core),
+    .rst_n          (rst_n_core[RST_NODE + 7]),
     .chain_in_valid (link_valid[7]),
     .chain_in_tag   (link_tag[7]),
     .chain_in_data  (link_data[7]),
@@ -289,7 +304,7 @@ module hqr_top
 
   hqr_rows_in u_rows_in (
     .clk           (clk),
-    .rst_n         (rst_n_core),
+    .rst_n         (rst_n_core[RST_ROWS_IN]),
     .rst_n_port    (rst_n),
     .rst_n_first   (rst_n_first),
     .scan_en       (scan_en),
@@ -312,7 +327,7 @@ module hqr_top
   for (genvar n = 0; n < NODES; n++) begin : g_feeder
     hqr_feeder u_feeder (
       .clk           (clk),
-      .rst_n         (rst_n_core),
+      .rst_n         (rst_n_core[RST_FEEDER + n]),
       .scan_en       (scan_en),
       .write_valid   (feed_valid[n]),
       .write_first   (feed_first[n]),
@@ -339,7 +354,7 @@ module hqr_top
 
   hqr_refl_port u_refl_port (
     .clk            (clk),
-    .rst_n          (rst_n_core),
+    .rst_n          (rst_n_core[RST_REFL_PORT]),
     .rst_n_port     (rst_n),
     .rst_n_first    (rst_n_first),
     .refl_req_valid (refl_req_valid),
@@ -356,7 +371,7 @@ module hqr_top
   for (genvar n = 0; n < NODES; n++) begin : g_store
     hqr_refl_store u_store (
       .clk           (clk),
-      .rst_n         (rst_n_core),
+      .rst_n         (rst_n_core[RST_STORE + n]),
       .refl_valid    (refl_valid[n]),
       .refl_data     (refl_data[n]),
       .read_valid    (store_valid[n]),
@@ -377,7 +392,7 @@ module hqr_top
     .reg_ack       (reg_ack),
     .reg_rdata     (reg_rdata),
     .clk           (clk),
-    .rst_n         (rst_n_core),
+    .rst_n         (rst_n_core[RST_REGPORT]),
     .chain_gap     (chain_gap),
     .chain_early   (job_dropped),
     .job_accepted  (job_accepted),

@@ -30,6 +30,8 @@ export POST_DETAIL_PLACE_TCL = flow/hqr_node/detail_place.tcl
 # CTS
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
+# The free register tree is delayed to the gated branches' arrival after the tree.
+export HQR_BALANCE_CLOCK = 1
 
 # ROUTING
 

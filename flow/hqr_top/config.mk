@@ -32,10 +32,16 @@ export HQR_SCAN_SYNC = ^(.*_sync)\.meta_reg$$
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = flow/hqr_top/port_regs.tcl
 export POST_GLOBAL_PLACE_TCL = flow/hqr_top/global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/hqr_top/detail_place.tcl
 
 # CTS
+# SRAM clock pins are hung on the register tree after it is built.
+export HQR_SRAM_MASTERS = fakeram_*
+export HQR_SRAM_LEAVES = clknet_*_leaf_clk_regs*
+export PRE_CTS_TCL = flow/hqr_top/pre_cts.tcl
+export POST_CTS_TCL = flow/hqr_top/post_cts.tcl
 
 # ROUTING
 

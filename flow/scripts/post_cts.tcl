@@ -4,6 +4,12 @@ set ::clock_tree_built 1
 read_sdc $::env(HQR_SDC)
 estimate_parasitics -placement
 
+# GATED AND FREE BRANCHES
+if {[env_var_equals HQR_BALANCE_CLOCK 1]} {
+  source $::env(HQR_SCRIPTS)/balance_clock.tcl
+  hqr_balance_clock [get_name [get_ports clk]] BUFx4_ASAP7_75t_L 6
+}
+
 # REPAIR
 repair_timing_helper
 detailed_placement
