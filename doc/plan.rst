@@ -275,7 +275,10 @@ Unit                   Contents
                        8-word write FIFO with credits, streaming read for its node
 ``hqr_refl_store`` (8) 256 x 64 SRAM as 6 slots of 40 words, written by its node
 ``hqr_refl_port``      request skid buffer, issue to the addressed store, in-order
-                       response pipeline
+                       response pipeline with a two-stage merge of the stores'
+                       responses
+``hqr_reset_pipe``     ``rst_n`` port register, then one second-stage register for
+                       each unit that the reset reaches
 ``hqr_regport``        four-phase request and acknowledge in ``reg_clk``,
                        synchronisers both ways, registers in ``clk``
 ``hqr_sram_256x64``    wrapper of fakeram_256x64
@@ -285,7 +288,11 @@ Unit                   Contents
 
 Inter-tile chain links run from the output register of node n to the input
 register of node n+1, with one cycle across the channel. Every top-level port
-is registered at the top.
+is registered at the top, and the port registers are placed beside their pins.
+The core reset is registered at its port and again in one register for each
+unit (chain input and output, each node, rows input, each feeder, reflector
+port, each store, register port), so every unit leaves reset in the same
+cycle and no reset net crosses the die in one cycle with logic behind it.
 
 Chain input
 ~~~~~~~~~~~
@@ -343,7 +350,9 @@ Reflector stores and read port
 - A node's writes have priority over detector reads. A read waits while its
   store is being written and then returns the new word.
 - Responses come back in request order, no sooner than ``REFL_RSP_LATENCY``
-  cycles after the request is accepted.
+  cycles after the request is accepted. The stores' responses are merged by
+  pairs beside the stores and then once more at the port, a cycle later,
+  since the stores lie across the whole die.
 - Store n holds job J from node n's last write of it until node n's first
   write of job J+6. Node n starts job J n L cycles after node 0, where L is
   the node latency, and writes its 40 words between ``REFL_FIRST`` and
