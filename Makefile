@@ -110,12 +110,16 @@ ci: ci-place check-floorplan
 # SIGN-OFF
 # Every level to GDS, the sign-off command at each, then the project's own checks.
 # It runs for hours, outside CI.
-signoff: hqr_node-final hqr_top-final
+signoff: hqr_node-final hqr_top-final signoff/hqr_top.bumps.toml
 	status=0; \
 	signoff run signoff/hqr_node.toml || status=1; \
 	signoff run signoff/hqr_top.toml || status=1; \
 	signoff/checks/run_all.sh || status=1; \
 	exit $$status
+
+# The top's supply feed points at its bump sites, from its final database.
+signoff/hqr_top.bumps.toml: $(call results,hqr_top)/$(final_result) flow/scripts/bump_sources.py
+	openroad -no_splash -exit -python flow/scripts/bump_sources.py --odb $< --layer M9 --out $@
 
 # The node's global placement, held to its constraints, macros and supplies.
 ci-place: $(call results,hqr_node)/$(place_result)

@@ -468,6 +468,16 @@ mesh with via stacks to the tiles' M5 pins, the SRAMs' M4 pins and the top's
 rails. The static IR-drop limit of 2% is shared as 0.5% in the tile and 1.5% at
 the top, with 3 mW for each SRAM.
 
+The chip is fed by bumps: 16 um square pads on a 25 um checkerboard over the
+whole die, VDD where i + j is even and VSS where it is odd, site (i, j)
+centred at (12.5 + 25 i, 12.5 + 25 j) um from the die's lower left corner,
+wherever the pad lies wholly inside the die. Each rail's bumps are thus 50 um
+apart along a row or column. A bump lands on the M9 straps of its rail under
+its pad. The top's sign-off feeds each rail only there
+(``signoff/hqr_top.bumps.toml``, written by ``flow/scripts/bump_sources.py``
+from the final database). The tile, judged alone, is fed at its M5 supply
+pins.
+
 Test
 ----
 

@@ -1,4 +1,4 @@
-include = "signoff/hqr_top.limits.toml"
+include = ["signoff/hqr_top.limits.toml", "signoff/hqr_top.bumps.toml"]
 design = "designs/hqr_top.json"
 
 [files]
