@@ -53,7 +53,7 @@ floorplan_steps = do-floorplan
 place_steps = do-place
 cts_steps = do-cts
 route_steps = do-route
-final_steps = do-finish
+final_steps = do-finish do-gds
 
 # TILE VIEWS
 # The top reads the tile as a macro, one Liberty view per corner, each written
@@ -99,8 +99,8 @@ $(foreach level,$(LEVELS),\
 # node on its placed database, the top on its netlist, synthesised against
 # the placed tile's views.
 ci: ci-place check-floorplan
-	signoff run signoff/hqr_node.toml --only lock,design,bench,mutants --out build/signoff/ci_hqr_node
-	signoff run signoff/hqr_top.toml --only lock,design,bench,mutants --out build/signoff/ci_hqr_top
+	signoff run signoff/hqr_node.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_hqr_node
+	signoff run signoff/hqr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_hqr_top
 	$(PYTHON) model/test_model.py
 	tests/xcheck/run.sh
 	signoff run signoff/hqr_node.toml --early $(call results,hqr_node)/$(place_result)

@@ -7,6 +7,7 @@ export HQR_SDC = constraints/hqr_top/func.sdc
 
 # The tile comes in as its abstract, one Liberty view per corner.
 export HQR_NODE_VIEWS ?= build/views/hqr_node
+export HQR_NODE_GDS ?= build/orfs/results/asap7/hqr_node/base/6_final.gds
 export HQR_SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export HQR_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(HQR_NODE_VIEWS)/hqr_node.lef $(HQR_SRAM_LEF)
@@ -46,3 +47,7 @@ export POST_CTS_TCL = flow/hqr_top/post_cts.tcl
 # ROUTING
 
 # FINISH
+# The tiles' layout is merged from the tile's own stream; the SRAMs have an
+# abstract only.
+export ADDITIONAL_GDS = $(HQR_NODE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*

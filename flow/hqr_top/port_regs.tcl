@@ -12,45 +12,59 @@ set held $::env(OBJECTS_DIR)/port_regs.txt
 proc hqr_is_flop {inst} {
   return [string match {*DFF*} [[$inst getMaster] getName]]
 }
-proc hqr_is_inverter {inst} {
-  return [string match {INV*} [[$inst getMaster] getName]]
+# Scan flops (SDFH) keep their D pin name; buffers and inverters pass through.
+proc hqr_is_register {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match {*DFF*} $name] || [string match {SDF*} $name]}]
 }
-# The register behind a port's net, or "".
+proc hqr_is_repeater {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match {BUF*} $name] || [string match {INV*} $name]}]
+}
+proc hqr_signal_iterms {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm getSigType] in {POWER GROUND} ? [continue] : $iterm}}]
+}
+# The register behind a port's net, through at most two repeaters, or "".
+# An input must reach only that register's D.
 proc hqr_port_register {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
     return ""
   }
-  set iterms [$net getITerms]
-  if {[$bterm getIoType] eq "INPUT"} {
-    if {[llength $iterms] != 1} {
+  for {set hop 0} {$hop < 3} {incr hop} {
+    set iterms [hqr_signal_iterms $net]
+    if {[$bterm getIoType] eq "INPUT"} {
+      if {[llength $iterms] != 1} {
+        return ""
+      }
+      set iterm [lindex $iterms 0]
+      set inst [$iterm getInst]
+      if {[hqr_is_register $inst]} {
+        return [expr {[[$iterm getMTerm] getName] eq "D" ? $inst : ""}]
+      }
+      if {![hqr_is_repeater $inst]} {
+        return ""
+      }
+      set net [[$inst findITerm Y] getNet]
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+      # Other loads (a scan input, logic that reads the port) may share the net.
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        return ""
+      }
+      set inst [$driver getInst]
+      if {[hqr_is_register $inst]} {
+        return $inst
+      }
+      if {![hqr_is_repeater $inst]} {
+        return ""
+      }
+      set net [[$inst findITerm A] getNet]
+    } else {
       return ""
     }
-    set iterm [lindex $iterms 0]
-    set inst [$iterm getInst]
-    if {[hqr_is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
-      return $inst
-    }
-    return ""
-  }
-  if {[$bterm getIoType] ne "OUTPUT"} {
-    return ""
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return ""
-  }
-  set inst [$driver getInst]
-  if {[hqr_is_flop $inst]} {
-    return $inst
-  }
-  if {[hqr_is_inverter $inst] && [llength $iterms] == 2} {
-    set input [[$inst findITerm A] getNet]
-    if {$input ne "NULL" && [llength [$input getITerms]] == 2} {
-      set source [$input getFirstOutput]
-      if {$source ne "NULL" && [hqr_is_flop [$source getInst]]} {
-        return [$source getInst]
-      }
+    if {$net eq "NULL"} {
+      return ""
     }
   }
   return ""
