@@ -32,10 +32,10 @@ floorplan_inputs = $($(1)_plan) flow/scripts/place_pins.tcl \
 place_inputs = flow/scripts/scan_stitch.tcl flow/scripts/slots.py $$(wildcard flow/$(1)/slots.tcl flow/$(1)/port_regs.tcl \
   flow/$(1)/global_place.tcl flow/$(1)/detail_place.tcl) flow/common.mk\#PLACEMENT flow/$(1)/config.mk\#PLACEMENT
 cts_inputs = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/vt_mix.tcl flow/scripts/balance_clock.tcl \
-  $$(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl flow/$(1)/sram_clock.tcl) \
+  $$(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl flow/$(1)/sram_clock.tcl flow/$(1)/balance_top.tcl) \
   flow/common.mk\#CTS flow/$(1)/config.mk\#CTS
 route_inputs = flow/scripts/vt_mix.tcl flow/common.mk\#ROUTING flow/$(1)/config.mk\#ROUTING
-final_inputs = flow/common.mk\#FINISH flow/$(1)/config.mk\#FINISH
+final_inputs = $$(wildcard flow/$(1)/pre_final_report.tcl) flow/common.mk\#FINISH flow/$(1)/config.mk\#FINISH
 common_inputs = flow/common.mk\#COMMON flow/$(1)/config.mk\#COMMON
 
 hqr_node_plan := flow/scripts/tile_plan.py

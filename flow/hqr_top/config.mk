@@ -41,6 +41,9 @@ export POST_DETAIL_PLACE_TCL = flow/hqr_top/detail_place.tcl
 # SRAM clock pins are hung on the register tree after it is built.
 export HQR_SRAM_MASTERS = fakeram_*
 export HQR_SRAM_LEAVES = clknet_*_leaf_clk_regs*
+# Mean clock arrival at the tile's registers after its clock pin, at SS
+# (run node-4 after the tree: 298 to 339 ps, mean 312).
+export HQR_TILE_INSERTION_PS = 312
 export PRE_CTS_TCL = flow/hqr_top/pre_cts.tcl
 export POST_CTS_TCL = flow/hqr_top/post_cts.tcl
 
@@ -51,3 +54,4 @@ export POST_CTS_TCL = flow/hqr_top/post_cts.tcl
 # abstract only.
 export ADDITIONAL_GDS = $(HQR_NODE_GDS)
 export GDS_ALLOW_EMPTY = fakeram.*
+export PRE_FINAL_REPORT_TCL = flow/hqr_top/pre_final_report.tcl

@@ -1,4 +1,23 @@
 # SRAM CLOCK PINS
 hqr_attach_sram_clocks clk $::env(HQR_SRAM_LEAVES)
 
-source $::env(HQR_SCRIPTS)/post_cts.tcl
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(HQR_SDC)
+estimate_parasitics -placement
+
+# TOP CLOCK BALANCE
+source flow/hqr_top/balance_top.tcl
+hqr_balance_top [get_name [get_ports clk]] hqr_node $::env(HQR_TILE_INSERTION_PS) BUFx4_ASAP7_75t_L 16
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# SUPPLIES OF NEW CELLS
+global_connect
+
+# VT MIX
+source $::env(HQR_SCRIPTS)/vt_mix.tcl
