@@ -115,6 +115,7 @@ signoff: hqr_node-final hqr_top-final signoff/hqr_top.bumps.toml
 	signoff run signoff/hqr_node.toml || status=1; \
 	signoff run signoff/hqr_top.toml || status=1; \
 	signoff/checks/run_all.sh || status=1; \
+	$(MAKE) check-floorplan-hqr_node check-floorplan-hqr_top CHECK_STAGE=6_final || status=1; \
 	exit $$status
 
 # The top's supply feed points at its bump sites, from its final database.
@@ -127,9 +128,11 @@ ci-place: $(call results,hqr_node)/$(place_result)
 
 check-floorplan: check-floorplan-hqr_node
 
-check-floorplan-%: $(WORK_HOME)/results/asap7/%/base/$(place_result)
+# CHECK_STAGE=6_final judges the routed database, wires' layers included.
+CHECK_STAGE ?= 3_place
+check-floorplan-%: $(WORK_HOME)/results/asap7/%/base/$(CHECK_STAGE).odb
 	openroad -no_splash -exit -python flow/scripts/check_floorplan.py --level $* \
-	  --odb $(call results,$*)/$(place_result) --config flow/$*/config.mk \
+	  --odb $(call results,$*)/$(CHECK_STAGE).odb --config flow/$*/config.mk \
 	  --chains $(call reports,$*)/scan_chains.json $(if $(filter hqr_node,$*),--slots $(call reports,$*)/slots.rpt)
 
 # TIMING TRIAGE

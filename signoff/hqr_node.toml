@@ -1,4 +1,5 @@
 include = "signoff/hqr_node.limits.toml"
+patience = 4
 design = "designs/hqr_node.json"
 
 [files]

@@ -1,4 +1,5 @@
 include = ["signoff/hqr_top.limits.toml", "signoff/hqr_top.bumps.toml"]
+patience = 4
 design = "designs/hqr_top.json"
 
 [files]
