@@ -57,7 +57,7 @@ proc hqr_chain_buffer {pin_name buffer_cell name} {
   set block [ord::get_db_block]
   set pin [get_pins $pin_name]
   set net [get_nets -of_objects $pin]
-  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   lassign [$inst getLocation] x y
   set dbu [$block getDbUnitsPerMicron]
   set made [insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $pin \

@@ -40,14 +40,20 @@ export POST_DETAIL_PLACE_TCL = flow/hqr_top/detail_place.tcl
 # CTS
 # SRAM clock pins are hung on the register tree after it is built.
 export HQR_SRAM_MASTERS = fakeram_*
-export HQR_SRAM_LEAVES = clknet_*_leaf_clk_regs*
+export HQR_SRAM_LEAVES = *clk_regs*
 # Mean clock arrival at the tile's registers after its clock pin, at SS
 # (run node-4 after the tree: 298 to 339 ps, mean 312).
 export HQR_TILE_INSERTION_PS = 312
+# Buffers 120 um apart on the trunks: the builder's own spacing put a BUFx8
+# every 23 to 46 um and gave 1.5 ns of insertion across the die (run top-4).
+export CTS_BUF_DISTANCE = 120
+export CTS_BUF_LIST = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export PRE_CTS_TCL = flow/hqr_top/pre_cts.tcl
 export POST_CTS_TCL = flow/hqr_top/post_cts.tcl
 
 # ROUTING
+# Clock nets on M6 and M7, as the tree was built for.
+export MIN_CLK_ROUTING_LAYER = M6
 
 # FINISH
 # The tiles' layout is merged from the tile's own stream; the SRAMs have an

@@ -1,6 +1,12 @@
 # SRAM CLOCK PINS
 hqr_attach_sram_clocks clk $::env(HQR_SRAM_LEAVES)
 
+# The tree as built, before balance and repair, for triage.
+orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+if {[env_var_equals HQR_TREE_ONLY 1]} {
+  exit 0
+}
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1

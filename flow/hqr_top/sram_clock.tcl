@@ -28,13 +28,26 @@ proc hqr_detach_sram_clocks {pin} {
 proc hqr_attach_sram_clocks {pin leaf_pattern} {
   set block [ord::get_db_block]
   set leaves {}
+  # A leaf is a net of the register tree that clocks at least one register.
   foreach net [$block getNets] {
-    if {[string match $leaf_pattern [$net getName]]} {
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL"} {
-        lassign [[$driver getInst] getLocation] x y
-        lappend leaves [list $net $x $y]
+    if {![string match $leaf_pattern [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set clocks_register 0
+    foreach iterm [$net getITerms] {
+      if {[string match {SDF*} [[[$iterm getInst] getMaster] getName]] ||
+          [string match {DFF*} [[[$iterm getInst] getMaster] getName]]} {
+        set clocks_register 1
+        break
       }
+    }
+    if {$clocks_register} {
+      lassign [[$driver getInst] getLocation] x y
+      lappend leaves [list $net $x $y]
     }
   }
   if {![llength $leaves]} {
