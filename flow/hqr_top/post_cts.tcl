@@ -18,7 +18,13 @@ source flow/hqr_top/balance_top.tcl
 hqr_balance_top [get_name [get_ports clk]] hqr_node $::env(HQR_TILE_INSERTION_PS) BUFx4_ASAP7_75t_L 16
 
 # REPAIR
-repair_timing_helper
+# Setup first; hold repair stops at the resizer's buffer cap (RSZ-0060) while
+# the top's tree is late at the die's edges (run top-4), and what it leaves
+# is reported by sign-off.
+repair_timing_helper -setup
+if {[catch {repair_timing_helper -hold} message]} {
+  puts "post_cts: hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 
