@@ -75,3 +75,47 @@ the figure.
      - 6376 at 50% of detailed route
      - -
      - node-3.rst
+   * - top-3
+     - hqr_top
+     - 6a2b467, views of the node-2 tile
+     - placement (trial)
+     - -87.9
+     - -88
+     - -
+     - -
+     - -
+     - -
+     - top-3.rst
+   * - node-4
+     - hqr_node
+     - 1868b26
+     - GDS, whole sign-off run (FAIL: slack, electrical, rtl, record)
+     - -40.1
+     - -1640
+     - +2.9 (flow), +1.5 (sign-off)
+     - 0
+     - 0 (router), drc PASS
+     - 10689
+     - node-4.rst
+   * - top-4
+     - hqr_top
+     - 6a2b467, views of the node-4 tile after its tree
+     - clock tree (trials)
+     - -321 (placed)
+     - -1872 (placed)
+     - -396 (tree)
+     - -
+     - -
+     - -
+     - top-4.rst
+   * - top-5
+     - hqr_top
+     - 9cbe036, views of the node-4 tile after its tree
+     - global route stopped (DRT-0073 at the tiles' chain_in_data[0])
+     - -289.2 (placed), -862 (tree)
+     - -1475 (placed)
+     - -1035 (tree, before repair)
+     - -
+     - -
+     - -
+     - signoff/pending
