@@ -63,9 +63,17 @@ HQR_NODE_VIEW_STAGE ?= 6_final
 views ?= build/views/hqr_node
 node_views := $(views)/hqr_node.lef $(views)/hqr_node_slow.lib $(views)/hqr_node_typical.lib $(views)/hqr_node_fast.lib
 
-$(views)/hqr_node.lef: $(call results,hqr_node)/$(HQR_NODE_VIEW_STAGE).odb flow/scripts/views.tcl constraints/hqr_node/*.sdc
+# write_timing_model gives the input pins no slew limit, so the top's repair
+# left 53 fF wires into the tiles' scan inputs unbuffered (run top-8, 777 ps).
+# Each view's inputs get the 320 ps limit of the tile's own cells.
+HQR_NODE_INPUT_SLEW_PS ?= 320
+
+$(views)/hqr_node.lef: $(call results,hqr_node)/$(HQR_NODE_VIEW_STAGE).odb flow/scripts/views.tcl \
+  flow/scripts/view_limits.py constraints/hqr_node/*.sdc
 	$(foreach corner,slow typical fast,$(call orfs,hqr_node) run RUN_SCRIPT=flow/scripts/views.tcl \
-	  HQR_VIEW_CORNER=$(corner) HQR_VIEW_STAGE=$(HQR_NODE_VIEW_STAGE) HQR_VIEWS_DIR=$(views) &&) true
+	  HQR_VIEW_CORNER=$(corner) HQR_VIEW_STAGE=$(HQR_NODE_VIEW_STAGE) HQR_VIEWS_DIR=$(views) && \
+	  $(PYTHON) flow/scripts/view_limits.py $(views)/hqr_node_$(corner).lib \
+	  --max-transition-ps $(HQR_NODE_INPUT_SLEW_PS) &&) true
 $(views)/hqr_node_slow.lib $(views)/hqr_node_typical.lib $(views)/hqr_node_fast.lib: $(views)/hqr_node.lef
 
 .PHONY: hqr_node-views
