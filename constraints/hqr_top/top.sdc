@@ -98,10 +98,20 @@ set_output_delay {*}$register_port -max 2500 [get_ports {scan_out[37]}]
 set_output_delay {*}$register_port -min 0 [get_ports {scan_out[37]}]
 
 # Scan enable
-# scan_en changes only while the clocks wait between shift and capture, so the
-# flow gives its fan-out five core cycles instead of a repair at full speed.
-# Sign-off holds scan_en by case analysis, where this has no path to cover.
+# The tester changes scan_en only while both clocks wait between shift and
+# capture, for at least one shift period (5 ns) before and after the change.
+# In the flow scan_en is therefore timed into each clock's registers from that
+# clock, with five core cycles into clk, instead of a repair at full speed.
+# No bench toggles scan_en with the clocks running, so this rests on the test
+# protocol. Sign-off holds scan_en by case analysis, where none of this has a
+# path to cover.
 if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_multicycle_path -setup 5 -from [get_ports scan_en]
-  set_multicycle_path -hold 4 -from [get_ports scan_en]
+  set_input_delay {*}$register_port -max 2500 -add_delay [get_ports scan_en]
+  set_input_delay {*}$register_port -min 0 -add_delay [get_ports scan_en]
+  # An edge of scan_en reaches both domains as one edge: each domain times it
+  # from its own clock only.
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+  set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -setup 5 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -hold 4 -from [get_ports scan_en] -to [get_clocks clk]
 }
