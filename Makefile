@@ -36,7 +36,7 @@ cts_inputs = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/vt_
   flow/common.mk\#CTS flow/$(1)/config.mk\#CTS
 route_inputs = flow/scripts/vt_mix.tcl flow/common.mk\#ROUTING flow/$(1)/config.mk\#ROUTING
 final_inputs = $$(wildcard flow/$(1)/pre_final_report.tcl) flow/common.mk\#FINISH flow/$(1)/config.mk\#FINISH
-common_inputs = flow/common.mk\#COMMON flow/$(1)/config.mk\#COMMON
+common_inputs = flow/common.mk\#COMMON flow/$(1)/config.mk\#COMMON $(wildcard flow/$(1)/layer_rc.tcl)
 
 hqr_node_plan := flow/scripts/tile_plan.py
 hqr_top_plan := flow/scripts/top_plan.py

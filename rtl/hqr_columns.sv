@@ -32,7 +32,7 @@ module hqr_columns
   input  logic [31:0]             pivot_data,
 
   // LANE READS
-  input  logic [LANES-1:0]        rd_rz,
+  input  logic [LANES-1:0]        rd_rz,           // a cycle ahead of the read
   input  logic [LANES-1:0][6:0]   rd_index,
   output logic [LANES-1:0][31:0]  rd_data,
 
@@ -95,11 +95,9 @@ module hqr_columns
   logic [5:0]  rz_index;
 
   logic [LANES-1:0] wb_parity;
-  logic [LANES-1:0] rd_parity;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_parity
     assign wb_parity[lane] = wb_index[lane][0];
-    assign rd_parity[lane] = rd_index[lane][0];
   end
 
   always_comb begin
@@ -216,35 +214,57 @@ module hqr_columns
     assign ant_view[index] = entry;
   end
 
+  // READ SELECTS
+  // The lanes give their read a cycle ahead, and the port selects are decoded then and
+  // registered here, so that the read multiplexers start from flops. The registers
+  // repeat the lanes' issue register.
+  logic [LANES-1:0]      read_rz_next;
+  logic [LANES-1:0]      read_parity_next;
+  logic [1:0][5:0]       ant_read_index_next;
+  logic [4:0]            rz_read_pair_next;
+  logic                  rz_read_parity_next;
+
+  always_comb begin
+    ant_read_index_next = '0;
+    rz_read_pair_next = '0;
+    rz_read_parity_next = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_rz_next[lane] = rd_rz[lane];
+      read_parity_next[lane] = rd_index[lane][0];
+      if (rd_rz[lane]) begin
+        rz_read_pair_next = 5'(rd_index[lane] >> 1);
+        rz_read_parity_next = rd_index[lane][0];
+      end else begin
+        ant_read_index_next[rd_index[lane][0]] = 6'(rd_index[lane] >> 1);
+      end
+    end
+  end
+
+  logic [LANES-1:0]      read_rz;
+  logic [LANES-1:0]      read_parity;
+  logic [1:0][5:0]       ant_read_index;
+  logic [4:0]            rz_read_pair;
+  logic                  rz_read_parity;
+
+  always_ff @(posedge clk) begin
+    read_rz <= read_rz_next;
+    read_parity <= read_parity_next;
+    ant_read_index <= ant_read_index_next;
+    rz_read_pair <= rz_read_pair_next;
+    rz_read_parity <= rz_read_parity_next;
+  end
+
   // READ PORTS
   // Each R/z bank has one read port per entry parity. The lanes read the R row of the
   // job's bank while the other bank sends its job, so the lanes and the output share them.
   // The antenna bank has one read port per antenna parity, shared by the lanes in the same
   // way as the write buses.
-  logic [5:0]  ant_read_index [2];
-  logic [4:0]  rz_read_pair;
-  logic        rz_read_parity;
   logic [31:0] ant_read [2];
   logic [4:0]  pair_a;
   logic [4:0]  pair_b;
   logic [31:0] read_a [2];
   logic [31:0] read_b [2];
   logic [31:0] rz_read;
-
-  always_comb begin
-    ant_read_index[0] = '0;
-    ant_read_index[1] = '0;
-    rz_read_pair = '0;
-    rz_read_parity = 1'b0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (rd_rz[lane]) begin
-        rz_read_pair = 5'(rd_index[lane] >> 1);
-        rz_read_parity = rd_parity[lane];
-      end else begin
-        ant_read_index[rd_parity[lane]] = 6'(rd_index[lane] >> 1);
-      end
-    end
-  end
 
   assign ant_read[0] = ant_view[{ant_read_index[0], 1'b0}];
   assign ant_read[1] = ant_view[{ant_read_index[1], 1'b1}];
@@ -258,7 +278,7 @@ module hqr_columns
   assign rz_read = bank_sel ? read_b[rz_read_parity] : read_a[rz_read_parity];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_read
-    assign rd_data[lane] = rd_rz[lane] ? rz_read : ant_read[rd_parity[lane]];
+    assign rd_data[lane] = read_rz[lane] ? rz_read : ant_read[read_parity[lane]];
   end
 
   // PIVOT READ

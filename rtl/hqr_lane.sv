@@ -15,7 +15,7 @@ module hqr_lane (
   input  logic [6:0]        issue_index,
 
   // OPERANDS
-  output logic              read_rz,           // bank read address, from the issue register
+  output logic              read_rz,           // bank read address, registered in the bank
   output logic [6:0]        read_index,
   input  logic [31:0]       entry,
   input  logic [8:0][31:0]  refl_v,
@@ -37,7 +37,9 @@ module hqr_lane (
 );
 
   // ISSUE REGISTER
-  // The bank read has a cycle of its own: its address comes from this register.
+  // The bank read has a cycle of its own, between this register and the operand
+  // register. The bank registers its own copy of the read address, so it gets the
+  // address a cycle ahead.
   logic       iss_valid;
   logic       iss_dot;
   logic [3:0] iss_vsel;
@@ -67,8 +69,8 @@ module hqr_lane (
     iss_index <= issue_index;
   end
 
-  assign read_rz = iss_rz;
-  assign read_index = iss_index;
+  assign read_rz = issue_rz;
+  assign read_index = issue_index;
 
   // OPERAND SELECT
   // An update negates v's real part as its one's complement, and the missing LSB comes

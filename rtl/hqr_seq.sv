@@ -370,7 +370,19 @@ module hqr_seq
     end
   end
 
-  assign norm_inject = (job_cycle == 9'd9) || inject_delay[2];
+  // Cycle 9 is decoded a cycle early and registered, because norm_inject selects the
+  // pivot entry's read ahead of the squares' input register.
+  logic inject_cycle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_cycle <= 1'b0;
+    end else begin
+      inject_cycle <= !job_start && (job_cycle == 9'd8);
+    end
+  end
+
+  assign norm_inject = inject_cycle || inject_delay[2];
   assign norm_last_rows = (job_cycle == 9'd13);
 
   // NEW PIVOT ENTRY

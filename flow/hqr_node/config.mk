@@ -5,6 +5,8 @@ export VERILOG_FILES = $(shell python3 flow/scripts/design_files.py $(HQR_DESIGN
 export SDC_FILE = constraints/hqr_node/func.sdc
 export HQR_SDC = constraints/hqr_node/func.sdc
 include flow/common.mk
+# Wire estimates scaled to the tile's extraction (see the script).
+export LAYER_PARASITICS_FILE = flow/hqr_node/layer_rc.tcl
 
 # SYNTHESIS
 export ABC_CLOCK_PERIOD_IN_PS = 1000
@@ -35,10 +37,10 @@ export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
 # The free register tree is delayed to the gated branches' arrival after the tree.
 export HQR_BALANCE_CLOCK = 1
-# Setup repair after the tree and after global routing keeps a margin: run
-# node-4 read +0.24 ps at global route and -40.1 ps at sign-off, and the ECO
-# stage's repair with 15 ps of margin reached +15.0 ps before routing.
-export SETUP_SLACK_MARGIN = 35
+# Setup repair after the tree and after global routing keeps a margin. On
+# run node-4's paths the scaled wire estimate still reads 8 ps (median) to
+# 24 ps (the pivot read) better than sign-off's extraction.
+export SETUP_SLACK_MARGIN = 20
 
 # ROUTING
 
