@@ -138,13 +138,27 @@ $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 # with its floorplan check, and the early constraint checks of both levels: the
 # node on its placed database, the top on its netlist, synthesised against
 # the placed tile's views.
-ci: ci-place check-floorplan
+# The four groups share nothing and run side by side; the flow takes
+# CI_FLOW_CORES of the machine and the function groups the rest.
+CI_FLOW_CORES ?= 4
+ci:
+	$(MAKE) -j4 --output-sync=target ci-function-node ci-function-top ci-model ci-flow
+
+.PHONY: ci-function-node ci-function-top ci-model ci-flow
+ci-function-node:
 	signoff run signoff/hqr_node.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_hqr_node
+
+ci-function-top:
 	signoff run signoff/hqr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_hqr_top
+
+ci-model:
 	$(PYTHON) model/test_model.py
 	tests/xcheck/run.sh
+
+ci-flow:
+	$(MAKE) ci-place check-floorplan NUM_CORES=$(CI_FLOW_CORES)
 	signoff run signoff/hqr_node.toml --early $(call results,hqr_node)/$(place_result)
-	$(MAKE) hqr_top-synth HQR_NODE_VIEW_STAGE=3_place
+	$(MAKE) hqr_top-synth HQR_NODE_VIEW_STAGE=3_place NUM_CORES=$(CI_FLOW_CORES)
 	signoff run signoff/hqr_top.toml --early $(call results,hqr_top)/1_2_yosys.v
 
 # SIGN-OFF
