@@ -216,3 +216,91 @@ trunk-report:
 	$(call orfs,hqr_top) run RUN_SCRIPT=flow/scripts/trunk_report.tcl \
 	  HQR_CHECK_ODB=$(CLOCK_STAGE).odb HQR_CHECK_SDC=3_place.sdc HQR_CHECK_SPEF=$(TRUNK_SPEF)
 	$(if $(TRUNK_SPEF),$(PYTHON) flow/scripts/spef_caps.py $(TRUNK_SPEF) 'hqr_trunk_*')
+
+# HAND-OFF
+# Views for chip integration in build/handoff, from the final databases that
+# sign-off judges. No flow stage runs here, so a missing database stops the
+# build (make signoff builds both). HANDOFF_VARIANT=eco takes the ECO layout
+# once that is the signed one.
+HANDOFF ?= build/handoff
+HANDOFF_VARIANT ?= base
+hqr_node_HANDOFF_FROM ?= $(WORK_HOME)/results/asap7/hqr_node/$(HANDOFF_VARIANT)
+hqr_top_HANDOFF_FROM ?= $(WORK_HOME)/results/asap7/hqr_top/$(HANDOFF_VARIANT)
+HANDOFF_SIGNOFF ?= build/signoff
+# The slot plan is written at the tile's floorplan, which the ECO keeps.
+HANDOFF_SLOTS ?= $(WORK_HOME)/objects/asap7/hqr_node/base/slots.txt
+handoff_corners := SS TT FF
+handoff_modes := func shift
+handoff_tile_views := $(HANDOFF)/hqr_node/hqr_node.lef $(foreach corner,slow typical fast,$(HANDOFF)/hqr_node/hqr_node_$(corner).lib)
+
+# $(1) level
+define handoff_rules
+handoff_$(1) := $(foreach kind,.odb .gds .v .pg.v _pins.csv $(handoff_corners:%=_%.spef) $(handoff_modes:%=_%.sdc),$(HANDOFF)/$(1)/$(1)$(kind))
+
+# A database or stream is copied only when it differs, so the views behind it
+# are rebuilt exactly when the layout changed.
+$(HANDOFF)/$(1)/$(1).odb $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/$(1)/$(1).%: FORCE
+	@test -s $($(1)_HANDOFF_FROM)/6_final.$$* || { echo "handoff: $($(1)_HANDOFF_FROM)/6_final.$$* is missing"; exit 1; }
+	@test ! $($(1)_HANDOFF_FROM)/6_final.odb -nt $($(1)_HANDOFF_FROM)/6_final.gds || { echo "handoff: $(1)'s GDS is older than its database"; exit 1; }
+	@mkdir -p $$(@D) $(HANDOFF)/logs
+	@cmp -s $($(1)_HANDOFF_FROM)/6_final.$$* $$@ || cp -v $($(1)_HANDOFF_FROM)/6_final.$$* $$@
+
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v $(if $(filter hqr_top,$(1)),$(HANDOFF)/$(1)/$(1).lef) &: \
+  $(HANDOFF)/$(1)/$(1).odb flow/scripts/handoff_netlist.tcl
+	HANDOFF_ODB=$$< HANDOFF_OUT=$(HANDOFF)/$(1)/$(1) $(if $(filter hqr_top,$(1)),HANDOFF_LEF=1) \
+	  openroad -no_splash -exit -threads $(NUM_CORES) flow/scripts/handoff_netlist.tcl > $(HANDOFF)/logs/$(1)_netlist.log
+
+$(HANDOFF)/$(1)/$(1)_pins.csv: $(HANDOFF)/$(1)/$(1).odb flow/scripts/handoff_pins.py
+	openroad -no_splash -exit -python flow/scripts/handoff_pins.py --odb $$< --out $$@
+
+# Parasitics are sign-off's extraction when it ran on this very database, else
+# the flow's RCX. ASAP7 has one rule set, so the corners' files are alike.
+$(foreach corner,$(handoff_corners),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: $(HANDOFF)/$(1)/$(1).odb flow/scripts/handoff_spef.tcl
+	if cmp -s $(HANDOFF_SIGNOFF)/$(1)/layout/final.odb $$< && \
+	  $(foreach corner,$(handoff_corners),test -s $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(corner).spef &&) true; then \
+	  $(foreach corner,$(handoff_corners),cp $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef &&) \
+	  echo "sign-off extraction ($(HANDOFF_SIGNOFF)/$(1)/parasitics)" > $(HANDOFF)/$(1)/parasitics.txt; \
+	else \
+	  $(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/handoff_spef.tcl LOG_DIR=$(HANDOFF)/logs RUN_LOG_NAME_STEM=$(1)_rcx \
+	    HANDOFF_ODB=$$< HANDOFF_OUT=$(HANDOFF)/$(1)/$(1)_SS.spef > /dev/null && \
+	  cp $(HANDOFF)/$(1)/$(1)_SS.spef $(HANDOFF)/$(1)/$(1)_TT.spef && \
+	  cp $(HANDOFF)/$(1)/$(1)_SS.spef $(HANDOFF)/$(1)/$(1)_FF.spef && \
+	  echo "flow RCX, one extraction for every corner" > $(HANDOFF)/$(1)/parasitics.txt; \
+	fi
+
+# Each mode as sign-off reads it, with the port budgets' reference pins resolved.
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1)/$(1)_SS.spef constraints/$(1)/%.sdc constraints/$(1)/*.sdc \
+  flow/scripts/handoff_sdc.tcl $(if $(filter hqr_top,$(1)),$(handoff_tile_views))
+	$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/handoff_sdc.tcl LOG_DIR=$(HANDOFF)/logs RUN_LOG_NAME_STEM=$(1)_sdc_$$* \
+	  HQR_NODE_VIEWS=$(HANDOFF)/hqr_node HANDOFF_MODE=$$* HANDOFF_ODB=$(HANDOFF)/$(1)/$(1).odb \
+	  HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1) HANDOFF_OUT=$$@ > /dev/null
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# The tile's LEF and Liberty by the TILE VIEWS rule, on the source folder's
+# database (which the copy equals). Its own database prerequisite is held old
+# (-o), so no flow stage runs, and the views are removed first to be rewritten.
+# The inner make owns these files through TILE VIEWS, so this rule stays out there.
+ifneq ($(views),$(HANDOFF)/hqr_node)
+$(handoff_tile_views) &: $(HANDOFF)/hqr_node/hqr_node.odb flow/scripts/views.tcl flow/scripts/view_limits.py \
+  constraints/hqr_node/*.sdc
+	rm -f $(handoff_tile_views)
+	$(MAKE) --no-print-directory -o $(call results,hqr_node)/6_final.odb views=$(HANDOFF)/hqr_node \
+	  HQR_NODE_VIEW_STAGE=6_final RESULTS_DIR=$(hqr_node_HANDOFF_FROM) LOG_DIR=$(HANDOFF)/logs \
+	  RUN_LOG_NAME_STEM=hqr_node_views $(HANDOFF)/hqr_node/hqr_node.lef > /dev/null
+endif
+
+$(HANDOFF)/hqr_node/hqr_node_slots.rpt: $(HANDOFF)/hqr_node/hqr_node.odb $(HANDOFF_SLOTS) flow/scripts/handoff_slots.py flow/scripts/slots.py
+	openroad -no_splash -exit -python flow/scripts/handoff_slots.py --odb $< --slots $(HANDOFF_SLOTS) --out $@ > /dev/null
+
+handoff_files := $(handoff_hqr_node) $(handoff_tile_views) $(HANDOFF)/hqr_node/hqr_node_slots.rpt \
+  $(handoff_hqr_top) $(HANDOFF)/hqr_top/hqr_top.lef
+
+.PHONY: handoff
+handoff: $(handoff_files)
+	@{ echo "commit $$(git rev-parse --short HEAD)"; \
+	  echo "hqr_node from $(hqr_node_HANDOFF_FROM), parasitics: $$(cat $(HANDOFF)/hqr_node/parasitics.txt)"; \
+	  echo "hqr_top from $(hqr_top_HANDOFF_FROM), parasitics: $$(cat $(HANDOFF)/hqr_top/parasitics.txt)"; \
+	  cd $(HANDOFF) && sha256sum $(handoff_files:$(HANDOFF)/%=%); } > $(HANDOFF)/manifest.txt
+	@cat $(HANDOFF)/manifest.txt
