@@ -10,6 +10,9 @@ if {[env_var_equals HQR_BALANCE_CLOCK 1]} {
   hqr_balance_clock [get_name [get_ports clk]] BUFx4_ASAP7_75t_L 6
 }
 
+# SCAN ORDER
+source $::env(HQR_SCRIPTS)/scan_order.tcl
+
 # REPAIR
 repair_timing_helper
 detailed_placement
