@@ -32,6 +32,7 @@ floorplan_inputs = $($(1)_plan) flow/scripts/place_pins.tcl \
 place_inputs = flow/scripts/scan_stitch.tcl flow/scripts/slots.py $$(wildcard flow/$(1)/slots.tcl flow/$(1)/port_regs.tcl \
   flow/$(1)/global_place.tcl flow/$(1)/detail_place.tcl) flow/common.mk\#PLACEMENT flow/$(1)/config.mk\#PLACEMENT
 cts_inputs = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/vt_mix.tcl flow/scripts/balance_clock.tcl \
+  flow/scripts/scan_order.tcl \
   $$(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl flow/$(1)/sram_clock.tcl flow/$(1)/balance_top.tcl flow/$(1)/trunk.tcl) \
   flow/common.mk\#CTS flow/$(1)/config.mk\#CTS
 route_inputs = flow/scripts/vt_mix.tcl flow/common.mk\#ROUTING flow/$(1)/config.mk\#ROUTING
@@ -184,10 +185,13 @@ check-floorplan: check-floorplan-hqr_node
 
 # CHECK_STAGE=6_final judges the routed database, wires' layers included.
 CHECK_STAGE ?= 3_place
+# After the tree the chains are reordered, and the placement's order is kept
+# beside the new one.
+chains_report = $(or $(if $(filter 3_place,$(CHECK_STAGE)),$(wildcard $(call reports,$(1))/scan_chains_place.json)),$(call reports,$(1))/scan_chains.json)
 check-floorplan-%: $(WORK_HOME)/results/asap7/%/base/$(CHECK_STAGE).odb
 	openroad -no_splash -exit -python flow/scripts/check_floorplan.py --level $* \
 	  --odb $(call results,$*)/$(CHECK_STAGE).odb --config flow/$*/config.mk \
-	  --chains $(call reports,$*)/scan_chains.json $(if $(filter hqr_node,$*),--slots $(call reports,$*)/slots.rpt)
+	  --chains $(call chains_report,$*) $(if $(filter hqr_node,$*),--slots $(call reports,$*)/slots.rpt)
 
 # TIMING TRIAGE
 # The worst setup paths at the slow corner, by unit and logic depth.

@@ -120,8 +120,29 @@ proc hqr_balance_clock {clock_net buffer_cell max_buffers} {
     }
     estimate_parasitics -placement
     set before [expr {[tcl::mathfunc::max {*}$free_values] + [tcl::mathfunc::min {*}$free_values]}]
+    set last_free $free
     lassign [hqr_clock_groups] gated free
     set free_values [dict values $free]
+
+    # The step is only predicted. A buffer that widens the spread is taken out
+    # again (run node-6: a 25 ps step took it from 33.3 to 43.6 ps).
+    set reached [expr {max($gmax, [tcl::mathfunc::max {*}$free_values]) - min($gmin, [tcl::mathfunc::min {*}$free_values])}]
+    if {$reached > $spread} {
+      set input [[$new findITerm A] getNet]
+      set output [[$new findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $new} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $new
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      set free $last_free
+      puts [format "balance_clock: removed %s again, it gave a spread of %.1f ps" $name $reached]
+      break
+    }
     set step [expr {([tcl::mathfunc::max {*}$free_values] + [tcl::mathfunc::min {*}$free_values] - $before) / 2.0}]
     set root $new
     set net [[$new findITerm A] getNet]
