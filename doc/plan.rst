@@ -456,7 +456,17 @@ two tiles beside it. No trunk buffer drives wire both ways, and every tile pin
 is reached over six buffers and about 750 um of wire. The top's own sinks are
 grouped in 100 um squares, registers apart from clock gates; each group has a
 tap at its centre, fed from its column's leaf, and the tree builder grows
-trees only under the taps, the clock gates and ``reg_clk``.
+trees only under the taps and the clock gates.
+
+``reg_clk`` clocks only the register port, whose registers stand in one row
+along the north edge beside their pins. The builder's own tree over that
+strip left one leaf with 225 um of wire (197 ps of clock slew at TT in run
+top-8), so the row is cut into 50 um segments, each with a tap at its
+registers' centre, and the taps hang on a chain of repeaters along the row,
+one every 150 um each way from a root under the port. The builder grows the
+trees under these taps as well. The registers then spread over about 170 ps
+of insertion, which the port's 5 ns budgets and its asynchronous crossings
+do not notice.
 
 The trunk is balanced at the registers, not at the pins: the tile states its
 insertion as a window (200 to 300 ps at SS, within its limit of 350), and

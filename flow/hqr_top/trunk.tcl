@@ -10,9 +10,9 @@
 # The top's own sinks are split by position among four region taps, which sit
 # beside the leaves on the same nets, with the clock gates on taps of their
 # own: on a net with both, the builder cloned the tap 230 um away for its
-# register tree. The tree builder then grows trees only
-# under the taps, the clock gates and reg_clk, and the taps are delayed to the
-# tiles' register arrival after the tree (hqr_balance_taps).
+# register tree. The tree builder then grows trees only under the taps, the
+# clock gates and reg_clk's taps, and the clk taps are delayed to the tiles'
+# register arrival after the tree (hqr_balance_taps).
 
 proc hqr_trunk_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
@@ -175,11 +175,84 @@ proc hqr_build_trunk {clock_port buffer_cell tap_cell region} {
   return $taps
 }
 
-# Nets the tree builder grows: the taps, every clock gate's output and the
-# other clocks' ports. The builder splits its net list at spaces, and a
-# hierarchical name with escaped brackets comes to it in braces, so the gates'
-# nets are renamed first.
-proc hqr_tree_nets {taps other_ports} {
+# REGISTER PORT CLOCK
+# reg_clk clocks only the register port, whose registers stand in one row
+# along the north edge, beside their pins (x 18 to 608 um and 3.6 um high in
+# run top-8). The builder's H-tree over that strip left its leaf buffers at the
+# branch points, and one leaf drove 225 um of wire out to a lone register: 197
+# ps of clock slew at TT. The row is cut instead into segments, each with a tap
+# at its sinks' centre, and the taps hang on a chain of repeaters along the
+# row, one every reach each way from a root under the port.
+proc hqr_build_row_clock {clock_port buffer_cell segment reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clock [[$block findBTerm $clock_port] getNet]
+  set port [[$block findBTerm $clock_port] getBBox]
+  set port_x [expr {([$port xMin] + [$port xMax]) / 2.0 / $dbu}]
+
+  # Sinks by segment
+  set groups [dict create]
+  set sum_y 0.0
+  foreach iterm [$clock getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
+    dict lappend groups [expr {int($x / $segment)}] [list $iterm $x $y]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength [$clock getITerms]]
+  if {!$count} {
+    error "trunk: $clock_port has no sinks"
+  }
+  set row_y [expr {$sum_y / $count}]
+  set root [hqr_trunk_buffer hqr_${clock_port}_root $buffer_cell $port_x $row_y $clock]
+  set chain_cells [list hqr_${clock_port}_root]
+
+  # Taps, and the repeaters up to each
+  set chain [dict create]
+  set taps {}
+  foreach key [lsort -integer [dict keys $groups]] {
+    set members [dict get $groups $key]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      set sum_x [expr {$sum_x + [lindex $member 1]}]
+      set sum_y [expr {$sum_y + [lindex $member 2]}]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set side [expr {$x < $port_x ? "west" : "east"}]
+    set step [expr {$x < $port_x ? -1 : 1}]
+    set feed $root
+    for {set stage 1} {$stage <= int(abs($x - $port_x) / $reach)} {incr stage} {
+      set name hqr_${clock_port}_${side}_$stage
+      if {![dict exists $chain $name]} {
+        dict set chain $name [hqr_trunk_buffer $name $buffer_cell [expr {$port_x + $step * $stage * $reach}] $row_y $feed]
+        lappend chain_cells $name
+      }
+      set feed [dict get $chain $name]
+    }
+    set tap [hqr_trunk_buffer hqr_${clock_port}_tap_$key $buffer_cell $x $y $feed]
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $tap
+    }
+    puts [format "trunk: %d sinks on %s at (%.1f, %.1f)" [llength $members] [$tap getName] $x $y]
+    lappend taps [$tap getName]
+  }
+
+  global_connect
+  foreach name $chain_cells {
+    set_dont_touch [get_cells $name]
+  }
+  return $taps
+}
+
+# Nets the tree builder grows: the taps and every clock gate's output. The
+# builder splits its net list at spaces, and a hierarchical name with escaped
+# brackets comes to it in braces, so the gates' nets are renamed first.
+proc hqr_tree_nets {taps} {
   set block [ord::get_db_block]
   set nets [concat $taps $::hqr_gate_taps]
   set index 0
@@ -190,9 +263,6 @@ proc hqr_tree_nets {taps other_ports} {
       lappend nets [$net getName]
       incr index
     }
-  }
-  foreach port $other_ports {
-    lappend nets [[[$block findBTerm $port] getNet] getName]
   }
   return $nets
 }
