@@ -472,7 +472,11 @@ The trunk is balanced at the registers, not at the pins: the tile states its
 insertion as a window (200 to 300 ps at SS, within its limit of 350), and
 delay buffers in front of each tap bring the top's registers to the tiles'
 mean, less 20 ps, since the tiles' latest registers reach the limit first. The
-SRAM clock pins hang on the register trees after they are built. Insertion
+SRAM clock pins hang on the register trees after they are built, each on a
+buffer of its own beside the pin, fed from the net that drives the nearest
+leaf. An SRAM's clock pin loads as much as 40 register clock pins, and hung
+on the leaf itself it was clocked after the registers that write it, which
+missed the SRAM's 50 ps hold time at FF (run top-8). Insertion
 delay is at most 600 ps from the top's port to any register. Skew is at most
 80 ps in a tile and 100 ps over the hierarchy; we design for 60 ps in the
 tile so that the top has 40.

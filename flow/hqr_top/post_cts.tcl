@@ -1,5 +1,5 @@
 # SRAM CLOCK PINS
-hqr_attach_sram_clocks clk $::env(HQR_SRAM_LEAVES)
+hqr_attach_sram_clocks clk $::env(HQR_SRAM_LEAVES) BUFx12f_ASAP7_75t_L
 
 # The tree as built, before balance and repair, for triage.
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
