@@ -163,3 +163,14 @@ the figure.
      - 0 (router)
      - -
      - top-8.rst
+   * - node-6
+     - hqr_node
+     - dd10849
+     - global route, detailed route running
+     - +27.7 (placed), +21.5 (global route, scaled estimate)
+     - 0 (global route)
+     - +12.0 (global route)
+     - 0
+     - -
+     - 10452 (global route)
+     - node-6.rst
