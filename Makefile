@@ -301,6 +301,17 @@ $(HANDOFF)/hqr_node/hqr_node_slots.rpt: $(HANDOFF)/hqr_node/hqr_node.odb $(HANDO
 handoff_files := $(handoff_hqr_node) $(handoff_tile_views) $(HANDOFF)/hqr_node/hqr_node_slots.rpt \
   $(handoff_hqr_top) $(HANDOFF)/hqr_top/hqr_top.lef
 
+# Tile pins timed through the tile's Liberty view and on flat timing of the
+# sign-off outputs, at SS in func. The flat session needs about 9 GB.
+.PHONY: handoff-boundary
+handoff-boundary: $(HANDOFF)/hqr_node/hqr_node_slow.lib
+	mkdir -p $(HANDOFF)/boundary
+	$(foreach view,liberty flat,HANDOFF_VIEW=$(view) HANDOFF_LIBERTY=$< HANDOFF_OUT=$(HANDOFF)/boundary/$(view)_SS.csv \
+	  sta -no_splash -threads $(NUM_CORES) -exit flow/scripts/handoff_boundary.tcl > $(HANDOFF)/boundary/$(view)_SS.log &&) true
+	$(PYTHON) flow/scripts/handoff_boundary.py $(HANDOFF)/boundary/liberty_SS.csv $(HANDOFF)/boundary/flat_SS.csv \
+	  > $(HANDOFF)/boundary/compare_SS.txt
+	cat $(HANDOFF)/boundary/compare_SS.txt
+
 .PHONY: handoff
 handoff: $(handoff_files)
 	@{ echo "commit $$(git rev-parse --short HEAD)"; \
