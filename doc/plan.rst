@@ -441,8 +441,8 @@ The top is about 3:1, with, from north to south:
 - a south band with the rows input and its distribution along the die.
 
 Top signals use M1 to M7 and may cross the tiles on M6 and M7. Power uses M8
-and M9, with 0.288 um M6 and M7 straps every 10.8 and 16 um down to the M5
-straps (about 7% and 5% of those layers' tracks).
+and M9, with 0.288 um M6 and M7 straps every 5.4 and 4 um down to the M5
+straps (about 14% and 19% of those layers' tracks, see Power).
 
 Clocks
 ------
@@ -496,6 +496,53 @@ over each SRAM) and the top's rails. The M6 and M7 straps are 0.288 um wide,
 the width of the technology's wide power vias, since a via stack from M5
 straight to M8 breaks the deck's width and cut spacing rules on M6 and V6. The static IR-drop limit of 2% is shared as 0.5% in the tile and 1.5% at
 the top, with 3 mW for each SRAM.
+
+The top's 1.5% is 10.5 mV on each rail. The straps are sized from these
+currents and sign-off's resistances:
+
+- A tile draws 21.5 mW, 30.7 mA at 0.7 V. Sign-off draws a macro's current
+  at the middle of each of its pin shapes, so a tile's current leaves its 46
+  M5 straps of each rail on its centre row, 0.67 mA a strap or 0.225 mA per
+  um of row.
+- An SRAM draws its 3 mW and about 2.8 mW more from its Liberty model at the
+  workload, 8.3 mA in all, at the middle of its 56 M4 pins.
+- M6 has 0.38 ohm a square, M7 to M9 0.40 (1.32 and 1.39 ohm/um on a 0.288
+  um strap). The two-cut V5 via at an M5 crossing has 5.9 ohm, the four-cut
+  V6 via 2.05 ohm and the V7 array under an M8 strap 0.1 ohm.
+
+The M8 straps of a rail, which feed the M7 straps, are 16 um apart. An M7
+strap segment between two of them carries the current of one M7 pitch p7.
+With the tile's current spread evenly (J = 1.63 uA/um2, L = 16 um,
+r = 1.39 ohm/um) the segment drops J p7 L^2 r / 8, which is 1.16 mV at
+p7 = 16 um and 0.29 mV at 4 um. On sign-off's
+centre row it is a point load of 0.225 mA/um x p7 on the segment, which lies
+6.2 and 9.8 um from the two M8 straps (VSS), so that the segment's resistance
+is 1.39 x 6.2 x 9.8 / 16 = 5.3 ohm: 19 mV at p7 = 16 um, 9.5 at 8 and 4.7 at
+4, if one strap carried it alone. The V6 via where an M6 strap over the row
+meets that M7 strap adds 0.225 mA/um x p7 x 2.05 ohm (7.4 mV at 16 um, 1.8
+at 4), and the M6 segment between two M7 straps 0.225 mA/um x p7^2 x 1.32
+ohm/um / 8 (9.5 mV at 16 um, 0.6 at 4).
+
+These single paths overstate the drop, because the tiles' M5 straps spread
+the row's current over several M6 straps and those over several M7
+segments. We therefore solved the resistor network of the straps from the
+SRAMs' M4 pins to M9, with every via, sign-off's loads (the top's own 17 mW
+spread over its M5 straps) and the bump sites as sources. Worst drop at a
+macro's pins, VSS and VDD:
+
+==================  ===============  ===============
+M6 / M7 pitch (um)  Tiles            SRAMs
+==================  ===============  ===============
+10.8 / 16           2.68%, 2.67%     2.38%, 2.40%
+5.4 / 8             1.69%, 1.73%     1.49%, 1.57%
+5.4 / 4             1.37%, 1.43%     1.35%, 1.39%
+==================  ===============  ===============
+
+On run top-8's grid (10.8 / 16) sign-off read 2.35% and 2.02%, so the
+network reads 14% to 32% high. We take M6 every 5.4 um and M7 every 4 um.
+About 4 mV of the remaining drop lies in M8 and M9 between the bumps, and
+another 2 mV in the V5 vias under the tiles' centre rows, which no pitch
+changes. M8 and M9 are kept as they are.
 
 The chip is fed by bumps: 16 um square pads on a 25 um checkerboard over the
 whole die, VDD where i + j is even and VSS where it is odd, site (i, j)

@@ -16,8 +16,11 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.096 -pitch 16.0 -offset 8.0
+# M6 every 5.4 um and M7 every 4 um are sized from the tiles' and SRAMs'
+# currents for the top's 1.5% of drop. With 10.8 and 16 um, run top-8 read
+# 2.35% at sign-off, two thirds of it between the M8 straps and the tiles' pins.
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.096 -pitch 4.0 -offset 4.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 16.0 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 16.0 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
