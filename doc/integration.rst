@@ -1,73 +1,323 @@
 Integration notes
 =================
 
-These notes are for the team that places ``hqr_top`` in the uplink chip and
-for anyone who reuses the node tile. Ports, registers and protocols are in
-``doc/interface.rst``; the arithmetic, floorplan and clocking are in
-``doc/plan.rst``.
+``hqr_top`` is a hard block of 1231.2 x 412.0 um that holds eight copies of
+the node tile ``hqr_node`` in a row from west to east, with the feeder and
+reflector SRAMs beneath them. These notes give what chip integration needs to
+place the block and close timing and power around it. Ports, registers and
+protocols are specified in ``doc/interface.rst``, the arithmetic, floorplan
+and clocking in ``doc/plan.rst``.
+
+Every figure names the run that produced it. The tile is run node-4 and the
+top is run top-8, which was built on node-4's views. Neither level is signed
+off: node-4's sign-off fails on slack, electrical and rtl, and top-8's
+sign-off run is partial and open on slack, electrical, clocks and ir
+(``signoff/pending``, ``runs/top-8.rst``). Treat every figure below as that of
+an unsigned layout.
 
 Hand-off views
 --------------
 
-``make`` builds each level from the committed files into ``build/``. The
-views that chip integration takes are listed below with their state at the
-commit that this note was last changed in.
+``make handoff`` writes the views into ``build/handoff/`` from the final
+databases that ``make signoff`` judges. It runs no flow stage, so both
+databases must exist. The source folders are ``hqr_node_HANDOFF_FROM`` and
+``hqr_top_HANDOFF_FROM`` (the flow's ``base`` results by default,
+``HANDOFF_VARIANT=eco`` for the ECO layout). On node-4 and top-8 the whole
+build took 8 min 41 s at two threads, and a rebuild after a change of the
+tile's views 4 min 37 s. ``build/handoff/manifest.txt`` lists the commit,
+the sources and a checksum of every file.
 
-===========================  ===================================  ==========================
-View                         Built by                             State
-===========================  ===================================  ==========================
-tile LEF                     ``make hqr_node-final`` (views)      from the placed tile only
-tile Liberty, SS and FF      one corner per session, from an      from the placed tile only
-                             SDC without ``set_driving_cell``
-tile and top netlists        ``make hqr_node-final``,             not built yet
-                             ``make hqr_top-final``
-tile and top SPEF            ``signoff run`` extraction           not built yet
-tile and top GDS             ``make hqr_node-final``,             not built yet
-                             ``make hqr_top-final``
-SDC by mode                  ``constraints/<level>/``             committed
-pin order of the tile        ``flow/scripts/place_pins.tcl``      written at each floorplan
-slot report                  ``flow/scripts/slots.py``            written at each placement
-===========================  ===================================  ==========================
+=====================================  ===================================================
+File (under ``build/handoff/``)        Contents
+=====================================  ===================================================
+``LEVEL/LEVEL.odb``, ``.gds``          final database and stream of each level, copied
+``LEVEL/LEVEL.v``, ``.pg.v``           netlist without and with supplies, written from the
+                                       database (taps, fill and decaps left out)
+``LEVEL/LEVEL_SS.spef`` (TT, FF)       parasitics at each sign-off corner
+``LEVEL/LEVEL_func.sdc`` (``shift``)   each mode as sign-off reads it (below)
+``hqr_node/hqr_node.lef``              tile abstract
+``hqr_node/hqr_node_slow.lib``         tile timing view at SS; ``typical`` TT, ``fast`` FF
+``hqr_top/hqr_top.lef``                top abstract
+``LEVEL/LEVEL_pins.csv``               pin order (below)
+``hqr_node/hqr_node_slots.rpt``        slot placement of the routed tile (below)
+=====================================  ===================================================
 
-The tile's Liberty is written from a session with one corner loaded, because
-with several corners loaded the fast view takes the slow clock-to-output and
-hides hold misses at the top. It is written from an SDC without a driving
-cell, because the clock port's driving cell would otherwise be counted into
-every arc.
+- The SPEF files are sign-off's own extraction when its layout is byte for
+  byte the handed-off database, and otherwise the flow's RCX
+  (``LEVEL/parasitics.txt`` says which). For node-4 and top-8 they are
+  sign-off's. ASAP7 has one extraction rule set, so the three corners' files
+  are the same.
+- The tile's LEF and Liberty come from the Makefile's TILE VIEWS rule on the
+  tile's final database, one corner per session. With several corners in one
+  session the fast view takes the slow clock-to-output and hides hold misses
+  at the top. The SDC is read without ``set_driving_cell``, because the clock
+  port's driver would otherwise be folded into every arc. Every input pin
+  carries the tile's 320 ps slew limit.
+- The SDC files hold ``scan_en`` by case analysis (0 in func, 1 in shift) and
+  state each port budget against a register clock pin (``-reference_pin``),
+  the one nearest the mean clock arrival at SS, TT and FF. The flow's own
+  constraints leave ``scan_en`` free instead.
+- The SRAM ``fakeram_256x64`` is an abstract. The top's GDS holds no layout
+  for its 16 instances, which must be merged from the memory's own stream.
 
-Node tile
----------
+Outline and pins
+----------------
 
-- The tile is square, 137.4 um a side in run node-2, and routes on M1 to M5.
-  Its supply pins are on M5.
-- Chain input bit i on the west edge and chain output bit i on the east edge
-  lie at the same height within one track, at the height of bit slice i
-  (pitch 1.92 um). The valid and tag pins sit beside them.
-- Rows, reflector, status, clock, reset and scan pins are on the south edge.
-- The tile's port budgets assume register-to-register links. Each chain port
-  leaves 515 ps outside the tile and takes 455 ps inside; each south port
-  leaves 620 ps outside. For hold, each side covers -25 ps.
-- The tile's clock insertion is planned as a window of 200 to 300 ps at SS,
-  which the top's tree matches at its own registers. The routed tile of run
-  node-4 gives 213 to 295 ps in its SS view (clock tree paths, rise and fall)
-  and a mean of 263 ps in sign-off. ``signoff/checks/clock_tree.tcl`` holds
-  each tile copy to the 350 ps limit on flat timing; the window itself is
-  read from the view.
-- ``rst_n`` enters one register in the tile. The top adds two stages ahead of
-  it.
+Signal pins stand on the die edge, 0.3 um deep. ``LEVEL_pins.csv`` gives every
+pin shape with its side, its order along the side (west and east from the
+south end, north and south from the west end), layer, centre and size. It is
+written by ``flow/scripts/handoff_pins.py`` from the final database. Supply
+straps are listed with side ``interior``.
 
-Top
----
+============  ======================  =========================================
+Level         Outline (um)            Layers
+============  ======================  =========================================
+tile          137.214 x 137.160       signals M1 to M5, pins on M4 (west, east)
+                                      and M5 (south)
+top           1231.200 x 412.020      signals M1 to M7, supply M8 and M9, pins on
+                                      M4 (west, east) and M5 (north, south)
+============  ======================  =========================================
 
-- Chain ports on the west and east edges, rows on the south edge, register
-  and reflector ports and the clock on the north edge.
-- The top registers every port. A beat takes 3 cycles from ``chain_in`` to
-  node 0 and one from node 7 to ``chain_out``, so a job leaves the chip
-  8 L + 4 cycles after it arrived (3260 cycles at two lanes).
-- In a two-chip panel, set ``CTRL.chain_first`` to 0 on the second chip and
-  connect ``chain_out_tag`` of the first chip to ``chain_in_tag`` of the
-  second.
-- The detector must read each store within its window (``doc/plan.rst``) and
-  check the job number in each pivot word.
-- The static IR-drop limit of 2% is shared as 0.5% in the tile and 1.5% at
-  the top, with 3 mW assumed for each SRAM.
+Tile pins (node-4):
+
+=======  ========================================================  ==============
+Side     Pins, in order                                            Span (um)
+=======  ========================================================  ==============
+west     ``chain_in_data[0:63]``, ``chain_in_valid``,              y 3.324 to
+         ``chain_in_tag[0:3]``, pitch 1.920                        133.836
+east     ``chain_out_*``, each at the height of its ``chain_in``   as west
+south    ``scan_in``, ``scan_en``, ``rows_start``, ``rows_tag``,   x 1.500 to
+         ``rows_valid``, ``rows_data``, ``clk`` (x 68.124),        135.660
+         ``rst_n``, ``refl_valid``, ``refl_data``,
+         ``stat_job_done``, ``stat_busy``, ``scan_out``
+=======  ========================================================  ==============
+
+Top pins (top-8):
+
+=======  ========================================================  ==============
+Side     Pins, in order                                            Span (um)
+=======  ========================================================  ==============
+west     ``chain_in_data[0:63]``, ``chain_in_valid``,              y 186.012 to
+         ``chain_in_tag[0:3]``                                     316.524
+east     ``chain_out_*``, at the same heights                      as west
+north    register port (``reg_ack``, ``reg_addr``, ``reg_clk`` at  x 16.812 to
+         x 84.156, ``reg_rdata``, ``reg_req``, ``reg_rst_n``,      1214.268
+         ``reg_wdata``, ``reg_write``), ``scan_en``, ``clk`` at
+         x 614.652, ``rst_n``, reflector port; the 38 ``scan_in``
+         and ``scan_out`` pins are spread among them
+south    ``rows_tdata``, ``rows_tdest``, ``rows_tlast``,           x 549.852 to
+         ``rows_tready``, ``rows_tuser``, ``rows_tvalid``          681.372
+=======  ========================================================  ==============
+
+Two chips chain across a 128-antenna panel. A second chip placed east of
+the first, at the same height, meets its ``chain_out`` pins with its own
+``chain_in`` pins bit for bit. The second chip runs with ``CTRL.chain_first``
+= 0 and takes the job numbers from the first chip's ``chain_out_tag`` on its
+``chain_in_tag``. A beat takes 3 cycles from ``chain_in`` to tile 0 and one
+from tile 7 to ``chain_out``, so a job leaves a chip 8 L + 4 cycles after it
+arrived (3260 cycles at two lanes, top bench).
+
+Clocks
+------
+
+``clk`` enters at the middle of the north edge and ``reg_clk`` near its west
+end. The top's trunk reaches each tile's ``clk`` pin, and the tile's own tree
+starts there. Insertion is the mean of the early and late arrival, so the 5%
+derates cancel.
+
+=====================================  ==============  ==============  ==============
+Insertion (ps), run                    SS              TT              FF
+=====================================  ==============  ==============  ==============
+``clk`` port to the top's registers,   461.2 to 529.5  378.1 to 425.8  328.6 to 372.9
+sign-off of top-8                      (mean 495.8)    (mean 399.7)    (mean 347.6)
+``reg_clk`` port to its registers,     193.0 to 253.8  149.6 to 210.8  125.7 to 187.7
+sign-off of top-8
+``clk`` port to the tiles' ``clk``     256.3 to 268.6  not measured    not measured
+pins, flat timing of top-8
+tile pin to tile registers, sign-off   242.7 to 287.4  180.1 to 217.6  145.2 to 178.0
+of node-4 (BUFx4 driving the pin)      (mean 263.2)    (mean 196.6)    (mean 158.8)
+``clk`` port to every register, flat   461.2 to 542.2  not measured    not measured
+timing of top-8 on node-4
+=====================================  ==============  ==============  ==============
+
+On flat timing (``signoff/checks/clock_tree.tcl``, func at SS, top-8 with
+node-4) the tiles' registers lie 227.8 to 273.5 ps after their pin with 45.0
+ps of skew in each tile, and the hierarchy has 542.2 ps of insertion and
+81.0 ps of skew, within 600 and 100. The check passes there. The other modes
+and corners have not been run on top-8. Run top-7 read 605.4 ps and 131.2 ps.
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, counted from the mean clock
+arrival at the block's registers (top-8 at SS: 495.8 ps for ``clk``, 206.7 ps
+for ``reg_clk``). Every port is registered at the top. Inputs are driven by a
+BUFx4 and outputs load 5 fF in both modes. Every minimum is 0.
+
+==========================================  =========  ===========  ===========
+Ports                                       Clock      func (ps)    shift (ps)
+==========================================  =========  ===========  ===========
+``chain_in_*``                              clk        450          450
+``chain_out_*``                             clk        400          400
+``rows_t*`` in, ``rows_tready`` out         clk        500          500
+``refl_req_*`` in, ``refl_req_ready``,      clk        450          450
+``refl_rsp_*`` out
+``rst_n``                                   clk        500          500
+``reg_*`` in and out                        reg_clk    5000         2500
+``scan_en``, ``scan_in/out[0:36]``          clk        500          500
+``scan_in[37]``, ``scan_out[37]``           reg_clk    2500         2500
+==========================================  =========  ===========  ===========
+
+In func ``clk`` is 1.0 ns and ``reg_clk`` 10 ns. In shift both are 5.0 ns.
+``reg_clk`` and ``clk`` are asynchronous, and each crossing inside the block
+is bounded to one core cycle. Chip integration must treat the two clocks as
+asynchronous.
+
+Inside the top, the tile's own constraints give each chain port 515 ps
+outside the tile (455 ps inside) and each south port 620 ps outside, with
+-25 ps for hold on each side.
+
+Power
+-----
+
+==========  ============================================  =====================
+Level       Supply pins                                   Static IR drop
+==========  ============================================  =====================
+tile        VDD and VSS, 45 each, M5 straps 0.12 um       0.19% at its M5 pins
+            wide, 2.976 um apart, over the whole height   (share 0.5%), node-4
+top         VDD and VSS, 77 each, M9 straps 1.6 um wide,  2.35% VSS, 2.02% VDD
+            16 um apart, over the whole height            (share 1.5%), top-8
+==========  ============================================  =====================
+
+The 2% limit is shared as 0.5% in the tile and 1.5% at the top, since the
+drops add. Top-8 misses its share, and the two levels together reach 2.54%.
+The worst drop lies inside the tiles (VSS 16.5 mV in tile 3, VDD 14.1 mV in
+tile 4). The
+project's ``ir_share`` check has not been run on top-8, whose sign-off run
+wrote no report.
+
+The top's drop is taken with the chip fed only at its bump sites
+(``signoff/hqr_top.bumps.toml``, written by ``flow/scripts/bump_sources.py``
+from the final database): 16 um pads on a 25 um checkerboard over the die,
+VDD where i + j is even and VSS where it is odd, site (i, j) at (12.5 + 25 i,
+12.5 + 25 j) um from the lower left corner, wherever the pad lies wholly
+inside the die. That gives 392 VDD and 392 VSS bumps, each landing on the M9
+straps of its rail under its pad. A chip whose bumps differ must run the
+drop again. The tile's power at sign-off is 21.5 mW (node-4).
+
+Register port and resets
+------------------------
+
+- ``reg_clk`` runs at up to 100 MHz. The host holds ``reg_write``,
+  ``reg_addr`` and ``reg_wdata`` stable while ``reg_req`` is high, and waits
+  for ``reg_ack`` to rise before it drops ``reg_req`` and for ``reg_ack`` to
+  fall before the next request. ``reg_rdata`` is valid while ``reg_ack`` is
+  high.
+- ``rst_n`` (core) and ``reg_rst_n`` (register port) are active low and
+  synchronous to their own clocks, and are timed as inputs of those clocks
+  (budgets above). Minimum lengths are 48 ``clk`` cycles for ``rst_n`` and 4
+  ``reg_clk`` cycles for ``reg_rst_n``.
+- Either reset may be asserted alone. The outcome for an access in progress
+  is given in ``doc/interface.rst``.
+- ``rst_n`` passes the top's port register and one second-stage register for
+  each unit, then one register in each tile.
+
+Scan
+----
+
+Chains follow the clock domain, and every chain runs from ``scan_in[i]`` to
+``scan_out[i]``. Shift runs at 200 MHz with ``scan_en`` high, which is also
+the clock gates' test enable. The lengths below are those of the chain
+reports of node-4 and top-8. ``signoff/checks/scan_shift.py`` shifted all 38
+chains of run top-7 and the 4 of node-4. It has not been run on top-8.
+
+===================  ========  =====  ========  ===========================
+Chains               Clock     Count  Flops     Inverting
+===================  ========  =====  ========  ===========================
+``4n + c``, n 0-7    clk       32     2,454     no (chain c of tile n)
+``32``               clk       1      1,764     no
+``33`` to ``36``     clk       4      1,765     yes
+``37``               reg_clk   1      82        no
+===================  ========  =====  ========  ===========================
+
+Estimates on the SRAM's typical view
+------------------------------------
+
+The SRAM has one Liberty view, at typical, which the sign-off reads at every
+corner with 10% derates on its own delays, and 3 mW of power is assumed for
+each instance. These figures rest on it and are estimates:
+
+- setup and hold on every SRAM path, at every corner, among them top-8's
+  worst FF hold (-14.3 ps into feeder 7's write data);
+- the top's static IR drop and its power.
+
+Liberty view against flat timing
+--------------------------------
+
+``make handoff-boundary`` times every tile pin of the top twice at SS in
+func, once with the tiles as their Liberty view and once flat with every
+copy's parasitics (``flow/scripts/handoff_boundary.tcl`` and ``.py``, on the
+sign-off outputs of top-8 and node-4). The table gives the Liberty figure less
+the flat one for slack, so a positive value means the view is optimistic, and
+flat less Liberty for arrivals at the pin. Chain pins between tiles appear
+both as outputs and as inputs.
+
+==========================  =====  ============  ===========  =====================
+Pins, figure                Pins   Liberty       Flat worst   Difference mean
+                                   worst (ps)    (ps)         (min to max) (ps)
+==========================  =====  ============  ===========  =====================
+chain in, setup slack       552    460.2         406.1        32.1 (15.8 to 78.1)
+chain in, hold slack        552    192.3         162.6        28.9 (-52.1 to 35.4)
+chain in, late arrival      552    771.0         782.1        14.0 (0.0 to 29.9)
+chain out, setup slack      552    460.2         406.1        30.0 (11.2 to 78.1)
+chain out, hold slack       552    89.9          88.5         27.0 (-52.1 to 35.4)
+south in, setup slack       560    -151.8        -297.0       33.4 (15.9 to 145.3)
+south in, hold slack        560    180.6         156.8        20.2 (-93.9 to 35.2)
+south out, setup slack      600    -6.7          -27.9        17.6 (-18.0 to 78.1)
+south out, hold slack       600    73.2          63.5         -0.7 (-37.9 to 32.4)
+clock pin, late arrival     8      280.3         287.6        7.3 (7.3 to 7.4)
+clock pin, early arrival    8      244.0         249.7        5.7 (5.7 to 5.8)
+==========================  =====  ============  ===========  =====================
+
+- The view is optimistic by about 30 ps of setup on the chain and on the rows
+  inputs. About 14 ps of it is already seen as a later arrival at the
+  receiving pin (the driving tile's clock-to-output and the wire's load), and
+  the rest lies in the receiving tile's setup arc. Hierarchical timing with
+  the view overstates these slacks by that much. The chain keeps 406 ps flat.
+- The scan inputs differ most (78.4 ps on average, 145.3 ps at
+  ``u_node_1/scan_in[0]``), because the long unbuffered top wires to them end
+  on a lumped pin capacitance in the view. Flat timing of top-8
+  (``signoff/checks/flat_timing.tcl``, func at SS) reads -297.0 ps of setup
+  from ``scan_in[4]`` into tile 1 (829 endpoints, -14.9 ns in all), where
+  the top's sign-off reads -151.9 ps.
+- Flat hold at SS is -9.1 ps (one endpoint, into feeder 5), the same as in
+  the top's sign-off.
+- The flat clock pin arrival is 6 to 7 ps later than the view's, measured at
+  the first cell inside the tile.
+
+The three flat sessions (boundary, flat timing and clock tree) took 5 to 6 min
+each and 8.6 GB at the peak. TT, FF and mode shift have not been compared.
+
+Slot placement
+--------------
+
+The datapath registers are placed in their bit slices by
+``flow/scripts/slots.py`` before global placement. ``make handoff`` measures
+on the routed tile how far each one lies from its slot
+(``flow/scripts/handoff_slots.py``, ``hqr_node_slots.rpt``). The target is
+95% within 2 um.
+
+==================  =========  =======  ===========  ==============
+Unit (node-4)       Registers  Within   Mean (um)    Farthest (um)
+                               2 um
+==================  =========  =======  ===========  ==============
+chain port regs     128        100%     0.384        1.350
+column banks        5,120      100%     0.488        1.782
+reflector           544        100%     0.403        1.454
+lane pipelines      822        100%     0.336        1.377
+accumulators        160        100%     0.388        1.377
+all                 6,774      100%     0.458        1.782
+==================  =========  =======  ===========  ==============
+
+2,096 of the 6,774 registers did not move. The other 3,042 flops of the tile
+(norm, scale and sequencer) have no slot.
