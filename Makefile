@@ -112,7 +112,10 @@ HQR_ECO_HOLD_MARGIN ?= 10
 # run (DRT-1231), so that net is rerouted from the start.
 hqr_node_ECO_REROUTE_PINS ?= u_lanes.g_lane[1].u_lane.term_re[14]_reg/SE
 hqr_top_ECO_REROUTE_PINS ?=
-eco_inputs := flow/scripts/eco.tcl flow/scripts/vt_mix.tcl
+# HQR_ECO_SCRIPT=flow/scripts/eco_vt.tcl swaps threshold flavours only, on the
+# routed wires, for a miss of a few picoseconds.
+HQR_ECO_SCRIPT ?= flow/scripts/eco.tcl
+eco_inputs := $(HQR_ECO_SCRIPT) flow/scripts/vt_mix.tcl
 eco_results = $(WORK_HOME)/results/asap7/$(1)/eco
 
 define eco_rules
@@ -121,7 +124,7 @@ $(STAMPS)/$(1)/eco: $(STAMPS)/$(1)/final $(eco_inputs) FORCE
 	  --var 'MARGINS=$(HQR_ECO_SETUP_MARGIN) $(HQR_ECO_HOLD_MARGIN)' --var 'REROUTE=$($(1)_ECO_REROUTE_PINS)' $(eco_inputs)
 
 $(call eco_results,$(1))/6_final.odb: $(STAMPS)/$(1)/eco $(call results,$(1))/$(final_result)
-	$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(HQR_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco \
 	  HQR_ECO_BASE=$(call results,$(1)) HQR_ECO_SETUP_MARGIN=$(HQR_ECO_SETUP_MARGIN) \
 	  HQR_ECO_HOLD_MARGIN=$(HQR_ECO_HOLD_MARGIN) HQR_ECO_REROUTE_PINS='$($(1)_ECO_REROUTE_PINS)'
 	cp $(call eco_results,$(1))/6_1_fill.sdc $(call eco_results,$(1))/6_final.sdc

@@ -1,0 +1,40 @@
+# DATABASE AND CONSTRAINTS
+source $::env(SCRIPTS_DIR)/load.tcl
+set_thread_count $::env(NUM_CORES)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set base $::env(HQR_ECO_BASE)
+read_db $base/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(HQR_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# PARASITICS
+# The base's own extraction gave sign-off's slack to the picosecond on run node-4.
+# The resizer wants a global-route estimate to start from (it crashed with a
+# placement estimate), and the SPEF then replaces it on every net.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+estimate_parasitics -global_routing
+read_spef -corner slow $base/6_final.spef
+read_spef -corner fast $base/6_final.spef
+
+puts "eco_vt: before repair"
+report_wns
+report_tns
+report_worst_slack -min
+
+# THRESHOLD SWAPS ONLY
+# A cell keeps its footprint and pins when only its threshold flavour changes,
+# so the routed wires stay valid and the layout needs no routing.
+repair_timing -setup -sequence vt_swap -setup_margin $::env(HQR_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+source $::env(HQR_SCRIPTS)/vt_mix.tcl
+
+puts "eco_vt: after repair"
+report_wns
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
