@@ -20,8 +20,11 @@
                          "refl_window": "+test=refl_window",
                          "registers": "+test=registers",
                          "regport_resets": "+test=regport_resets",
-                         "regport_resets_random": "+test=regport_resets +reg_period_ns=10.07 +reg_phase_ns=3.1 +verilator+rand+reset+2 +verilator+seed+3",
-                         "core_reset": "+test=core_reset +seed=11 +verilator+rand+reset+2 +verilator+seed+11"}},
+                         "regport_resets_random": "+test=regport_resets +sweep_step=12 +reg_period_ns=10.07 +reg_phase_ns=3.1 +verilator+rand+reset+2 +verilator+seed+3",
+                         "core_reset": "+test=core_reset +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+                         "traffic_resets": "+test=traffic_resets +seed=17 +verilator+rand+reset+2 +verilator+seed+17",
+                         "numbering": "+test=numbering",
+                         "rows_idle": "+test=workload +case=random +jobs=8 +rows_idle=40 +seed=7"}},
   "spec": "doc/plan.rst",
   "model": "model/hqr_model.py",
   "macros": ["fakeram_256x64", "hqr_node"],

@@ -19,6 +19,7 @@ module hqr_top_tb;
   localparam int RESPONSE_LIMIT = 400;
   localparam int REG_TIMEOUT = 400;          // reg_clk cycles for one handshake
   localparam int REPORT_LIMIT = 40;
+  localparam int COMMIT_MARGIN = 30;         // cycles from a packet's last beat to its slot's commit
 
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CTRL = 8'h01;
@@ -404,6 +405,11 @@ module hqr_top_tb;
     if (first == 0 || plan_epoch[first - 1] != plan_epoch[p]) begin
       return epoch_start[plan_epoch[p]];
     end
+    // Past a jump of more than seven numbers, the job before the window lies fewer than five numbers after this one,
+    // and a packet that commits after its start is late. The packet then waits for the oldest job inside the window.
+    if (first < p && (int'(plan_number[p]) - int'(plan_number[first - 1]) + 24) % 12 > 7) begin
+      return node_started_by(first, node) + 60;
+    end
     return node_started_by(first - 1, node) + 60;
   endfunction
 
@@ -458,21 +464,25 @@ module hqr_top_tb;
     return {3'(node), 8'(40 * (int'(number) % 6) + word)};
   endfunction
 
-  task automatic plan_store_reads(int p, int node, longint time_);
+  task automatic plan_store_read(int p, int node, int word, longint time_);
     logic [63:0] value_a;
     logic [63:0] mask_a;
     logic [63:0] value_b;
     logic [63:0] mask_b;
+    refl_expect(p, node, word, plan_zero_node[p], value_a, mask_a);
+    if (plan_group[p] > 0) begin
+      refl_expect(p, node, word, 0, value_b, mask_b);
+    end else begin
+      value_b = value_a;
+      mask_b = mask_a;
+    end
+    add_read(time_, store_addr(node, plan_number[p], word), value_a, mask_a, value_b, mask_b, plan_group[p],
+             plan_epoch[p]);
+  endtask
+
+  task automatic plan_store_reads(int p, int node, longint time_);
     for (int w = 0; w < REFL_WORDS; w++) begin
-      refl_expect(p, node, w, plan_zero_node[p], value_a, mask_a);
-      if (plan_group[p] > 0) begin
-        refl_expect(p, node, w, 0, value_b, mask_b);
-      end else begin
-        value_b = value_a;
-        mask_b = mask_a;
-      end
-      add_read(time_, store_addr(node, plan_number[p], w), value_a, mask_a, value_b, mask_b, plan_group[p],
-               plan_epoch[p]);
+      plan_store_read(p, node, w, time_);
     end
   endtask
 
@@ -493,9 +503,11 @@ module hqr_top_tb;
       end else begin
         expected_dropped[plan_epoch[p]]++;
       end
+      // One loop over every node's words: Verilator unrolls a loop of up to 64 passes at each call site, and the
+      // nested loops of 8 and 40 passes took most of the bench's compile time.
       if (plan_reads[p]) begin
-        for (int n = 0; n < NODES; n++) begin
-          plan_store_reads(p, n, read_time(p, n));
+        for (int k = 0; k < NODES * REFL_WORDS; k++) begin
+          plan_store_read(p, k / REFL_WORDS, k % REFL_WORDS, read_time(p, k / REFL_WORDS));
         end
       end
       if (plan_rows[p]) begin
@@ -672,6 +684,7 @@ module hqr_top_tb;
   longint  rows_first_beat;
   longint  rows_last_beat;
   longint  rows_ready_at_last;
+  longint  rows_gaps;          // cycles without TVALID inside a packet
 
   always @(posedge clk) begin : rows_driver
     longint next;
@@ -680,6 +693,8 @@ module hqr_top_tb;
     // sample
     if (rows_tvalid) begin
       rows_valid_cycles++;
+    end else if (packet_active && packet_beat > 0) begin
+      rows_gaps++;
     end
     if (rows_tready && !in_reset && rows_first_beat >= 0) begin
       rows_ready_cycles++;
@@ -1003,6 +1018,11 @@ module hqr_top_tb;
     reg_wdata = wdata;
   endtask
 
+  longint access_raised;       // clk cycle in which the last request rose
+  longint access_ended;        // clk cycle in which its reg_ack was seen low
+  longint access_reg_raised;
+  longint access_reg_ended;
+
   // One four-phase access, driven from the reg_clk edge the caller stands on. Returns 0 if it was abandoned.
   task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata, output logic [31:0] rdata,
                             output longint ack_cycle, output bit done);
@@ -1011,6 +1031,10 @@ module hqr_top_tb;
     rdata = 32'd0;
     ack_cycle = -1;
     host_drive(1'b1, write, addr, wdata);
+    access_raised = cycle;
+    access_reg_raised = reg_cycle;
+    access_ended = -1;
+    access_reg_ended = -1;
     waited = 0;
     do begin
       @(posedge reg_clk);
@@ -1040,6 +1064,8 @@ module hqr_top_tb;
       fail($sformatf("reg_ack stays high after the access to %h", addr));
       return;
     end
+    access_ended = cycle;
+    access_reg_ended = reg_cycle;
     reg_accesses++;
     done = 1'b1;
   endtask
@@ -1111,6 +1137,8 @@ module hqr_top_tb;
   string test;
   string case_name;
   int    seed;
+  int    workload_jobs;
+  int    sweep_step;
   bit    measure_interval;
 
   function automatic void finish_run();
@@ -1186,13 +1214,19 @@ module hqr_top_tb;
   task automatic run_workload();
     int base;
     int jobs;
-    jobs = 18;
+    jobs = workload_jobs;
     start_run(40000);
     base = load_set(case_name);
     measure_interval = 1'b1;
     plan_jobs(base, set_jobs, jobs, RESET_CYCLES + 300, 0, 0);
     finish_plan();
     drain(watchdog_cycles - 3000);
+    if (rows_idle_percent > 0) begin
+      $display("rows source: %0d idle cycles inside packets", rows_gaps);
+      if (rows_gaps == 0) begin
+        fail("the rows source left no idle cycle inside a packet");
+      end
+    end
     expect_reg(REG_STATUS, 32'd0, "STATUS");
     expect_reg(REG_UNDERRUN, 32'd0, "UNDERRUN");
     expect_reg(REG_STALE, 32'd0, "STALE");
@@ -1522,59 +1556,84 @@ module hqr_top_tb;
     expect_reg(REG_SCRATCH, 32'hffff_ffff, "SCRATCH at the end");
   endtask
 
-  // rst_n starting in each clk cycle of four reg_clk periods after a request rises, during a read and a write
-  task automatic run_regport_resets();
+  // Resets in each cycle of a register transfer, from just before its request rises to just after its reg_ack
+  // falls, during a write and a read: rst_n alone in every clk cycle, reg_rst_n alone and both together in every
+  // reg_clk cycle. A step above 1 takes every step-th clk cycle and every fourth reg_clk cycle, from random first ones.
+  task automatic run_regport_resets(int step);
     logic [31:0] value;
     logic [31:0] old_value;
     logic [31:0] new_value;
     longint      ack_cycle;
     longint      first;
     bit          done;
-    start_run(60000);
+    int          transfer_clk;
+    int          transfer_reg;
+    int          offset;
+    start_run(120000);
     reg_wait(REG_RESET_CYCLES);
     // an access in the first cycle after reg_rst_n, waiting for the longer rst_n
     reg_access(1'b0, REG_CTRL, 32'd0, value, ack_cycle, done);
     check_value("CTRL read in the first cycle after reg_rst_n", 64'(value), 64'd1);
 
-    for (int write = 0; write < 2; write++) begin
-      for (int k = 0; k < 40; k++) begin
-        old_value = 32'h5a00_0000 | 32'(write << 16) | 32'(k);
-        new_value = ~old_value;
-        reg_write_value(REG_SCRATCH, old_value);
-        @(posedge reg_clk);
-        first = cycle + 1 + k;
-        schedule_reset(first, RESET_CYCLES);
-        reg_access(1'(write), REG_SCRATCH, new_value, value, ack_cycle, done);
-        if (!done) begin
-          fail($sformatf("access with rst_n from %0d cycles after the request did not complete", k + 1));
-        end else if (!write && ack_cycle < first + RESET_CYCLES) begin
-          check_value($sformatf("read acknowledged before the end of rst_n %0d cycles after the request", k + 1),
-                      64'(value), 64'(old_value));
-        end else if (!write) begin
-          check_value($sformatf("read acknowledged after rst_n %0d cycles after the request", k + 1), 64'(value), 64'd0);
-        end
-        wait_cycle(first + RESET_CYCLES + 4);
-        reg_read(REG_SCRATCH, value);
-        if (write && ack_cycle >= first + RESET_CYCLES) begin
-          check_value($sformatf("SCRATCH after a write executed after rst_n %0d cycles in", k + 1), 64'(value),
-                      64'(new_value));
-        end else if (write) begin
-          checks++;
-          if (value != new_value && value != 32'd0) begin
-            fail($sformatf("SCRATCH %h after a write met by rst_n %0d cycles in", value, k + 1));
-          end
-        end else begin
-          check_value("SCRATCH after rst_n", 64'(value), 64'd0);
+    // length of an undisturbed transfer
+    reg_write_value(REG_SCRATCH, 32'h0123_4567);
+    expect_reg(REG_SCRATCH, 32'h0123_4567, "SCRATCH before the sweeps");
+    transfer_clk = int'(access_ended - access_raised) + 1;
+    transfer_reg = int'(access_reg_ended - access_reg_raised) + 1;
+    $display("register transfer: %0d clk cycles, %0d reg_clk cycles from the request to reg_ack low", transfer_clk,
+             transfer_reg);
+
+    // rst_n alone, first during a write, then during a read of the value that the write left
+    offset = (step > 1) ? $urandom_range(step - 1, 0) : 0;
+    for (int k = offset; k < transfer_clk + 4; k += step) begin
+      new_value = 32'h5a00_0000 | 32'(k);
+      @(posedge reg_clk);
+      first = cycle + 1 + k;
+      schedule_reset(first, RESET_CYCLES);
+      reg_access(1'b1, REG_SCRATCH, new_value, value, ack_cycle, done);
+      if (!done) begin
+        fail($sformatf("write with rst_n from %0d cycles after the request did not complete", k + 1));
+      end
+      wait_cycle(first + RESET_CYCLES + 4);
+      reg_read(REG_SCRATCH, value);
+      if (ack_cycle >= first + RESET_CYCLES) begin
+        check_value($sformatf("SCRATCH after a write executed after rst_n %0d cycles in", k + 1), 64'(value),
+                    64'(new_value));
+      end else begin
+        checks++;
+        if (value != new_value && value != 32'd0) begin
+          fail($sformatf("SCRATCH %h after a write met by rst_n %0d cycles in", value, k + 1));
         end
       end
+
+      old_value = value;
+      if (old_value == 32'd0) begin
+        old_value = ~new_value;
+        reg_write_value(REG_SCRATCH, old_value);
+      end
+      @(posedge reg_clk);
+      first = cycle + 1 + k;
+      schedule_reset(first, RESET_CYCLES);
+      reg_access(1'b0, REG_SCRATCH, 32'd0, value, ack_cycle, done);
+      if (!done) begin
+        fail($sformatf("read with rst_n from %0d cycles after the request did not complete", k + 1));
+      end else if (ack_cycle < first + RESET_CYCLES) begin
+        check_value($sformatf("read acknowledged before the end of rst_n %0d cycles after the request", k + 1),
+                    64'(value), 64'(old_value));
+      end else begin
+        check_value($sformatf("read acknowledged after rst_n %0d cycles after the request", k + 1), 64'(value), 64'd0);
+      end
+      wait_cycle(first + RESET_CYCLES + 4);
     end
 
-    // reg_rst_n alone at each reg_clk cycle of a read and a write; the next access comes in its first cycle after
+    // reg_rst_n alone; the next access comes in its first cycle after, and SCRATCH keeps its value unless the
+    // abandoned access was a write
+    reg_write_value(REG_SCRATCH, 32'h3c3c_0000);
+    old_value = 32'h3c3c_0000;
+    offset = (step > 1) ? $urandom_range(3, 0) : 0;
     for (int write = 0; write < 2; write++) begin
-      for (int m = 0; m < 6; m++) begin
-        old_value = 32'h3c00_0000 | 32'(write << 8) | 32'(m);
-        new_value = ~old_value;
-        reg_write_value(REG_SCRATCH, old_value);
+      for (int m = offset; m < transfer_reg + 1; m += (step > 1) ? 4 : 1) begin
+        new_value = 32'h3c00_0000 | 32'(write << 8) | 32'(m);
         @(posedge reg_clk);
         schedule_reg_reset(reg_cycle + 1 + m, REG_RESET_CYCLES);
         reg_access(1'(write), REG_SCRATCH, new_value, value, ack_cycle, done);
@@ -1591,21 +1650,31 @@ module hqr_top_tb;
           fail($sformatf("SCRATCH %h after reg_rst_n, expected %h%s", value, old_value,
                          write ? " or the abandoned write" : ""));
         end
+        old_value = value;
       end
     end
 
-    // both resets together during a write; an access in the first reg_clk cycle after reg_rst_n ends
-    for (int m = 0; m < 4; m++) begin
-      reg_write_value(REG_SCRATCH, 32'h0f0f_0000 | 32'(m));
-      @(posedge reg_clk);
-      schedule_reg_reset(reg_cycle + 1 + m, REG_RESET_CYCLES);
-      schedule_reset(cycle + 1 + 10 * m + 3, RESET_CYCLES);
-      reg_access(1'b1, REG_SCRATCH, 32'h1234_0000 | 32'(m), value, ack_cycle, done);
-      reg_wait(reg_reset_q[$].stop);
-      reg_access(1'b0, REG_CTRL, 32'd0, value, ack_cycle, done);
-      check_value("CTRL read in the first cycle after both resets", 64'(value), 64'd1);
-      reg_read(REG_SCRATCH, value);
-      check_value("SCRATCH after both resets", 64'(value), 64'd0);
+    // both together, rst_n starting in the reg_clk cycle in which reg_rst_n falls; an access in the first reg_clk
+    // cycle after reg_rst_n ends. SCRATCH is set before a read, so that the reset shows.
+    for (int write = 0; write < 2; write++) begin
+      for (int m = offset; m < transfer_reg + 1; m += (step > 1) ? 4 : 1) begin
+        if (!write) begin
+          reg_write_value(REG_SCRATCH, 32'h0f0f_0000 | 32'(m));
+        end
+        @(posedge reg_clk);
+        schedule_reg_reset(reg_cycle + 1 + m, REG_RESET_CYCLES);
+        schedule_reset(cycle + 1 + longint'(reg_period_ns * real'(m)) + longint'($urandom_range(9, 0)), RESET_CYCLES);
+        reg_access(1'(write), REG_SCRATCH, 32'h1234_0000 | 32'(m), value, ack_cycle, done);
+        if (done && !write) begin
+          check_value($sformatf("read completed before both resets %0d cycles after the request", m), 64'(value),
+                      64'(32'h0f0f_0000 | 32'(m)));
+        end
+        reg_wait(reg_reset_q[$].stop);
+        reg_access(1'b0, REG_CTRL, 32'd0, value, ack_cycle, done);
+        check_value("CTRL read in the first cycle after both resets", 64'(value), 64'd1);
+        reg_read(REG_SCRATCH, value);
+        check_value("SCRATCH after both resets", 64'(value), 64'd0);
+      end
     end
 
     // rst_n alone, then an access in the first reg_clk cycle after it ends
@@ -1670,6 +1739,210 @@ module hqr_top_tb;
     check_counters(5, 0, "after the last reset");
   endtask
 
+  // The last register access must have ended before `limit`.
+  task automatic expect_ended_before(longint limit, string what);
+    if (access_ended < 0 || access_ended >= limit) begin
+      fail($sformatf("bench schedule: %s ended in cycle %0d, not before %0d", what, access_ended, limit));
+    end
+  endtask
+
+  // Cycle in which node n drives rows_start for the job at position p, from the measured chain latency.
+  function automatic longint node_start(int p, int node);
+    return plan_start[p] + 3 + longint'(node) * longint'((chain_latency - 4) / NODES) + 2;
+  endfunction
+
+  // CTRL.chain_first changed in the middle of a job, to 0 and back to 1, and the stale rule at its edges. With
+  // chain_in_tag numbering, jobs 3 and 9 never reach the chip but their packets reach node 0: slot 3 lies five jobs
+  // before job 8 and is discarded at its start, slot 9 lies six before job 3 and is kept until job 10 discards it.
+  task automatic run_numbering();
+    int          base;
+    int          job [9];
+    int          five_before;
+    int          six_before;
+    int          kept;
+    longint      last;
+    start_run(20000);
+    base = load_set("random");
+
+    // numbered by the chip; chain_in_tag carries other numbers
+    for (int i = 0; i < 3; i++) begin
+      job[i] = add_position(base + i, RESET_CYCLES + 300 + longint'(i) * JOB_INTERVAL, 4'(i), 1'b1, 0);
+      send_chain(job[i], JOB_BEATS, 0, 1'b0, 0, 4'(i + 5));
+    end
+    // Job 8 takes job 2's store slot two intervals later, before job 2's planned reads.
+    plan_reads[job[2]] = 1'b0;
+
+    // numbered by chain_in_tag: 8, 3, 10, 0
+    five_before = add_position(base + 3, plan_start[job[2]] + 2 * JOB_INTERVAL, 4'd3, 1'b0, 0);
+    job[3] = add_position(base + 3, plan_start[job[2]] + 2 * JOB_INTERVAL, 4'd8, 1'b1, 0);
+    send_chain(job[3], JOB_BEATS, 0, 1'b0, 0, 4'd8);
+    six_before = add_position(base + 4, plan_start[job[3]] + 2 * JOB_INTERVAL, 4'd9, 1'b0, 0);
+    job[4] = add_position(base + 4, plan_start[job[3]] + 2 * JOB_INTERVAL, 4'd3, 1'b1, 0);
+    send_chain(job[4], JOB_BEATS, 0, 1'b0, 0, 4'd3);
+    job[5] = add_position(base + 5, plan_start[job[4]] + JOB_INTERVAL, 4'd10, 1'b1, 0);
+    send_chain(job[5], JOB_BEATS, 0, 1'b0, 0, 4'd10);
+    job[6] = add_position(base, plan_start[job[5]] + JOB_INTERVAL, 4'd0, 1'b1, 0);
+    send_chain(job[6], JOB_BEATS, 0, 1'b0, 0, 4'd0);
+
+    // numbered by the chip again, which has counted seven jobs since reset
+    for (int i = 7; i < 9; i++) begin
+      job[i] = add_position(base + i % set_jobs, plan_start[job[i - 1]] + JOB_INTERVAL, 4'(i), 1'b1, 0);
+      send_chain(job[i], JOB_BEATS, 0, 1'b0, 0, 4'(i + 5));
+    end
+
+    // the packets of the missing jobs go to node 0 alone, after its start of the job before them
+    for (int n = 1; n < NODES; n++) begin
+      mark_rows(five_before, n, PACKET_LOST, 0);
+      mark_rows(six_before, n, PACKET_LOST, 0);
+    end
+    mark_rows(five_before, 0, PACKET_AT, plan_start[job[2]] + 60);
+    mark_rows(six_before, 0, PACKET_AT, plan_start[job[3]] + 60);
+    finish_plan();
+
+    // to 0 during job 2, which keeps the chip's number
+    wait_cycle(plan_start[job[2]] + 1);
+    reg_write_value(REG_CTRL, 32'd0);
+    expect_ended_before(plan_start[job[3]], "the write of CTRL.chain_first = 0");
+    expect_reg(REG_CTRL, 32'd0, "CTRL after writing 0");
+
+    wait_cycle(plan_start[job[3]] + 20);
+    expect_reg(REG_STALE, 32'h01, "STALE after job 8, with slot 3 five jobs before it");
+    reg_write_value(REG_STALE, 32'hff);
+    expect_reg(REG_STALE, 32'h00, "STALE after clearing");
+    expect_ended_before(plan_start[job[4]], "the STALE checks after job 8");
+
+    wait_cycle(plan_start[job[4]] + 20);
+    expect_reg(REG_STALE, 32'h00, "STALE after job 3, with slot 9 six jobs before it");
+    expect_ended_before(plan_start[job[5]], "the STALE check after job 3");
+
+    wait_cycle(plan_start[job[5]] + 20);
+    expect_reg(REG_STALE, 32'h01, "STALE after job 10, with slot 9 one job before it");
+    expect_ended_before(plan_start[job[6]], "the STALE check after job 10");
+
+    // to 1 during job 0, which keeps chain_in_tag's number
+    wait_cycle(plan_start[job[6]] + 1);
+    reg_write_value(REG_CTRL, 32'd1);
+    expect_ended_before(plan_start[job[7]], "the write of CTRL.chain_first = 1");
+    expect_reg(REG_CTRL, 32'd1, "CTRL after writing 1");
+
+    drain(watchdog_cycles - 3000);
+
+    // Each missing job's packet must have been in node 0's feeder at the start that judged it.
+    last = packet_last_accept[plan_packet_id[five_before][0]];
+    if (last < 0 || last + COMMIT_MARGIN >= node_start(job[3], 0)) begin
+      fail($sformatf("bench schedule: packet 3 for node 0 ended in cycle %0d, node 0 started job 8 in %0d", last,
+                     node_start(job[3], 0)));
+    end
+    last = packet_last_accept[plan_packet_id[six_before][0]];
+    if (last < 0 || last + COMMIT_MARGIN >= node_start(job[4], 0)) begin
+      fail($sformatf("bench schedule: packet 9 for node 0 ended in cycle %0d, node 0 started job 3 in %0d", last,
+                     node_start(job[4], 0)));
+    end
+
+    // Job 8's own packet lies six jobs before job 2 too, wherever it came between a node's starts of jobs 1 and 2.
+    kept = 0;
+    for (int n = 0; n < NODES; n++) begin
+      last = packet_last_accept[plan_packet_id[job[3]][n]];
+      if (last > node_start(job[1], n) && last + COMMIT_MARGIN < node_start(job[2], n)) begin
+        kept++;
+      end
+    end
+    $display("slot six jobs before a start: packet 9 at node 0, and packet 8 at %0d of %0d nodes", kept, NODES);
+
+    expect_reg(REG_UNDERRUN, 32'd0, "UNDERRUN");
+    expect_reg(REG_STATUS, 32'd0, "STATUS");
+    expect_reg(REG_STALE, 32'h01, "STALE at the end");
+    check_counters(9, 0, "after the numbering");
+  endtask
+
+  // reg_rst_n alone in the middle of traffic, which it leaves alone, then both resets together, at their minimum
+  // lengths, in the middle of a job, a packet, reads and a register write. Every port is used in the first cycle
+  // after them.
+  task automatic run_traffic_resets();
+    int          base;
+    int          p;
+    int          first_position;
+    int          ahead;
+    longint      cut;
+    longint      restart;
+    logic [31:0] value;
+    longint      ack_cycle;
+    bit          done;
+    start_run(40000);
+    base = load_set("random");
+    hold_request_in_reset = 1'b1;
+
+    // Jobs 0 to 3 come out and are read before the cut. rst_n falls at beat 10 of job 5, while job 4 runs in the
+    // nodes, node 7's packet for job 5 streams in and job 3 is read again.
+    plan_jobs(base, set_jobs, 4, RESET_CYCLES + 300, 0, 0);
+    cut = reads_done_by(3) + 100;
+    p = plan_job(base + 4, cut - 10 - JOB_INTERVAL, 4'd4, 0);
+    p = plan_job(base + 5, cut - 10, 4'd5, 0);
+    mark_rows(p, 7, PACKET_AT, cut - 20);
+    plan_reads[4] = 1'b0;
+    plan_reads[5] = 1'b0;
+    plan_store_reads(3, 5, cut - 30);
+    schedule_reset(cut, RESET_CYCLES);
+    restart = cut + RESET_CYCLES;
+    epoch_start[1] = restart;
+
+    // after the cut: a read offered through the reset, a job in the first cycle (node 0 cannot have its packet
+    // yet), reads in the first cycles of a word beyond the slots and of a word written before the reset
+    add_read(cut + 5, {3'd4, 8'd241}, 64'd0, '1, 64'd0, '1, 0, 1);
+    first_position = plan_job(base + 4, restart, 4'd0, 1);
+    plan_zero_node[first_position] = 0;
+    mark_rows(first_position, 0, PACKET_LOST, 0);
+    for (int i = 1; i < 4; i++) begin
+      p = plan_job(base + (4 + i) % set_jobs, restart + longint'(i) * JOB_INTERVAL + 60, 4'(i), 1);
+    end
+    add_read(restart, {3'd6, 8'd255}, 64'd0, '1, 64'd0, '1, 0, 1);
+    add_read(restart + 1, store_addr(2, plan_number[3], 7), refl_exact(3, 2, 7), '1, 64'd0, '1, 0, 1);
+    finish_plan();
+
+    reg_wait(REG_RESET_CYCLES);
+    reg_write_value(REG_SCRATCH, 32'h600d_cafe);
+
+    // reg_rst_n alone during a read, with jobs in the nodes, packets streaming and reads in flight
+    wait_cycle(plan_start[2] + 120);
+    @(posedge reg_clk);
+    ahead = $urandom_range(10, 2);
+    schedule_reg_reset(reg_cycle + 1 + ahead, REG_RESET_CYCLES);
+    reg_access(1'b0, REG_JOBS, 32'd0, value, ack_cycle, done);
+    $display("reg_rst_n %0d reg_clk cycles after a read's request: the read %s", ahead, done ? "completed" : "was abandoned");
+    if (done) begin
+      check_value("JOBS read before reg_rst_n", 64'(value), 64'd3);
+    end
+    reg_wait(reg_reset_q[$].stop);
+    reg_access(1'b0, REG_SCRATCH, 32'd0, value, ack_cycle, done);
+    check_value($sformatf("SCRATCH read in the first cycle after reg_rst_n (%0d reg_clk cycles into a read)", ahead),
+                64'(value), 64'h600d_cafe);
+    wait_cycle(plan_start[3] + 20);
+    expect_reg(REG_JOBS, 32'd4, "JOBS after reg_rst_n");
+    expect_ended_before(plan_start[4], "the JOBS read after reg_rst_n");
+
+    // both resets during a write, reg_rst_n from the reg_clk cycle in which rst_n falls
+    wait_cycle(cut - 35);
+    @(posedge reg_clk);
+    ahead = int'((cut - cycle) / longint'(reg_period_ns / period_ns));
+    schedule_reg_reset(reg_cycle + 1 + ahead, REG_RESET_CYCLES);
+    $display("both resets: rst_n from cycle %0d, reg_rst_n from about cycle %0d, during a write requested in cycle %0d",
+             cut, cycle + longint'(ahead) * longint'(reg_period_ns / period_ns), cycle + 3);
+    reg_access(1'b1, REG_SCRATCH, 32'h0bad_0bad, value, ack_cycle, done);
+    if (done) begin
+      fail("bench schedule: the write met by both resets completed before them");
+    end
+    reg_wait(reg_reset_q[$].stop);
+    reg_access(1'b0, REG_CTRL, 32'd0, value, ack_cycle, done);
+    check_value("CTRL read in the first reg_clk cycle after reg_rst_n, while rst_n is low", 64'(value), 64'd1);
+    expect_reg(REG_SCRATCH, 32'd0, "SCRATCH after both resets");
+
+    drain(watchdog_cycles - 3000);
+    expect_reg(REG_UNDERRUN, 32'h1, "UNDERRUN after the job that met no packet");
+    expect_reg(REG_STALE, 32'h0, "STALE");
+    expect_reg(REG_STATUS, 32'h0, "STATUS");
+    check_counters(4, 0, "after both resets");
+  endtask
+
   initial begin
     cycle = 0;
     reg_cycle = 0;
@@ -1702,6 +1975,7 @@ module hqr_top_tb;
     reads_done = 0;
     read_lag = 0;
     rows_ready_at_last = 0;
+    rows_gaps = 0;
     out_beat = 0;
     chain_latency = -1;
     measure_interval = 1'b0;
@@ -1766,6 +2040,12 @@ module hqr_top_tb;
     if (!$value$plusargs("rows_idle=%d", rows_idle_percent)) begin
       rows_idle_percent = 0;
     end
+    if (!$value$plusargs("jobs=%d", workload_jobs)) begin
+      workload_jobs = 18;
+    end
+    if (!$value$plusargs("sweep_step=%d", sweep_step)) begin
+      sweep_step = 1;
+    end
     void'($urandom(seed));
     $display("top bench: test %s, case %s, seed %0d, LANES %0d, JOB_INTERVAL %0d", test, case_name, seed, LANES,
              JOB_INTERVAL);
@@ -1778,8 +2058,10 @@ module hqr_top_tb;
       "rows_errors":    run_rows_errors();
       "refl_window":    run_refl_window();
       "registers":      run_registers();
-      "regport_resets": run_regport_resets();
+      "regport_resets": run_regport_resets(sweep_step);
       "core_reset":     run_core_reset();
+      "numbering":      run_numbering();
+      "traffic_resets": run_traffic_resets();
       default:          fail({"unknown test ", test});
     endcase
     finish_run();
