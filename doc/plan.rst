@@ -575,3 +575,99 @@ Mode     ``clk``                      ``reg_clk``   ``scan_en``
 func     1.0 ns                       10 ns         0
 shift    5.0 ns                       5.0 ns        1
 =======  ===========================  ============  ===========
+
+Verification
+------------
+
+Two self-checking testbenches drive and watch the ports only: ``tb/hqr_node_tb.sv``
+for the tile and ``tb/hqr_top_tb.sv`` for the chip. They check every chain beat,
+reflector word and register read against the vector sets that
+``model/hqr_model.py`` writes into ``tests/cases``, and the fixed timing of this
+plan and of ``doc/interface.rst`` cycle by cycle. Sign-off runs each bench once
+for every entry of ``bench.plusargs`` in ``designs/hqr_node.json`` and
+``designs/hqr_top.json``.
+
+=====================  =====  ===============================================================
+Run                    Bench  Contents
+=====================  =====  ===============================================================
+workload               tile   24 jobs at the shortest spacing: latency, busy time, interval
+cases                  tile   the special vector sets back to back
+reset                  tile   ``rst_n`` at ten points inside and between jobs
+reset_random           tile   ``rst_n`` at ten random points, from a random start state
+spacing                tile   spacing from ``JOB_INTERVAL`` up, job numbers in any order
+workload               top    18 jobs at the shortest spacing, every store word read back
+second_chip            top    ``CTRL.chain_first`` = 0, numbers from ``chain_in_tag``
+chain_errors           top    gap, short job, early job, long burst, ``rst_n`` during a job
+rows_errors            top    late, lost and badly framed packets, overflow, commit point
+refl_window            top    reads over the writes of the job six later
+registers              top    register map, access types, sticky bits from traffic
+regport_resets         top    resets in each cycle of a register transfer
+regport_resets_random  top    as regport_resets at every 12th clk and 4th ``reg_clk`` cycle,
+                              ``reg_clk`` at 10.07 ns, from a random start state
+core_reset             top    ``rst_n`` twice in the middle of traffic, random start state
+traffic_resets         top    ``reg_rst_n`` alone, then both resets, in the middle of traffic,
+                              random start state
+numbering              top    ``CTRL.chain_first`` changed during a job both ways, the stale
+                              window's edges at five and six jobs
+rows_idle              top    8 jobs with the rows source idle in 40% of its cycles
+=====================  =====  ===============================================================
+
+The numbering run jumps the job numbers with ``CTRL.chain_first`` = 0, as jobs
+lost before the chip would, and sends node 0 the packets of two numbers that
+never arrive. The packet for number 3 is five jobs before job 8 at its start and
+must be discarded (``STALE`` bit 0 set), and the packet for number 9 is six jobs
+before job 3 and must be kept (``STALE`` clear) until job 10 discards it. At the
+start of job 2, job 8's own packet lies six jobs back in every feeder and must be
+kept and then served.
+
+Reset cases
+~~~~~~~~~~~
+
+Every reset that the benches apply has its minimum length: 48 cycles of ``clk``
+for ``rst_n`` and 4 cycles of ``reg_clk`` for ``reg_rst_n``. The only transfer
+between the clocks is the register handshake, which regport_resets measures at
+118 cycles of ``clk`` (12 of ``reg_clk``) from the rise of ``reg_req`` to the
+fall of ``reg_ack``.
+
+=====================================  ==================================================
+Case                                   Runs
+=====================================  ==================================================
+``rst_n`` alone in the middle of       core_reset (at random points within two intervals
+traffic                                after a job, with jobs in the nodes and reads in
+                                       flight); chain_errors (ending while a job
+                                       arrives); tile reset and reset_random
+``reg_rst_n`` alone in the middle of   traffic_resets (during a register read, while
+traffic                                jobs, packets and reads go on and come out
+                                       unchanged); regport_resets (during reads and
+                                       writes)
+Access in the first cycle after        core_reset and traffic_resets (a job's first beat,
+``rst_n`` ends                         packets and reads in the first cycle with
+                                       ``rst_n`` high); core_reset and regport_resets
+                                       (a register read in the first ``reg_clk`` cycle
+                                       after); tile reset (a job in the second cycle
+                                       with ``rst_n`` high at the tile, the first it
+                                       accepts)
+Access in the first cycle after        regport_resets (after each ``reg_rst_n`` of the
+``reg_rst_n`` ends                     sweeps), traffic_resets, registers
+Each reset alone at its minimum        ``rst_n``: core_reset, chain_errors,
+length                                 regport_resets, every tile run; ``reg_rst_n``:
+                                       regport_resets, traffic_resets
+Both resets together at their          the start of every top run; regport_resets (both
+minimum lengths                        in each ``reg_clk`` cycle of a write and a read);
+                                       traffic_resets (in the middle of a job, a packet,
+                                       reads and a register write)
+From a random start state              tile reset_random (``rst_n`` alone);
+                                       regport_resets_random, core_reset and
+                                       traffic_resets (both resets together)
+In each cycle of a transfer between    regport_resets: ``rst_n`` alone in each ``clk``
+the clocks                             cycle from just before the request rises to just
+                                       after ``reg_ack`` falls (122 cycles), during a
+                                       write and a read; ``reg_rst_n`` alone and both
+                                       together in each of the 13 ``reg_clk`` cycles,
+                                       during a write and a read
+=====================================  ==================================================
+
+Not covered: ``rst_n`` alone from a random start state at the top. The
+``reg_clk`` side has no reset but ``reg_rst_n``, and left in a random state it
+can launch an access of random address and data as soon as ``rst_n`` ends, so
+the top's runs leave the random state with both resets.
