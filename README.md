@@ -91,11 +91,21 @@ yet.
 
 - The top bench checks a job that met an underrun only on its tag, its zero
   antenna words and its pivot word fields, not bit for bit.
-- Not tested: the stale rule at exactly six jobs before, a change of
-  `CTRL.chain_first` in mid-run, random idle cycles from the rows source
-  (the bench option exists, no run uses it), counter wrap.
-- The reflector read check accepts any value that the word held while the
-  read was outstanding, not the value of one exact cycle.
+- Counter wrap is not tested. The 16-bit counts of `JOBS` and `NODE_JOBS`
+  wrap after 65,536 jobs. That takes at least 1.4 million cycles of dropped
+  jobs (22 beats each) or 27 million of accepted ones, and the top
+  simulates about 8,000 cycles a second within a budget of 40 seconds for
+  all its runs. The bench cannot preset a counter without reaching inside
+  the design.
+- A read of a word that its node writes while the read is outstanding is
+  checked only to return the older or the newer word, never the older after
+  the newer, and not the value of one exact cycle. `doc/interface.rst`
+  gives no cycle at which a read takes its word from the store, nor states
+  that the outcome is free.
+- The stale rule's edge at five jobs is tested on node 0's feeder only,
+  and the edge at six jobs on every feeder (run numbering).
+- `rst_n` alone from a random start state is tested on the tile only,
+  since the top leaves its random start with both resets.
 - No vector set has pivot columns with sigma2 of 7 to 16 bits; the wr
   saturation to 24 bits is never reached, and is believed unreachable.
 - The CORDIC's reference values on the axes and diagonals come from the
