@@ -136,32 +136,63 @@ A request is accepted in a cycle in which ``refl_req_valid`` and
 ``refl_req_ready`` are both high. ``refl_req_addr`` holds the node in bits
 10:8 and the store word in bits 7:0: job J of node n lies at words
 40 (J mod 6) to 40 (J mod 6) + 39, in the order of the reflector words in the
-plan. Words 240 to 255 read as zero. Each accepted request returns one
-response, in request order, with ``refl_rsp_valid`` high for one cycle, no
-sooner than ``REFL_RSP_LATENCY`` = 5 cycles after acceptance.
-``refl_req_ready`` is registered. It is low from the cycle after ``rst_n``
-is first sampled low until the reset has ended.
+plan. Words 240 to 255 read as zero. ``refl_req_ready`` is registered. It is
+low from the cycle after ``rst_n`` is first sampled low until the reset has
+ended, and it can also fall while earlier requests are unanswered.
 
-=======================================  ===================================
-Contention                               Outcome
-=======================================  ===================================
-a read of store n meets a write by        the read, and every request accepted
-node n                                   after it, is issued again; it returns
-                                         the new word
-read of a word that node n writes later  the old word
-requests to different stores             responses keep request order
-=======================================  ===================================
+Each accepted request reads its store in one cycle, its read cycle, and returns
+the word as the store holds it at the start of that cycle, that is with every
+word that node n presented to the store in earlier cycles. ``refl_rsp_valid``
+is high for one cycle exactly 5 cycles after the read cycle, with the word on
+``refl_rsp_data``, so responses keep request order. A request accepted in
+cycle a reads in cycle a + 5, or in the cycle after the read cycle of the
+request accepted before it if that is later. A read of words 240 to 255 takes
+its read cycle in the same way but reads no store.
 
-The read window of each store is given in the plan. Node n writes its 40 words
-of a job between ``REFL_FIRST`` and ``REFL_LAST`` cycles after the node
-samples the job's first beat:
+Node n's writes have priority over reads of store n. A read whose read cycle
+is a cycle in which node n presents any word to store n is issued again, and
+its read cycle moves 8 cycles later (again if that cycle is a write cycle too).
+Every request accepted after it is issued again as well, and its read cycle
+follows from the new one by the rule above. For example, with no request
+outstanding a read accepted in cycle a reads in a + 5 and answers in a + 10.
+If node n writes store n in a + 5, it reads in a + 13 and answers in a + 18,
+and a request accepted in a + 1 reads in a + 14.
 
-==============  ======================
-Figure          Cycles (two lanes)
-==============  ======================
-REFL_FIRST      42
-REFL_LAST       397
-==============  ======================
+=========================================  ===================================
+Contention                                 Outcome
+=========================================  ===================================
+read cycle of a read of store n in which   the read is issued again and reads 8
+node n presents a word to store n          cycles later, every later request
+                                           follows it again
+read of a word that node n writes after    the old word
+the read cycle
+read of a word that node n wrote before    the new word
+the read cycle
+requests to different stores               responses keep request order
+=========================================  ===================================
+
+Node n presents the 5 words of column k to its store in 5 consecutive cycles,
+starting ``REFL_COLUMN[k]`` cycles after the cycle in which the job's first
+beat is present at the node's chain input. At the top that is cycle t + 3 + n L
+for a job whose first beat is present on ``chain_in`` in cycle t. The store
+takes each word at the end of the cycle in which it is presented. The first
+and last of these cycles, ``REFL_FIRST`` and ``REFL_LAST``, bound the read
+window of each store that the plan gives.
+
+==========  ======================
+Column k    ``REFL_COLUMN[k]``,
+            cycles (two lanes)
+==========  ======================
+0           42 (``REFL_FIRST``)
+1           108
+2           172
+3           227
+4           273
+5           318
+6           356
+7           393 (word 39 in 397,
+            ``REFL_LAST``)
+==========  ======================
 
 Register port
 -------------

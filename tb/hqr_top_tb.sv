@@ -21,6 +21,15 @@ module hqr_top_tb;
   localparam int REPORT_LIMIT = 40;
   localparam int COMMIT_MARGIN = 30;         // cycles from a packet's last beat to its slot's commit
 
+  // REFLECTOR STORE TIMING (two lanes)
+  localparam int NODE_LATENCY = 407;
+  localparam int CHAIN_TO_NODE = 3;          // chain_in to node 0's input
+  localparam int REFL_READ_DELAY = 5;        // acceptance to read cycle with no request ahead
+  localparam int REFL_READ_TO_RESPONSE = 5;
+  localparam int REFL_REISSUE = 8;           // read cycle of a read that met a write to its next one
+  localparam int REFL_ZERO_WORDS = 240;      // first word that reads as zero
+  localparam int REFL_COLUMN [8] = '{42, 108, 172, 227, 273, 318, 356, 393};   // first word of column k after t
+
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CTRL = 8'h01;
   localparam logic [7:0] REG_STATUS = 8'h02;
@@ -90,7 +99,10 @@ module hqr_top_tb;
     logic [63:0] mask_b;
     int          group;     // 0 must match a, above 0 a group that matches a or b as a whole, below 0 a hammer group
     int          epoch;
+    int          position_a;   // job whose word a is, -1 for words beyond the slots
+    int          position_b;   // newer job of a hammer group
     longint      accepted;
+    longint      read_at;      // cycle in which the read takes its word from the store
   } read_t;
 
   typedef struct {
@@ -446,7 +458,8 @@ module hqr_top_tb;
   endtask
 
   function automatic void add_read(longint time_, logic [10:0] addr, logic [63:0] expect_a, logic [63:0] mask_a,
-                                   logic [63:0] expect_b, logic [63:0] mask_b, int group, int epoch);
+                                   logic [63:0] expect_b, logic [63:0] mask_b, int group, int epoch, int position_a,
+                                   int position_b);
     read_t read;
     read.due = time_;
     read.addr = addr;
@@ -456,7 +469,10 @@ module hqr_top_tb;
     read.mask_b = mask_b;
     read.group = group;
     read.epoch = epoch;
+    read.position_a = position_a;
+    read.position_b = position_b;
     read.accepted = -1;
+    read.read_at = -1;
     read_q.push_back(read);
   endfunction
 
@@ -477,7 +493,7 @@ module hqr_top_tb;
       mask_b = mask_a;
     end
     add_read(time_, store_addr(node, plan_number[p], word), value_a, mask_a, value_b, mask_b, plan_group[p],
-             plan_epoch[p]);
+             plan_epoch[p], p, -1);
   endtask
 
   task automatic plan_store_reads(int p, int node, longint time_);
@@ -774,49 +790,140 @@ module hqr_top_tb;
   int     group_reads [MAX_GROUPS];
   int     hammer_old [4];
   int     hammer_new [4];
-  int     hammer_late_old [4];
+  longint hammer_last_old [4];   // read cycles nearest the newer job's write, relative to it
+  longint hammer_first_new [4];
+  longint last_read_at;  // read cycle of the last accepted read
   longint reads_done;
+  longint reads_again;   // reads that met a write of their store
   longint read_lag;      // longest wait of a read behind its planned cycle
 
+  // Cycle in which node n presents word w of the job at position p to its store, -1 if a reset cuts the job first.
+  function automatic longint refl_write_cycle(int p, int node, int word);
+    longint at;
+    at = plan_start[p] + CHAIN_TO_NODE + longint'(node) * NODE_LATENCY + REFL_COLUMN[word / 5] + word % 5;
+    foreach (reset_q[i]) begin
+      if (reset_q[i].first > plan_start[p] && reset_q[i].first <= at) begin
+        return -1;
+      end
+    end
+    return at;
+  endfunction
+
+  function automatic bit store_written(int node, longint at);
+    longint offset;
+    int     word;
+    for (int p = 0; p < plan_count; p++) begin
+      offset = at - (plan_start[p] + CHAIN_TO_NODE + longint'(node) * NODE_LATENCY);
+      if (!plan_accepted[p] || offset < REFL_COLUMN[0] || offset > REFL_COLUMN[7] + 4) begin
+        continue;
+      end
+      word = -1;
+      foreach (REFL_COLUMN[k]) begin
+        if (offset >= REFL_COLUMN[k] && offset < REFL_COLUMN[k] + 5) begin
+          word = 5 * k + int'(offset) - REFL_COLUMN[k];
+        end
+      end
+      if (word >= 0 && refl_write_cycle(p, node, word) == at) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Position whose word the store holds at the start of cycle `at`, -1 if none has been written since the bench began.
+  function automatic int store_holder(int node, int address, longint at);
+    int     holder;
+    longint newest;
+    longint written;
+    holder = -1;
+    newest = -1;
+    for (int p = 0; p < plan_count; p++) begin
+      if (plan_accepted[p] && int'(plan_number[p]) % REFL_SLOTS == address / REFL_WORDS) begin
+        written = refl_write_cycle(p, node, address % REFL_WORDS);
+        if (written >= 0 && written < at && written > newest) begin
+          newest = written;
+          holder = p;
+        end
+      end
+    end
+    return holder;
+  endfunction
+
+  // A read goes five cycles after its acceptance, or in the cycle after the read ahead of it. One that meets a write
+  // of its store is issued again, and every read behind it follows.
+  function automatic longint read_cycle(logic [10:0] addr, longint accepted);
+    longint at;
+    at = accepted + REFL_READ_DELAY;
+    if (at <= last_read_at) begin
+      at = last_read_at + 1;
+    end
+    if (int'(addr[7:0]) < REFL_ZERO_WORDS) begin
+      if (store_written(int'(addr[10:8]), at)) begin
+        reads_again++;
+      end
+      while (store_written(int'(addr[10:8]), at)) begin
+        at += REFL_REISSUE;
+      end
+    end
+    last_read_at = at;
+    return at;
+  endfunction
+
   function automatic void check_response(read_t read);
-    bit match_a;
-    bit match_b;
-    int hammer;
-    match_a = ((refl_rsp_data ^ read.expect_a) & read.mask_a) == 64'd0;
-    match_b = ((refl_rsp_data ^ read.expect_b) & read.mask_b) == 64'd0;
+    int          node;
+    int          word;
+    int          holder;
+    bit          newer;
+    int          hammer;
+    longint      offset;
+    logic [63:0] expected;
+    logic [63:0] mask;
+    node = int'(read.addr[10:8]);
+    word = int'(read.addr[7:0]);
     checks++;
     reads_done++;
-    if (cycle - read.accepted < REFL_RSP_LATENCY) begin
-      fail($sformatf("read of %h answered %0d cycles after acceptance", read.addr, cycle - read.accepted));
+    if (cycle != read.read_at + REFL_READ_TO_RESPONSE) begin
+      fail($sformatf("read of node %0d word %0d accepted in cycle %0d answered in cycle %0d, expected %0d", node, word,
+                     read.accepted, cycle, read.read_at + REFL_READ_TO_RESPONSE));
     end
-    if (read.group == 0) begin
-      if (!match_a) begin
-        fail($sformatf("read of node %0d word %0d: %h, expected %h under mask %h", read.addr[10:8], read.addr[7:0],
-                       refl_rsp_data, read.expect_a, read.mask_a));
+
+    // the job whose word the store holds in the read cycle
+    newer = 1'b0;
+    if (read.position_a >= 0) begin
+      holder = store_holder(node, word, read.read_at);
+      newer = read.group < 0 && holder == read.position_b;
+      if (holder != read.position_a && !newer) begin
+        fail($sformatf("read of node %0d word %0d in cycle %0d: the store holds job %0d, not job %0d", node,
+                       word, read.read_at, holder, read.position_a));
       end
-    end else if (read.group > 0) begin
+    end
+
+    if (read.group > 0) begin
       group_reads[read.group]++;
-      if (!match_a) begin
+      if (((refl_rsp_data ^ read.expect_a) & read.mask_a) != 64'd0) begin
         group_a_ok[read.group] = 0;
       end
-      if (!match_b) begin
+      if (((refl_rsp_data ^ read.expect_b) & read.mask_b) != 64'd0) begin
         group_b_ok[read.group] = 0;
       end
-    end else begin
+      return;
+    end
+    expected = newer ? read.expect_b : read.expect_a;
+    mask = newer ? read.mask_b : read.mask_a;
+    if (read.group < 0) begin
       hammer = -read.group;
-      if (match_b) begin
+      offset = read.read_at - refl_write_cycle(read.position_b, node, word % REFL_WORDS);
+      if (newer) begin
         hammer_new[hammer]++;
-      end else if (match_a) begin
-        hammer_old[hammer]++;
-        if (hammer_new[hammer] > 0) begin
-          hammer_late_old[hammer]++;
-          fail($sformatf("read of node %0d word %0d returned the older job after the newer one", read.addr[10:8],
-                         read.addr[7:0]));
-        end
+        hammer_first_new[hammer] = (offset < hammer_first_new[hammer]) ? offset : hammer_first_new[hammer];
       end else begin
-        fail($sformatf("read of node %0d word %0d: %h, neither the older %h nor the newer %h", read.addr[10:8],
-                       read.addr[7:0], refl_rsp_data, read.expect_a, read.expect_b));
+        hammer_old[hammer]++;
+        hammer_last_old[hammer] = (offset > hammer_last_old[hammer]) ? offset : hammer_last_old[hammer];
       end
+    end
+    if (((refl_rsp_data ^ expected) & mask) != 64'd0) begin
+      fail($sformatf("read of node %0d word %0d in cycle %0d: %h, expected job %0d's %h under mask %h", node, word,
+                     read.read_at, refl_rsp_data, newer ? read.position_b : read.position_a, expected, mask));
     end
   endfunction
 
@@ -831,6 +938,7 @@ module hqr_top_tb;
     end
     if (refl_req_valid && refl_req_ready && offering) begin
       offered.accepted = cycle;
+      offered.read_at = read_cycle(offered.addr, cycle);
       if (cycle - offered.due > read_lag) begin
         read_lag = cycle - offered.due;
       end
@@ -956,6 +1064,7 @@ module hqr_top_tb;
         out_q = out_q.find(x) with (x.epoch >= epoch);
         read_q = read_q.find(x) with (x.epoch >= epoch);
         pending_q.delete();
+        last_read_at = -1;
         out_beat = 0;
       end
       if (cycle >= reset_seen + RESET_QUIET && (chain_out_valid || refl_rsp_valid)) begin
@@ -1172,8 +1281,8 @@ module hqr_top_tb;
                  rows_last_beat - rows_first_beat + 1, rows_valid_cycles);
       end
     end
-    $display("%0d checks, %0d reads (at most %0d cycles behind plan), %0d register accesses", checks, reads_done, read_lag,
-             reg_accesses);
+    $display("%0d checks, %0d reads (%0d issued again, at most %0d cycles behind plan), %0d register accesses", checks,
+             reads_done, reads_again, read_lag, reg_accesses);
     if (errors == 0 && checks > 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1448,24 +1557,27 @@ module hqr_top_tb;
       end
     end
 
-    // one word read over the write of the job six later: the older job until the write, the newer one after it
+    // One word read over the write of the job six later, each read checked against the job that the store holds in
+    // its read cycle: the older one before the write, the newer one after it.
     mask = '1;
     from = plan_start[8] + longint'(3) * NODE_LATENCY_MIN - 200;
     stop = plan_start[8] + longint'(3) * NODE_LATENCY_MAX + 200;
     for (t = from; t < stop; t += 2) begin
-      add_read(t, store_addr(3, plan_number[2], 0), refl_exact(2, 3, 0), mask, refl_exact(8, 3, 0), mask, -1, 0);
+      add_read(t, store_addr(3, plan_number[2], 0), refl_exact(2, 3, 0), mask, refl_exact(8, 3, 0), mask, -1, 0, 2, 8);
     end
     // the last word of a job, whose data differs between the two jobs, with reads of other stores and of words beyond the slots in between
     from = plan_start[9] + longint'(6) * NODE_LATENCY_MIN - 100;
     stop = plan_start[9] + longint'(6) * NODE_LATENCY_MAX + JOB_INTERVAL + 100;
     for (t = from; t < stop; t += 2) begin
-      add_read(t, store_addr(6, plan_number[3], 39), refl_exact(3, 6, 39), mask, refl_exact(9, 6, 39), mask, -2, 0);
-      add_read(t + 1, {3'(t % 8), 8'(240 + t % 16)}, 64'd0, mask, 64'd0, mask, 0, 0);
+      add_read(t, store_addr(6, plan_number[3], 39), refl_exact(3, 6, 39), mask, refl_exact(9, 6, 39), mask, -2, 0, 3,
+               9);
+      add_read(t + 1, {3'(t % 8), 8'(240 + t % 16)}, 64'd0, mask, 64'd0, mask, 0, 0, -1, -1);
     end
     finish_plan();
     drain(watchdog_cycles - 3000);
     for (int h = 1; h <= 2; h++) begin
-      $display("hammer %0d: %0d reads of the older job, then %0d of the newer", h, hammer_old[h], hammer_new[h]);
+      $display("hammer %0d: %0d reads of the older job, the last %0d cycles from the write, %0d of the newer from %0d",
+               h, hammer_old[h], hammer_last_old[h], hammer_new[h], hammer_first_new[h]);
       if (hammer_old[h] == 0 || hammer_new[h] == 0) begin
         fail($sformatf("hammer %0d did not see both jobs", h));
       end
@@ -1708,7 +1820,7 @@ module hqr_top_tb;
       restart = cut + RESET_CYCLES;
       epoch_start[e] = restart;
       // a read offered through the reset, taken after it
-      add_read(cut + 5, {3'd1, 8'd245}, 64'd0, '1, 64'd0, '1, 0, e);
+      add_read(cut + 5, {3'd1, 8'd245}, 64'd0, '1, 64'd0, '1, 0, e, -1, -1);
       // a job in the first cycle after reset: node 0 cannot have its packet yet
       first_position = plan_job(base + e, restart, 4'd0, e);
       plan_zero_node[first_position] = 0;
@@ -1717,9 +1829,9 @@ module hqr_top_tb;
         p = plan_job(base + (e + i) % set_jobs, restart + longint'(i) * JOB_INTERVAL + 60, 4'(i), e);
       end
       // reads in the first cycle: a word beyond the slots, and one of a job written before the reset
-      add_read(restart, {3'd2, 8'd250}, 64'd0, '1, 64'd0, '1, 0, e);
+      add_read(restart, {3'd2, 8'd250}, 64'd0, '1, 64'd0, '1, 0, e, -1, -1);
       if (e == 1) begin
-        add_read(restart + 1, store_addr(0, plan_number[1], 3), refl_exact(1, 0, 3), '1, 64'd0, '1, 0, e);
+        add_read(restart + 1, store_addr(0, plan_number[1], 3), refl_exact(1, 0, 3), '1, 64'd0, '1, 0, e, 1, -1);
       end
       cut = plan_start[p] + JOB_BEATS + $urandom_range(2 * JOB_INTERVAL, 1);
     end
@@ -1888,15 +2000,15 @@ module hqr_top_tb;
 
     // after the cut: a read offered through the reset, a job in the first cycle (node 0 cannot have its packet
     // yet), reads in the first cycles of a word beyond the slots and of a word written before the reset
-    add_read(cut + 5, {3'd4, 8'd241}, 64'd0, '1, 64'd0, '1, 0, 1);
+    add_read(cut + 5, {3'd4, 8'd241}, 64'd0, '1, 64'd0, '1, 0, 1, -1, -1);
     first_position = plan_job(base + 4, restart, 4'd0, 1);
     plan_zero_node[first_position] = 0;
     mark_rows(first_position, 0, PACKET_LOST, 0);
     for (int i = 1; i < 4; i++) begin
       p = plan_job(base + (4 + i) % set_jobs, restart + longint'(i) * JOB_INTERVAL + 60, 4'(i), 1);
     end
-    add_read(restart, {3'd6, 8'd255}, 64'd0, '1, 64'd0, '1, 0, 1);
-    add_read(restart + 1, store_addr(2, plan_number[3], 7), refl_exact(3, 2, 7), '1, 64'd0, '1, 0, 1);
+    add_read(restart, {3'd6, 8'd255}, 64'd0, '1, 64'd0, '1, 0, 1, -1, -1);
+    add_read(restart + 1, store_addr(2, plan_number[3], 7), refl_exact(3, 2, 7), '1, 64'd0, '1, 0, 1, 3, -1);
     finish_plan();
 
     reg_wait(REG_RESET_CYCLES);
@@ -1973,7 +2085,9 @@ module hqr_top_tb;
     offering = 1'b0;
     hold_request_in_reset = 1'b0;
     reads_done = 0;
+    reads_again = 0;
     read_lag = 0;
+    last_read_at = -1;
     rows_ready_at_last = 0;
     rows_gaps = 0;
     out_beat = 0;
@@ -2009,7 +2123,8 @@ module hqr_top_tb;
     foreach (hammer_old[i]) begin
       hammer_old[i] = 0;
       hammer_new[i] = 0;
-      hammer_late_old[i] = 0;
+      hammer_last_old[i] = -100000;
+      hammer_first_new[i] = 100000;
     end
     chain_in_valid = 1'b0;
     chain_in_tag = 4'd0;
@@ -2047,6 +2162,9 @@ module hqr_top_tb;
       sweep_step = 1;
     end
     void'($urandom(seed));
+    if (LANES != 2) begin
+      fail($sformatf("the reflector write schedule is given for two lanes, not %0d", LANES));
+    end
     $display("top bench: test %s, case %s, seed %0d, LANES %0d, JOB_INTERVAL %0d", test, case_name, seed, LANES,
              JOB_INTERVAL);
 
