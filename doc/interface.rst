@@ -103,8 +103,28 @@ that first cycle is abandoned.
   a committed slot with the same job number. A packet that finds no free slot
   is dropped and sets ``STATUS.rows_overflow``, except that a packet waits in
   the feeder's FIFO while the slot being served is still read.
-- The source must send node n's packet for job j after node n has started job
-  j-7 and early enough to commit before node n starts job j.
+- The feeder judges a packet by the numbers of the jobs that node n starts,
+  modulo 12. A packet is late if, when it commits, the last job that node n
+  has started has the packet's number or one 1 to 4 above it. A late packet is
+  discarded at once and sets ``STALE`` bit n. No packet is late before node
+  n's first start after reset. A committed packet is discarded, setting
+  ``STALE`` bit n, when node n starts a job whose number lies 1 to 5 above its
+  own.
+- The source must send node n's packet for job j after node n has started a
+  job whose number lies 1 to 7 below j, and early enough to commit before node
+  n starts job j. Every job that node n starts after the commit and before job
+  j must lie 1 to 6 below j. With consecutive numbers the packet goes after
+  job j-7 has started.
+- With numbers from ``chain_in_tag``, numbers can be missing and job j-7 may
+  never start. Call the jobs just before job j whose numbers lie 1 to 6 below
+  j its window. If the job before the window lies 7 below j, the packet may go
+  once node n has started that job. Otherwise it must wait until node n has
+  started the first job of the window.
+- After a jump of more than seven numbers (8 to 11 above the last job, or the
+  same number again), the first job after the jump has an empty window, and
+  its packet can't be used. Committed after node n has started the job before
+  it, the packet is late, and committed earlier, it is discarded at that
+  start. The job runs on zero rows and sets ``UNDERRUN`` bit n.
 
 Feeder
 ------

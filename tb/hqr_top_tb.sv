@@ -405,8 +405,11 @@ module hqr_top_tb;
     return plan_start[p] + 2 + longint'(node) * NODE_LATENCY_MIN;
   endfunction
 
-  // Greedy source: node n's packet for job j goes once node n has started job j-7. With numbers missing, that is the
-  // first position whose number is at most 7 before j.
+  // Greedy source. The window of job j is the run of positions just before it whose numbers lie 1 to 6 below j. Node
+  // n's packet goes once node n has started the position before the window if that one lies 7 below j (job j-7 when
+  // no number is missing), and otherwise once it has started the window's first job, because a packet that commits
+  // while the last job started lies 0 to 4 numbers after j is late. The first job after a jump of more than seven
+  // numbers has an empty window and can't be fed.
   function automatic longint packet_earliest(int p, int node);
     int first;
     first = p;
@@ -417,8 +420,7 @@ module hqr_top_tb;
     if (first == 0 || plan_epoch[first - 1] != plan_epoch[p]) begin
       return epoch_start[plan_epoch[p]];
     end
-    // Past a jump of more than seven numbers, the job before the window lies fewer than five numbers after this one,
-    // and a packet that commits after its start is late. The packet then waits for the oldest job inside the window.
+    // position before the window 1 to 4 numbers after j
     if (first < p && (int'(plan_number[p]) - int'(plan_number[first - 1]) + 24) % 12 > 7) begin
       return node_started_by(first, node) + 60;
     end
