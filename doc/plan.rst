@@ -599,7 +599,8 @@ workload               top    18 jobs at the shortest spacing, every store word 
 second_chip            top    ``CTRL.chain_first`` = 0, numbers from ``chain_in_tag``
 chain_errors           top    gap, short job, early job, long burst, ``rst_n`` during a job
 rows_errors            top    late, lost and badly framed packets, overflow, commit point
-refl_window            top    reads over the writes of the job six later
+refl_window            top    reads over the writes of the job six later, each against the
+                              word of its read cycle
 registers              top    register map, access types, sticky bits from traffic
 regport_resets         top    resets in each cycle of a register transfer
 regport_resets_random  top    as regport_resets at every 12th clk and 4th ``reg_clk`` cycle,
@@ -611,6 +612,14 @@ numbering              top    ``CTRL.chain_first`` changed during a job both way
                               window's edges at five and six jobs
 rows_idle              top    8 jobs with the rows source idle in 40% of its cycles
 =====================  =====  ===============================================================
+
+The top bench derives every reflector read's read cycle from the cycle in which
+the read was accepted and from the nodes' write cycles, by the rules of
+``doc/interface.rst``. It checks that the response comes exactly 5 cycles after
+the read cycle, with the word of the job that the store holds at the start of
+that cycle. In refl_window two words (node 3's word 0 and node 6's word 39) are
+read every other cycle across the write of the job six later, so that reads
+meet the write, are issued again and fall on both sides of it.
 
 The numbering run jumps the job numbers with ``CTRL.chain_first`` = 0, as jobs
 lost before the chip would, and sends node 0 the packets of two numbers that

@@ -97,11 +97,10 @@ yet.
   simulates about 8,000 cycles a second within a budget of 40 seconds for
   all its runs. The bench cannot preset a counter without reaching inside
   the design.
-- A read of a word that its node writes while the read is outstanding is
-  checked only to return the older or the newer word, never the older after
-  the newer, and not the value of one exact cycle. `doc/interface.rst`
-  gives no cycle at which a read takes its word from the store, nor states
-  that the outcome is free.
+- The top bench times every reflector read from the nodes' write cycles,
+  which `doc/interface.rst` gives for two lanes only, so the bench fails at
+  any other lane count. Reads outstanding when `rst_n` falls are dropped
+  unchecked.
 - The stale rule's edge at five jobs is tested on node 0's feeder only,
   and the edge at six jobs on every feeder (run numbering).
 - `rst_n` alone from a random start state is tested on the tile only,
