@@ -1,3 +1,20 @@
+# CLONED CLOCK GATES
+# The tree builder clones a clock gate whose registers lie in far clusters, and
+# leaves the clone's clock pin unconnected when the gate's clock is one of the
+# nets that it grows (run top-9: a gate of feeder 1). The clone is joined to
+# the clock of the gate that it was cloned from.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  set source [[ord::get_db_block] findInst $original]
+  if {$clock ne "NULL" && [$clock getNet] eq "NULL" && $source ne "NULL"} {
+    $clock connect [[$source findITerm CLK] getNet]
+    puts "post_cts: [$inst getName] joined to [[$clock getNet] getName]"
+  }
+}
+
 # SRAM CLOCK PINS
 hqr_attach_sram_clocks clk $::env(HQR_SRAM_LEAVES) BUFx12f_ASAP7_75t_L
 
