@@ -347,8 +347,10 @@ Reflector stores and read port
 
 - Store n keeps job J in slot (J mod 6), words 40 (J mod 6) to
   40 (J mod 6) + 39. The slot is taken from the job number in each pivot word.
-- A node's writes have priority over detector reads. A read waits while its
-  store is being written and then returns the new word.
+- A node's writes have priority over detector reads. A read whose read
+  cycle meets a write of its store is issued again 8 cycles later, with every
+  request behind it, and then returns the new word (``doc/interface.rst``
+  gives the read cycle).
 - Responses come back in request order, no sooner than ``REFL_RSP_LATENCY``
   cycles after the request is accepted. The stores' responses are merged by
   pairs beside the stores and then once more at the port, a cycle later,
