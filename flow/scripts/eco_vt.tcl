@@ -30,6 +30,29 @@ report_worst_slack -min
 repair_timing -setup -sequence vt_swap -setup_margin $::env(HQR_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 source $::env(HQR_SCRIPTS)/vt_mix.tcl
 
+# SLEW
+# A pin over the slew limit gets a faster flavour of its driver.
+set flavours {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+with_output_to_variable slew_report {report_check_types -max_slew -violators}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    continue
+  }
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set faster [string map $flavours $master]
+    if {$faster ne $master && ![string match *_SL $master]} {
+      replace_cell $cell [lindex [get_lib_cells */$faster] 0]
+      puts "eco_vt: [get_full_name $cell] $master -> $faster for the slew at $name"
+    }
+  }
+}
+
 puts "eco_vt: after repair"
 report_wns
 report_tns
