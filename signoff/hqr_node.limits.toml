@@ -34,3 +34,7 @@ max = 32
 figure = "latency_spread"
 value = "bench_max_node_latency_cycles - bench_min_node_latency_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 18830

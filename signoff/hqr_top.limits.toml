@@ -67,3 +67,7 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_job_interval_cycles"
 max = 416
+
+[[goal]]
+figure = "die_area_um2"
+max = 507300
