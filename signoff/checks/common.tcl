@@ -2,6 +2,9 @@
 # shell line that passes its arguments in CHECK_ARGS, because neither tool
 # hands a script its command line.
 
+# Reports and run-time libraries go under CHECK_OUT (build/checks unless set).
+set check_out [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/checks"}]
+
 proc check_fail {message} {
   puts "$::check_name: $message"
   puts "$::check_name FAIL"
@@ -69,8 +72,8 @@ proc mended_library {path} {
   if {$count == 0} {
     check_fail "no clock gate arc to mend in $path"
   }
-  file mkdir build/checks/liberty
-  set copy build/checks/liberty/[file tail $path]
+  file mkdir $::check_out/liberty
+  set copy $::check_out/liberty/[file tail $path]
   set stream [open $copy w]
   puts -nonewline $stream $text
   close $stream
@@ -149,7 +152,7 @@ proc load_flat_design {options} {
       } else {
         set net [get_nets -quiet $name]
       }
-      if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
         lappend missing $name
       }
     } elseif {$section eq "partial" && [regexp {^  ?\S+$} $line]} {
@@ -171,6 +174,14 @@ proc load_flat_design {options} {
   set ::clock_tree_built 1
   uplevel #0 [list source $sdc]
   set_propagated_clock [all_clocks]
+
+  # Sign-off's sessions set OCV analysis and these checks, and keep CRPR on.
+  # They are set here too, not left to the timer's defaults, so that the flat
+  # run removes clock pessimism as the level runs do.
+  sta::set_analysis_type_cmd on_chip_variation
+  set ::sta_crpr_enabled 1
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
   puts "$::check_name: $top with [llength $copies] copies of $block, mode $mode, corner $corner"
   return $copies
 }

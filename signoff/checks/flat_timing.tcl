@@ -9,7 +9,7 @@ set options [check_options {top block mode sdc corner} $usage]
 load_flat_design $options
 
 # WORST PATHS
-set report build/checks/flat_timing/[dict get $options mode]_[dict get $options corner].rpt
+set report $check_out/flat_timing/[dict get $options mode]_[dict get $options corner].rpt
 file mkdir [file dirname $report]
 report_checks -path_delay min_max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report
 

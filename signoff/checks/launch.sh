@@ -10,7 +10,7 @@ name=$(basename "$script" .tcl)
 export CHECK_ARGS="$*"
 
 boot="if {[catch {source $script} message]} { puts \"$name: \$message\"; puts \"$name FAIL\"; exit 1 }"
-timeout "$seconds" "$tool" -no_splash -no_init -threads 4 -exit <(printf '%s\n' "$boot")
+timeout "$seconds" "$tool" -no_splash -no_init -threads "${CHECK_THREADS:-4}" -exit <(printf '%s\n' "$boot")
 status=$?
 
 case $status in

@@ -6,7 +6,8 @@ set -u
 cd "$(dirname "$0")/../.."
 
 checks=signoff/checks
-out=build/checks
+out=${CHECK_OUT:-build/checks}
+export CHECK_OUT=$out
 flow_results=build/orfs/results/asap7
 flow_reports=build/orfs/reports/asap7
 mkdir -p "$out/logs"
