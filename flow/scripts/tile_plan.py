@@ -9,6 +9,7 @@ SITE = 0.054
 M4_TRACK = (0.012, 0.048)
 M5_TRACK = (0.012, 0.048)
 EDGE_KEEPOUT = 1.08  # die edge to core, four rows: room for pins and the top's channel wiring
+CORE = (135.054, 135.000)  # frozen with run node-4's outline: die 137.214 x 137.16 um
 SLICES = 64
 CHAIN_SIDEBAND = ["valid", "tag[0]", "tag[1]", "tag[2]", "tag[3]"]
 
@@ -75,16 +76,15 @@ def main():
     scan_delta = sum(sizes[scan_twin(cell, args.scan_cell)] - sizes[cell] for cell in flops)
     scanned = synthesised + scan_delta
     placed = scanned * (1 + args.growth)
-    side = math.sqrt(placed / args.utilisation)
-    core_w = snap(side, SITE)
-    core_h = snap(side, ROW)
+    core_w, core_h = CORE
     die_w = round(core_w + 2 * EDGE_KEEPOUT, 3)
     die_h = round(core_h + 2 * EDGE_KEEPOUT, 3)
     core = [EDGE_KEEPOUT, EDGE_KEEPOUT, EDGE_KEEPOUT + core_w, EDGE_KEEPOUT + core_h]
     print(f"tile_plan: {len(cells)} cells, {synthesised:.0f} um2 synthesised, "
           f"{len(flops)} flops to scan (+{scan_delta:.0f} um2), {scanned:.0f} um2 scanned")
-    print(f"tile_plan: +{args.growth:.0%} growth gives {placed:.0f} um2 placed; at "
-          f"{args.utilisation:.0%} the core is {core_w:.3f} x {core_h:.3f} um, die {die_w} x {die_h} um")
+    utilisation = placed / (core_w * core_h)
+    print(f"tile_plan: +{args.growth:.0%} growth gives {placed:.0f} um2 placed, {utilisation:.1%} of the "
+          f"{core_w:.3f} x {core_h:.3f} um core (planned {args.utilisation:.0%}), die {die_w} x {die_h} um")
 
     # CHAIN PINS AND SLICES
     heights = SLICES + len(CHAIN_SIDEBAND)

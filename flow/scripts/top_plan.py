@@ -3,18 +3,18 @@ import argparse
 import json
 import math
 import re
+import sys
 
-ROW = 0.270
-SITE = 0.054
 M4_TRACK = (0.012, 0.048)
 M5_TRACK = (0.012, 0.048)
 NODES = 8
-CHANNEL = 11.9  # between tiles, under the 12 um that the die cost allows once snapped to sites
+CHANNEL_MAX = 12.0  # between tiles
+CHANNEL_MIN = 11.0
+CORE = (1229.04, 409.86)  # run top-7's core: die 1231.2 x 412.02 um
 END_COLUMN = 24.0  # chain port registers and the chain input logic
 LOGIC_COLUMN = 20.0  # west of each SRAM, facing its pins
 SRAM_GAP = 2.16  # between the macro rows: the SRAMs' halo
 BAND = 20.0  # least height of the north and south bands
-RATIO = 3.0
 EDGE_KEEPOUT = 1.08
 ROWS_PITCH = 0.96
 
@@ -69,12 +69,16 @@ def main():
     # OUTLINE
     # West to east: end column, 8 tiles with 7 channels, end column. North to
     # south: north band, tiles, reflector stores, feeder SRAMs, south band.
-    # The 3:1 ratio sets the height, and the bands take what the rows leave.
-    core_w = 2 * END_COLUMN + NODES * tile_w + (NODES - 1) * CHANNEL
+    # The outline is frozen (the specification's die area goal), so a wider
+    # tile narrows the channels.
+    core_w, core_h = CORE
+    channel = (core_w - 2 * END_COLUMN - NODES * tile_w) / (NODES - 1)
+    if not CHANNEL_MIN <= channel <= CHANNEL_MAX:
+        sys.exit(f"top_plan: a {tile_w} um tile leaves channels of {channel:.3f} um, "
+                 f"outside {CHANNEL_MIN} to {CHANNEL_MAX} um")
     rows_h = tile_h + 2 * sram_h + 3 * SRAM_GAP
-    core_h = max(core_w / RATIO, rows_h + 2 * BAND)
-    core_w = round(math.ceil(core_w / SITE) * SITE, 3)
-    core_h = round(math.ceil(core_h / ROW) * ROW, 3)
+    if core_h < rows_h + 2 * BAND:
+        sys.exit(f"top_plan: a {tile_h} um tile leaves bands under {BAND} um")
     band = (core_h - rows_h) / 2
     die = [0.0, 0.0, round(core_w + 2 * EDGE_KEEPOUT, 3), round(core_h + 2 * EDGE_KEEPOUT, 3)]
     core = [EDGE_KEEPOUT, EDGE_KEEPOUT, EDGE_KEEPOUT + core_w, EDGE_KEEPOUT + core_h]
@@ -92,7 +96,7 @@ def main():
     grid = M4_TRACK[1]
     tile_y = snap(store_y + sram_h + SRAM_GAP, grid)
     for node in range(NODES):
-        tile_x = round(math.floor((core[0] + END_COLUMN + node * (tile_w + CHANNEL)) / grid) * grid, 4)
+        tile_x = round(math.floor((core[0] + END_COLUMN + node * (tile_w + channel)) / grid) * grid, 4)
         sram_x = snap(tile_x + LOGIC_COLUMN, grid)
         macros.append({"name": f"u_node_{node}", "x": tile_x, "y": tile_y, "orient": "R0"})
         macros.append({"name": f"g_store[{node}].u_store.u_sram.u_ram", "x": sram_x,
@@ -139,7 +143,7 @@ def main():
                      "x": snap(middle + offset, M5_TRACK[1], M5_TRACK[0]), "y": die[3]})
     groups = []
     for node in range(NODES):
-        centre = core[0] + END_COLUMN + node * (tile_w + CHANNEL) + tile_w / 2
+        centre = core[0] + END_COLUMN + node * (tile_w + channel) + tile_w / 2
         groups.append((centre, [f"scan_in[{4 * node + c}]" for c in range(4)]
                        + [f"scan_out[{4 * node + c}]" for c in range(4)]))
     for chain in range(5):
