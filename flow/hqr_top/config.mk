@@ -58,6 +58,10 @@ export CTS_BUF_DISTANCE = 120
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export PRE_CTS_TCL = flow/hqr_top/pre_cts.tcl
 export POST_CTS_TCL = flow/hqr_top/post_cts.tcl
+# Setup repair keeps the buffers that slew repair put in, here and after global
+# routing. In run top-9 it took 21 of them off the scan inputs of the tiles,
+# for 0.8 ps, and left those pins at up to 467 ps of slew against 320.
+export SKIP_BUFFER_REMOVAL = 1
 
 # ROUTING
 # Clock nets on M6 and M7, as the tree was built for.
