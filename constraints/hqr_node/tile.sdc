@@ -26,6 +26,11 @@ if {![info exists ::hqr_views]} {
 }
 set_load 3 [all_outputs]
 
+# SLEW
+# The specification's limit at every corner. The fast libraries allow more, so
+# without it the flow left 14 pins at up to 328 ps at FF (run node-6).
+set_max_transition 320 [current_design]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

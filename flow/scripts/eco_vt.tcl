@@ -53,6 +53,40 @@ foreach line [split $slew_report "\n"] {
   }
 }
 
+# A pin still over the limit behind an SLVT driver loses load instead: SLVT
+# loads on its net go to LVT, which has less input capacitance, while their
+# own setup slack stays above the margin.
+set margin $::env(HQR_ECO_SETUP_MARGIN)
+with_output_to_variable slew_report {report_check_types -max_slew -violators}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    continue
+  }
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    if {[get_property $pin slew_max] <= [sta::max_slew_check_limit]} {
+      break
+    }
+    set cell [get_cells -of_objects $load]
+    set master [get_property $cell ref_name]
+    if {![string match *_ASAP7_75t_SL $master]} {
+      continue
+    }
+    set slower [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]
+    replace_cell $cell [lindex [get_lib_cells */$slower] 0]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set slack [tcl::mathfunc::min {*}[lmap output $outputs {get_property $output slack_max}]]
+    if {$slack < $margin} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    } else {
+      puts "eco_vt: [get_full_name $cell] $master -> $slower for the slew at $name"
+    }
+  }
+}
+
 puts "eco_vt: after repair"
 report_wns
 report_tns
