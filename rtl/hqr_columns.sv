@@ -216,10 +216,11 @@ module hqr_columns
 
   // READ SELECTS
   // The lanes give their read a cycle ahead, and the port selects are decoded then and
-  // registered here, so that the read multiplexers start from flops. The registers
-  // repeat the lanes' issue register.
-  logic [LANES-1:0]      read_rz_next;
-  logic [LANES-1:0]      read_parity_next;
+  // registered here, so that the read multiplexers start from flops. A lane's select
+  // is kept as two antenna flags, because a plain copy of its issue register would be
+  // merged with it in synthesis.
+  logic [LANES-1:0]      read_even_next;
+  logic [LANES-1:0]      read_odd_next;
   logic [1:0][5:0]       ant_read_index_next;
   logic [4:0]            rz_read_pair_next;
   logic                  rz_read_parity_next;
@@ -229,8 +230,8 @@ module hqr_columns
     rz_read_pair_next = '0;
     rz_read_parity_next = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
-      read_rz_next[lane] = rd_rz[lane];
-      read_parity_next[lane] = rd_index[lane][0];
+      read_even_next[lane] = !rd_rz[lane] && !rd_index[lane][0];
+      read_odd_next[lane] = !rd_rz[lane] && rd_index[lane][0];
       if (rd_rz[lane]) begin
         rz_read_pair_next = 5'(rd_index[lane] >> 1);
         rz_read_parity_next = rd_index[lane][0];
@@ -240,15 +241,15 @@ module hqr_columns
     end
   end
 
-  logic [LANES-1:0]      read_rz;
-  logic [LANES-1:0]      read_parity;
+  logic [LANES-1:0]      read_even;         // antenna entry of even parity
+  logic [LANES-1:0]      read_odd;
   logic [1:0][5:0]       ant_read_index;
   logic [4:0]            rz_read_pair;
   logic                  rz_read_parity;
 
   always_ff @(posedge clk) begin
-    read_rz <= read_rz_next;
-    read_parity <= read_parity_next;
+    read_even <= read_even_next;
+    read_odd <= read_odd_next;
     ant_read_index <= ant_read_index_next;
     rz_read_pair <= rz_read_pair_next;
     rz_read_parity <= rz_read_parity_next;
@@ -278,7 +279,7 @@ module hqr_columns
   assign rz_read = bank_sel ? read_b[rz_read_parity] : read_a[rz_read_parity];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_read
-    assign rd_data[lane] = read_rz[lane] ? rz_read : ant_read[read_parity[lane]];
+    assign rd_data[lane] = read_even[lane] ? ant_read[0] : (read_odd[lane] ? ant_read[1] : rz_read);
   end
 
   // PIVOT READ
