@@ -12,9 +12,16 @@ hqr_top_JSON ?= designs/hqr_top.json
 # line. DFFHQx4 has no scan twin; the ICGs are instantiated, never inferred.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* SDFL*
 
+# The signed database of each level: the tile's is its ECO variant.
+hqr_node_SIGNED ?= eco
+hqr_top_SIGNED ?= base
+signed = $(WORK_HOME)/results/asap7/$(1)/$($(1)_SIGNED)
+signed_goal = $(if $(filter eco,$($(1)_SIGNED)),$(1)-eco,$(1)-final)
+
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
-  HQR_DESIGN_JSON=$($(1)_JSON) HQR_NODE_VIEWS=$(views) DONT_USE_CELLS='$(DONT_USE)'
+  HQR_DESIGN_JSON=$($(1)_JSON) HQR_NODE_VIEWS=$(views) DONT_USE_CELLS='$(DONT_USE)' \
+  HQR_NODE_GDS=$(call signed,hqr_node)/6_final.gds
 results = $(WORK_HOME)/results/asap7/$(1)/base
 reports = $(WORK_HOME)/reports/asap7/$(1)/base
 
@@ -69,9 +76,12 @@ node_views := $(views)/hqr_node.lef $(views)/hqr_node_slow.lib $(views)/hqr_node
 # Each view's inputs get the 320 ps limit of the tile's own cells.
 HQR_NODE_INPUT_SLEW_PS ?= 320
 
-$(views)/hqr_node.lef: $(call results,hqr_node)/$(HQR_NODE_VIEW_STAGE).odb flow/scripts/views.tcl \
-  flow/scripts/view_limits.py constraints/hqr_node/*.sdc
-	$(foreach corner,slow typical fast,$(call orfs,hqr_node) run RUN_SCRIPT=flow/scripts/views.tcl \
+# The final views come from the signed tile, earlier ones from the base flow.
+view_variant := $(if $(filter 6_final,$(HQR_NODE_VIEW_STAGE)),$(hqr_node_SIGNED),base)
+
+$(views)/hqr_node.lef: $(WORK_HOME)/results/asap7/hqr_node/$(view_variant)/$(HQR_NODE_VIEW_STAGE).odb \
+  flow/scripts/views.tcl flow/scripts/view_limits.py constraints/hqr_node/*.sdc
+	$(foreach corner,slow typical fast,$(call orfs,hqr_node) FLOW_VARIANT=$(view_variant) run RUN_SCRIPT=flow/scripts/views.tcl \
 	  HQR_VIEW_CORNER=$(corner) HQR_VIEW_STAGE=$(HQR_NODE_VIEW_STAGE) HQR_VIEWS_DIR=$(views) && \
 	  $(PYTHON) flow/scripts/view_limits.py $(views)/hqr_node_$(corner).lib \
 	  --max-transition-ps $(HQR_NODE_INPUT_SLEW_PS) &&) true
@@ -112,19 +122,20 @@ HQR_ECO_HOLD_MARGIN ?= 10
 # run (DRT-1231), so that net is rerouted from the start.
 hqr_node_ECO_REROUTE_PINS ?= u_lanes.g_lane[1].u_lane.term_re[14]_reg/SE
 hqr_top_ECO_REROUTE_PINS ?=
-# HQR_ECO_SCRIPT=flow/scripts/eco_vt.tcl swaps threshold flavours only, on the
-# routed wires, for a miss of a few picoseconds.
-HQR_ECO_SCRIPT ?= flow/scripts/eco.tcl
-eco_inputs := $(HQR_ECO_SCRIPT) flow/scripts/vt_mix.tcl
+# The tile's ECO swaps threshold flavours only, on the routed wires, for a miss
+# of a few picoseconds (flow/scripts/eco_vt.tcl).
+hqr_node_ECO_SCRIPT ?= flow/scripts/eco_vt.tcl
+hqr_top_ECO_SCRIPT ?= flow/scripts/eco.tcl
+eco_inputs = $($(1)_ECO_SCRIPT) flow/scripts/vt_mix.tcl
 eco_results = $(WORK_HOME)/results/asap7/$(1)/eco
 
 define eco_rules
-$(STAMPS)/$(1)/eco: $(STAMPS)/$(1)/final $(eco_inputs) FORCE
+$(STAMPS)/$(1)/eco: $(STAMPS)/$(1)/final $(call eco_inputs,$(1)) FORCE
 	@$(PYTHON) flow/scripts/stamp.py $$@ --after $(STAMPS)/$(1)/final --var 'DONT_USE=$(DONT_USE)' \
-	  --var 'MARGINS=$(HQR_ECO_SETUP_MARGIN) $(HQR_ECO_HOLD_MARGIN)' --var 'REROUTE=$($(1)_ECO_REROUTE_PINS)' $(eco_inputs)
+	  --var 'MARGINS=$(HQR_ECO_SETUP_MARGIN) $(HQR_ECO_HOLD_MARGIN)' --var 'REROUTE=$($(1)_ECO_REROUTE_PINS)' $(call eco_inputs,$(1))
 
 $(call eco_results,$(1))/6_final.odb: $(STAMPS)/$(1)/eco $(call results,$(1))/$(final_result)
-	$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(HQR_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco \
+	$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$($(1)_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco \
 	  HQR_ECO_BASE=$(call results,$(1)) HQR_ECO_SETUP_MARGIN=$(HQR_ECO_SETUP_MARGIN) \
 	  HQR_ECO_HOLD_MARGIN=$(HQR_ECO_HOLD_MARGIN) HQR_ECO_REROUTE_PINS='$($(1)_ECO_REROUTE_PINS)'
 	cp $(call eco_results,$(1))/6_1_fill.sdc $(call eco_results,$(1))/6_final.sdc
@@ -168,7 +179,7 @@ ci-flow:
 # SIGN-OFF
 # Every level to GDS, the sign-off command at each, then the project's own checks.
 # It runs for hours, outside CI.
-signoff: hqr_node-final hqr_top-final signoff/hqr_top.bumps.toml
+signoff: $(call signed_goal,hqr_node) $(call signed_goal,hqr_top) signoff/hqr_top.bumps.toml
 	status=0; \
 	signoff run signoff/hqr_node.toml || status=1; \
 	signoff run signoff/hqr_top.toml || status=1; \
@@ -227,12 +238,10 @@ trunk-report:
 # HAND-OFF
 # Views for chip integration in build/handoff, from the final databases that
 # sign-off judges. No flow stage runs here, so a missing database stops the
-# build (make signoff builds both). HANDOFF_VARIANT=eco takes the ECO layout
-# once that is the signed one.
+# build (make signoff builds both).
 HANDOFF ?= build/handoff
-HANDOFF_VARIANT ?= base
-hqr_node_HANDOFF_FROM ?= $(WORK_HOME)/results/asap7/hqr_node/$(HANDOFF_VARIANT)
-hqr_top_HANDOFF_FROM ?= $(WORK_HOME)/results/asap7/hqr_top/$(HANDOFF_VARIANT)
+hqr_node_HANDOFF_FROM ?= $(call signed,hqr_node)
+hqr_top_HANDOFF_FROM ?= $(call signed,hqr_top)
 HANDOFF_SIGNOFF ?= build/signoff
 # The slot plan is written at the tile's floorplan, which the ECO keeps.
 HANDOFF_SLOTS ?= $(WORK_HOME)/objects/asap7/hqr_node/base/slots.txt

@@ -21,8 +21,9 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff/`` from the final
 databases that ``make signoff`` judges. It runs no flow stage, so both
 databases must exist. The source folders are ``hqr_node_HANDOFF_FROM`` and
-``hqr_top_HANDOFF_FROM`` (the flow's ``base`` results by default,
-``HANDOFF_VARIANT=eco`` for the ECO layout). On node-4 and top-8 the whole
+``hqr_top_HANDOFF_FROM``, by default each level's signed database (the
+tile's ECO variant ``eco``, the top's ``base``; ``hqr_node_SIGNED`` and
+``hqr_top_SIGNED`` in the Makefile). On node-4 and top-8 the whole
 build took 8 min 41 s at two threads, and a rebuild after a change of the
 tile's views 4 min 37 s. ``build/handoff/manifest.txt`` lists the commit,
 the sources and a checksum of every file.

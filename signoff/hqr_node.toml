@@ -4,8 +4,8 @@ design = "designs/hqr_node.json"
 
 [files]
 synth = "build/orfs/results/asap7/hqr_node/base/1_2_yosys.v"
-odb = "build/orfs/results/asap7/hqr_node/base/6_final.odb"
-gds = "build/orfs/results/asap7/hqr_node/base/6_final.gds"
+odb = "build/orfs/results/asap7/hqr_node/eco/6_final.odb"
+gds = "build/orfs/results/asap7/hqr_node/eco/6_final.gds"
 
 [[mode]]
 name = "func"
