@@ -122,8 +122,8 @@ HQR_ECO_HOLD_MARGIN ?= 10
 # run (DRT-1231), so that net is rerouted from the start.
 hqr_node_ECO_REROUTE_PINS ?= u_lanes.g_lane[1].u_lane.term_re[14]_reg/SE
 hqr_top_ECO_REROUTE_PINS ?=
-# The tile's ECO swaps threshold flavours only, on the routed wires, for a miss
-# of a few picoseconds (flow/scripts/eco_vt.tcl).
+# The tile's ECO swaps threshold flavours only, for a miss of a few
+# picoseconds, and routes the swapped cells' nets again (flow/scripts/eco_vt.tcl).
 hqr_node_ECO_SCRIPT ?= flow/scripts/eco_vt.tcl
 hqr_top_ECO_SCRIPT ?= flow/scripts/eco.tcl
 eco_inputs = $($(1)_ECO_SCRIPT) flow/scripts/vt_mix.tcl

@@ -19,14 +19,20 @@ estimate_parasitics -global_routing
 read_spef -corner slow $base/6_final.spef
 read_spef -corner fast $base/6_final.spef
 
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
 puts "eco_vt: before repair"
 report_wns
 report_tns
 report_worst_slack -min
 
 # THRESHOLD SWAPS ONLY
-# A cell keeps its footprint and pins when only its threshold flavour changes,
-# so the routed wires stay valid and the layout needs no routing.
+# A cell keeps its footprint when only its threshold flavour changes, so no
+# cell moves and only the nets of swapped cells are routed again.
 repair_timing -setup -sequence vt_swap -setup_margin $::env(HQR_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 source $::env(HQR_SCRIPTS)/vt_mix.tcl
 
@@ -92,6 +98,38 @@ report_wns
 report_tns
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
+
+# WIRES OF SWAPPED CELLS
+# The flavours of a cell differ in their pin shapes, so a wire to a swapped
+# cell can miss its pin (run node-6: 33 nets open after 13 swaps). Those nets
+# are routed again; every other wire stays.
+set dirty {}
+foreach inst [$block getInsts] {
+  if {[dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+dict for {name net} $dirty {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco_vt: [dict size $dirty] nets of swapped cells rerouted"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -droute_end_iter 30 -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+if {![design_is_routed]} {
+  error "design has unrouted nets"
+}
+global_connect
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
