@@ -166,11 +166,11 @@ the figure.
    * - node-6
      - hqr_node
      - dd10849
-     - global route, detailed route running
-     - +27.7 (placed), +21.5 (global route, scaled estimate)
-     - 0 (global route)
-     - +12.0 (global route)
+     - GDS, whole sign-off run (OPEN: slack, electrical, rtl); VT ECO judged (slack and slew pass, 33 nets open)
+     - +27.7 (placed), +21.5 (global route, scaled estimate), -18.6 (sign-off), +16.3 (VT ECO, sign-off)
+     - -68 (sign-off)
+     - +7.9 (sign-off, FF)
      - 0
-     - -
-     - 10452 (global route)
+     - 0 (router); drc pass
+     - 10387 (sign-off)
      - node-6.rst

@@ -80,5 +80,69 @@ Results
 
 The placement and global-route figures of node-6 come from the scaled
 estimate, which is more pessimistic than node-4's: they are not directly
-comparable. Detailed route, the final report and sign-off are recorded below
-once they have run.
+comparable.
+
+Detailed route and sign-off
+---------------------------
+
+Detailed route took 17 iterations and 2 h 55 min at 10 threads, 26 GB::
+
+  29,126 / 6,165 / 5,085 / ... / 123 / 48 / 17 / 17 / 17 / 1 / 1 / ... / 0 (iteration 16)
+
+Iterations 11 to 15 stayed at one M4 spacing marker between VSS and the root
+net of a gated bank clock, which carries the tree's double-spacing rule.
+ORFS allows 64 iterations; a cap is worth setting for the next run.
+
+The flow's final report (OpenRCX) read setup -18.6 ps, TNS -68 ps, hold
+with no violation and one pin 0.17 ps over the slew limit. ``signoff run
+signoff/hqr_node.toml`` on that database (whole run, about 12 minutes, in
+the tile's own build folder at commit d83f5b2's checks, before the lock's
+new die area goals were copied):
+
+::
+
+  FAIL  lock         1 of 2 items passed       (the die area goals were not yet copied)
+  OPEN  slack        setup -0.018588 ns at SS, u_columns.ant_read_index[6] to
+                     u_lanes.g_lane[1].u_lane.op_entry[31]; 9 of 19729 endpoints miss, by 0.06843 ns in all
+  OPEN  electrical   slew/func/SS: 1 pin over (place7711/A 0.3202 ns);
+                     slew/func/FF: 14 pins over, worst place7711/A 0.328 ns
+  OPEN  rtl          65 of 10233 registers' next states differ from the RTL
+  FAIL  record       setup_slack_ns and cell_area_um2 differ from runs/signoff.csv
+  PASS  placement, size, structure, design, bench, grid, crossings, coverage, equiv,
+        parasitics, corners, lvs, power, exceptions, constrained, clocks, sdc, gatesim,
+        drc, mutants, ir, routing, goals (23 checks)
+
+Against node-4 at sign-off: setup -40.1 to -18.6 ps (99 to 9 endpoints),
+clock skew 44.7 to 39.2 ps, latency 263 to 252 ps, clock slew 35.4 ps,
+hold +1.5 to +7.9 ps, cell area 10,624 to 10,387 um2, power 21.5 to 21.4
+mW, IR drop 0.15%. The figures are now in ``runs/signoff.csv``.
+
+Three findings came out of it:
+
+- Slew. The FF misses were invisible to the flow, because the tile's SDC set
+  no limit and the fast libraries allow more than 320 ps. With
+  ``set_max_transition 320`` the flow's session reports exactly sign-off's
+  pins; ``constraints/hqr_node/tile.sdc`` now sets it.
+- rtl. The 65 registers are lane 0's ``op_rz`` and lane 1's ``op_b`` and
+  ``op_entry``. Synthesis merged the bank's new copies of ``read_rz`` and the
+  index parity with the lanes' ``iss_rz`` and ``iss_index[0]`` (lane 0 kept
+  the bank's name, lane 1 the lane's), and the check fails exactly on the
+  registers fed through a flop of the other name. equiv (final against the
+  synthesised netlist) and rtl on the synthesised netlist both pass. RTL
+  85556bf keeps the lane selects as two antenna flags, which synthesis no
+  longer merges (checked on a synthesis of HEAD); no tile has been built
+  from it.
+- ECO. The VT ECO (``flow/scripts/eco_vt.tcl``, only flavour swaps) took
+  setup to +16.3 ps and hold +8.0 ps at sign-off with 10 swaps, and after
+  SLVT loads of one 55-pin net went to LVT, slew passed at every corner. But
+  routing and lvs found 33 nets open: the flavours of a cell differ in their
+  pin shapes, so a wire to a swapped cell can miss its pin. The ECO now
+  routes the swapped cells' nets again; that form was started but had not
+  been judged when this record was written.
+
+The picture is ``node-6-final.png`` (routed base database, drawn by
+``runs/picture.py``). Node-6 was built by hand in a separate build folder:
+``make hqr_node-cts`` at 8 threads, then ORFS's global route and detailed
+route steps directly at 10 threads, then ``make hqr_node-final``, and the
+ECO's ORFS steps directly. A plain ``make`` rebuilds the tile from
+synthesis, since the tile's SDC, RTL and floorplan script changed after it.
