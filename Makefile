@@ -170,10 +170,11 @@ ci-model:
 	$(PYTHON) model/test_model.py
 	tests/xcheck/run.sh
 
+# ORFS takes its steps in the order given, so the flow's makes run serially.
 ci-flow:
-	$(MAKE) ci-place check-floorplan NUM_CORES=$(CI_FLOW_CORES)
+	$(MAKE) -j1 ci-place check-floorplan NUM_CORES=$(CI_FLOW_CORES)
 	signoff run signoff/hqr_node.toml --early $(call results,hqr_node)/$(place_result)
-	$(MAKE) hqr_top-synth HQR_NODE_VIEW_STAGE=3_place NUM_CORES=$(CI_FLOW_CORES)
+	$(MAKE) -j1 hqr_top-synth HQR_NODE_VIEW_STAGE=3_place NUM_CORES=$(CI_FLOW_CORES)
 	signoff run signoff/hqr_top.toml --early $(call results,hqr_top)/1_2_yosys.v
 
 # SIGN-OFF

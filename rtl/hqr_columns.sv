@@ -221,22 +221,28 @@ module hqr_columns
   // merged with it in synthesis.
   logic [LANES-1:0]      read_even_next;
   logic [LANES-1:0]      read_odd_next;
-  logic [1:0][5:0]       ant_read_index_next;
+  logic [LANES-1:0]      read_parity_next;
+  logic [5:0]            ant_read_index_next [2];
   logic [4:0]            rz_read_pair_next;
   logic                  rz_read_parity_next;
 
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_select
+    assign read_parity_next[lane] = rd_index[lane][0];
+    assign read_even_next[lane] = !rd_rz[lane] && !read_parity_next[lane];
+    assign read_odd_next[lane] = !rd_rz[lane] && read_parity_next[lane];
+  end
+
   always_comb begin
-    ant_read_index_next = '0;
+    ant_read_index_next[0] = '0;
+    ant_read_index_next[1] = '0;
     rz_read_pair_next = '0;
     rz_read_parity_next = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
-      read_even_next[lane] = !rd_rz[lane] && !rd_index[lane][0];
-      read_odd_next[lane] = !rd_rz[lane] && rd_index[lane][0];
       if (rd_rz[lane]) begin
         rz_read_pair_next = 5'(rd_index[lane] >> 1);
-        rz_read_parity_next = rd_index[lane][0];
+        rz_read_parity_next = read_parity_next[lane];
       end else begin
-        ant_read_index_next[rd_index[lane][0]] = 6'(rd_index[lane] >> 1);
+        ant_read_index_next[read_parity_next[lane]] = 6'(rd_index[lane] >> 1);
       end
     end
   end
@@ -250,7 +256,8 @@ module hqr_columns
   always_ff @(posedge clk) begin
     read_even <= read_even_next;
     read_odd <= read_odd_next;
-    ant_read_index <= ant_read_index_next;
+    ant_read_index[0] <= ant_read_index_next[0];
+    ant_read_index[1] <= ant_read_index_next[1];
     rz_read_pair <= rz_read_pair_next;
     rz_read_parity <= rz_read_parity_next;
   end
