@@ -41,6 +41,14 @@ after the tree by leaf clock net (same flops, ports and lengths). The balance
 buffer ahead of the free register tree also overshot on this run and is now
 taken out when it widens the spread.
 
+The -295 ps of hold that node-5's tree stage reported is the stock report
+of the tree step, which runs before ``POST_CTS_TCL`` reads the constraints
+again with the built tree: the port budgets then still count from the clock
+edge, so ``scan_in[0]`` to ``in_data[0]_reg`` reads -311 ps against 289 ps of
+clock latency (node-6's ``4_cts_final.rpt``). With the budgets counted from
+the tree's mean arrival, hold before repair reads -72.6 ps (node-6), worst at
+the chain and scan input registers.
+
 Results
 -------
 
