@@ -145,8 +145,12 @@ Three findings came out of it:
   SLVT loads of one 55-pin net went to LVT, slew passed at every corner. But
   routing and lvs found 33 nets open: the flavours of a cell differ in their
   pin shapes, so a wire to a swapped cell can miss its pin. The ECO now
-  routes the swapped cells' nets again; that form was started but had not
-  been judged when this record was written.
+  routes the swapped cells' nets again (40 nets after 13 swaps). Its
+  detailed route is not incremental in practice: the first iteration swept
+  the whole tile (22 GB, 20 minutes) and left 1,632 violations, and the run
+  was stopped in its second iteration, unjudged. The next form should swap
+  only between flavours whose pin shapes match, or route the changed nets
+  inside a window round each cell.
 
 The picture is ``node-6-final.png`` (routed base database, drawn by
 ``runs/picture.py``). Node-6 was built by hand in a separate build folder:

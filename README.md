@@ -25,8 +25,9 @@ routed to GDS and judged by whole `signoff run`s; their figures are in
   (65 registers behind flops that synthesis merged; fixed in the RTL after
   node-6, not yet built). A threshold-flavour ECO (`make hqr_node-eco`) took
   setup to +16.3 ps and passed slew, but its first form left 33 nets open,
-  since the flavours' pin shapes differ; it now routes those nets again, and
-  that form had not been judged when this was written.
+  since the flavours' pin shapes differ. The form that routes those nets
+  again swept the whole tile in its detailed route (1,632 violations after
+  the first iteration) and was stopped unjudged.
 - Top, run top-8 (flow ddfb4a0, on node-4's views, [runs/top-8.rst](runs/top-8.rst)):
   drc, grid and port skew pass; setup misses by 151.9 ps on unbuffered scan
   inputs to the tiles, hold by 14.3 ps at FF, slew on 4 pins, clock slew at
@@ -128,8 +129,11 @@ measured yet.
   with ORFS's steps at 10 threads, the ECO with ORFS's steps), as
   runs/node-6.rst says. Its die (137.268 um wide) is one site wider than
   the frozen outline.
-- The VT ECO routes the nets of swapped cells again. Its detailed route
-  still takes the whole tile in its first iteration (about 22 GB).
+- The VT ECO routes the nets of swapped cells again, but its detailed route
+  takes the whole tile in its first iteration (22 GB, 1,632 violations on
+  node-6) and has not finished; the signed database it would give
+  (`build/orfs/results/asap7/hqr_node/eco`, which `signoff/hqr_node.toml`
+  names) does not exist yet.
 - The flow's wire estimate is scaled to the extraction on node-4's nets
   (C x1.05, R x0.96 on M2 to M5); on node-4's worst endpoints it still read
   8 ps (median) to 24 ps better than sign-off, and node-6 lost 40 ps from
