@@ -174,3 +174,14 @@ the figure.
      - 0 (router); drc pass
      - 10387 (sign-off)
      - node-6.rst
+   * - top-9
+     - hqr_top
+     - 6a2b467 (top-8's netlist), regenerated views of the routed node-4 tile
+     - global route (stopped before detailed route)
+     - -30.7 (placed), -42.1 (global route, tile scan inputs)
+     - -343 (placed), -543 (global route)
+     - +9.1 (global route)
+     - 0
+     - -
+     - -
+     - top-9.rst
