@@ -46,7 +46,9 @@ Port                   Dir   Width  Clock     Meaning
 
 Scan chain 4n + c is chain c of node n. Chains 32 to 36 are the top's own
 chains in ``clk`` and chain 37 is its chain in ``reg_clk``. In functional
-mode ``scan_en`` is low.
+mode ``scan_en`` is low. The tester changes ``scan_en`` only while both
+clocks are held, at least one shift period (5 ns) after the last edge and
+before the next, because the flow gives its fan-out five core cycles.
 
 Chain
 -----

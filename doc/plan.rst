@@ -265,26 +265,26 @@ words, and the load stays ahead of reflection 0.
 Top
 ---
 
-=====================  ===============================================================
-Unit                   Contents
-=====================  ===============================================================
-``hqr_chain_in``       port registers, cut-through framing, spacing check, numbering
-``hqr_rows_in``        AXI4-Stream skid buffer with registered ``rows_tready``,
-                       packet framing, TDEST demultiplexer, pipeline to the feeders
-``hqr_feeder`` (8)     256 x 64 SRAM as 7 slots of 36 words with their job numbers,
-                       8-word write FIFO with credits, streaming read for its node
-``hqr_refl_store`` (8) 256 x 64 SRAM as 6 slots of 40 words, written by its node
-``hqr_refl_port``      request skid buffer, issue to the addressed store, in-order
-                       response pipeline with a two-stage merge of the stores'
-                       responses
-``hqr_reset_pipe``     ``rst_n`` port register, then one second-stage register for
-                       each unit that the reset reaches
-``hqr_regport``        four-phase request and acknowledge in ``reg_clk``,
-                       synchronisers both ways, registers in ``clk``
-``hqr_sram_256x64``    wrapper of fakeram_256x64
-``hqr_clock_gate``     wrapper of the ICGx1 clock gate (test enable on ``scan_en``)
-``hqr_sync``           two-flop synchroniser
-=====================  ===============================================================
+========================  ===============================================================
+Unit                      Contents
+========================  ===============================================================
+``hqr_chain_in``          port registers, cut-through framing, spacing check, numbering
+``hqr_rows_in``           AXI4-Stream skid buffer with registered ``rows_tready``,
+                          packet framing, TDEST demultiplexer, pipeline to the feeders
+``hqr_feeder`` (8)        256 x 64 SRAM as 7 slots of 36 words with their job numbers,
+                          8-word write FIFO with credits, streaming read for its node
+``hqr_refl_store`` (8)    256 x 64 SRAM as 6 slots of 40 words, written by its node
+``hqr_refl_port``         request skid buffer, issue to the addressed store, in-order
+                          response pipeline with a two-stage merge of the stores'
+                          responses
+``hqr_reset_pipe``        ``rst_n`` port register, then one second-stage register for
+                          each unit that the reset reaches
+``hqr_regport``           four-phase request and acknowledge in ``reg_clk``,
+                          synchronisers both ways, registers in ``clk``
+``hqr_sram_256x64``       wrapper of fakeram_256x64
+``hqr_clock_gate``        wrapper of the ICGx1 clock gate (test enable on ``scan_en``)
+``hqr_sync``              two-flop synchroniser
+========================  ===============================================================
 
 Inter-tile chain links run from the output register of node n to the input
 register of node n+1, with one cycle across the channel. Every top-level port
