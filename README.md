@@ -40,7 +40,8 @@ routed to GDS and judged by whole `signoff run`s; their figures are in
   clock, the reg_clk row has its own taps, each SRAM clock its own buffer,
   and the grid has M6 every 5.4 um and M7 every 4 um. Setup -41.5 ps at SS
   remains on the tiles' scan inputs, clock pin slew on reg_clk fell from 341
-  to 21 ps, and the flow's drop analysis reads 0.94% at the tiles.
+  to 21 ps, and the flow's drop analysis reads 0.94% (VSS) and 1.10% (VDD) at the
+  tiles, 1.52% at the worst SRAM.
 
 The RTL, the tile's SDC and both floorplan scripts changed after node-6
 (commits 85556bf, a38a2b5, 41dc4b6, 226a20d), so a plain `make` rebuilds
@@ -95,7 +96,7 @@ measured yet.
 | SLVT share | at most 32% of cells | 14.4% of the tile's cells at global route (node-6); 15.4% of the chip (top-7) | node-6, top-7, `signoff/checks/vt_share.py` |
 | Cells | about 28,000 a tile, 242,000 in all | 73,142 a tile at synthesis, 75,642 placed; about 620,000 in all | node-6 |
 | Top outline | at most 507,300 um2, about 3:1, channels at most 12 um | 1231.2 x 412.02 um = 507,277 um2, 2.99:1; channels 11.87 to 11.92 um (`make check-floorplan-hqr_top CHECK_STAGE=6_final`) | top-7 |
-| Static IR drop | 0.5% tile, 1.5% top | tile 0.15% at its pins (node-6); top-8 at sign-off 2.35% (VSS) and 2.02% (VDD) from the bump sites; top-9's grid 0.94% at the tiles and 1.34% at an SRAM in the flow's analysis at global route | node-6, top-8, top-9 |
+| Static IR drop | 0.5% tile, 1.5% top | tile 0.15% at its pins (node-6); top-8 at sign-off 2.35% (VSS) and 2.02% (VDD) from the bump sites; top-9's grid 0.94% (VSS) and 1.10% (VDD) at the tiles, 1.34% and 1.52% at an SRAM, in the flow's analysis at global route | node-6, top-8, top-9 |
 | Scan shift | every chain shifts its pattern | tile: 4 chains of 2,454 flops pass; top: 38 chains pass | node-4, top-7, `signoff/checks/scan_shift.py` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels (top: lines 99.9%, 27 of 30 and 15 of 20 mutants caught) | `signoff run --only coverage,mutants` |
 | Sign-off | SIGNOFF PASS at both levels | tile: 23 checks pass, open slack, electrical, rtl (node-6); top: drc, grid, port skew pass, open slack, electrical, clocks, ir, levels (top-8) | node-6, top-8 |
