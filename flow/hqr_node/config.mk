@@ -43,5 +43,8 @@ export HQR_BALANCE_CLOCK = 1
 export SETUP_SLACK_MARGIN = 20
 
 # ROUTING
+# Run node-6's detailed route reached one marker by its 12th iteration and then
+# spent five more on it; stop after 20 and judge what remains.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINISH
