@@ -113,11 +113,24 @@ def main():
         return sorted(names, key=lambda name: (re.sub(r"\[\d+\]", "", name),
                                                int((re.findall(r"\[(\d+)\]", name) or ["0"])[0])))
 
-    west_group = bit_order(pick(r"scan_in\[\d+\]")) + pick("scan_en") + pick("rows_start") + \
+    # NORTH PINS
+    # The chains' ports face the top's north edge, where the top's scan ports
+    # stand over each tile. On the south edge they were 290 um of top wire
+    # from those ports, and missed the shift path's input budget at 1 GHz by
+    # 41.5 ps (run top-9, global route).
+    north = bit_order([name for name in port_names if re.fullmatch(r"scan_in\[\d+\]", name)]) + \
+        bit_order([name for name in port_names if re.fullmatch(r"scan_out\[\d+\]", name)])
+    north_pitch = 0.96
+    start = die_w / 2 - (len(north) - 1) / 2 * north_pitch
+    for index, name in enumerate(north):
+        x = snap(start + index * north_pitch, M5_TRACK[1], M5_TRACK[0])
+        pins.append({"name": name, "edge": "north", "layer": "M5", "x": x, "y": die_h})
+    south = [name for name in south if name not in north]
+
+    west_group = pick("scan_en") + pick("rows_start") + \
         bit_order(pick(r"rows_tag\[\d+\]")) + pick("rows_valid") + bit_order(pick(r"rows_data\[\d+\]"))
     centre = pick("clk", "rst_n")
-    east_group = pick("refl_valid") + bit_order(pick(r"refl_data\[\d+\]")) + pick(r"stat_.*") + \
-        bit_order(pick(r"scan_out\[\d+\]"))
+    east_group = pick("refl_valid") + bit_order(pick(r"refl_data\[\d+\]")) + pick(r"stat_.*")
     unplaced = set(south) - set(west_group + centre + east_group)
     if unplaced:
         raise SystemExit(f"tile_plan: no edge for ports {sorted(unplaced)}")
