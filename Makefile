@@ -123,10 +123,11 @@ HQR_ECO_HOLD_MARGIN ?= 10
 hqr_node_ECO_REROUTE_PINS ?= u_lanes.g_lane[1].u_lane.term_re[14]_reg/SE
 hqr_top_ECO_REROUTE_PINS ?=
 # The tile's ECO swaps threshold flavours only, for a miss of a few
-# picoseconds, and routes the swapped cells' nets again (flow/scripts/eco_vt.tcl).
+# picoseconds, and applies the swaps to the routed database without routing
+# (flow/scripts/eco_vt.tcl, flow/scripts/eco_apply.tcl).
 hqr_node_ECO_SCRIPT ?= flow/scripts/eco_vt.tcl
 hqr_top_ECO_SCRIPT ?= flow/scripts/eco.tcl
-eco_inputs = $($(1)_ECO_SCRIPT) flow/scripts/vt_mix.tcl
+eco_inputs = $($(1)_ECO_SCRIPT) flow/scripts/vt_mix.tcl flow/scripts/eco_apply.tcl
 eco_results = $(WORK_HOME)/results/asap7/$(1)/eco
 
 define eco_rules

@@ -99,37 +99,27 @@ report_tns
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# WIRES OF SWAPPED CELLS
-# The flavours of a cell differ in their pin shapes, so a wire to a swapped
-# cell can miss its pin (run node-6: 33 nets open after 13 swaps). Those nets
-# are routed again; every other wire stays.
-set dirty {}
+# SWAPS ON THE ROUTED DATABASE
+# The flavours of a cell share their footprint and pin shapes, so a swap needs
+# no new wire. But a net that the incremental global router marks dirty here
+# loses its detailed wires (run node-6's first VT ECO: 33 nets open after 11
+# swaps). The swaps are therefore written out and applied by odb alone to a
+# fresh copy of the routed database (flow/scripts/eco_apply.tcl), which checks
+# that every net keeps its wire.
+set swaps {}
 foreach inst [$block getInsts] {
-  if {[dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set dirty [$net getName] $net
-    }
+  set before [dict get $masters [$inst getName]]
+  set after [[$inst getMaster] getName]
+  if {$before ne $after} {
+    lappend swaps "[$inst getName] $before $after"
   }
 }
-dict for {name net} $dirty {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco_vt: [dict size $dirty] nets of swapped cells rerouted"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter 30 -drc_report_iter_step 5 -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
-if {![design_is_routed]} {
-  error "design has unrouted nets"
-}
-global_connect
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+set swap_file $::env(RESULTS_DIR)/eco_swaps.txt
+set out [open $swap_file w]
+puts $out [join $swaps "\n"]
+close $out
+puts "eco_vt: [llength $swaps] cells swapped, listed in $swap_file"
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+set ::env(HQR_ECO_SWAPS) $swap_file
+exec $::env(OPENROAD_EXE) -no_splash -no_init -exit $::env(HQR_SCRIPTS)/eco_apply.tcl >@ stdout 2>@ stderr
