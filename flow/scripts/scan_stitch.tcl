@@ -57,12 +57,16 @@ foreach inst [$block getInsts] {
 
 # ORDER BY LOCATION
 # Each chain takes a vertical strip of the die with an equal share of the
-# flops and runs through it in a serpentine of horizontal bands.
-proc hqr_serpentine {insts band} {
+# flops and runs through it in a serpentine of horizontal bands, from the
+# edge of its scan input pin, so that the chain's head sits by that pin.
+proc hqr_serpentine {insts band from_top} {
   set keyed {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
     set row [expr {$y / $band}]
+    if {$from_top} {
+      set row [expr {-$row}]
+    }
     set along [expr {$row % 2 ? -$x : $x}]
     lappend keyed [list $row $along $inst]
   }
@@ -84,7 +88,9 @@ foreach {domain first count} $::env(HQR_SCAN_CHAINS) {
   for {set chain 0} {$chain < $count} {incr chain} {
     set from [expr {$total * $chain / $count}]
     set to [expr {$total * ($chain + 1) / $count - 1}]
-    set order [hqr_serpentine [lrange $byX $from $to] $band]
+    set pin [[$block findBTerm "scan_in\[[expr {$first + $chain}]\]"] getBBox]
+    set from_top [expr {[$pin yMin] > [[$block getDieArea] yMax] / 2}]
+    set order [hqr_serpentine [lrange $byX $from $to] $band $from_top]
     lappend chains [list $domain [expr {$first + $chain}] $order]
   }
   dict unset domains $domain
