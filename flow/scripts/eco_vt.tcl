@@ -36,6 +36,12 @@ report_worst_slack -min
 repair_timing -setup -sequence vt_swap -setup_margin $::env(HQR_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 source $::env(HQR_SCRIPTS)/vt_mix.tcl
 
+# A swapped cell's nets lose their extracted parasitics to the global-route
+# estimate, which read -358 ps on node-6 where sign-off found none. The wires
+# stay as they are, so the base's extraction is read again.
+read_spef -corner slow $base/6_final.spef
+read_spef -corner fast $base/6_final.spef
+
 # SLEW
 # A pin over the slew limit gets a faster flavour of its driver.
 set flavours {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
@@ -93,6 +99,8 @@ foreach line [split $slew_report "\n"] {
   }
 }
 
+read_spef -corner slow $base/6_final.spef
+read_spef -corner fast $base/6_final.spef
 puts "eco_vt: after repair"
 report_wns
 report_tns
