@@ -1860,14 +1860,15 @@ module hqr_top_tb;
     end
   endtask
 
-  // Cycle in which node n drives rows_start for the job at position p, from the measured chain latency.
+  // Cycle in which node n drives rows_start for the job at position p.
   function automatic longint node_start(int p, int node);
-    return plan_start[p] + 3 + longint'(node) * longint'((chain_latency - 4) / NODES) + 2;
+    return plan_start[p] + CHAIN_TO_NODE + longint'(node) * NODE_LATENCY + 2;
   endfunction
 
-  // CTRL.chain_first changed in the middle of a job, to 0 and back to 1, and the stale rule at its edges. With
-  // chain_in_tag numbering, jobs 3 and 9 never reach the chip but their packets reach node 0: slot 3 lies five jobs
-  // before job 8 and is discarded at its start, slot 9 lies six before job 3 and is kept until job 10 discards it.
+  // CTRL.chain_first changed in the middle of a job, to 0 and back to 1, and the stale rule at its edges in every
+  // feeder. With chain_in_tag numbering, jobs 3 and 9 never reach the chip but their packets reach every node: slot 3
+  // lies five jobs before job 8 and is discarded at its start, slot 9 lies six before job 3 and is kept until job 10
+  // discards it.
   task automatic run_numbering();
     int          base;
     int          job [9];
@@ -1875,6 +1876,16 @@ module hqr_top_tb;
     int          six_before;
     int          kept;
     longint      last;
+    longint      start_at [3 * NODES];
+    int          start_node [3 * NODES];
+    bit          start_discards [3 * NODES];
+    int          order [$];
+    int          e;
+    int          first;
+    longint      next_start;
+    logic [7:0]  expected;
+    logic [7:0]  uncleared;
+    bit          ctrl_pending;
     start_run(20000);
     base = load_set("random");
 
@@ -1904,53 +1915,85 @@ module hqr_top_tb;
       send_chain(job[i], JOB_BEATS, 0, 1'b0, 0, 4'(i + 5));
     end
 
-    // the packets of the missing jobs go to node 0 alone, after its start of the job before them
-    for (int n = 1; n < NODES; n++) begin
-      mark_rows(five_before, n, PACKET_LOST, 0);
-      mark_rows(six_before, n, PACKET_LOST, 0);
+    // the packets of the missing jobs go to each node after its start of the job before them
+    for (int n = 0; n < NODES; n++) begin
+      mark_rows(five_before, n, PACKET_AT, node_start(job[2], n) + 55);
+      mark_rows(six_before, n, PACKET_AT, node_start(job[3], n) + 55);
     end
-    mark_rows(five_before, 0, PACKET_AT, plan_start[job[2]] + 60);
-    mark_rows(six_before, 0, PACKET_AT, plan_start[job[3]] + 60);
     finish_plan();
+
+    // Every node's starts of jobs 8 and 10 set its STALE bit, and its start of job 3 must not. The starts come in
+    // groups one node latency apart, and STALE is read after each group and cleared before the next.
+    for (int n = 0; n < NODES; n++) begin
+      start_at[3 * n] = node_start(job[3], n);
+      start_at[3 * n + 1] = node_start(job[4], n);
+      start_at[3 * n + 2] = node_start(job[5], n);
+      for (int k = 0; k < 3; k++) begin
+        start_node[3 * n + k] = n;
+        start_discards[3 * n + k] = (k != 1);
+        order.push_back(3 * n + k);
+      end
+    end
+    order.sort(x) with (start_at[x]);
 
     // to 0 during job 2, which keeps the chip's number
     wait_cycle(plan_start[job[2]] + 1);
     reg_write_value(REG_CTRL, 32'd0);
     expect_ended_before(plan_start[job[3]], "the write of CTRL.chain_first = 0");
     expect_reg(REG_CTRL, 32'd0, "CTRL after writing 0");
+    expect_ended_before(start_at[order[0]], "the CTRL checks before job 8");
 
-    wait_cycle(plan_start[job[3]] + 20);
-    expect_reg(REG_STALE, 32'h01, "STALE after job 8, with slot 3 five jobs before it");
-    reg_write_value(REG_STALE, 32'hff);
-    expect_reg(REG_STALE, 32'h00, "STALE after clearing");
-    expect_ended_before(plan_start[job[4]], "the STALE checks after job 8");
-
-    wait_cycle(plan_start[job[4]] + 20);
-    expect_reg(REG_STALE, 32'h00, "STALE after job 3, with slot 9 six jobs before it");
-    expect_ended_before(plan_start[job[5]], "the STALE check after job 3");
-
-    wait_cycle(plan_start[job[5]] + 20);
-    expect_reg(REG_STALE, 32'h01, "STALE after job 10, with slot 9 one job before it");
-    expect_ended_before(plan_start[job[6]], "the STALE check after job 10");
-
-    // to 1 during job 0, which keeps chain_in_tag's number
-    wait_cycle(plan_start[job[6]] + 1);
-    reg_write_value(REG_CTRL, 32'd1);
-    expect_ended_before(plan_start[job[7]], "the write of CTRL.chain_first = 1");
-    expect_reg(REG_CTRL, 32'd1, "CTRL after writing 1");
+    ctrl_pending = 1'b1;
+    uncleared = 8'd0;
+    e = 0;
+    while (e < order.size()) begin
+      first = e;
+      expected = uncleared;
+      while (e < order.size() && (e == first || start_at[order[e]] - start_at[order[e - 1]] < 100)) begin
+        if (start_discards[order[e]]) begin
+          expected[start_node[order[e]]] = 1'b1;
+        end else if (uncleared[start_node[order[e]]]) begin
+          fail($sformatf("bench schedule: STALE bit %0d still set at node %0d's start of job 3", start_node[order[e]],
+                         start_node[order[e]]));
+        end
+        e++;
+      end
+      next_start = (e < order.size()) ? start_at[order[e]] : watchdog_cycles;
+      wait_cycle(start_at[order[e - 1]] + 15);
+      expect_reg(REG_STALE, 32'(expected), $sformatf("STALE after the starts in cycles %0d to %0d", start_at[order[first]],
+                                                     start_at[order[e - 1]]));
+      expect_ended_before(next_start, "the STALE read");
+      if (ctrl_pending && cycle > plan_start[job[6]]) begin
+        // to 1 during job 0, which keeps chain_in_tag's number; STALE is cleared after the next group instead
+        reg_write_value(REG_CTRL, 32'd1);
+        expect_ended_before(plan_start[job[7]], "the write of CTRL.chain_first = 1");
+        expect_reg(REG_CTRL, 32'd1, "CTRL after writing 1");
+        ctrl_pending = 1'b0;
+        uncleared = expected;
+      end else begin
+        reg_write_value(REG_STALE, 32'hff);
+        expect_ended_before(next_start, "the STALE clear");
+        uncleared = 8'd0;
+      end
+    end
+    if (ctrl_pending) begin
+      fail("bench schedule: CTRL.chain_first was not written back to 1 during job 0");
+    end
 
     drain(watchdog_cycles - 3000);
 
-    // Each missing job's packet must have been in node 0's feeder at the start that judged it.
-    last = packet_last_accept[plan_packet_id[five_before][0]];
-    if (last < 0 || last + COMMIT_MARGIN >= node_start(job[3], 0)) begin
-      fail($sformatf("bench schedule: packet 3 for node 0 ended in cycle %0d, node 0 started job 8 in %0d", last,
-                     node_start(job[3], 0)));
-    end
-    last = packet_last_accept[plan_packet_id[six_before][0]];
-    if (last < 0 || last + COMMIT_MARGIN >= node_start(job[4], 0)) begin
-      fail($sformatf("bench schedule: packet 9 for node 0 ended in cycle %0d, node 0 started job 3 in %0d", last,
-                     node_start(job[4], 0)));
+    // Each missing job's packet must have been in the feeder at the start that judged it.
+    for (int n = 0; n < NODES; n++) begin
+      last = packet_last_accept[plan_packet_id[five_before][n]];
+      if (last < 0 || last + COMMIT_MARGIN >= node_start(job[3], n)) begin
+        fail($sformatf("bench schedule: packet 3 for node %0d ended in cycle %0d, node %0d started job 8 in %0d", n,
+                       last, n, node_start(job[3], n)));
+      end
+      last = packet_last_accept[plan_packet_id[six_before][n]];
+      if (last < 0 || last + COMMIT_MARGIN >= node_start(job[4], n)) begin
+        fail($sformatf("bench schedule: packet 9 for node %0d ended in cycle %0d, node %0d started job 3 in %0d", n,
+                       last, n, node_start(job[4], n)));
+      end
     end
 
     // Job 8's own packet lies six jobs before job 2 too, wherever it came between a node's starts of jobs 1 and 2.
@@ -1961,11 +2004,11 @@ module hqr_top_tb;
         kept++;
       end
     end
-    $display("slot six jobs before a start: packet 9 at node 0, and packet 8 at %0d of %0d nodes", kept, NODES);
+    $display("slot six jobs before a start: packet 9 at every node, and packet 8 at %0d of %0d nodes", kept, NODES);
 
     expect_reg(REG_UNDERRUN, 32'd0, "UNDERRUN");
     expect_reg(REG_STATUS, 32'd0, "STATUS");
-    expect_reg(REG_STALE, 32'h01, "STALE at the end");
+    expect_reg(REG_STALE, 32'h00, "STALE at the end");
     check_counters(9, 0, "after the numbering");
   endtask
 
