@@ -166,8 +166,8 @@ the figure.
    * - node-6
      - hqr_node
      - dd10849
-     - GDS, whole sign-off run (OPEN: slack, electrical, rtl); VT ECO judged (slack and slew pass, 33 nets open)
-     - +27.7 (placed), +21.5 (global route, scaled estimate), -18.6 (sign-off), +16.3 (VT ECO, sign-off)
+     - GDS, whole sign-off run (OPEN: slack, electrical, rtl); VT ECO by odb swaps (variant eco3) judged by a whole run: slack, routing and lvs pass, open electrical (FF slew) and rtl
+     - +27.7 (placed), +21.5 (global route, scaled estimate), -18.6 (sign-off), +0.9 (VT ECO eco3, sign-off; the first form's +16.3 was read with 33 nets open)
      - -68 (sign-off)
      - +7.9 (sign-off, FF)
      - 0

@@ -140,17 +140,32 @@ Three findings came out of it:
   85556bf keeps the lane selects as two antenna flags, which synthesis no
   longer merges (checked on a synthesis of HEAD); no tile has been built
   from it.
-- ECO. The VT ECO (``flow/scripts/eco_vt.tcl``, only flavour swaps) took
-  setup to +16.3 ps and hold +8.0 ps at sign-off with 10 swaps, and after
-  SLVT loads of one 55-pin net went to LVT, slew passed at every corner. But
-  routing and lvs found 33 nets open: the flavours of a cell differ in their
-  pin shapes, so a wire to a swapped cell can miss its pin. The ECO now
-  routes the swapped cells' nets again (40 nets after 13 swaps). Its
-  detailed route is not incremental in practice: the first iteration swept
-  the whole tile (22 GB, 20 minutes) and left 1,632 violations, and the run
-  was stopped in its second iteration, unjudged. The next form should swap
-  only between flavours whose pin shapes match, or route the changed nets
-  inside a window round each cell.
+- ECO, first form. The VT ECO (``flow/scripts/eco_vt.tcl``, only flavour
+  swaps) read +16.3 ps of setup at sign-off, but routing and lvs found 33
+  nets open. The flavours do not differ in their pin shapes: every R, L and
+  SL cell of the kit's LEFs has the same size and pins as its twins. The
+  wires were dropped by the incremental global router that the resizer runs
+  in the ECO session, which destroys the detailed wires of each net it marks
+  dirty. The +16.3 ps was read with those nets unextracted. A second form
+  routed the swapped cells' nets again; its detailed route swept the whole
+  tile (22 GB, 1,632 violations after the first iteration) and was stopped.
+- ECO, third form (variant ``eco3``, commits 11ba876 and fa94a17). The
+  session writes its swaps to a list, and ``flow/scripts/eco_apply.tcl``
+  applies them by odb alone to a fresh copy of the routed database, with no
+  router, and fails on a swap between footprints or on a net that loses its
+  wire (seen to fail on a list that swapped INVx13 for INVx11). 13 swaps kept
+  the wires of all 40 nets of the swapped cells. A whole ``signoff run``
+  (excerpt ``excerpts/node-6-eco3-signoff.txt``) passes routing, lvs,
+  parasitics, drc and clocks; setup is +0.9 ps at SS (TT +106.0, FF +153.7),
+  hold +7.9 ps at FF. Still open: slew at FF on 9 pins up to 327.8 ps
+  (``place7711/A``, behind an SLVT driver whose wire sets the slew), and rtl
+  (the merged flops above). In the ECO session the resizer had also replaced
+  the extraction of the swapped cells' nets by its own estimate (-358 ps
+  where sign-off found no miss), which hid the fast corner's slew at
+  ``place7711/A`` from the slew step; the session now reads the extraction
+  again after the swaps (a rerun on node-6 then read setup met and swapped
+  that pin's driver, leaving it at 324.7 ps, since a flavour swap cannot
+  shorten the wire).
 
 The picture is ``node-6-final.png`` (routed base database, drawn by
 ``runs/picture.py``). Node-6 was built by hand in a separate build folder:
