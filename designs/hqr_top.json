@@ -21,7 +21,7 @@
                          "registers": "+test=registers",
                          "regport_resets": "+test=regport_resets",
                          "regport_resets_random": "+test=regport_resets +sweep_step=12 +reg_period_ns=10.07 +reg_phase_ns=3.1 +verilator+rand+reset+2 +verilator+seed+3",
-                         "core_reset": "+test=core_reset +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+                         "core_reset": "+test=core_reset +core_start=60 +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
                          "traffic_resets": "+test=traffic_resets +seed=17 +verilator+rand+reset+2 +verilator+seed+17",
                          "numbering": "+test=numbering",
                          "rows_idle": "+test=workload +case=random +jobs=8 +rows_idle=40 +seed=7"}},

@@ -571,6 +571,7 @@ module hqr_top_tb;
   bit in_reset;
   longint reset_seen;    // first cycle of the last rst_n pulse
   longint reset_end;     // first cycle with rst_n high after it
+  longint core_start;    // first cycle of the first rst_n pulse
 
   function automatic bit reset_at(longint at);
     foreach (reset_q[i]) begin
@@ -774,7 +775,7 @@ module hqr_top_tb;
     int count;
     count = 0;
     foreach (reset_q[i]) begin
-      if (reset_q[i].first > 0 && reset_q[i].first <= at) begin
+      if (reset_q[i].first > core_start && reset_q[i].first <= at) begin
         count++;
       end
     end
@@ -947,7 +948,7 @@ module hqr_top_tb;
       pending_q.push_back(offered);
       offering = 1'b0;
     end
-    if (refl_rsp_valid && rst_n && cycle >= reset_seen + RESET_QUIET) begin
+    if (refl_rsp_valid && rst_n && cycle >= reset_seen + RESET_QUIET && reset_end > 0) begin
       if (pending_q.size() == 0) begin
         fail("reflector response with no request pending");
       end else begin
@@ -1060,7 +1061,7 @@ module hqr_top_tb;
       if (!in_reset) begin
         in_reset = 1'b1;
         reset_seen = cycle;
-        if (cycle > 0) begin
+        if (cycle > core_start) begin
           epoch++;
         end
         out_q = out_q.find(x) with (x.epoch >= epoch);
@@ -1077,7 +1078,7 @@ module hqr_top_tb;
         reset_end = cycle;
       end
       in_reset = 1'b0;
-      if (cycle >= reset_seen + RESET_QUIET) begin
+      if (cycle >= reset_seen + RESET_QUIET && reset_end > 0) begin
         check_chain_out();
       end
     end
@@ -1304,9 +1305,9 @@ module hqr_top_tb;
 
   task automatic start_run(longint limit);
     watchdog_cycles = limit;
-    schedule_reset(0, RESET_CYCLES);
+    schedule_reset(core_start, RESET_CYCLES);
     schedule_reg_reset(0, REG_RESET_CYCLES);
-    epoch_start[0] = RESET_CYCLES + RESET_PIPE + 2;
+    epoch_start[0] = core_start + RESET_CYCLES + RESET_PIPE + 2;
   endtask
 
   // jobs at the shortest spacing, numbered by the chip from `number` on
@@ -1802,7 +1803,10 @@ module hqr_top_tb;
     expect_reg(REG_ID, ID_VALUE, "ID at the end");
   endtask
 
-  // rst_n in the middle of traffic, from a random start, with every port used in the first cycle after it
+  // rst_n in the middle of traffic, from a random start, with every port used in the first cycle after it. With
+  // +core_start the run leaves its random start with reg_rst_n alone and then rst_n alone, from cycle core_start.
+  // reg_rst_n goes first because a reg_clk side left in its random state can start an access of random address and
+  // data as soon as rst_n ends.
   task automatic run_core_reset();
     int          base;
     longint      cut;
@@ -1815,7 +1819,7 @@ module hqr_top_tb;
     start_run(60000);
     base = load_set("random");
     hold_request_in_reset = 1'b1;
-    plan_jobs(base, set_jobs, 6, RESET_CYCLES + 300, 0, 0);
+    plan_jobs(base, set_jobs, 6, core_start + RESET_CYCLES + 300, 0, 0);
     cut = plan_start[5] + JOB_BEATS + $urandom_range(2 * JOB_INTERVAL, 1);
     for (int e = 1; e <= 2; e++) begin
       schedule_reset(cut, RESET_CYCLES);
@@ -1840,8 +1844,9 @@ module hqr_top_tb;
     finish_plan();
     chain_q.sort(x) with (x.start);
 
-    reg_wait(REG_RESET_CYCLES);
+    wait_cycle(core_start + RESET_CYCLES);
     reg_write_value(REG_SCRATCH, 32'h1357_9bdf);
+    expect_reg(REG_SCRATCH, 32'h1357_9bdf, "SCRATCH after the first rst_n");
     wait_cycle(reset_q[1].stop - 1);
     @(posedge reg_clk);
     reg_access(1'b0, REG_SCRATCH, 32'd0, value, ack_cycle, done);
@@ -2117,6 +2122,7 @@ module hqr_top_tb;
     in_reset = 1'b0;
     reset_seen = 0;
     reset_end = 0;
+    core_start = 0;
     send_step = -1;
     chain_first = 1'b1;
     packet_beat = -1;
@@ -2205,6 +2211,10 @@ module hqr_top_tb;
     end
     if (!$value$plusargs("sweep_step=%d", sweep_step)) begin
       sweep_step = 1;
+    end
+    // rst_n stays high from the random start until core_start
+    if ($value$plusargs("core_start=%d", core_start) && core_start > 0) begin
+      rst_n = 1'b1;
     end
     void'($urandom(seed));
     if (LANES != 2) begin
