@@ -607,11 +607,12 @@ registers              top    register map, access types, sticky bits from traff
 regport_resets         top    resets in each cycle of a register transfer
 regport_resets_random  top    as regport_resets at every 12th clk and 4th ``reg_clk`` cycle,
                               ``reg_clk`` at 10.07 ns, from a random start state
-core_reset             top    ``rst_n`` twice in the middle of traffic, random start state
+core_reset             top    ``rst_n`` alone from a random start state, after ``reg_rst_n``
+                              alone, then twice in the middle of traffic
 traffic_resets         top    ``reg_rst_n`` alone, then both resets, in the middle of traffic,
                               random start state
 numbering              top    ``CTRL.chain_first`` changed during a job both ways, the stale
-                              window's edges at five and six jobs
+                              window's edges at five and six jobs in every feeder
 rows_idle              top    8 jobs with the rows source idle in 40% of its cycles
 =====================  =====  ===============================================================
 
@@ -624,12 +625,23 @@ read every other cycle across the write of the job six later, so that reads
 meet the write, are issued again and fall on both sides of it.
 
 The numbering run jumps the job numbers with ``CTRL.chain_first`` = 0, as jobs
-lost before the chip would, and sends node 0 the packets of two numbers that
-never arrive. The packet for number 3 is five jobs before job 8 at its start and
-must be discarded (``STALE`` bit 0 set), and the packet for number 9 is six jobs
-before job 3 and must be kept (``STALE`` clear) until job 10 discards it. At the
-start of job 2, job 8's own packet lies six jobs back in every feeder and must be
-kept and then served.
+lost before the chip would, and sends every node the packets of two numbers
+that never arrive. At a node's start of job 8 the packet for number 3 lies five
+jobs back and must be discarded, which sets the node's ``STALE`` bit. At its
+start of job 3 the packet for number 9 lies six jobs back and must be kept,
+until its start of job 10 discards it. The nodes' starts come in groups one node
+latency apart, so the bench reads ``STALE`` after each group, expecting exactly
+the bits of the nodes that discarded a packet in it, and clears it before the
+next group. At the start of job 2, job 8's own packet lies six jobs back in every
+feeder and must be kept and then served.
+
+Unit harnesses in ``tests/unit`` drive one top unit each. ``tests/unit/run.sh``
+builds and runs two of them in Verilator, in about 16 seconds. Of these,
+``top_counter_wrap_tb`` counts ``JOBS`` and ``NODE_JOBS`` past 65,536 on
+``hqr_regport`` alone. Each half of ``JOBS`` must wrap without a carry into the
+other, and nodes 4 to 7 wrap while nodes 0 to 3 stop just below the wrap.
+``top_regport_tb`` checks the register map, the sticky bits and the handshake
+across both resets.
 
 Reset cases
 ~~~~~~~~~~~
@@ -662,14 +674,20 @@ Access in the first cycle after        regport_resets (after each ``reg_rst_n`` 
 ``reg_rst_n`` ends                     sweeps), traffic_resets, registers
 Each reset alone at its minimum        ``rst_n``: core_reset, chain_errors,
 length                                 regport_resets, every tile run; ``reg_rst_n``:
-                                       regport_resets, traffic_resets
-Both resets together at their          the start of every top run; regport_resets (both
-minimum lengths                        in each ``reg_clk`` cycle of a write and a read);
-                                       traffic_resets (in the middle of a job, a packet,
-                                       reads and a register write)
-From a random start state              tile reset_random (``rst_n`` alone);
-                                       regport_resets_random, core_reset and
-                                       traffic_resets (both resets together)
+                                       core_reset (at its start), regport_resets,
+                                       traffic_resets
+Both resets together at their          the start of every top run but core_reset;
+minimum lengths                        regport_resets (both in each ``reg_clk`` cycle
+                                       of a write and a read); traffic_resets (in the
+                                       middle of a job, a packet, reads and a register
+                                       write)
+From a random start state              ``rst_n`` alone: tile reset_random, and
+                                       core_reset, in which ``reg_rst_n`` alone has
+                                       first reset the ``reg_clk`` side while the
+                                       ``clk`` side stays in its random state until
+                                       ``rst_n`` falls in cycle 60; ``reg_rst_n``
+                                       alone: core_reset; both together:
+                                       regport_resets_random and traffic_resets
 In each cycle of a transfer between    regport_resets: ``rst_n`` alone in each ``clk``
 the clocks                             cycle from just before the request rises to just
                                        after ``reg_ack`` falls (122 cycles), during a
@@ -678,7 +696,49 @@ the clocks                             cycle from just before the request rises 
                                        during a write and a read
 =====================================  ==================================================
 
-Not covered: ``rst_n`` alone from a random start state at the top. The
-``reg_clk`` side has no reset but ``reg_rst_n``, and left in a random state it
-can launch an access of random address and data as soon as ``rst_n`` ends, so
-the top's runs leave the random state with both resets.
+Not covered:
+
+- ``rst_n`` alone while the ``reg_clk`` side is also in its random state. That
+  side can then launch an access of random address and data as soon as
+  ``rst_n`` ends, whose outcome is not defined, so core_reset resets it first
+  with ``reg_rst_n`` alone.
+- Reads outstanding when ``rst_n`` falls. ``doc/interface.rst`` gives no
+  outcome for them. The bench drops them unchecked and checks only that no
+  response comes from 5 cycles after ``rst_n`` falls until it ends, and none
+  after it without a request.
+
+Test gaps
+~~~~~~~~~
+
+These gaps of the benches are closed:
+
+- the stale window's edges at five and six jobs in every feeder, read from
+  ``STALE`` after every node's starts (numbering)
+- a change of ``CTRL.chain_first`` in the middle of a run, both ways
+  (numbering)
+- idle cycles from the rows source, in a run of its own (rows_idle, which fails
+  when the source leaves no idle cycle inside a packet)
+- counter wrap of ``JOBS`` and ``NODE_JOBS`` (``top_counter_wrap_tb``)
+- a reflector read checked against its response cycle and the word of its
+  exact read cycle (every top run, and refl_window across the writes)
+- ``rst_n`` alone from a random start state at the top (core_reset)
+
+These remain open:
+
+- Counter wrap at the top. The wrap takes 65,536 jobs, that is at least 1.4
+  million cycles of dropped jobs or 27 million of accepted ones, while the top
+  simulates about 8,000 cycles a second within 40 seconds for all its runs, and
+  no port presets a counter. The top runs check the counts below the wrap, and
+  the unit harness checks the wrap of the counters themselves.
+- ``make ci`` and sign-off do not run ``tests/unit/run.sh``.
+- The top bench takes the nodes' reflector write cycles from
+  ``doc/interface.rst``, which gives them for two lanes only, so it fails at
+  any other lane count.
+- The two reset cases listed above as not covered.
+- A job that met an underrun is checked only on its tag, its zero antenna words
+  and its pivot word fields, because no vector set holds the result of a node
+  that ran on zero rows.
+- No vector set has pivot columns with ``sigma2`` of 7 to 16 bits, and the
+  saturation of ``wr`` to 24 bits is never reached. We believe it cannot be.
+- The CORDIC's reference values on the axes and diagonals come from the model
+  itself, and are checked against exact trigonometry only within a tolerance.
