@@ -170,6 +170,7 @@ ci-function-top:
 ci-model:
 	$(PYTHON) model/test_model.py
 	tests/xcheck/run.sh
+	tests/unit/run.sh
 
 # ORFS takes its steps in the order given, so the flow's makes run serially.
 ci-flow:

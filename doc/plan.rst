@@ -730,7 +730,7 @@ These remain open:
   simulates about 8,000 cycles a second within 40 seconds for all its runs, and
   no port presets a counter. The top runs check the counts below the wrap, and
   the unit harness checks the wrap of the counters themselves.
-- ``make ci`` and sign-off do not run ``tests/unit/run.sh``.
+- Sign-off does not run ``tests/unit/run.sh``; ``make ci`` does.
 - The top bench takes the nodes' reflector write cycles from
   ``doc/interface.rst``, which gives them for two lanes only, so it fails at
   any other lane count.
