@@ -87,10 +87,12 @@ Side     Pins, in order                                            Span (um)
 west     ``chain_in_data[0:63]``, ``chain_in_valid``,              y 3.324 to
          ``chain_in_tag[0:3]``, pitch 1.920                        133.836
 east     ``chain_out_*``, each at the height of its ``chain_in``   as west
-south    ``scan_in``, ``scan_en``, ``rows_start``, ``rows_tag``,   x 1.500 to
+south    ``scan_en``, ``rows_start``, ``rows_tag``,                x 1.500 to
          ``rows_valid``, ``rows_data``, ``clk`` (x 68.124),        135.660
          ``rst_n``, ``refl_valid``, ``refl_data``,
-         ``stat_job_done``, ``stat_busy``, ``scan_out``
+         ``stat_job_done``, ``stat_busy``
+north    ``scan_in[0:3]``, ``scan_out[0:3]``, pitch 0.960          x 65.244 to
+         (from run node-7 on)                                      71.964
 =======  ========================================================  ==============
 
 Top pins (top-8):

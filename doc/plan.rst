@@ -426,8 +426,14 @@ Pins                  Edge
 chain in              west, bit i at the height of slice i
 chain out             east, bit i at the same height as chain in bit i
 rows, reflectors      south
-clock, reset, scan    south
+clock, reset          south
+scan enable           south
+scan chains           north, centred, under the top's scan ports
 ====================  ===================================
+
+The chains' ports face the top's north edge, where the top's scan ports stand
+over each tile, and each chain starts at its pin's edge. On the south edge they
+were about 290 um of top wire from those ports (run top-9).
 
 Top
 ~~~
