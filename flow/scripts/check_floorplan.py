@@ -8,7 +8,8 @@ import sys
 import odb
 
 EDGES = {
-    "hqr_node": [("west", r"chain_in_.*"), ("east", r"chain_out_.*"), ("south", r".*")],
+    "hqr_node": [("west", r"chain_in_.*"), ("east", r"chain_out_.*"), ("north", r"scan_(in|out)\[\d+\]"),
+                 ("south", r".*")],
     "hqr_top": [("west", r"chain_in_.*"), ("east", r"chain_out_.*"), ("south", r"rows_.*"), ("north", r".*")],
 }
 LAYERS = {"west": "M4", "east": "M4", "south": "M5", "north": "M5"}
