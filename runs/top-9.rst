@@ -160,8 +160,10 @@ Not checked
 
 - No detailed route, final report or sign-off run. The static drop is the
   flow's analysis at global route, not sign-off's.
-- M6 every 5.4 um was clean of every rule beyond stock ones in the earlier
-  probe of five windows; M7 every 4 um has not been through DRC.
+- The grid (M6 every 5.4 um, M7 every 4 um) was probed later on this run's
+  global-route database with the flow's deck on eight 15 um windows: no
+  marker beyond the rules that stock blocks break (top-9-grid-probe.rst).
+  That probe has no signal wires; only a routed sign-off judges the grid.
 - The per-corner session reroutes the design, so its slack differs from the
   flow's by a few ps.
 - 9 ``clk`` clock pins are over 60 ps at SS (worst ``u_node_2/clk``, 85.7 ps,
