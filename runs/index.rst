@@ -185,3 +185,14 @@ the figure.
      - -
      - -
      - top-9.rst
+   * - top-11
+     - hqr_top
+     - HEAD of its day (top RTL unchanged), views of node-7's clock-tree database
+     - global route
+     - +4.5 (placed), +1.13 (global route)
+     - 0 (placed)
+     - met (global route)
+     - 0
+     - -
+     - -
+     - top-11.rst

@@ -34,6 +34,11 @@ estimate_parasitics -placement
 source flow/hqr_top/balance_top.tcl
 hqr_balance_top $::hqr_taps hqr_node $::env(HQR_TILE_INSERTION_PS) $::env(HQR_TOP_EARLY_PS) BUFx4_ASAP7_75t_L 24
 
+# SCAN ORDER
+# Stitched by location before the tree, 5,300 of run top-10's 10,374 hold
+# buffers sat on scan hops between leaf nets (4,404 inside the feeders).
+source $::env(HQR_SCRIPTS)/scan_order.tcl
+
 # REPAIR
 # Setup first; hold repair stops at the resizer's buffer cap (RSZ-0060) while
 # the top's tree is late at the die's edges (run top-4), and what it leaves

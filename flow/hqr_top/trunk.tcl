@@ -147,13 +147,22 @@ proc hqr_build_trunk {clock_port buffer_cell tap_cell region} {
     set count [llength $members]
     set name hqr_${kind}_tap_${column}_$square
     set feed [hqr_trunk_buffer ${name}_feed $tap_cell $x [expr {$spine_y - 2.0}] [dict get $columns $column]]
-    set tap [hqr_trunk_buffer $name $tap_cell [expr {$sum_x / $count}] [expr {$sum_y / $count}] $feed]
+    set tap_x [expr {$sum_x / $count}]
+    set tap_y [expr {$sum_y / $count}]
+    # A feed over 120 um gets a repeater halfway. The north band's taps lie
+    # about 230 um from the store row, and the delay buffers at two of them
+    # saw 322 and 330 ps of slew (run top-9, global route).
+    if {abs($tap_x - $x) + abs($tap_y - $spine_y) > 120.0} {
+      set feed [hqr_trunk_buffer ${name}_repeat $tap_cell [expr {($x + $tap_x) / 2.0}] \
+        [expr {($spine_y + $tap_y) / 2.0}] $feed]
+    }
+    set tap [hqr_trunk_buffer $name $tap_cell $tap_x $tap_y $feed]
     foreach member $members {
       set iterm [lindex $member 0]
       $iterm disconnect
       $iterm connect $tap
     }
-    puts [format "trunk: %d sinks on %s at (%.1f, %.1f)" $count [$tap getName] [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    puts [format "trunk: %d sinks on %s at (%.1f, %.1f)" $count [$tap getName] $tap_x $tap_y]
     if {$kind eq "gate"} {
       lappend ::hqr_gate_taps [$tap getName]
     } else {
