@@ -187,7 +187,7 @@ the figure.
      - top-9.rst
    * - top-11
      - hqr_top
-     - HEAD of its day (top RTL unchanged), views of node-7's clock-tree database
+     - flow c7e553f, views of node-7's clock-tree database
      - global route
      - +4.5 (placed), +1.13 (global route)
      - 0 (placed)
