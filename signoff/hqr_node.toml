@@ -23,7 +23,7 @@ output_ns = [-0.025, 0.515]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3
 
-# South ports: feeder and reflector registers under the tile
+# South ports (feeder and reflector registers under the tile) and the chains' scan ports
 [[timing.port]]
 name = ["rows_*", "refl_*", "stat_*", "rst_n", "scan_*"]
 input_ns = [-0.025, 0.620]
