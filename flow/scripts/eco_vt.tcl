@@ -65,11 +65,15 @@ foreach line [split $slew_report "\n"] {
   }
 }
 
+read_spef -corner slow $base/6_final.spef
+read_spef -corner fast $base/6_final.spef
+
 # A pin still over the limit behind an SLVT driver loses load instead: SLVT
 # loads on its net go to LVT, which has less input capacitance, while their
 # own setup slack stays above the margin.
 set margin $::env(HQR_ECO_SETUP_MARGIN)
 with_output_to_variable slew_report {report_check_types -max_slew -violators}
+set swapped {}
 foreach line [split $slew_report "\n"] {
   if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
     continue
@@ -79,23 +83,33 @@ foreach line [split $slew_report "\n"] {
     continue
   }
   foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
-    if {[get_property $pin slew_max] <= [sta::max_slew_check_limit]} {
-      break
-    }
     set cell [get_cells -of_objects $load]
     set master [get_property $cell ref_name]
-    if {![string match *_ASAP7_75t_SL $master]} {
-      continue
+    if {[string match *_ASAP7_75t_SL $master] && ![dict exists $swapped [get_full_name $cell]]} {
+      dict set swapped [get_full_name $cell] [list $cell $master $name]
     }
-    set slower [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]
-    replace_cell $cell [lindex [get_lib_cells */$slower] 0]
-    set outputs [get_pins -of_objects $cell -filter "direction == output"]
-    set slack [tcl::mathfunc::min {*}[lmap output $outputs {get_property $output slack_max}]]
-    if {$slack < $margin} {
-      replace_cell $cell [lindex [get_lib_cells */$master] 0]
-    } else {
-      puts "eco_vt: [get_full_name $cell] $master -> $slower for the slew at $name"
-    }
+  }
+}
+
+# All candidates are swapped at once and timed on the base's extraction: a
+# swap one at a time let the resizer's incremental global route run for each
+# (node-7: over 15 minutes before it was stopped).
+dict for {full item} $swapped {
+  lassign $item cell master
+  replace_cell $cell [lindex [get_lib_cells */[string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]] 0]
+}
+if {[dict size $swapped]} {
+  read_spef -corner slow $base/6_final.spef
+  read_spef -corner fast $base/6_final.spef
+}
+dict for {full item} $swapped {
+  lassign $item cell master name
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set slack [tcl::mathfunc::min {*}[lmap output $outputs {get_property $output slack_max}]]
+  if {$slack < $margin} {
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  } else {
+    puts "eco_vt: $full $master -> [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master] for the slew at $name"
   }
 }
 
