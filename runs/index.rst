@@ -185,6 +185,17 @@ the figure.
      - -
      - -
      - top-9.rst
+   * - node-7
+     - hqr_node
+     - a38a2b5 (flow 910f2ad, ECO 5c9d6df)
+     - GDS and VT ECO; whole sign-off runs on both (ECO: all but electrical pass)
+     - -86.5 (placed), +22.2 (global route, scaled estimate), -15.7 (sign-off, base), +2.4 (sign-off, ECO)
+     - -53 (sign-off, base)
+     - +5.3 (sign-off, FF)
+     - 0
+     - 0 (router, 14 iterations); drc pass
+     - 10369 (sign-off)
+     - node-7.rst
    * - top-11
      - hqr_top
      - flow c7e553f, views of node-7's clock-tree database

@@ -1,0 +1,128 @@
+node-7: the tile from HEAD, chain pins on the north edge
+========================================================
+
+The tile rebuilt from synthesis with one ``make hqr_node-final NUM_CORES=10``
+in the main build folder, at flow commit 910f2ad (RTL a38a2b5). It is the
+first tile with the RTL that keeps the bank's read selects as two antenna
+flags (85556bf, a38a2b5), the SDC's 320 ps slew limit, the frozen outline
+(137.214 x 137.16 um), the scaled wire estimate, and the chains' ports on the
+north edge with each chain's head by its pin (cf3f6fc, 910f2ad). The
+detailed route stops after 20 iterations (f04dd2a). Slack is in ps at SS.
+
+The first start was stopped during placement, after the chain pins had
+moved but before the stitch started each chain at its pin; the run was then
+restarted from placement. Synthesis and floorplan were kept, and the
+stamps of the later stages were rewritten to the committed scripts' content.
+
+Flow
+----
+
+::
+
+  synthesis      73,200 cells, 9,247 um2
+  floorplan      tile plan: 8 chain pins on the north edge, x 65.244 to 71.964
+  placement      setup -86.5 (u_seq.norm_column[1] to u_norm.u_cordic.r_real[7]),
+                 TNS -625; 55% after repair; 100% of slotted registers within 2 um
+  tree           balance buffer removed again (spread 34.5 ps against 31.8);
+                 chains: 4,532 -> 8,847 of 9,835 hops on one leaf net, scan wire -3.1%;
+                 1,479 hold buffers (node-6 1,468); setup met with the 20 ps margin
+  global route   0 overflow (M2 54%, M3 56%); 25 buffers on 16 slew nets, 122 hold
+                 buffers; setup +22.2 (scaled estimate), no setup, hold, slew or
+                 capacitance violation; 75,485 cells, 57%, SLVT 16.7%
+
+The views of the tree's database (``build/views/hqr_node_cts``, written for
+run top-11) give the scan inputs setup arcs of -58.9 to -77.8 ps at SS: the
+chains' heads sit by their pins.
+
+Detailed route
+--------------
+
+Detailed route took 14 iterations and 3 h 24 min at 10 threads, 27.3 GB::
+
+  29,927 / 6,233 / 5,264 / 397 / 141 / 72 / 42 / 42 / 10 / 10 / 10 / 3 / 3 / 0
+
+From iteration 6 on, every marker lay in one pocket at about (50, 33.8) um,
+beside the clock gates of antenna banks 36, 42, 43 and 48, whose root nets
+carry the tree's double-spacing rule: spacing and shorts between those roots,
+their gated nets, VSS and neighbouring signals. The guide-tile iterations
+there ran mostly on one thread (10 to 18 minutes each with 42 or 10
+markers). Node-6's last markers stood beside a gated bank root as well.
+
+The flow's final report (OpenRCX) read setup -15.7 ps (13 endpoints, TNS
+-53.0), hold met, and 111 pins over the 320 ps slew limit, against none at
+global route. Nearly all of them are loads of one net, ``net7366``: the
+placement buffer ``place7371`` (BUFx10) drives 105 AO21 inputs, and the
+routed net reads up to 367 ps at SS and 382 ps at FF where the global route
+estimate had kept it under the 15% margin. No fanout limit applies in the
+flow (the SDC sets none, and neither does the Liberty).
+
+Sign-off
+--------
+
+``make hqr_node-eco`` (flow/scripts/eco_vt.tcl at 5c9d6df, then
+eco_apply.tcl) swapped 25 cells between threshold flavours: 23 by setup
+repair, the drivers ``place7371`` and ``place6091`` to SLVT for slew, and one
+SLVT load to LVT. The swaps were applied by odb to a fresh copy of the
+routed database, and all 71 nets of the swapped cells kept their wires. The
+first start of the ECO, with one swap and one timing update at a time in the
+slew step, had not left that step after 15 minutes and was stopped.
+
+Two whole ``signoff run``s at commit 5c9d6df, on the routed base database
+(``excerpts/node-7-base-signoff.txt``, run as ``node7_base`` from a copy of
+the configuration pointing at ``base``) and on the ECO database that
+``signoff/hqr_node.toml`` names (``excerpts/node-7-eco-signoff.txt``, with
+``--record``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - node-6 (sign-off)
+     - node-7 base
+     - node-7 ECO
+   * - Setup at SS
+     - -18.6 (9 endpoints)
+     - -15.7 (13 endpoints, u_seq.bank_sel to lane 0's op_b[4])
+     - +2.4 (TT +127.2, FF +168.6)
+   * - Hold (FF)
+     - +7.9
+     - +5.3
+     - +5.3
+   * - Slew over 320 ps
+     - 1 pin at SS, 14 at FF (328)
+     - 111 at SS (366.9), 137 at FF (381.9)
+     - 107 at SS (357.9), 136 at FF (379.2)
+   * - rtl
+     - 65 registers differ (merged flops)
+     - pass
+     - pass
+   * - Skew, latency, clock slew
+     - 39.2, 252, 35.4
+     - 43.2, 250, 42.9
+     - 43.2, 250, 42.9
+   * - Power, IR drop
+     - 21.36 mW, 0.15%
+     - 21.39 mW
+     - 21.40 mW, 0.19%
+   * - Cells placed, cell area, die
+     - 75,642, 10,387 um2, 18,828 um2
+     - 75,485, 10,369 um2, 18,820 um2
+     - same
+
+On the ECO database every check passes but electrical: lock, design, bench,
+coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement,
+grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, sdc,
+constrained, exceptions and goals. slack and rtl read FAIL in that run only
+because ``signoff/pending`` still held their rows, which are now removed.
+electrical stays open: the loads of ``net7366`` (above). The rtl check now
+pairs every register, so the RTL of 85556bf and a38a2b5 did what it was for.
+
+Next
+----
+
+- Slew. A fanout limit in the tile's SDC would have repair split ``net7366``
+  before routing; on this database a buffering ECO with a reroute of that one
+  net's loads is the alternative.
+- Detailed route. The antenna bank's clock gates sit in one pocket, and their
+  root nets carry the double-spacing rule; spreading the gates or building
+  their roots without the rule should shorten the route's tail.
