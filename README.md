@@ -8,153 +8,119 @@ top (`hqr_top`), which also holds 8 feeder SRAMs with the channel rows and 8
 reflector SRAMs that the symbol-rate detector reads. The kit is ASAP7 and the
 core clock is 1.0 GHz at SS, 0.63 V, 100 C.
 
-![Tile hqr_node after routing, run node-6](runs/node-6-final.png)
+![Tile hqr_node after routing and its ECO, run node-7](runs/node-7-final.png)
 
-The routed tile (run node-6, RTL dd10849, drawn by `runs/picture.py`).
+The routed tile after its ECO (run node-7), drawn by `runs/picture.py`: each
+register in its unit's colour (darker on odd bit slices), the logic in a
+light tint of the unit it feeds, and the pins as bands on the die edges (the
+scan chains' on the north). The chain flows from the R/z bank on the west through the antenna bank, reflector and lanes
+to the R/z bank on the east. The top is drawn in
+[runs/top-8-final.png](runs/top-8-final.png): the eight tiles above their
+reflector and feeder SRAM rows, the top's cells by unit and its port bands.
 
-**Status: not signed off.** The RTL, the model and both testbenches are
-complete and pass, with coverage and mutants in CI. Both levels have been
-routed to GDS and judged by whole `signoff run`s; their figures are in
-`runs/signoff.csv` and every miss is in `signoff/pending`.
-
-- Tile, run node-6 (RTL dd10849, flow 50a5579, [runs/node-6.rst](runs/node-6.rst)):
-  23 checks pass (among them routing, drc, lvs, equiv, gatesim, crossings,
-  clocks, power, ir and goals). Open: setup -18.6 ps at SS (9 endpoints;
-  node-4 -40.1 ps), slew up to 328 ps at FF on 14 pins (the tile's SDC set
-  no limit, so the flow did not see them; it does now), and the rtl check
-  (65 registers behind flops that synthesis merged; fixed in the RTL after
-  node-6, not yet built). A threshold-flavour ECO (`make hqr_node-eco`) took
-  setup to +16.3 ps and passed slew, but its first form left 33 nets open,
-  since the flavours' pin shapes differ. The form that routes those nets
-  again swept the whole tile in its detailed route (1,632 violations after
-  the first iteration) and was stopped unjudged.
-- Top, run top-8 (flow ddfb4a0, on node-4's views, [runs/top-8.rst](runs/top-8.rst)):
-  drc, grid and port skew pass; setup misses by 151.9 ps on unbuffered scan
-  inputs to the tiles, hold by 14.3 ps at FF, slew on 4 pins, clock slew at
-  TT (reg_clk tree) and IR drop (2.35% against 1.5%). On flat timing of the
-  routed design the clock tree meets 600 ps of insertion and 100 ps of skew
-  at every corner (542.2 and 81.0 ps at SS), and tile-internal paths read
-  exactly the tile's own slack ([runs/top-8-flat.rst](runs/top-8-flat.rst)).
-- Top, run top-9 (to global route only, [runs/top-9.rst](runs/top-9.rst)):
-  the tile's views carry the 320 ps input slew limit, `scan_en` is timed by
-  clock, the reg_clk row has its own taps, each SRAM clock its own buffer,
-  and the grid has M6 every 5.4 um and M7 every 4 um. Setup -41.5 ps at SS
-  remains on the tiles' scan inputs, clock pin slew on reg_clk fell from 341
-  to 21 ps, and the flow's drop analysis reads 0.94% (VSS) and 1.10% (VDD) at the
-  tiles, 1.52% at the worst SRAM.
-
-The RTL, the tile's SDC and both floorplan scripts changed after node-6
-(commits 85556bf, a38a2b5, 41dc4b6, 226a20d), so a plain `make` rebuilds
-both levels from synthesis; node-6 and top-8 were built in steps, as their
-records say. RTL freeze is declared below. Every figure names the run that
-produced it; runs are recorded in [runs/index.rst](runs/index.rst). The test
-command is `make ci`, which `.ci/run` calls.
-
-![Top hqr_top after routing, run top-8](runs/top-8-final.png)
-
-The routed top (run top-8, drawn by `runs/picture.py`; the tiles appear as
-outlines).
-
-## RTL freeze
-
-RTL freeze is declared at commit 6a2b467, the RTL of both routed levels
-(tile RTL unchanged since 1868b26). From here on, an RTL change needs a
-reason from a report, a review or a failing test, named in its commit
-message. Since the freeze the tile's RTL changed three times, each for a
-sign-off report: the bank's read selects and cycle 9's decode are
-registered a cycle early (dd10849, node-4's worst paths), the selects are
-kept as antenna flags so that synthesis merges no register (85556bf, node-6's
-rtl check), and Icarus reads the decode (a38a2b5, the four-state check).
+**Not signed off.** The tile (run node-7 with its ECO) passes every sign-off
+check but electrical, where one net's loads are over the slew limit. The last
+routed top (top-8) stands on an older tile and misses slack, electrical,
+clocks and IR drop; the top has since been run to global route only.
 
 ## Targets and results
 
-Figures come from the runs named in the last column: node-6 is on the tile
-RTL of commit dd10849 and flow commit 50a5579, judged by sign-off at commit
-d83f5b2; node-4 on RTL 1868b26 and flow 6a2b467; top-8 on flow ddfb4a0 with
-node-4's views; top-7 on the top RTL of 6a2b467 and flow 372f0a9. Later
-changes (listed under Status) are not in these figures. "Open" means not
-measured yet.
+Each figure names its run; the runs' commits are in
+[runs/index.rst](runs/index.rst), their records in `runs/`. Sign-off figures
+come from whole `signoff run`s.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Job interval | at most 416 cycles | 416 (busy time 404) | node and top benches, workload |
-| Node latency over the interval | at most 32 cycles, the same for every job | 407 - 416 = -9, spread 0 | node bench, every run |
-| Chip latency, first beat in to out | follows | 3260 cycles (8 x 407 + 4) | top bench, workload |
-| Rows stream duty in the workload | no underrun | 64% `rows_tready`, no underrun | top bench, workload |
-| Tile setup slack at SS, 1.0 GHz, 5% OCV | at least 0 at sign-off | -18.6 ps at sign-off (9 endpoints, node-4: -40.1 ps, 99); +16.3 ps after the VT ECO, whose first layout left 33 nets open | node-6 |
-| Tile slew | 320 ps at every corner | 320.2 ps at SS on 1 pin, up to 328 ps at FF on 14 pins; the VT ECO's layout passes | node-6 |
-| Tile hold, skew, insertion | hold at least 0; skew 80 ps, insertion 350 ps | hold +7.9 ps (FF), skew 39.2 ps, latency 252 ps at SS, clock slew 35.4 ps (sign-off) | node-6 |
-| Tile routing, DRC, LVS | clean | router 0 violations after 17 iterations; drc, lvs, routing pass | node-6 |
-| Tile hold buffers | few | 1,468 after the tree with chains ordered by leaf clock net (node-4: 4,854, 2,883 on scan inputs) | node-6 |
-| Top routing | no overflow, clean | global route 0 overflow; router 0 violations after 8 iterations; sign-off routing and lvs pass; drc: M6.W.2 and V6.S.1-2-3 in the grid's via stacks (top-7). Top-8: 0 overflow, 0 router violations after 5 iterations | top-7, top-8 |
-| Top setup and hold | at least 0 at sign-off | top-7: setup -31.2 ps at SS (9 endpoints), -39.6 ps on outputs; hold -32.3 ps at SS, -61.7 ps at FF (478 endpoints); shift mode's register port inputs -762 ps. Top-8: setup -151.9 ps (scan inputs to the tiles, 8 endpoints), -6.6 ps on outputs; hold -9.1 ps at SS, -14.3 ps at FF (64); shift mode meets its budgets | top-7, top-8 |
-| Top insertion and skew | 600 ps, 100 ps over the hierarchy | 542.2 and 81.0 ps at SS, 439.3 and 61.2 at TT, 382.2 and 53.6 at FF, on flat timing of the routed design (top-7: 605.4 and 131.2 at SS) | top-8, `signoff/checks/clock_tree.tcl` |
-| Flat timing over the hierarchy | at least 0 | setup -297.0 ps at SS in func (scan_in[4] into tile 1; tile-internal paths read the tile's own -40.1 ps), hold -9.1 ps | top-8, `signoff/checks/flat_timing.tcl` |
-| Tile outline and utilisation | at most 18,830 um2, 58% | 137.268 x 137.16 um = 18,828 um2, 57.3% (node-6); the outline is now frozen at node-4's 137.214 x 137.16 um | node-6 |
-| Slot registers within 2 um | at least 95% | 100% (6,774 of 6,774) | node-2 |
-| Chain pins | bit i at the same height within one track | 69 pairs, 0 apart | node-2, `make check-floorplan` |
-| SLVT share | at most 32% of cells | 14.4% of the tile's cells at global route (node-6); 15.4% of the chip (top-7) | node-6, top-7, `signoff/checks/vt_share.py` |
-| Cells | about 28,000 a tile, 242,000 in all | 73,142 a tile at synthesis, 75,642 placed; about 620,000 in all | node-6 |
-| Top outline | at most 507,300 um2, about 3:1, channels at most 12 um | 1231.2 x 412.02 um = 507,277 um2, 2.99:1; channels 11.87 to 11.92 um (`make check-floorplan-hqr_top CHECK_STAGE=6_final`) | top-7 |
-| Static IR drop | 0.5% tile, 1.5% top | tile 0.15% at its pins (node-6); top-8 at sign-off 2.35% (VSS) and 2.02% (VDD) from the bump sites; top-9's grid 0.94% (VSS) and 1.10% (VDD) at the tiles, 1.34% and 1.52% at an SRAM, in the flow's analysis at global route | node-6, top-8, top-9 |
-| Scan shift | every chain shifts its pattern | tile: 4 chains of 2,454 flops pass; top: 38 chains pass | node-4, top-7, `signoff/checks/scan_shift.py` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels (top: lines 99.9%, 27 of 30 and 15 of 20 mutants caught) | `signoff run --only coverage,mutants` |
-| Sign-off | SIGNOFF PASS at both levels | tile: 23 checks pass, open slack, electrical, rtl (node-6); top: drc, grid, port skew pass, open slack, electrical, clocks, ir, levels (top-8) | node-6, top-8 |
+| Job interval | at most 416 cycles | 416 (busy time 404) | node and top benches |
+| Node latency over the interval | at most 32 cycles, the same for every job | 407 - 416 = -9, spread 0 | node bench |
+| Chip latency, first beat in to out | follows | 3260 cycles (8 x 407 + 4) | top bench |
+| Rows stream in the workload | no underrun | 64% `rows_tready`, no underrun | top bench |
+| Tile setup at SS, 1.0 GHz, 5% OCV | at least 0 at sign-off | +2.4 ps after the VT ECO (-15.7 ps before it; TT +127.2, FF +168.6) | node-7 (5c9d6df) |
+| Tile hold, skew, insertion | hold at least 0; skew 80 ps, insertion 350 ps | hold +5.3 ps (FF), skew 43.2 ps, latency 250 ps, clock slew 42.9 ps | node-7 (5c9d6df) |
+| Tile slew | 320 ps at every corner | 107 pins over at SS (357.9 ps), 136 at FF (379.2 ps), nearly all loads of one 105-load net | node-7 (5c9d6df) |
+| Tile routing, DRC, LVS, rtl, equiv | clean, every register paired | all pass; router clean after 14 iterations | node-7 (5c9d6df) |
+| Tile outline and utilisation | at most 18,830 um2, 58% | 137.214 x 137.16 um = 18,820 um2, 57% | node-7 (5c9d6df) |
+| Tile power and IR drop | 0.5% drop | 21.4 mW, 0.19% | node-7 (5c9d6df) |
+| Tile hold buffers | few | 1,479 after the tree, 122 at global route | node-7 |
+| Top setup and hold at 1.0 GHz | at least 0 at sign-off | last routed top: setup -151.9 ps (scan inputs to the tiles), hold -14.3 ps at FF; top-11 at global route: setup +1.1 ps, hold met | top-8 (ddfb4a0), top-11 (c7e553f) |
+| Top insertion and skew over the hierarchy | 600 ps, 100 ps | 542.2 and 81.0 ps at SS, 439.3 and 61.2 at TT, 382.2 and 53.6 at FF (flat timing) | top-8 (ddfb4a0) |
+| Flat timing over the hierarchy | at least 0 | setup -297.0 ps at SS (scan input wire into tile 1), hold -9.1 ps | top-8 (ddfb4a0) |
+| Top clock pin slew, reg_clk | 60 ps at TT | 197.1 ps at sign-off; 21.3 ps (SS) at global route after the row taps | top-8, top-9 |
+| Top slew | 320 ps | 367 ps on 4 pins at sign-off; none over at global route | top-8, top-11 |
+| Top hold buffers | few | 5,978 (top-8: 10,820) | top-11 |
+| Static IR drop | 0.5% tile, 1.5% top | tile 0.19% (node-7); top 2.35% at sign-off (top-8), 0.94 to 1.52% in the flow's analysis of the denser grid | node-7, top-8, top-9 |
+| Top outline | at most 507,300 um2, about 3:1, channels at most 12 um | 1231.2 x 412.02 um = 507,277 um2; channels 11.87 to 11.92 um | top-7 (372f0a9) |
+| Cells | about 28,000 a tile, 242,000 in all | 73,200 a tile at synthesis, 75,485 placed; about 646,000 in all | node-7, top-11 |
+| SLVT share | at most 32% of cells | 16.7% of the tile's cells, 5.9% of the top's own | node-7, top-11 |
+| Slot registers within 2 um | at least 95% | 100% | node-7 |
+| Scan shift | every chain shifts | tile: 4 chains pass; top: 38 chains pass | node-4, top-7, `signoff/checks/scan_shift.py` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels | `make ci` |
 
+## Status
+
+- Tile, run node-7 ([runs/node-7.rst](runs/node-7.rst)): built with one
+  `make` from HEAD and judged in its ECO variant (`make hqr_node-eco`), which
+  swaps threshold flavours on the routed database without touching a wire.
+  Open: slew on the loads of `net7366`, which global route kept within its
+  margin and detailed route lengthened.
+- Top, run top-11 ([runs/top-11.rst](runs/top-11.rst)), to global route on
+  views of node-7's tree: setup +1.1 ps, hold and slew met, no overflow, with
+  the tile's chain pins under the top's scan ports, the top's chains ordered
+  by leaf clock net and repeaters on long tap feeds. Next: the top on
+  node-7's signed views through detailed route and sign-off.
+- Last routed top, run top-8 ([runs/top-8.rst](runs/top-8.rst)), on node-4's
+  views: setup -151.9 ps on the tiles' scan inputs, hold -14.3 ps at FF,
+  4 slew pins, reg_clk clock slew and 2.35% of static drop. Each of these has
+  a fix in the flow that top-9 or top-11 judged at global route.
+- RTL freeze was declared at 6a2b467. Since then the tile's RTL changed three
+  times, each for a sign-off report named in its commit (dd10849, 85556bf,
+  a38a2b5).
+- Every open item stands in `signoff/pending` with its figure. No release has
+  been declared.
 
 ## Known weaknesses
 
 - The top bench checks a job that met an underrun only on its tag, its zero
   antenna words and its pivot word fields, not bit for bit.
-- Counter wrap is not tested. The 16-bit counts of `JOBS` and `NODE_JOBS`
-  wrap after 65,536 jobs. That takes at least 1.4 million cycles of dropped
-  jobs (22 beats each) or 27 million of accepted ones, and the top
-  simulates about 8,000 cycles a second within a budget of 40 seconds for
-  all its runs. The bench cannot preset a counter without reaching inside
-  the design.
+- Counter wrap is tested on the register port alone
+  (`tests/unit/top_counter_wrap_tb.sv`), not at the top: 65,536 jobs take at
+  least 1.4 million cycles, against about 8,000 simulated cycles a second and
+  40 seconds for all top runs, and no port presets a counter.
 - The top bench times every reflector read from the nodes' write cycles,
   which `doc/interface.rst` gives for two lanes only, so the bench fails at
   any other lane count. Reads outstanding when `rst_n` falls are dropped
-  unchecked.
-- The stale rule's edge at five jobs is tested on node 0's feeder only,
-  and the edge at six jobs on every feeder (run numbering).
-- `rst_n` alone from a random start state is tested on the tile only,
-  since the top leaves its random start with both resets.
+  unchecked, since the interface gives no outcome for them.
+- At the top, `rst_n` alone from a random start state is tested only once
+  `reg_rst_n` alone has reset the `reg_clk` side (run core_reset), because a
+  random `reg_clk` side can launch an access of random address and data.
 - No vector set has pivot columns with sigma2 of 7 to 16 bits; the wr
   saturation to 24 bits is never reached, and is believed unreachable.
 - The CORDIC's reference values on the axes and diagonals come from the
   model itself, checked against exact trigonometry only within a tolerance.
-- Node-6 is not built from HEAD: the tile's RTL (85556bf, a38a2b5), its SDC
-  (the 320 ps slew limit) and the frozen outline came after it. Its layout
-  was built in steps by hand (tree with `make`, global and detailed route
-  with ORFS's steps at 10 threads, the ECO with ORFS's steps), as
-  runs/node-6.rst says. Its die (137.268 um wide) is one site wider than
-  the frozen outline.
-- The VT ECO routes the nets of swapped cells again, but its detailed route
-  takes the whole tile in its first iteration (22 GB, 1,632 violations on
-  node-6) and has not finished; the signed database it would give
-  (`build/orfs/results/asap7/hqr_node/eco`, which `signoff/hqr_node.toml`
-  names) does not exist yet.
-- The flow's wire estimate is scaled to the extraction on node-4's nets
-  (C x1.05, R x0.96 on M2 to M5); on node-4's worst endpoints it still read
-  8 ps (median) to 24 ps better than sign-off, and node-6 lost 40 ps from
-  global route (+21.5 ps, scaled) to sign-off (-18.6 ps).
-- Detailed route of the tile takes about 3 hours and 26 GB, and ORFS allows
-  64 iterations: node-6 spent five of them on one spacing marker.
+- The top mutants run leaves 8 survivors (one in `hqr_feeder`, `commit`
+  inverted in the slot-tag logic) that have not been triaged; the rate still
+  passes its bar.
+- The flow's scaled wire estimate still reads about 40 ps better than
+  sign-off's extraction on the tile (node-7: +22.2 ps at global route,
+  -15.7 ps at sign-off), so the tile relies on its VT ECO for the last
+  picoseconds. A flavour swap cannot mend slew that a wire sets (node-6's
+  `place7711/A`, 324.7 ps after the swap).
+- The tile's detailed route takes about 3 hours and 26 GB at 10 threads; its
+  last iterations go to a few markers beside the double-spaced root nets of
+  gated bank clocks.
+- The top's global route takes the spacing rule off about 60 clock nets to
+  reach no overflow (top-9, top-11), the trunk's among them, which the rule
+  had kept from coupling (top-7: 50 ps between the halves).
 - Taps are balanced in steps of one BUFx4 (about 28 ps).
-- Hold repair after the top's tree added 10,226 buffers in top-9 (top-8:
-  10,820); its worst endpoints are port registers' data inputs and scan
-  inputs.
-- The top's scan inputs to the tiles cannot meet their functional-mode
-  budget across up to 290 um of wire (top-9: -41.5 ps at global route);
-  the paths matter only in shift mode, but sign-off's functional mode times
-  them through the tile's view.
-- Top-9's M7 straps every 4 um have not been through DRC; M6 every 5.4 um
-  was clean of rules beyond stock ones in five windows of a probe.
-- Top-9 and top-8 stand on node-4's views; no top has been built on node-6.
-- The tile's Liberty view is about 30 ps optimistic against flat timing on
-  the chain and rows pins, and 78 ps (up to 145 ps) on the scan inputs,
-  where flat timing follows the unbuffered top wire into the tile (top-8).
+- Top-11 stands on views of node-7's tree database, not of a routed tile.
+  Its static drop was not analysed; top-8 read 2.35% at sign-off, and the
+  denser grid 0.94 to 1.52% in the flow's analysis of top-9.
+- `flow/scripts/grid_probe.py` classifies DRC markers by sign-off's own list
+  of stock rules (`signoff help decks`); it is a probe before routing, and
+  only sign-off's drc judges the grid.
+- The tile's Liberty view was about 30 ps optimistic against flat timing on
+  the chain and rows pins (top-8 on node-4); it has not been measured on a
+  newer pair.
 
 ## Tools
 
@@ -165,31 +131,24 @@ Verilog, KLayout and Python 3 with NumPy.
 
 ## Commands
 
+The test command is `make ci`, which `.ci/run` calls.
+
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: sign-off function groups, model checks, node placement with its constraint check, floorplan check, early constraint checks of both levels (`.ci/run` calls it) |
-| `make hqr_node-place`, `make hqr_top-place` | a level through placement (stages `synth`, `floorplan`, `place`, `cts`, `route`, `final`) |
-| `make hqr_node-eco`, `make hqr_top-eco` | a level's ECO stage on its routed database (flow variant `eco`; the tile's swaps threshold flavours only and routes the swapped cells' nets again) |
-| `make signoff` | every level to its signed database (the tile's ECO variant, the top's final), `signoff run` at both levels, the project's checks and the floorplan checks |
+| `make ci` | the landing checks: sign-off function groups of both levels, model checks, the four-state check, unit harnesses, tile placement with its floorplan check, early constraint checks |
+| `make hqr_node-final`, `make hqr_top-final` | a level to GDS (stages `synth`, `floorplan`, `place`, `cts`, `route`, `final`; a stage reruns when its inputs' content changes) |
+| `make hqr_node-eco` | the tile's threshold-flavour ECO on its routed database (variant `eco`, the tile database that sign-off judges) |
+| `make signoff` | both levels to their signed databases, `signoff run` at both levels, the project's checks and the floorplan checks |
 | `make handoff` | hand-off views from the signed databases into `build/handoff` (doc/integration.rst) |
-| `python3 flow/scripts/rc_compare.py EST.spef EXT.spef` | the flow's wire estimate against sign-off's extraction, net by net |
 | `signoff/checks/run_all.sh` | the project's own checks on both levels' sign-off outputs |
-| `make check-floorplan` | floorplan, pin, slot and scan targets on the placed tile (`check-floorplan-hqr_top`, `CHECK_STAGE=6_final` for others) |
-| `make clocks-hqr_node`, `make trunk-report` | clock arrivals by branch on the tile, and by trunk tap on the top |
-| `tests/xcheck/run.sh` | four-state reset check of both levels in Icarus |
+| `make check-floorplan` | floorplan, pin, slot and scan targets on the placed tile |
+| `tests/xcheck/run.sh`, `tests/unit/run.sh` | the four-state reset check in Icarus; unit harnesses in Verilator |
 | `python3 model/test_model.py` | checks of the bit-exact model and its accuracy bound |
-| `python3 model/gen_cases.py` | regenerates the vector sets in `tests/cases/` |
 
-## Layout of the repository
-
-| Folder | Contents |
-|---|---|
-| `rtl/` | SystemVerilog, one module per file; `hqr_pkg.sv` holds `LANES` and the fixed timing |
-| `tb/` | the self-checking benches of the tile and the top |
-| `model/` | the bit-exact Python model, its checks and the vector generator |
-| `tests/` | generated vector sets, simulation models of the SRAM and clock gate, unit harnesses, the four-state check, planted faults |
-| `constraints/` | SDC by level and mode |
-| `flow/` | ORFS configuration and Tcl hooks by level, floorplan, pin, slot, scan and grid scripts |
-| `signoff/` | sign-off configurations, the locked limits, open items, and the project's own checks |
-| `doc/` | the plan (specification), interfaces, design review, integration notes |
-| `runs/` | run table, run records, layout pictures and report excerpts |
+`rtl/` holds the RTL (one module per file), `tb/` the benches, `model/` the
+bit-exact model, `tests/` vectors, simulation models, unit harnesses and
+planted faults, `constraints/` the SDC by level and mode, `flow/` the ORFS
+configuration and scripts by level, `signoff/` the sign-off configurations,
+locked limits, open items and the project's own checks, `doc/` the plan,
+interface, design review and integration notes, and `runs/` the run table,
+records, pictures and report excerpts.
