@@ -117,6 +117,10 @@ because ``signoff/pending`` still held their rows, which are now removed.
 electrical stays open: the loads of ``net7366`` (above). The rtl check now
 pairs every register, so the RTL of 85556bf and a38a2b5 did what it was for.
 
+With those rows removed (3fe3e97), a third whole run on the same ECO
+database (``excerpts/node-7-eco-signoff-open.txt``) ends ``SIGNOFF OPEN
+hqr_node (not signed off): 27 passed; open: electrical``, record included.
+
 Next
 ----
 

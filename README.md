@@ -18,8 +18,9 @@ to the R/z bank on the east. The top is drawn in
 [runs/top-8-final.png](runs/top-8-final.png): the eight tiles above their
 reflector and feeder SRAM rows, the top's cells by unit and its port bands.
 
-**Not signed off.** The tile (run node-7 with its ECO) passes every sign-off
-check but electrical, where one net's loads are over the slew limit. The last
+**Not signed off.** The tile (run node-7 with its ECO) reads SIGNOFF OPEN:
+27 checks pass and electrical is open, where one net's loads are over the
+slew limit. The last
 routed top (top-8) stands on an older tile and misses slack, electrical,
 clocks and IR drop; the top has since been run to global route only.
 
