@@ -56,6 +56,7 @@ come from whole `signoff run`s.
 | Slot registers within 2 um | at least 95% | 100% | node-7 |
 | Scan shift | every chain shifts | tile: 4 chains pass; top: 38 chains pass | node-4, top-7, `signoff/checks/scan_shift.py` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels | `make ci` |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF OPEN, 27 checks pass, electrical open; top: last routed top open on slack, electrical, clocks, ir and levels | node-7 (5c9d6df), top-8 (ddfb4a0) |
 
 ## Status
 
