@@ -40,7 +40,8 @@ place_inputs = flow/scripts/scan_stitch.tcl flow/scripts/slots.py $$(wildcard fl
   flow/$(1)/global_place.tcl flow/$(1)/detail_place.tcl) flow/common.mk\#PLACEMENT flow/$(1)/config.mk\#PLACEMENT
 cts_inputs = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/vt_mix.tcl flow/scripts/balance_clock.tcl \
   flow/scripts/scan_order.tcl \
-  $$(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl flow/$(1)/sram_clock.tcl flow/$(1)/balance_top.tcl flow/$(1)/trunk.tcl) \
+  $$(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl flow/$(1)/sram_clock.tcl flow/$(1)/balance_top.tcl flow/$(1)/trunk.tcl \
+    flow/$(1)/scan_tail.tcl) \
   flow/common.mk\#CTS flow/$(1)/config.mk\#CTS
 route_inputs = flow/scripts/vt_mix.tcl flow/common.mk\#ROUTING flow/$(1)/config.mk\#ROUTING
 final_inputs = $$(wildcard flow/$(1)/pre_final_report.tcl) flow/common.mk\#FINISH flow/$(1)/config.mk\#FINISH
@@ -118,16 +119,23 @@ $(foreach level,$(LEVELS),\
 # variant: make hqr_node-eco, make hqr_top-eco.
 HQR_ECO_SETUP_MARGIN ?= 15
 HQR_ECO_HOLD_MARGIN ?= 10
-# The router lost this tile pin's access from its net's old wire on the first
-# run (DRT-1231), so that net is rerouted from the start.
-hqr_node_ECO_REROUTE_PINS ?= u_lanes.g_lane[1].u_lane.term_re[14]_reg/SE
+# The router lost these tile pins' access from their nets' old wires on
+# earlier runs (DRT-1231), so those nets are rerouted from the start.
+hqr_node_ECO_REROUTE_PINS ?= u_lanes.g_lane[1].u_lane.term_re[14]_reg/SE \
+  u_columns.ant_bank[25].entry[11]_reg/D u_columns.ant_bank[6].entry[14]_reg/SE
 hqr_top_ECO_REROUTE_PINS ?=
 # The tile's ECO swaps threshold flavours only, for a miss of a few
 # picoseconds, and applies the swaps to the routed database without routing
 # (flow/scripts/eco_vt.tcl, flow/scripts/eco_apply.tcl).
 hqr_node_ECO_SCRIPT ?= flow/scripts/eco_vt.tcl
 hqr_top_ECO_SCRIPT ?= flow/scripts/eco.tcl
-eco_inputs = $($(1)_ECO_SCRIPT) flow/scripts/vt_mix.tcl flow/scripts/eco_apply.tcl
+# A tile net still over the slew limit after the swaps is split among
+# buffers by flow/scripts/eco_split.tcl, and only the nets that changed are
+# routed again (run node-7: one placement buffer drove 105 loads at 379 ps).
+hqr_node_ECO_SPLIT ?= 1
+hqr_top_ECO_SPLIT ?=
+eco_inputs = $($(1)_ECO_SCRIPT) flow/scripts/vt_mix.tcl flow/scripts/eco_apply.tcl \
+  $(if $($(1)_ECO_SPLIT),flow/scripts/eco.tcl flow/scripts/eco_split.tcl)
 eco_results = $(WORK_HOME)/results/asap7/$(1)/eco
 
 define eco_rules
@@ -139,6 +147,10 @@ $(call eco_results,$(1))/6_final.odb: $(STAMPS)/$(1)/eco $(call results,$(1))/$(
 	$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$($(1)_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco \
 	  HQR_ECO_BASE=$(call results,$(1)) HQR_ECO_SETUP_MARGIN=$(HQR_ECO_SETUP_MARGIN) \
 	  HQR_ECO_HOLD_MARGIN=$(HQR_ECO_HOLD_MARGIN) HQR_ECO_REROUTE_PINS='$($(1)_ECO_REROUTE_PINS)'
+	$(if $($(1)_ECO_SPLIT),$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_split \
+	  HQR_ECO_BASE=$(call results,$(1)) HQR_ECO_DB=$(call eco_results,$(1))/6_1_fill.odb HQR_ECO_REPAIR=split \
+	  HQR_ECO_REROUTE_PINS='$($(1)_ECO_REROUTE_PINS)' \
+	  HQR_ECO_SETUP_MARGIN=$(HQR_ECO_SETUP_MARGIN) HQR_ECO_HOLD_MARGIN=$(HQR_ECO_HOLD_MARGIN))
 	cp $(call eco_results,$(1))/6_1_fill.sdc $(call eco_results,$(1))/6_final.sdc
 	$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds
 $(call eco_results,$(1))/6_final.gds: $(call eco_results,$(1))/6_final.odb

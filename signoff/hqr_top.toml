@@ -13,7 +13,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "hqr_node"
 lef = "build/views/hqr_node/hqr_node.lef"
-gds = "build/orfs/results/asap7/hqr_node/base/6_final.gds"
+gds = "build/orfs/results/asap7/hqr_node/eco/6_final.gds"
 lib = { slow = "build/views/hqr_node/hqr_node_slow.lib", typical = "build/views/hqr_node/hqr_node_typical.lib", fast = "build/views/hqr_node/hqr_node_fast.lib" }
 model = ["rtl/hqr_node.sv"]
 

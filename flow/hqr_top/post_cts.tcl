@@ -38,6 +38,7 @@ hqr_balance_top $::hqr_taps hqr_node $::env(HQR_TILE_INSERTION_PS) $::env(HQR_TO
 # Stitched by location before the tree, 5,300 of run top-10's 10,374 hold
 # buffers sat on scan hops between leaf nets (4,404 inside the feeders).
 source $::env(HQR_SCRIPTS)/scan_order.tcl
+source flow/hqr_top/scan_tail.tcl
 
 # REPAIR
 # Setup first; hold repair stops at the resizer's buffer cap (RSZ-0060) while

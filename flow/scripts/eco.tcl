@@ -3,7 +3,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set_thread_count $::env(NUM_CORES)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set base $::env(HQR_ECO_BASE)
-read_db $base/6_final.odb
+set source [env_var_or_empty HQR_ECO_DB]
+if {$source eq ""} {
+  set source $base/6_final.odb
+}
+read_db $source
 set ::clock_tree_built 1
 read_sdc $::env(HQR_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -55,9 +59,22 @@ lassign [hqr_eco_snapshot $block] cells_before nets_before
 # Slew first, with 10% to spare for the new wires. Setup is repaired to a
 # margin against the estimate on changed nets, and hold keeps 10 ps because
 # the top times this tile flat, where hold read 4 to 6 ps worse.
-repair_design -slew_margin 10 -verbose
-repair_timing -setup -setup_margin $::env(HQR_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HQR_ECO_HOLD_MARGIN) -verbose
+set steps [env_var_or_empty HQR_ECO_REPAIR]
+if {$steps eq ""} {
+  set steps {design setup hold}
+}
+if {"design" in $steps} {
+  repair_design -slew_margin 10 -verbose
+}
+if {"setup" in $steps} {
+  repair_timing -setup -setup_margin $::env(HQR_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+}
+if {"hold" in $steps} {
+  repair_timing -hold -hold_margin $::env(HQR_ECO_HOLD_MARGIN) -verbose
+}
+if {"split" in $steps} {
+  source $::env(HQR_SCRIPTS)/eco_split.tcl
+}
 source $::env(HQR_SCRIPTS)/vt_mix.tcl
 
 # LEGALISE NEW AND RESIZED CELLS
@@ -130,9 +147,9 @@ foreach pin [split [env_var_or_empty HQR_ECO_REROUTE_PINS]] {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # DETAILED ROUTE
-# The router can stop on a pin of an untouched net that it no longer reaches
-# from the net's old wire (DRT-1231). That net then loses its wire and the
-# route starts again, at most three times.
+# The router can stop on pins of untouched nets that it no longer reaches
+# from their old wires (DRT-1231), several at once from its threads. Those
+# nets then lose their wires and the route starts again, at most five times.
 set_propagated_clock [all_clocks]
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
@@ -145,10 +162,14 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+  set lost [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $log]]
+  if {$attempt == 5 || [llength $lost] == 0} {
     error $message
   }
-  hqr_eco_drop_wire $block $pin
+  foreach line $lost {
+    regexp {Pin (\S+) does} $line -> pin
+    hqr_eco_drop_wire $block $pin
+  }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed]} {
