@@ -119,10 +119,10 @@ $(foreach level,$(LEVELS),\
 # variant: make hqr_node-eco, make hqr_top-eco.
 HQR_ECO_SETUP_MARGIN ?= 15
 HQR_ECO_HOLD_MARGIN ?= 10
-# The router lost these tile pins' access from their nets' old wires on
-# earlier runs (DRT-1231), so those nets are rerouted from the start.
-hqr_node_ECO_REROUTE_PINS ?= u_lanes.g_lane[1].u_lane.term_re[14]_reg/SE \
-  u_columns.ant_bank[25].entry[11]_reg/D u_columns.ant_bank[6].entry[14]_reg/SE
+# Nets that the ECO reroutes from the start, by one pin of each. The router
+# now routes the changed nets alone (HELD NETS in flow/scripts/eco.tcl), so
+# the tile needs none.
+hqr_node_ECO_REROUTE_PINS ?=
 hqr_top_ECO_REROUTE_PINS ?=
 # The tile's ECO swaps threshold flavours only, for a miss of a few
 # picoseconds, and applies the swaps to the routed database without routing

@@ -129,14 +129,15 @@ foreach name [dict keys $dirty] {
 }
 puts "eco: $changed cells new, resized or moved; [dict size $dirty] nets changed, $removed wires removed"
 
-# Pins named in HQR_ECO_REROUTE_PINS are ones the router lost on an earlier
-# run (see below), so their nets are rerouted from the start.
+# Nets of the pins named in HQR_ECO_REROUTE_PINS are rerouted from the start.
 proc hqr_eco_drop_wire {block pin} {
+  global dirty
   regexp {^(.*)/([^/]+)$} [string map {\\ {}} $pin] -> name term
   set net [[[$block findInst [string map {[ \\[ ] \\]} $name]] findITerm $term] getNet]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  dict set dirty [$net getName] 1
   puts "eco: wire of [$net getName] removed for $pin"
 }
 
@@ -146,31 +147,28 @@ foreach pin [split [env_var_or_empty HQR_ECO_REROUTE_PINS]] {
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# DETAILED ROUTE
-# The router can stop on pins of untouched nets that it no longer reaches
-# from their old wires (DRT-1231), several at once from its threads. Those
-# nets then lose their wires and the route starts again, at most five times.
-set_propagated_clock [all_clocks]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/maze.log \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
+# HELD NETS
+# The detailed router rips up and reroutes every net that has a guide, and on
+# node-7 that meant the whole tile: 1,200 to 2,400 markers after each of the
+# first iterations and DRT-1231 on the pins of nets that no edit had touched,
+# in a new place on each attempt. Every net that keeps its wire loses its
+# guides here, so the router takes it as it stands and routes only the
+# changed nets.
+set held 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $dirty [$net getName]] || [$net getWire] eq "NULL"} {
+    continue
   }
-  set lost [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $log]]
-  if {$attempt == 5 || [llength $lost] == 0} {
-    error $message
-  }
-  foreach line $lost {
-    regexp {Pin (\S+) does} $line -> pin
-    hqr_eco_drop_wire $block $pin
-  }
+  $net clearGuides
+  incr held
 }
+puts "eco: [dict size $dirty] nets to route, $held nets held with their wires"
+
+# DETAILED ROUTE
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed]} {
   error "design has unrouted nets"
