@@ -121,6 +121,52 @@ With those rows removed (3fe3e97), a third whole run on the same ECO
 database (``excerpts/node-7-eco-signoff-open.txt``) ends ``SIGNOFF OPEN
 hqr_node (not signed off): 27 passed; open: electrical``, record included.
 
+Buffering ECO
+-------------
+
+The slew misses are set by wire: the three nets over the limit in the
+flow's view after the swaps (``net7366`` with 105 loads, ``net6562`` with 99,
+``net6086`` with 79) spread their loads over 20 by 18 um with one buffer.
+``flow/scripts/eco_split.tcl`` groups each net's loads by position (k-means,
+at most 24 loads a group in the seed) and gives each group a BUFx6f at its
+centre. On the swapped database it placed 14 buffers (groups of 14 to 29
+loads), all legal within 1 um of their centres, and slew and setup met on
+the flow's estimate. The resizer's ``insert_buffer`` crashed in the
+detailed placer's legality check (SIGFPE in ``pointOffMacro``), so the
+buffers are made by odb.
+
+Routing the 17 changed nets is the hard part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt (threads)
+     - What the router did
+     - Outcome
+   * - incremental route, all guides (5)
+     - iteration 0 over the whole tile, 24.8 GB; DRT-1231 at 80% on
+       ``u_columns.ant_bank[25].entry[11]_reg/D`` and
+       ``u_columns.ant_bank[6].entry[14]_reg/SE``, nets no edit touched
+     - stopped
+   * - the same, those two nets and node-4's lost pin rerouted from the
+       start (12)
+     - 1,219 markers after iteration 0, 1,026 after iteration 1; DRT-1231 in
+       iteration 2 on ``u_norm.u_cordic.x[1]_reg/SE``
+     - second attempt reached 2,379 markers, stopped
+   * - guides kept on the changed nets only (12)
+     - track assignment took 825 wires, yet iteration 0 still ripped up
+       held nets (636 markers at 60%, 987 at 90%) and stopped on the same
+       two antenna-bank pins
+     - failed
+
+The router rips up nets beside the changed ones whether or not they have
+guides, and the two antenna-bank pins fail each time their old wires are
+reread. They lie in the pocket where the base route's last markers stood.
+The next attempt holds every unchanged net as a special net for the route
+(its wire's shapes copied as special wires, the wire detached and attached
+again afterwards, ``HELD NETS`` in ``flow/scripts/eco.tcl``), so that the
+router can neither rip it up nor read its pins.
+
 Next
 ----
 

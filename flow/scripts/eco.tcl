@@ -148,27 +148,60 @@ foreach pin [split [env_var_or_empty HQR_ECO_REROUTE_PINS]] {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # HELD NETS
-# The detailed router rips up and reroutes every net that has a guide, and on
-# node-7 that meant the whole tile: 1,200 to 2,400 markers after each of the
-# first iterations and DRT-1231 on the pins of nets that no edit had touched,
-# in a new place on each attempt. Every net that keeps its wire loses its
-# guides here, so the router takes it as it stands and routes only the
-# changed nets.
-set held 0
+# The detailed router rips up and reroutes nets beside the changed ones even
+# without guides, and on node-7 that meant 1,000 to 2,400 markers an iteration
+# and DRT-1231 on pins that no edit had touched (u_columns.ant_bank[25]
+# .entry[11]_reg/D each time). Every net that keeps its wire is therefore
+# held as a special net for the route, with its wire's shapes copied as
+# special wires and the wire itself detached; the wire goes back afterwards.
+proc hqr_eco_hold {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  $wire detach
+  $net setSpecial
+  return $wire
+}
+
+set held {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $dirty [$net getName]] || [$net getWire] eq "NULL"} {
     continue
   }
-  $net clearGuides
-  incr held
+  dict set held [$net getName] [hqr_eco_hold $net]
 }
-puts "eco: [dict size $dirty] nets to route, $held nets held with their wires"
+puts "eco: [dict size $dirty] nets to route, [dict size $held] nets held with their wires"
 
 # DETAILED ROUTE
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 1 -verbose 1
+
+dict for {name wire} $held {
+  set net [$block findNet $name]
+  $net destroySWires
+  $net clearSpecial
+  $wire attach $net
+}
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed]} {
   error "design has unrouted nets"
