@@ -177,6 +177,7 @@ proc hqr_eco_hold {net} {
     }
   }
   $wire detach
+  $net clearGuides
   $net setSpecial
   return $wire
 }
