@@ -153,9 +153,16 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # and DRT-1231 on pins that no edit had touched (u_columns.ant_bank[25]
 # .entry[11]_reg/D each time). Every net that keeps its wire is therefore
 # held as a special net for the route, with its wire's shapes copied as
-# special wires and the wire itself detached; the wire goes back afterwards.
+# special wires, its guides put aside and the wire itself detached; the wire
+# goes back afterwards.
 proc hqr_eco_hold {net} {
   set wire [$net getWire]
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
   set swire [odb::dbSWire_create $net ROUTED]
   set paths [odb::dbWirePathItr]
   $paths begin $wire
@@ -179,7 +186,22 @@ proc hqr_eco_hold {net} {
   $wire detach
   $net clearGuides
   $net setSpecial
-  return $wire
+  return [list $wire $guides]
+}
+
+# A held net that a marker names is released: its old wire goes, its guides
+# come back and the router routes it with the changed nets.
+proc hqr_eco_release {net wire guides} {
+  $net destroySWires
+  $net clearSpecial
+  odb::dbWire_destroy $wire
+  foreach guide $guides {
+    lassign $guide layer via x0 y0 x1 y1 congested jumper to_term
+    odb::Rect box $x0 $y0 $x1 $y1
+    set created [odb::dbGuide_create $net $layer $via box $congested]
+    $created setIsJumper $jumper
+    $created setIsConnectedToTerm $to_term
+  }
 }
 
 set held {}
@@ -192,16 +214,51 @@ foreach net [$block getNets] {
 puts "eco: [dict size $dirty] nets to route, [dict size $held] nets held with their wires"
 
 # DETAILED ROUTE
+# The access points that the base route stored are cleared first: with them
+# the router crashed while writing its own back (SIGSEGV in
+# updateDbAccessPoints).
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 1 -verbose 1
+for {set pass 1} {1} {incr pass} {
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          $mpin clearPinAccess 0
+        }
+      }
+    }
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1
 
-dict for {name wire} $held {
+  set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  set released 0
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $report]] {
+    if {[dict exists $held $name]} {
+      lassign [dict get $held $name] wire guides
+      hqr_eco_release [$block findNet $name] $wire $guides
+      dict unset held $name
+      incr released
+      puts "eco: $name released after route pass $pass"
+    }
+  }
+  close $report
+  if {$released == 0 || $pass == 3} {
+    break
+  }
+}
+
+dict for {name item} $held {
   set net [$block findNet $name]
   $net destroySWires
   $net clearSpecial
-  $wire attach $net
+  [lindex $item 0] attach $net
 }
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed]} {
