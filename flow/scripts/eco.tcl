@@ -129,6 +129,70 @@ foreach name [dict keys $dirty] {
 }
 puts "eco: $changed cells new, resized or moved; [dict size $dirty] nets changed, $removed wires removed"
 
+# A net whose wire runs on M1 or M2 within 0.5 um of a new or moved cell is
+# routed again as well, since its wire was drawn without that cell's pins
+# (node-7: a held net's M2 shorted a split buffer's net, and its guides did
+# not serve the router again once put back).
+set margin [expr {[$block getDbUnitsPerMicron] / 2}]
+set areas {}
+dict for {name cell} $cells_after {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell} {
+    continue
+  }
+  set box [[$block findInst $name] getBBox]
+  lappend areas [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+proc hqr_eco_overlaps {areas x0 y0 x1 y1} {
+  foreach area $areas {
+    lassign $area ax0 ay0 ax1 ay1
+    if {$x0 < $ax1 && $x1 > $ax0 && $y0 < $ay1 && $y1 > $ay0} {
+      return 1
+    }
+  }
+  return 0
+}
+set crossing 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $dirty [$net getName]]} {
+    continue
+  }
+  set box [$wire getBBox]
+  if {![hqr_eco_overlaps $areas [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+    continue
+  }
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set near 0
+  while {!$near && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer in {M1 M2} && [hqr_eco_overlaps $areas [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+        set near 1
+        break
+      }
+    }
+  }
+  if {$near} {
+    odb::dbWire_destroy $wire
+    dict set dirty [$net getName] 1
+    incr crossing
+  }
+}
+puts "eco: $crossing nets near new or moved cells routed again"
+
 # Nets of the pins named in HQR_ECO_REROUTE_PINS are rerouted from the start.
 proc hqr_eco_drop_wire {block pin} {
   global dirty
