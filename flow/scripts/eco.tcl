@@ -129,11 +129,11 @@ foreach name [dict keys $dirty] {
 }
 puts "eco: $changed cells new, resized or moved; [dict size $dirty] nets changed, $removed wires removed"
 
-# A net whose wire runs on M1 or M2 within 0.5 um of a new or moved cell is
+# A net whose wire runs on M1 or M2 within 0.2 um of a new or moved cell is
 # routed again as well, since its wire was drawn without that cell's pins
 # (node-7: a held net's M2 shorted a split buffer's net, and its guides did
 # not serve the router again once put back).
-set margin [expr {[$block getDbUnitsPerMicron] / 2}]
+set margin [expr {[$block getDbUnitsPerMicron] / 5}]
 set areas {}
 dict for {name cell} $cells_after {
   if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell} {
@@ -158,8 +158,23 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || $wire eq "NULL" || [dict exists $dirty [$net getName]]} {
     continue
   }
-  set box [$wire getBBox]
-  if {![hqr_eco_overlaps $areas [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+  # Pins' extent, widened by 5 um for detours, as a first filter
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set detour [expr {25 * $margin}]
+  if {![llength $xs] || ![hqr_eco_overlaps $areas [expr {[tcl::mathfunc::min {*}$xs] - $detour}] \
+      [expr {[tcl::mathfunc::min {*}$ys] - $detour}] [expr {[tcl::mathfunc::max {*}$xs] + $detour}] \
+      [expr {[tcl::mathfunc::max {*}$ys] + $detour}]]} {
     continue
   }
   set paths [odb::dbWirePathItr]
