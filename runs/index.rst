@@ -187,9 +187,9 @@ the figure.
      - top-9.rst
    * - node-7
      - hqr_node
-     - a38a2b5 (flow 910f2ad, ECO 5c9d6df)
-     - GDS and VT ECO; whole sign-off runs on both (ECO: all but electrical pass)
-     - -86.5 (placed), +22.2 (global route, scaled estimate), -15.7 (sign-off, base), +2.4 (sign-off, ECO)
+     - a38a2b5 (flow 910f2ad, ECO 5c9d6df, buffering ECO 615bbd8)
+     - GDS, VT ECO, buffering ECO; whole sign-off runs (VT ECO: all but electrical pass; with the buffering ECO: slew met, routing and drc fail)
+     - -86.5 (placed), +22.2 (global route, scaled estimate), -15.7 (sign-off, base), +2.4 (sign-off, VT ECO), +10.1 (sign-off, buffering ECO)
      - -53 (sign-off, base)
      - +5.3 (sign-off, FF)
      - 0
@@ -207,3 +207,14 @@ the figure.
      - -
      - -
      - top-11.rst
+   * - top-12
+     - hqr_top
+     - flow b431538, views of node-7's ECO database (swaps only)
+     - GDS (flow's final report), no sign-off
+     - +2.1 (placed), -18.8 (global route), +7.5 (final, RCX)
+     - 0 (final)
+     - -13.75 (final, FF, 52 endpoints into feeder 7's SRAM)
+     - 0
+     - 0 (router, 7 passes)
+     - 169477 (design area with macros)
+     - top-12.rst

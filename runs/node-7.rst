@@ -162,17 +162,78 @@ Routing the 17 changed nets is the hard part:
 The router rips up nets beside the changed ones whether or not they have
 guides, and the two antenna-bank pins fail each time their old wires are
 reread. They lie in the pocket where the base route's last markers stood.
-The next attempt holds every unchanged net as a special net for the route
-(its wire's shapes copied as special wires, the wire detached and attached
-again afterwards, ``HELD NETS`` in ``flow/scripts/eco.tcl``), so that the
-router can neither rip it up nor read its pins.
+
+The ECO that was kept (``make hqr_node-eco`` at 615bbd8, 12 threads, 18 min 45 s
+in all) holds every unchanged net as a special net for the route (its wire's
+shapes copied as special wires, the wire detached and attached again
+afterwards, ``HELD NETS`` in ``flow/scripts/eco.tcl``). Three more problems
+had to be met on the way, each in one attempt: the router stopped on
+DRT-0218 for the held nets' guides (they are now cleared), crashed while
+writing back access points (SIGSEGV in ``updateDbAccessPoints``; the access
+points that the base route stored are now cleared first), and left a short
+between a held net's M2 and a split buffer's net that releasing the held net
+could not mend (its guides, put back, stopped the router with DRT-0218). Nets
+whose M1 or M2 wire lies within 0.2 um of a new cell are now routed again
+from the start: 182 of them, 199 nets to route in all, 75,038 held. The
+route took 7 iterations (1,216 / 255 / 168 / 6 / 1 / 1 / 0 markers, about
+2.3 min each) at up to 20.7 GB.
+
+A whole ``signoff run --record`` on that database
+(``excerpts/node-7-split-signoff.txt``) reads SIGNOFF FAIL: 24 checks pass,
+and routing, drc and electrical fail. electrical fails only because
+``signoff/pending`` still held its row: every slew item passes now. routing
+finds 182 markers of its own rules, 174 of them corner spacing on M2 to M4,
+at the rerouted nets and their neighbours, and drc 33 corner-to-corner
+markers (M2.S.6, M3.S.6) in its 40 windows. The router judged the rerouted
+nets against special wires, which it does not hold to corner-spacing or
+end-of-line rules, so it reported none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - node-7 ECO (swaps)
+     - node-7 ECO (swaps and split)
+   * - Setup at SS
+     - +2.4
+     - +10.1 (TT +124.2, FF +168.3)
+   * - Hold (FF)
+     - +5.3
+     - +5.0
+   * - Slew over 320 ps
+     - 107 at SS, 136 at FF
+     - none
+   * - Router-rule markers (sign-off)
+     - 0
+     - 182
+   * - drc markers beyond stock rules
+     - 0
+     - 33
+   * - Skew, latency, clock slew
+     - 43.2, 250, 42.9
+     - 44.1, 250, 42.8
+   * - Power, IR drop
+     - 21.40 mW, 0.19%
+     - 21.41 mW, 0.19%
+   * - Cells placed, cell area
+     - 75,485, 10,369 um2
+     - 75,499, 10,371 um2
+
+The tile's Liberty views written from this database differ from those of the
+swaps-only database in area and in some arcs by about 1 ps (the rerouted
+nets include clock nets); its LEF is the same. Run top-12 was built on the
+swaps-only views.
 
 Next
 ----
 
-- Slew. A fanout limit in the tile's SDC would have repair split ``net7366``
-  before routing; on this database a buffering ECO with a reroute of that one
-  net's loads is the alternative.
+- Routing after the split. One detailed-route pass on the ECO database with
+  no net held should clear the corner-spacing markers near the rerouted nets,
+  at the cost of a sweep of the whole tile.
+- Slew in the main flow. A fanout limit of 24 set before global placement
+  (a flow hook, not the sign-off SDC) split all three nets at placement in a
+  scratch build, with setup at -27.0 ps against node-7's -86.5 ps there; it
+  has not been routed.
 - Detailed route. The antenna bank's clock gates sit in one pocket, and their
   root nets carry the double-spacing rule; spreading the gates or building
   their roots without the rule should shorten the route's tail.
