@@ -37,7 +37,7 @@ floorplan_inputs = $($(1)_plan) flow/scripts/place_pins.tcl \
   flow/scripts/scan_swap.tcl $$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl) \
   flow/common.mk\#FLOORPLAN flow/$(1)/config.mk\#FLOORPLAN
 place_inputs = flow/scripts/scan_stitch.tcl flow/scripts/slots.py $$(wildcard flow/$(1)/slots.tcl flow/$(1)/port_regs.tcl \
-  flow/$(1)/global_place.tcl flow/$(1)/detail_place.tcl) flow/common.mk\#PLACEMENT flow/$(1)/config.mk\#PLACEMENT
+  flow/$(1)/pre_global_place.tcl flow/$(1)/global_place.tcl flow/$(1)/detail_place.tcl) flow/common.mk\#PLACEMENT flow/$(1)/config.mk\#PLACEMENT
 cts_inputs = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/vt_mix.tcl flow/scripts/balance_clock.tcl \
   flow/scripts/scan_order.tcl \
   $$(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl flow/$(1)/sram_clock.tcl flow/$(1)/balance_top.tcl flow/$(1)/trunk.tcl \
@@ -124,6 +124,11 @@ HQR_ECO_HOLD_MARGIN ?= 10
 # the tile needs none.
 hqr_node_ECO_REROUTE_PINS ?=
 hqr_top_ECO_REROUTE_PINS ?=
+# Nets beside the changed ones stay ordinary routed nets within this ring
+# (um), and every other net is held (HELD NETS in flow/scripts/eco.tcl). The
+# tile holds every net, since a ring made its route fail.
+hqr_node_ECO_RING ?= 0
+hqr_top_ECO_RING ?= 1.5
 # The tile's ECO swaps threshold flavours only, for a miss of a few
 # picoseconds, and applies the swaps to the routed database without routing
 # (flow/scripts/eco_vt.tcl, flow/scripts/eco_apply.tcl).
@@ -134,6 +139,15 @@ hqr_top_ECO_SCRIPT ?= flow/scripts/eco.tcl
 # routed again (run node-7: one placement buffer drove 105 loads at 379 ps).
 hqr_node_ECO_SPLIT ?= 1
 hqr_top_ECO_SPLIT ?=
+# The top's ECO repairs slew and hold only: its setup meets the flow's
+# margin (run top-12: +7.5 ps), and a setup margin of 15 ps would edit paths
+# across the die for little gain.
+hqr_top_ECO_REPAIR ?= design hold
+# The top's hold margin is smaller: at 10 ps its repair worked on 232
+# endpoints and left 456 cells new or changed on top-12, whose misses lie on
+# 52 endpoints of one SRAM; unchanged nets keep their extracted parasitics.
+hqr_top_ECO_HOLD_MARGIN ?= 4
+eco_hold_margin = $(or $($(1)_ECO_HOLD_MARGIN),$(HQR_ECO_HOLD_MARGIN))
 eco_inputs = $($(1)_ECO_SCRIPT) flow/scripts/vt_mix.tcl flow/scripts/eco_apply.tcl \
   $(if $($(1)_ECO_SPLIT),flow/scripts/eco.tcl flow/scripts/eco_split.tcl)
 eco_results = $(WORK_HOME)/results/asap7/$(1)/eco
@@ -141,16 +155,18 @@ eco_results = $(WORK_HOME)/results/asap7/$(1)/eco
 define eco_rules
 $(STAMPS)/$(1)/eco: $(STAMPS)/$(1)/final $(call eco_inputs,$(1)) FORCE
 	@$(PYTHON) flow/scripts/stamp.py $$@ --after $(STAMPS)/$(1)/final --var 'DONT_USE=$(DONT_USE)' \
-	  --var 'MARGINS=$(HQR_ECO_SETUP_MARGIN) $(HQR_ECO_HOLD_MARGIN)' --var 'REROUTE=$($(1)_ECO_REROUTE_PINS)' $(call eco_inputs,$(1))
+	  --var 'MARGINS=$(HQR_ECO_SETUP_MARGIN) $(call eco_hold_margin,$(1))' --var 'REROUTE=$($(1)_ECO_REROUTE_PINS)' \
+	  --var 'RING=$($(1)_ECO_RING)' $(if $($(1)_ECO_REPAIR),--var 'REPAIR=$($(1)_ECO_REPAIR)') $(call eco_inputs,$(1))
 
 $(call eco_results,$(1))/6_final.odb: $(STAMPS)/$(1)/eco $(call results,$(1))/$(final_result)
 	$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$($(1)_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco \
 	  HQR_ECO_BASE=$(call results,$(1)) HQR_ECO_SETUP_MARGIN=$(HQR_ECO_SETUP_MARGIN) \
-	  HQR_ECO_HOLD_MARGIN=$(HQR_ECO_HOLD_MARGIN) HQR_ECO_REROUTE_PINS='$($(1)_ECO_REROUTE_PINS)'
+	  HQR_ECO_HOLD_MARGIN=$(call eco_hold_margin,$(1)) HQR_ECO_REROUTE_PINS='$($(1)_ECO_REROUTE_PINS)' \
+	  HQR_ECO_REPAIR='$($(1)_ECO_REPAIR)' HQR_ECO_RING=$($(1)_ECO_RING)
 	$(if $($(1)_ECO_SPLIT),$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_split \
 	  HQR_ECO_BASE=$(call results,$(1)) HQR_ECO_DB=$(call eco_results,$(1))/6_1_fill.odb HQR_ECO_REPAIR=split \
-	  HQR_ECO_REROUTE_PINS='$($(1)_ECO_REROUTE_PINS)' \
-	  HQR_ECO_SETUP_MARGIN=$(HQR_ECO_SETUP_MARGIN) HQR_ECO_HOLD_MARGIN=$(HQR_ECO_HOLD_MARGIN))
+	  HQR_ECO_REROUTE_PINS='$($(1)_ECO_REROUTE_PINS)' HQR_ECO_RING=$($(1)_ECO_RING) \
+	  HQR_ECO_SETUP_MARGIN=$(HQR_ECO_SETUP_MARGIN) HQR_ECO_HOLD_MARGIN=$(call eco_hold_margin,$(1)))
 	cp $(call eco_results,$(1))/6_1_fill.sdc $(call eco_results,$(1))/6_final.sdc
 	$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds
 $(call eco_results,$(1))/6_final.gds: $(call eco_results,$(1))/6_final.odb

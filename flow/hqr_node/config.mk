@@ -26,6 +26,11 @@ export HQR_SCAN_CHAINS = clk 0 4
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/hqr_node/slots.tcl
+# The fanout limit is set for global placement's timing-driven repair alone,
+# which builds the buffer trees: on run node-7 three tree nets kept 79 to 105
+# loads each, up to 379 ps of slew after routing. The limit stays out of the
+# SDC, since sign-off would then hold every routed net to it.
+export PRE_GLOBAL_PLACE_TCL = flow/hqr_node/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/hqr_node/global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/hqr_node/detail_place.tcl
 # Repair aims 15% under the slew limit: run node-4 reached sign-off with 40 to

@@ -230,18 +230,12 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # The detailed router rips up and reroutes nets beside the changed ones even
 # without guides, and on node-7 that meant 1,000 to 2,400 markers an iteration
 # and DRT-1231 on pins that no edit had touched (u_columns.ant_bank[25]
-# .entry[11]_reg/D each time). Every net that keeps its wire is therefore
-# held as a special net for the route, with its wire's shapes copied as
-# special wires, its guides put aside and the wire itself detached; the wire
-# goes back afterwards.
+# .entry[11]_reg/D each time). Nets away from the changes are therefore held
+# as special nets for the route, with their wires' shapes copied as special
+# wires, their guides put aside and the wires themselves detached; the wires
+# go back afterwards.
 proc hqr_eco_hold {net} {
   set wire [$net getWire]
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-  }
   set swire [odb::dbSWire_create $net ROUTED]
   set paths [odb::dbWirePathItr]
   $paths begin $wire
@@ -265,79 +259,101 @@ proc hqr_eco_hold {net} {
   $wire detach
   $net clearGuides
   $net setSpecial
-  return [list $wire $guides]
+  return $wire
 }
 
-# A held net that a marker names is released: its old wire goes, its guides
-# come back and the router routes it with the changed nets.
-proc hqr_eco_release {net wire guides} {
-  $net destroySWires
-  $net clearSpecial
-  odb::dbWire_destroy $wire
-  foreach guide $guides {
-    lassign $guide layer via x0 y0 x1 y1 congested jumper to_term
-    odb::Rect box $x0 $y0 $x1 $y1
-    set created [odb::dbGuide_create $net $layer $via box $congested]
-    $created setIsJumper $jumper
-    $created setIsConnectedToTerm $to_term
+# The router applies no corner-spacing or end-of-line rule between its wires
+# and special wires (node-7 with every other net held: 174 corner-spacing
+# markers in sign-off, none in the router). Nets whose guides come within
+# HQR_ECO_RING um of a changed net's guides are therefore left as ordinary
+# routed nets with their guides; the router keeps their wires in its first
+# passes and may move them to clear a marker. The tile holds every net
+# (ring 0): with a ring of 1.5 um, 42,000 of its nets stayed ordinary, the
+# route did not converge (3,579 markers, then 1,527 in the third pass) and it
+# stopped on DRT-1231 at pins that no edit had touched.
+set ring [env_var_or_empty HQR_ECO_RING]
+if {$ring eq ""} {
+  set ring 0
+}
+set ring [expr {round($ring * [$block getDbUnitsPerMicron])}]
+set bin [expr {2 * [$block getDbUnitsPerMicron]}]
+set zone {}
+if {$ring > 0} {
+  foreach name [dict keys $dirty] {
+    foreach guide [[$block findNet $name] getGuides] {
+      set box [$guide getBox]
+      for {set i [expr {([$box xMin] - $ring) / $bin}]} {$i <= ([$box xMax] + $ring) / $bin} {incr i} {
+        for {set j [expr {([$box yMin] - $ring) / $bin}]} {$j <= ([$box yMax] + $ring) / $bin} {incr j} {
+          dict set zone $i,$j 1
+        }
+      }
+    }
   }
 }
 
+proc hqr_eco_in_zone {zone bin net} {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+      for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
+        if {[dict exists $zone $i,$j]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set held {}
+set kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $dirty [$net getName]] || [$net getWire] eq "NULL"} {
     continue
   }
+  if {$ring > 0 && [hqr_eco_in_zone $zone $bin $net]} {
+    incr kept
+    continue
+  }
   dict set held [$net getName] [hqr_eco_hold $net]
 }
-puts "eco: [dict size $dirty] nets to route, [dict size $held] nets held with their wires"
+puts "eco: [dict size $dirty] nets to route, $kept routed nets beside them, [dict size $held] nets held"
 
 # DETAILED ROUTE
 # The access points that the base route stored are cleared first: with them
 # the router crashed while writing its own back (SIGSEGV in
 # updateDbAccessPoints).
 set_propagated_clock [all_clocks]
-for {set pass 1} {1} {incr pass} {
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      $iterm clearPrefAccessPoints
-    }
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
   }
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-          $mpin clearPinAccess 0
-        }
+}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        $mpin clearPinAccess 0
       }
     }
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1
-
-  set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-  set released 0
-  foreach {- name} [regexp -all -inline {net:(\S+)} [read $report]] {
-    if {[dict exists $held $name]} {
-      lassign [dict get $held $name] wire guides
-      hqr_eco_release [$block findNet $name] $wire $guides
-      dict unset held $name
-      incr released
-      puts "eco: $name released after route pass $pass"
-    }
-  }
-  close $report
-  if {$released == 0 || $pass == 3} {
-    break
-  }
 }
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1
 
-dict for {name item} $held {
+set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set touching [lsort -unique [lmap {- name} [regexp -all -inline {net:(\S+)} [read $report]] {
+  expr {[dict exists $held $name] ? $name : [continue]}
+}]]
+close $report
+puts "eco: [llength $touching] held nets named in the router's markers: [lrange $touching 0 9]"
+
+dict for {name wire} $held {
   set net [$block findNet $name]
   $net destroySWires
   $net clearSpecial
-  [lindex $item 0] attach $net
+  $wire attach $net
 }
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed]} {

@@ -1,0 +1,1 @@
+set_max_fanout 24 [current_design]
