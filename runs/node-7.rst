@@ -224,16 +224,31 @@ swaps-only database in area and in some arcs by about 1 ps (the rerouted
 nets include clock nets); its LEF is the same. Run top-12 was built on the
 swaps-only views.
 
+Route with a ring of ordinary nets
+----------------------------------
+
+A fourth attempt (96c3b32's ``flow/scripts/eco.tcl`` with a ring of 1.5 um,
+12 threads) left every net whose guides came within the ring of a changed
+net's guides as an ordinary routed net, so that the router would hold the new
+wires to every rule against it, and held the rest. The changed nets' guides
+span most of the tile, so 41,943 nets stayed ordinary and 33,095 were held.
+Iteration 0 took 11 min 38 s and 28.7 GB and left 3,579 markers (649
+end-of-line keep-out on M3, 561 metal spacing on M2, 694 shorts), iteration
+1 left about 1,900 and iteration 2 about 1,530, against 1,216 / 255 / 168 in
+the held route. The router then stopped on DRT-1231 at
+``u_columns.rz_bank_a[25].entry[2]_reg/SE``; a first start had stopped on
+the two antenna-bank pins above. The tile's ECO keeps a ring of 0 (every
+unchanged net held), and the database of 615bbd8 stays the tile's best.
+
 Next
 ----
 
-- Routing after the split. One detailed-route pass on the ECO database with
-  no net held should clear the corner-spacing markers near the rerouted nets,
-  at the cost of a sweep of the whole tile.
-- Slew in the main flow. A fanout limit of 24 set before global placement
-  (a flow hook, not the sign-off SDC) split all three nets at placement in a
-  scratch build, with setup at -27.0 ps against node-7's -86.5 ps there; it
-  has not been routed.
+- Slew in the main flow, so that the buffering ECO is not needed. Four
+  routes of the split (above) missed routing or stopped. A fanout limit of 24
+  set before global placement (a flow hook, not the sign-off SDC, 96c3b32)
+  split all three nets at placement in a scratch build, with setup at
+  -27.0 ps against node-7's -86.5 ps there. Run node-8 takes it through the
+  flow.
 - Detailed route. The antenna bank's clock gates sit in one pocket, and their
   root nets carry the double-spacing rule; spreading the gates or building
   their roots without the rule should shorten the route's tail.
