@@ -12,9 +12,9 @@ hqr_top_JSON ?= designs/hqr_top.json
 # line. DFFHQx4 has no scan twin; the ICGs are instantiated, never inferred.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* SDFL*
 
-# The signed database of each level: the tile's is its ECO variant.
+# The signed database of each level: both are their ECO variants.
 hqr_node_SIGNED ?= eco
-hqr_top_SIGNED ?= base
+hqr_top_SIGNED ?= eco
 signed = $(WORK_HOME)/results/asap7/$(1)/$($(1)_SIGNED)
 signed_goal = $(if $(filter eco,$($(1)_SIGNED)),$(1)-eco,$(1)-final)
 

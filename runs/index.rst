@@ -213,8 +213,19 @@ the figure.
      - GDS (flow's final report), no sign-off
      - +2.1 (placed), -18.8 (global route), +7.5 (final, RCX)
      - 0 (final)
-     - -13.75 (final, FF, 52 endpoints into feeder 7's SRAM)
+     - -13.75 (final, FF, 52 endpoints into feeder 7's SRAM); ECO (96c3b32): -0.91 (final, FF, 1 endpoint)
      - 0
-     - 0 (router, 7 passes)
+     - 0 (router, 7 passes; ECO route 6 passes)
      - 169477 (design area with macros)
      - top-12.rst
+   * - node-8
+     - hqr_node
+     - a38a2b5 (flow 96c3b32)
+     - detailed route
+     - -27.0 (placed), +20.0 (global route, scaled estimate)
+     - -52 (placed)
+     - hold met at global route
+     - 0
+     - -
+     - 10468 (global route)
+     - node-8.rst

@@ -54,6 +54,29 @@ Run
 
 The picture is ``top-12-final.png`` (``runs/picture.py``).
 
+ECO
+---
+
+``make hqr_top-eco`` (96c3b32, 10 threads, 1 h 14 min in all) repaired slew
+and hold on the routed database at a hold margin of 4 ps, and routed the
+changed nets with the nets within 1.5 um of their guides left as ordinary
+routed nets and every other net held. A first start at a margin of 10 ps
+worked on 232 endpoints and left 456 cells new or changed; it was stopped
+before its route, because the machine could not hold it beside a tile route.
+
+::
+
+  before repair  worst hold -12.93 at FF (flow's estimate on the base SPEF)
+  repair         2 buffers on 2 slew nets; 159 hold buffers for 65 endpoints
+  route          161 cells new or changed, 322 nets changed, 647 nets near the
+                 new cells rerouted: 969 nets to route, 12,099 ordinary routed
+                 nets beside them, 31,454 held; 1,837 / 387 / 363 / 3 / 3 / 0
+                 markers, 39 min 15 s, 22.3 GB
+  final (flow)   OpenRCX: setup +27.7, hold -0.91 at FF on 1 endpoint
+                 (g_feeder[7]...g_entry[1].entry[62]_reg into feeder 7's SRAM),
+                 slew slack +39.9; static drop 0.81% VDD and 0.68% VSS in the
+                 flow's own analysis
+
 Not run
 -------
 

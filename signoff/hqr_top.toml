@@ -4,8 +4,8 @@ design = "designs/hqr_top.json"
 
 [files]
 synth = "build/orfs/results/asap7/hqr_top/base/1_2_yosys.v"
-odb = "build/orfs/results/asap7/hqr_top/base/6_final.odb"
-gds = "build/orfs/results/asap7/hqr_top/base/6_final.gds"
+odb = "build/orfs/results/asap7/hqr_top/eco/6_final.odb"
+gds = "build/orfs/results/asap7/hqr_top/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
