@@ -73,6 +73,7 @@ foreach chain $chains {
     }
   }
   set old_hop [hqr_tail_distance $last $target]
+  set head_net [[[lindex $tour 0] findITerm SI] getNet]
   set tour [concat [lrange $tour 0 [expr {$best - 1}]] [lreverse [lrange $tour $best end]]]
 
   # Restitch and join the port buffer to the new last flop
@@ -84,7 +85,9 @@ foreach chain $chains {
       odb::dbNet_destroy $output
     }
   }
-  set net [[[lindex $tour 0] findITerm SI] getNet]
+  # The scan input's net is taken before the turn: a turn of the whole chain
+  # puts the old last flop first (top-12 lost chains 32 and 33 that way).
+  set net $head_net
   foreach inst $tour {
     set si [$inst findITerm SI]
     if {[$si getNet] ne $net} {
