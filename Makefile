@@ -119,10 +119,10 @@ $(foreach level,$(LEVELS),\
 # variant: make hqr_node-eco, make hqr_top-eco.
 HQR_ECO_SETUP_MARGIN ?= 15
 HQR_ECO_HOLD_MARGIN ?= 10
-# Nets that the ECO reroutes from the start, by one pin of each. The router
-# now routes the changed nets alone (HELD NETS in flow/scripts/eco.tcl), so
-# the tile needs none.
-hqr_node_ECO_REROUTE_PINS ?=
+# Nets that the ECO reroutes from the start, by one pin of each, with every
+# other net held (HELD NETS in flow/scripts/eco.tcl). Node-8's detailed route
+# ended on one short on M4 between VSS and this gated bank's clock root.
+hqr_node_ECO_REROUTE_PINS ?= clkbuf_0_u_columns.rz_bank_b[21].gated/Y
 hqr_top_ECO_REROUTE_PINS ?=
 # Nets beside the changed ones stay ordinary routed nets within this ring
 # (um), and every other net is held (HELD NETS in flow/scripts/eco.tcl). The

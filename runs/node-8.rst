@@ -25,3 +25,37 @@ Flow
                  hold buffers; setup +20.0 (scaled estimate), no setup, hold,
                  slew or capacitance violation; 76,422 cells, 10,468 um2, 57%,
                  SLVT 16.4%; 9 min 15 s at 4 threads, 2.8 GB
+
+Detailed route and final
+------------------------
+
+``make hqr_node-final NUM_CORES=12`` in the main build folder reran global
+route (the route stage starts there) and then detailed route: 20 iterations in
+2 h 29 min at 12 threads, 27.6 GB at peak::
+
+  30,496 / 6,798 / 5,507 / 538 / 185 / 107 / 68 / 23 / 23 / 4 / 2 / 1 (x 9)
+
+The last marker is a short on M4 at (115.62, 93.95) um between VSS and
+``clknet_0_u_columns.rz_bank_b[21].gated``, the root of a gated bank clock
+with the tree's double-spacing rule, in the same kind of place where node-6's
+and node-7's routes spent their last iterations. The node-7 route took
+3 h 24 min at 10 threads for the same count of iterations and ended clean.
+
+The flow's final report (OpenRCX) reads setup -4.06 ps on 4 endpoints (TNS
+-8.8, worst ``u_norm.s[0]_reg`` to ``u_reflector.refl_v[41]_reg``), hold
++7.43 ps, no slew, capacitance or fanout violation (slew slack +30.6 ps),
+76,422 cells and 10,468 um2 (57%). Node-7's read -15.7 ps and 111 pins over
+the slew limit.
+
+ECO
+---
+
+``make hqr_node-eco``: the threshold swaps (``flow/scripts/eco_vt.tcl``)
+swapped 25 cells, after which the flow's estimate read no setup miss and hold
++4.58 ps; the split found no net over the slew limit. The short's net was
+then rerouted from the start with every other net held (1 net to route,
+76,257 held). With its double-spacing rule the reroute kept the same short
+through 20 iterations, so a net rerouted by the ECO now loses its non-default
+rule (``flow/scripts/eco.tcl``).
+Without it the reroute left no marker after its second iteration
+(12 / 0).

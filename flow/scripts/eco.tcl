@@ -208,7 +208,10 @@ foreach net [$block getNets] {
 }
 puts "eco: $crossing nets near new or moved cells routed again"
 
-# Nets of the pins named in HQR_ECO_REROUTE_PINS are rerouted from the start.
+# Nets of the pins named in HQR_ECO_REROUTE_PINS are rerouted from the start,
+# without their non-default rule: node-8's gated root clknet_0_u_columns
+# .rz_bank_b[21].gated kept its short to VSS on M4 through 20 iterations of
+# the main route and a reroute of its own with the tree's double spacing.
 proc hqr_eco_drop_wire {block pin} {
   global dirty
   regexp {^(.*)/([^/]+)$} [string map {\\ {}} $pin] -> name term
@@ -216,8 +219,9 @@ proc hqr_eco_drop_wire {block pin} {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  $net setNonDefaultRule NULL
   dict set dirty [$net getName] 1
-  puts "eco: wire of [$net getName] removed for $pin"
+  puts "eco: wire and rule of [$net getName] removed for $pin"
 }
 
 foreach pin [split [env_var_or_empty HQR_ECO_REROUTE_PINS]] {
