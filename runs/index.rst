@@ -220,12 +220,12 @@ the figure.
      - top-12.rst
    * - node-8
      - hqr_node
-     - a38a2b5 (flow 96c3b32)
-     - detailed route
-     - -27.0 (placed), +20.0 (global route, scaled estimate)
-     - -52 (placed)
-     - hold met at global route
+     - a38a2b5 (flow 96c3b32, ECO 9439c50)
+     - GDS, ECO (25 swaps, one clock root rerouted); whole sign-off: SIGNOFF PASS
+     - -27.0 (placed), +20.0 (global route, scaled estimate), -4.06 (final, RCX), +11.7 (sign-off, ECO)
+     - -8.8 (final)
+     - +6.5 (sign-off)
      - 0
-     - -
-     - 10468 (global route)
+     - 1 short after 20 iterations; 0 after the ECO (router and sign-off); drc pass
+     - 10402 (sign-off)
      - node-8.rst

@@ -59,3 +59,44 @@ through 20 iterations, so a net rerouted by the ECO now loses its non-default
 rule (``flow/scripts/eco.tcl``).
 Without it the reroute left no marker after its second iteration
 (12 / 0).
+
+Sign-off
+--------
+
+A whole ``signoff run signoff/hqr_node.toml -j 6 --record`` on the ECO
+database (``excerpts/node-8-signoff.txt``, 14 min) reads ``SIGNOFF PASS
+hqr_node: 27 passed``. It is the first tile to pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - node-7 ECO (swaps and split)
+     - node-8 ECO (swaps and reroute)
+   * - Setup at SS
+     - +10.1
+     - +11.7
+   * - Hold
+     - +5.0
+     - +6.5
+   * - Slew over 320 ps
+     - none
+     - none
+   * - Router-rule markers (sign-off)
+     - 182
+     - 0
+   * - drc markers beyond stock rules
+     - 33
+     - 0
+   * - Skew, latency, clock slew
+     - 44.1, 250, 42.8
+     - 48.7, 251, 44.6
+   * - Power, IR drop
+     - 21.41 mW, 0.19%
+     - 21.15 mW, 0.16%
+   * - Cells placed, cell area, utilisation
+     - 75,499, 10,371 um2, 57%
+     - 76,422, 10,402 um2, 57.4%
+
+Run top-12 was built on node-7's views, and its GDS merges node-7's tile, so
+the top must be built again on node-8's views.

@@ -4,20 +4,20 @@ hqr_node,bench_node_busy_cycles,404
 hqr_node,bench_node_latency_cycles,407
 hqr_node,bench_refl_first_cycles,42
 hqr_node,bench_refl_last_cycles,397
-hqr_node,cell_area_um2,10371.2
+hqr_node,cell_area_um2,10402.3
 hqr_node,core_area_um2,18232.3
 hqr_node,die_area_um2,18820.3
 hqr_node,excepted_endpoints,0
 hqr_node,exceptions,1
-hqr_node,hold_slack_ns,0.005006
+hqr_node,hold_slack_ns,0.006462
 hqr_node,latency_over_interval,-9
 hqr_node,latency_spread,0
 hqr_node,period_ns,1
-hqr_node,power_mw,21.4067
-hqr_node,setup_slack_ns,0.010121
+hqr_node,power_mw,21.1525
+hqr_node,setup_slack_ns,0.011657
 hqr_node,synth_cells,73200
 hqr_node,timed_endpoints,39764
-hqr_node,wire_length_um,517111
+hqr_node,wire_length_um,520378
 hqr_top,bench_chain_latency_cycles,3260
 hqr_top,bench_job_interval_cycles,416
 hqr_top,bench_rows_tready_duty_percent,64
