@@ -8,12 +8,12 @@ place the block and close timing and power around it. Ports, registers and
 protocols are specified in ``doc/interface.rst``, the arithmetic, floorplan
 and clocking in ``doc/plan.rst``.
 
-Every figure names the run that produced it. The tile is run node-4 and the
-top is run top-8, which was built on node-4's views. Neither level is signed
-off: node-4's sign-off fails on slack, electrical and rtl, and top-8's
-sign-off run is partial and open on slack, electrical, clocks and ir
-(``signoff/pending``, ``runs/top-8.rst``). Treat every figure below as that of
-an unsigned layout.
+Every figure names the run that produced it. Most are from the tile run
+node-4 and the top run top-8, which was built on node-4's views; neither was
+signed off (``runs/top-8.rst``). The tile now signs off (run node-8,
+``runs/node-8.rst``), and the top has not yet been built on it, so the top's
+figures below are not those of a signed pair. Treat them as those of an
+unsigned layout.
 
 Hand-off views
 --------------
@@ -22,7 +22,7 @@ Hand-off views
 databases that ``make signoff`` judges. It runs no flow stage, so both
 databases must exist. The source folders are ``hqr_node_HANDOFF_FROM`` and
 ``hqr_top_HANDOFF_FROM``, by default each level's signed database (the
-tile's ECO variant ``eco``, the top's ``base``; ``hqr_node_SIGNED`` and
+both levels' ECO variant ``eco``; ``hqr_node_SIGNED`` and
 ``hqr_top_SIGNED`` in the Makefile). On node-4 and top-8 the whole
 build took 8 min 41 s at two threads, and a rebuild after a change of the
 tile's views 4 min 37 s. ``build/handoff/manifest.txt`` lists the commit,

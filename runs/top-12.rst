@@ -77,19 +77,32 @@ before its route, because the machine could not hold it beside a tile route.
                  slew slack +39.9; static drop 0.81% VDD and 0.68% VSS in the
                  flow's own analysis
 
-Not run
--------
+Sign-off
+--------
 
-Sign-off has not been run on top-12. The tile's database that the top's GDS
-merges is node-7's ECO of threshold swaps only; a tile ECO that changes the
-tile's GDS needs the top's stream merged again (``make hqr_top-final`` redoes
-only the GDS step), and the views do not change with an internal buffer.
+A whole ``signoff run --record`` on the ECO database was started beside
+node-8's detailed route and was stopped by the machine's memory guard after
+its first checks: lock, size, design, coverage, bench, rtl and placement
+passed, and structure failed::
+
+  FAIL  structure    5 of 6 items passed, 43 s
+          fail unread_input: 2 unread inputs not listed under [[allow]] what = "unread_input": scan_in[32], scan_in[33]
+
+``scan_tail.tcl`` had turned chains 32 and 33 whole (the best turn of each
+took in the whole chain), and it then took the scan input's net from the new first
+flop, which was the old last one. Each chain's old first flop lost its scan
+input, and its last two flops were joined in a ring. The script now takes the
+net before the turn (522e038). A partial run (timing, routing, power, ir and
+the layout checks, 2 cores) was still in its timing check when this record
+was written, so top-12's slack, electrical, clocks and ir at sign-off are
+not known. The tile's GDS that ``signoff/hqr_top.toml`` names is now
+node-8's, while top-12's own GDS merges node-7's.
 
 Next
 ----
 
-- Hold into feeder 7's SRAM at FF is the same miss that top-8 had, so the
-  SRAM's own clock buffer (b22441c) did not mend it. The top's ECO stage
-  (``make hqr_top-eco``) repairs hold on the routed database; its route now
-  holds unchanged nets (``HELD NETS`` in ``flow/scripts/eco.tcl``).
-- Sign-off at the top, drc last.
+- The top again from synthesis on node-8's views, with the mended chain
+  tails, then its ECO and a whole sign-off run with no tile route beside it.
+- Hold into feeder 7's SRAM at FF is the same miss that top-8 had; the ECO
+  leaves -0.91 ps at a margin of 4 ps, so the margin must cover the
+  difference between its estimate and the final extraction.
