@@ -92,10 +92,11 @@ passed, and structure failed::
 took in the whole chain), and it then took the scan input's net from the new first
 flop, which was the old last one. Each chain's old first flop lost its scan
 input, and its last two flops were joined in a ring. The script now takes the
-net before the turn (522e038). A partial run (timing, routing, power, ir and
-the layout checks, 2 cores) was still in its timing check when this record
-was written, so top-12's slack, electrical, clocks and ir at sign-off are
-not known. The tile's GDS that ``signoff/hqr_top.toml`` names is now
+net before the turn (522e038). A second, partial run (timing, routing, power,
+ir and the layout checks, 2 cores) was stopped by the memory guard as well,
+ten minutes into its timing check, when the two sessions of static timing at
+the top came beside the tile's route. Top-12's slack, electrical, clocks and
+ir at sign-off are therefore not known. The tile's GDS that ``signoff/hqr_top.toml`` names is now
 node-8's, while top-12's own GDS merges node-7's.
 
 Next

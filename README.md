@@ -20,16 +20,16 @@ east. The top, with its tiles above the reflector and feeder SRAM rows, is
 **Not signed off at the top.** The tile (run node-8 with its ECO, 9439c50) passes
 sign-off: SIGNOFF PASS hqr_node, 27 checks. The top is not signed off. Its
 last routed run (top-12 with its hold ECO) stands on views and GDS of the
-older tile node-7, two of its scan chains are broken at their heads, and its
-sign-off has been run only in part.
+older tile node-7, two of its scan chains are broken at their heads, and both
+of its sign-off runs were stopped by the machine's memory guard beside the
+tile's route.
 
 ## Targets and results
 
 Each figure names its run. The runs' commits are in
 [runs/index.rst](runs/index.rst) and their records in `runs/`. The tile's
-sign-off figures come from one whole `signoff run`; top-12's sign-off run was
-partial and had reported only its structure check when this table was
-written.
+sign-off figures come from one whole `signoff run`; top-12's sign-off runs
+were stopped after their first checks, so its timing figures are the flow's.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -43,7 +43,7 @@ written.
 | Tile skew and insertion | 80 ps, 350 ps | skew 48.7 ps, latency 251 ps, clock slew 44.6 ps | node-8 (9439c50) |
 | Tile outline and utilisation | at most 18,830 um2, 58% | 137.214 x 137.16 um = 18,820 um2, 57.4% | node-8 (9439c50) |
 | Tile power and IR drop | 0.5% drop | 21.15 mW, 0.16% drop | node-8 (9439c50) |
-| Top setup and hold at sign-off | at least 0 | flow final after the ECO: setup +27.7 ps, hold -0.91 ps at FF on one endpoint into feeder 7's SRAM (before the ECO -13.75 ps on 52); sign-off not finished; top-8 at sign-off: setup -151.9 ps, hold -14.3 ps | top-12 with its ECO (7eb9686) |
+| Top setup and hold at sign-off | at least 0 | flow final after the ECO: setup +27.7 ps, hold -0.91 ps at FF on one endpoint into feeder 7's SRAM (before the ECO -13.75 ps on 52); sign-off stopped before timing; top-8 at sign-off: setup -151.9 ps, hold -14.3 ps | top-12 with its ECO (7eb9686) |
 | Top slew | 320 ps | none over in the flow's final report (slack +39.9 ps); top-8 at sign-off: 367 ps on 4 pins | top-12 with its ECO (7eb9686) |
 | Top clock pin slew, reg_clk | 60 ps at TT | top-8 at sign-off: 197.1 ps; not measured on top-12 | top-12 with its ECO (7eb9686) |
 | Top insertion and skew over the hierarchy | 600 ps, 100 ps | 542.2 and 81.0 ps at SS (flat timing, not run on top-12) | top-8 (ddfb4a0) |
@@ -56,7 +56,7 @@ written.
 | Slot registers within 2 um | at least 95% | 100% | node-8 |
 | Scan | every chain shifts | tile: 4 chains (node-4); top: 38 chains (top-7); top-12 has two broken chains (scan_in[32] and [33] unread) | node-4, top-7, top-12 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels | node-8 sign-off, `make ci` at both levels |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks); top: top-12's partial run fails structure (scan_in[32] and [33] unread), the rest not finished; top-8 was open on slack, electrical, clocks, ir and levels | node-8 (9439c50), top-12 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks); top: top-12's runs fail structure (scan_in[32] and [33] unread) and were stopped before their timing checks; top-8 was open on slack, electrical, clocks, ir and levels | node-8 (9439c50), top-12 |
 
 ## Status
 
