@@ -146,7 +146,10 @@ hqr_top_ECO_REPAIR ?= design hold
 # The top's hold margin is smaller: at 10 ps its repair worked on 232
 # endpoints and left 456 cells new or changed on top-12, whose misses lie on
 # 52 endpoints of one SRAM; unchanged nets keep their extracted parasitics.
-hqr_top_ECO_HOLD_MARGIN ?= 4
+# At 4 ps the repair ended at +4.2 ps estimated and the routed ECO read -0.91
+# ps at FF on one of those endpoints (top-12), so the routed wires take about
+# 5 ps: 8 ps leaves room for that.
+hqr_top_ECO_HOLD_MARGIN ?= 8
 eco_hold_margin = $(or $($(1)_ECO_HOLD_MARGIN),$(HQR_ECO_HOLD_MARGIN))
 eco_inputs = $($(1)_ECO_SCRIPT) flow/scripts/vt_mix.tcl flow/scripts/eco_apply.tcl \
   $(if $($(1)_ECO_SPLIT),flow/scripts/eco.tcl flow/scripts/eco_split.tcl)

@@ -44,10 +44,10 @@ export SLEW_MARGIN = 15
 # SRAM clock pins are hung on the register tree after it is built.
 export HQR_SRAM_MASTERS = fakeram_*
 export HQR_SRAM_LEAVES = *hqr_clk_tap*
-# Mean clock arrival at the tile's registers after its clock pin, at SS, on the
-# routed tile (run node-4, sign-off: 263 ps; the tile's view gives its clock
-# tree 213 to 270 ps).
-export HQR_TILE_INSERTION_PS = 263
+# Clock arrival at the tile's registers after its clock pin, at SS, on the
+# signed tile (run node-8, sign-off's clock arrival figure: 251 ps; the tile's
+# slow view gives its clock tree 206 to 267 ps). Run node-4 read 263 ps.
+export HQR_TILE_INSERTION_PS = 251
 # The top's registers are balanced this much ahead of the tiles' mean, since
 # the tiles' latest registers reach the 600 ps limit first.
 export HQR_TOP_EARLY_PS = 20
