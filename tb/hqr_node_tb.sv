@@ -545,8 +545,8 @@ module hqr_node_tb;
 
   // RUNS
 
-  string special_sets [7] = '{"second_chip", "one_lsb_column", "weak_user", "zero_column", "silent_pivot", "power_of_two",
-                              "saturation"};
+  string special_sets [8] = '{"second_chip", "one_lsb_column", "weak_user", "zero_column", "silent_pivot", "power_of_two",
+                              "saturation", "phasor_rounding"};
 
   task automatic run_back_to_back(int base, int count, longint first);
     for (int i = 0; i < count; i++) begin
