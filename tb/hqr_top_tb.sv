@@ -1455,7 +1455,7 @@ module hqr_top_tb;
     check_counters(2, 0, "after the reset");
   endtask
 
-  // late, lost and badly framed packets, an overflow, and the commit point swept over node 0's job start
+  // late, lost and badly framed packets, overflows in two feeders, and the commit point swept over node 0's job start
   task automatic run_rows_errors();
     int     base;
     int     p;
@@ -1470,7 +1470,7 @@ module hqr_top_tb;
     start_run(60000);
     base = load_set("random");
     start = RESET_CYCLES + 300;
-    plan_jobs(base, set_jobs, 8, start, 0, 0);
+    plan_jobs(base, set_jobs, 9, start, 0, 0);
     plan_zero_node[1] = 1;
     mark_rows(1, 1, PACKET_LOST, 0);
     plan_zero_node[2] = 2;
@@ -1479,12 +1479,20 @@ module hqr_top_tb;
     mark_rows(3, 3, PACKET_NO_TLAST, 0);
     plan_zero_node[4] = 4;
     mark_rows(4, 4, PACKET_EARLY_TLAST, 9);
-    // node 7's packet for job 7 goes before node 7 has started job 0, when all seven slots are full
-    plan_zero_node[7] = 7;
+    // TLAST on beat 0: the beat is dropped and the next packet must frame from its own first beat
+    plan_zero_node[5] = 5;
+    mark_rows(5, 5, PACKET_EARLY_TLAST, 0);
+    // Node 7's packet for job 7 goes before node 7 has started job 0, when all seven slots are full. Node 2's
+    // packets for jobs 0 to 8 but the late job 2 go right after node 0's first, so packet 8 finds feeder 2 full, and
+    // packet 7 lies five jobs before job 0 at node 2's first start.
+    plan_zero_node[7] = 2;
+    mark_rows(7, 2, PACKET_AT, epoch_start[0]);
     mark_rows(7, 7, PACKET_AT, epoch_start[0] + 1);
+    plan_zero_node[8] = 2;
+    mark_rows(8, 2, PACKET_AT, epoch_start[0]);
 
     // node 0's last beat from 24 cycles before to 5 after the job's first beat at the chip
-    sweep_first = 8;
+    sweep_first = 9;
     sweep_count = 30;
     for (int i = 0; i < sweep_count; i++) begin
       p = plan_job(base + (sweep_first + i) % set_jobs, start + longint'(sweep_first + i) * JOB_INTERVAL,
@@ -1496,7 +1504,9 @@ module hqr_top_tb;
       mark_rows(p, 0, PACKET_HOLD_LAST, plan_start[p] - 24 + i);
     end
     finish_plan();
-    packet_q.sort(x) with ({x.earliest, 32'(x.position == 7 && x.node == 7 ? 6 : x.position), 32'(x.node)});
+    packet_q.sort(x) with ({x.earliest - ((x.position == 0 && x.node == 0) ? 2 : 0)
+                                       - ((x.node == 2 && x.position <= 8) ? 1 : 0),
+                           32'(x.position == 7 && x.node == 7 ? 6 : x.position), 32'(x.node)});
     drain(watchdog_cycles - 3000);
 
     committed_max = -1000;
@@ -1525,7 +1535,7 @@ module hqr_top_tb;
     if (committed_max >= underrun_min) begin
       fail("a packet was used although an earlier one was not");
     end
-    expect_reg(REG_UNDERRUN, 32'b1001_1110 | 32'(any_underrun), "UNDERRUN");
+    expect_reg(REG_UNDERRUN, 32'b1011_1110 | 32'(any_underrun), "UNDERRUN");
     expect_reg(REG_STALE, 32'b0000_0100 | 32'(any_underrun), "STALE");
     expect_reg(REG_STATUS, 32'hc, "STATUS");
     reg_write_value(REG_UNDERRUN, 32'hff);
