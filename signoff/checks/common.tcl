@@ -74,9 +74,12 @@ proc mended_library {path} {
   }
   file mkdir $::check_out/liberty
   set copy $::check_out/liberty/[file tail $path]
-  set stream [open $copy w]
+
+  # Sessions side by side write the same copy, so each renames its own.
+  set stream [open $copy.[pid] w]
   puts -nonewline $stream $text
   close $stream
+  file rename -force $copy.[pid] $copy
   return $copy
 }
 

@@ -48,15 +48,13 @@ fi
 echo "inputs: $source_note" | tee -a "$summary"
 
 # Each check's last line is its verdict; a missing verdict counts as a failure.
-check() {
+judge() {
   local label=$1
-  shift
+  local code=$2
   local log=$out/logs/$label.log
-  "$@" > "$log" 2>&1
-  local code=$?
   local verdict
   verdict=$(grep -E '^[a-z_]+ (PASS|FAIL)$' "$log" | tail -n 1)
-  if [ $code -ne 0 ] || [ "${verdict##* }" != "PASS" ]; then
+  if [ "$code" != 0 ] || [ "${verdict##* }" != "PASS" ]; then
     status=1
     echo "$label FAIL (exit $code, see $log)" | tee -a "$summary"
   else
@@ -65,14 +63,47 @@ check() {
   grep -v -E '^(Warning|\[WARNING|\[INFO|read_|source )' "$log" | head -n 60 | sed 's/^/    /' >> "$summary"
 }
 
+check() {
+  local label=$1
+  shift
+  "$@" > "$out/logs/$label.log" 2>&1
+  judge "$label" $?
+}
+
+# A background check leaves its exit code beside its log; no code is a failure.
+start_check() {
+  local label=$1
+  shift
+  rm -f "$out/logs/$label.code"
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+  { "$@" > "$out/logs/$label.log" 2>&1; echo $? > "$out/logs/$label.code"; } &
+  started+=("$label")
+}
+
+finish_checks() {
+  wait
+  local label
+  for label in "${started[@]}"; do
+    judge "$label" "$(cat "$out/logs/$label.code" 2>/dev/null || echo none)"
+  done
+  started=()
+}
+
 # FLAT TIMING AND CLOCK TREE
+# Each session holds the whole hierarchy (about 9 GB at the top), so only
+# CHECK_JOBS of them run at a time.
+jobs=${CHECK_JOBS:-3}
+started=()
 for mode in func shift; do
   for corner in SS TT FF; do
     arguments=(--top "$top" --block "$node" --mode $mode --sdc constraints/hqr_top/$mode.sdc --corner $corner)
-    check "flat_timing_${mode}_$corner" $checks/flat_timing.tcl "${arguments[@]}"
-    check "clock_tree_${mode}_$corner" $checks/clock_tree.tcl "${arguments[@]}" --clock clk
+    start_check "flat_timing_${mode}_$corner" $checks/flat_timing.tcl "${arguments[@]}"
+    start_check "clock_tree_${mode}_$corner" $checks/clock_tree.tcl "${arguments[@]}" --clock clk
   done
 done
+finish_checks
 
 # SLVT SHARE
 check vt_share $checks/vt_share.py --top "$top/layout/final.v" --block "$node/layout/final.v"
