@@ -599,14 +599,16 @@ for every entry of ``bench.plusargs`` in ``designs/hqr_node.json`` and
 Run                    Bench  Contents
 =====================  =====  ===============================================================
 workload               tile   24 jobs at the shortest spacing: latency, busy time, interval
-cases                  tile   the special vector sets back to back
+cases                  tile   the special vector sets back to back, pivots on the phasor's
+                              rounding edges among them
 reset                  tile   ``rst_n`` at ten points inside and between jobs
 reset_random           tile   ``rst_n`` at ten random points, from a random start state
 spacing                tile   spacing from ``JOB_INTERVAL`` up, job numbers in any order
 workload               top    18 jobs at the shortest spacing, every store word read back
 second_chip            top    ``CTRL.chain_first`` = 0, numbers from ``chain_in_tag``
 chain_errors           top    gap, short job, early job, long burst, ``rst_n`` during a job
-rows_errors            top    late, lost and badly framed packets, overflow, commit point
+rows_errors            top    late, lost and badly framed packets (TLAST on beat 0 among
+                              them), overflow in feeders 2 and 7, commit point
 refl_window            top    reads over the writes of the job six later, each against the
                               word of its read cycle
 registers              top    register map, access types, sticky bits from traffic
@@ -728,6 +730,12 @@ These gaps of the benches are closed:
 - a reflector read checked against its response cycle and the word of its
   exact read cycle (every top run, and refl_window across the writes)
 - ``rst_n`` alone from a random start state at the top (core_reset)
+- a packet with TLAST on beat 0, and an overflow in a feeder other than
+  feeder 7 (rows_errors)
+- pivots whose phasor rounding lies on its tie or one bit above it, in each part
+  and with and without the fold (``node_phasor_rounding`` in cases). Every
+  pivot of the chain-derived sets lies on the real axis, so those sets never
+  reach these edges.
 
 These remain open:
 
@@ -748,3 +756,100 @@ These remain open:
   saturation of ``wr`` to 24 bits is never reached. We believe it cannot be.
 - The CORDIC's reference values on the axes and diagonals come from the model
   itself, and are checked against exact trigonometry only within a tolerance.
+- The mutants that change nothing at the ports (see Mutant triage) are shown so
+  by two proofs and otherwise by bench runs against them with a reason that
+  rests on the fixed schedule, not by a formal proof.
+
+Mutant triage
+~~~~~~~~~~~~~
+
+Sign-off's mutants check leaves a few survivors at each level. A survivor that
+changes what this plan or ``doc/interface.rst`` defines at the ports gets a
+test that fails on it, and the RTL is never changed to remove one. A survivor
+that changes nothing there is shown so by a proof where its arithmetic allows.
+Otherwise we run the benches against it, applied by hand to a copy of the RTL,
+and against the wider edit named below, and give the reason. The schedule
+depends on no data value, so a timing reason that holds for one job holds for
+every job.
+
+The survivors of the check at commit af4d74f (``--only
+lock,design,bench,coverage,mutants``) were these. Top is
+``signoff/hqr_top.toml`` (27 of 30 caught, 15 of 20 in control logic), tile is
+``signoff/hqr_node.toml`` (26 of 30 with one proved equivalent, 18 of 20 with
+one).
+
+========  =================================================  ================================================
+Mutant    Change                                             Caught by, or why nothing changes at the ports
+========  =================================================  ================================================
+top 0     ``hqr_rows_in.sv:130``, the beat-0 TLAST test      rows_errors (TLAST on beat 0 at node 5): the
+          stuck at 0, so a TLAST on beat 0 opens a packet    packets behind it lose their rows
+          and every later packet slips a beat
+top 3     ``hqr_scale.sv:71`` (node 5), bit 12 of rn's tie   Proved unreachable. A shift of 13 or more needs
+          test stuck at 0, so ``rne(rm, er - s)`` rounds a   er of at least 9 (s is at least -4), that is
+          tie up when the shift is 13 or more                abs(rI) and abs(rQ) up to 63. For none of these
+                                                             16,128 pivots does the model's rm lie on a tie
+                                                             with an even quotient at any such shift.
+top 9     ``hqr_columns.sv:205`` (node 2), antenna entry     The entries have no reset, and the row load
+          62's gate without its reset term                   writes every antenna entry before any read in
+                                                             every job. Benches pass with no bank gate open
+                                                             in reset, the random-start runs among them.
+top 97    ``hqr_feeder.sv:263`` (feeder 2), slot 2's tag     A first beat moves the fill slot and its number
+          written in every cycle but the commit while        together, so slot 2 only takes the number of the
+          slot 2 is the fill slot                            packet being written into it, and a tag is read
+                                                             only while its slot is committed. Only slot 0,
+                                                             where an overflow leaves the fill slot with the
+                                                             dropped number, can change: rows_errors now
+                                                             overflows feeder 2 too and catches that.
+top 101   ``hqr_columns.sv:205`` (node 2), antenna entry     No lane reads antenna column 0. Reflection 0
+          2's gate always open                               takes it into the reflector from the row load,
+                                                             and the lanes read columns 1 to 8. Benches pass
+                                                             with all eight column 0 gates open.
+top 104   ``hqr_columns.sv:155`` (node 4), bank B entry 26   The previous job's beat b leaves 9 cycles before
+          also written by each write of bank A's entry 26    the new job's beat b arrives, and bank B's next
+                                                             job writes every entry before reading it.
+                                                             Benches pass with every write going to both
+                                                             banks.
+top 105   ``hqr_seq.sv:357`` (node 6), the injection         norm_column takes the column two cycles after the
+          condition inverted for ``inject_column``, which    injection slot, and in the cycle between the
+          then loads in every cycle but the injection        lanes still issue the same update. Benches pass
+                                                             with the inversion on either lane and on both.
+top 106   ``hqr_reflector.sv:50`` (node 0), the capture      Row words 0 to 3 come in consecutive cycles,
+          test of pair 3 stuck at 1, so antennas 6 and 7     word 3 last, and the reflector reads the next
+          take each of column 0's four row words             column only once s of column 0 is known.
+tile 12   ``hqr_clock_gate.sv:9``, bank A entry 41's gate    The bus holds its value through the cycle, and no
+          on the inverted clock, so the entry loads at the   bank entry is read in the cycle it is written.
+          falling edge inside its write cycle                Benches pass with every bank gate on the
+                                                             inverted clock. A gate clocked this way in the
+                                                             netlist is a timing fault for the layout checks.
+tile 17   ``hqr_cordic.sv:182``, bit 0 of the phasor's tie   cases (``node_phasor_rounding``, job 45's first
+          test inverted, so P's real part rounds the wrong   reflector word)
+          way when U mod 128 is 32 or 33
+tile 22   ``hqr_columns.sv:155``, bank B entry 21's gate     As top 9: the chain load writes every R/z entry
+          without its reset term                             of the job's bank before any read.
+tile 25   ``hqr_reflector.sv:124``, bit 8 of v_i's           Proved unreachable: s is (28 - bitlen(sigma2))
+          remainder mask stuck at 0                          >>> 1 of a 36-bit sigma2, at least -4, so the
+                                                             right shift is at most 4 and the mask never has
+                                                             bit 8.
+tile 92   ``hqr_cordic.sv:43``, the last-column test stuck   A second pass recomputes column k's table entry
+          at 0, so the CORDIC runs the columns again until   from R_kk, which keeps its received value until
+          the next job start                                 the new pivot entry is written, after the scale
+                                                             unit has read the entry. A job start restarts
+                                                             the CORDIC as before.
+tile 100  ``hqr_scale.sv:99``, ``xn_soon`` stuck at 1, so    Their sources hold from ``xn_soon`` to their last
+          rn, s, zero and P load into stage 1 in every       use, 6 cycles after ``xn_valid``; the first of
+          cycle                                              them changes 19 cycles after ``xn_valid`` in
+                                                             every tile run.
+========  =================================================  ================================================
+
+Tile 17 and top 0 were also shown surviving the benches of commit af4d74f
+and failing those of commit 40f97c2, each applied to a copy of the RTL. Top
+3's search uses the model's rm, and the RTL's CORDIC gives the same rm, er and
+P for every one of those pivots (``tests/unit/arith_units_tb.sv`` run on all
+of them).
+
+The check at commit 40f97c2 drew the same mutants at both levels. It caught 28
+of 30 and 15 of 20 at the top, and at the tile 27 of 30 and 18 of 20, each
+with one more proved equivalent. Top 0 and tile 17 are now caught. The survivors
+are top 3, 9, 97, 101, 104, 105 and 106 and tile 12, 22, 25, 92 and 100, all
+of them triaged above as changing nothing at the ports. The bench runs took
+32 s at the top, against 31 s before, and 0.8 s at the tile as before.
