@@ -336,6 +336,24 @@ def test_vectors_current():
             assert not mismatch and not errors, (label, mismatch, errors)
 
 
+def test_directed_vectors_current():
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests"))
+    import gen_directed_cases
+
+    header = gen_cases.HEADER
+    try:
+        with tempfile.TemporaryDirectory() as folder:
+            gen_directed_cases.generate(list(gen_directed_cases.CASE_BUILDERS), folder)
+            for name in gen_directed_cases.CASE_BUILDERS:
+                fresh = os.path.join(folder, "node_" + name)
+                stored = os.path.join(gen_cases.CASES, "node_" + name)
+                names = sorted(os.listdir(fresh))
+                match, mismatch, errors = filecmp.cmpfiles(fresh, stored, names, shallow=False)
+                assert not mismatch and not errors, (name, mismatch, errors)
+    finally:
+        gen_cases.HEADER = header
+
+
 def main():
     tests = [(name, function) for name, function in globals().items()
              if name.startswith("test_") and callable(function)]
