@@ -120,29 +120,29 @@ If sigma2 = 0 the column is zero: s = 0, xn = rn = 0, mb = 0, eb = 0, v' = 0,
 R_kk is left as it is and reflection k changes nothing. Otherwise:
 
 1. Scale exponent: with b = bitlen(sigma2), ``s = floor((28 - b) / 2)``, so
-   that c = 2^s puts c^2 sigma2 in [4, 16) and c|x| in [2, 4). s lies in
+   that c = 2^s puts c^2 sigma2 in [4, 16) and c\|x\| in [2, 4). s lies in
    -4 to 13 (sigma2 can reach 2^34).
 2. ``sigma2n = sigma2 * 2^(2s + 8)`` (exact, 36 bits, U4.32 in [2^34, 2^36)).
-3. ``xn = floor(sqrt(sigma2n))``, U2.16 in [2^17, 2^18), which is c|x|.
+3. ``xn = floor(sqrt(sigma2n))``, U2.16 in [2^17, 2^18), which is c\|x\|.
 4. ``rn = rm * 2^(s - er)`` when s >= er, else ``rne(rm, er - s)``; then
-   ``rn = min(rn, xn)``. rn is c|r| in U2.16. The clamp keeps the CORDIC's
-   small gain error from making |r| exceed |x| when the antenna column is zero.
+   ``rn = min(rn, xn)``. rn is c\|r\| in U2.16. The clamp keeps the CORDIC's
+   small gain error from making \|r\| exceed \|x\| when the antenna column is zero.
 5. ``d = xn * (xn + rn)``, an integer in [2^34, 2^37); p = bitlen(d) - 1.
 6. Reciprocal: ``q = floor(2^(p+18) / d)``, which lies in (2^17, 2^18]. If
    q = 2^18 (d is an exact power of two) the mantissa is returned as 0.5 with
    the exponent raised by one: ``mb = 2^17``, ``eb = p - 33``. Otherwise
-   ``mb = q``, ``eb = p - 32``. Then beta' = 1 / (|x'| (|x'| + |r'|)) =
+   ``mb = q``, ``eb = p - 32``. Then beta' = 1 / (\|x'\| (\|x'\| + \|r'\|)) =
    mb * 2^-(18 + eb), with mb 18 bits and eb in 1 to 4.
 7. Scaled pivot: ``v0' = sat16(rne(P * (xn + rn), 18))`` per part, the complex
    product of P by a real value.
 8. Scaled antenna entries: ``v_i' = A_ik * 2^s`` when s >= 0 (sat16 on each
-   part; it never clips because |c A_ik| < 4), else ``rne(A_ik, -s)``.
+   part; it never clips because \|c A_ik\| < 4), else ``rne(A_ik, -s)``.
 9. New pivot entry: ``R_kk = sat16(-rne(P * xn, 18 + s))`` per part. It
-   saturates only when |x| reaches 8.
+   saturates only when \|x\| reaches 8.
 
 The scaled reflector gives the same update as the unscaled one
-(v' s' = v s) while |v0'| stays below 8 before rounding (it can round up to
-8 and is then clipped by one LSB) and |s'_j| below 0.71 times the norm
+(v' s' = v s) while \|v0'\| stays below 8 before rounding (it can round up to
+8 and is then clipped by one LSB) and \|s'_j\| below 0.71 times the norm
 of column j, so neither saturates in Q4.12 however strong or weak the column
 is.
 
@@ -185,7 +185,7 @@ Accuracy
 ~~~~~~~~
 
 The model also runs a floating-point Householder QR of the same stacked
-channel, with the same phase convention (R_kk = -e^(j theta) |x|), and reports
+channel, with the same phase convention (R_kk = -e^(j theta) \|x\|), and reports
 the largest error of R and z. The bound that the model's tests hold is stated
 in ``model/README.rst`` together with the cases that it covers.
 
