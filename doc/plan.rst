@@ -397,7 +397,9 @@ Both resets are active low and synchronous to their clocks.
   taken effect. Every write is idempotent, so a repeated write is harmless.
 - No port accepts a transfer while the logic behind it is in reset.
 - A clock gate's enable is held high while its domain's reset is asserted, so
-  every gated register is reset.
+  every gated register with a reset value takes it. The column bank entries
+  have no reset value. They load the bus during the reset and are written
+  before any read in every job.
 
 Floorplan
 ---------
