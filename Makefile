@@ -123,7 +123,9 @@ HQR_ECO_HOLD_MARGIN ?= 10
 # other net held (HELD NETS in flow/scripts/eco.tcl). Node-8's detailed route
 # ended on one short on M4 between VSS and this gated bank's clock root.
 hqr_node_ECO_REROUTE_PINS ?= clkbuf_0_u_columns.rz_bank_b[21].gated/Y
-hqr_top_ECO_REROUTE_PINS ?=
+# Top-13's first ECO (margin 8 ps, 366 hold buffers, 2,358 nets) stopped in its
+# third route iteration with DRT-1231 on this scan input's pin.
+hqr_top_ECO_REROUTE_PINS ?= g_feeder[1].u_feeder.g_entry[2].entry[58]_reg/SI
 # Nets beside the changed ones stay ordinary routed nets within this ring
 # (um), and every other net is held (HELD NETS in flow/scripts/eco.tcl). The
 # tile holds every net, since a ring made its route fail.
@@ -148,8 +150,9 @@ hqr_top_ECO_REPAIR ?= design hold
 # 52 endpoints of one SRAM; unchanged nets keep their extracted parasitics.
 # At 4 ps the repair ended at +4.2 ps estimated and the routed ECO read -0.91
 # ps at FF on one of those endpoints (top-12), so the routed wires take about
-# 5 ps: 8 ps leaves room for that.
-hqr_top_ECO_HOLD_MARGIN ?= 8
+# 5 ps. At 8 ps top-13's repair took 199 endpoints and 366 buffers, and its
+# route of 2,358 nets stopped on DRT-1231 after 70 min; 6 ps is between.
+hqr_top_ECO_HOLD_MARGIN ?= 6
 eco_hold_margin = $(or $($(1)_ECO_HOLD_MARGIN),$(HQR_ECO_HOLD_MARGIN))
 eco_inputs = $($(1)_ECO_SCRIPT) flow/scripts/vt_mix.tcl flow/scripts/eco_apply.tcl \
   $(if $($(1)_ECO_SPLIT),flow/scripts/eco.tcl flow/scripts/eco_split.tcl)
