@@ -79,7 +79,7 @@ top           1231.200 x 412.020      signals M1 to M7, supply M8 and M9, pins o
                                       M4 (west, east) and M5 (north, south)
 ============  ======================  =========================================
 
-Tile pins (node-4):
+Tile pins (node-8):
 
 =======  ========================================================  ==============
 Side     Pins, in order                                            Span (um)
@@ -87,7 +87,7 @@ Side     Pins, in order                                            Span (um)
 west     ``chain_in_data[0:63]``, ``chain_in_valid``,              y 3.324 to
          ``chain_in_tag[0:3]``, pitch 1.920                        133.836
 east     ``chain_out_*``, each at the height of its ``chain_in``   as west
-south    ``scan_en``, ``rows_start``, ``rows_tag``,                x 1.500 to
+south    ``scan_en``, ``rows_start``, ``rows_tag``,                x 1.548 to
          ``rows_valid``, ``rows_data``, ``clk`` (x 68.124),        135.660
          ``rst_n``, ``refl_valid``, ``refl_data``,
          ``stat_job_done``, ``stat_busy``
@@ -231,17 +231,18 @@ Scan
 Chains follow the clock domain, and every chain runs from ``scan_in[i]`` to
 ``scan_out[i]``. Shift runs at 200 MHz with ``scan_en`` high, which is also
 the clock gates' test enable. The lengths below are those of the chain
-reports of node-4 and top-8. ``signoff/checks/scan_shift.py`` shifted all 38
-chains of run top-7 and the 4 of node-4. It has not been run on top-8.
+reports of node-8 and top-13.
 
-===================  ========  =====  ========  ===========================
-Chains               Clock     Count  Flops     Inverting
-===================  ========  =====  ========  ===========================
-``4n + c``, n 0-7    clk       32     2,454     no (chain c of tile n)
-``32``               clk       1      1,764     no
-``33`` to ``36``     clk       4      1,765     yes
-``37``               reg_clk   1      82        no
-===================  ========  =====  ========  ===========================
+===================  ========  =====  ===========  ===========================
+Chains               Clock     Count  Flops        Inverting
+===================  ========  =====  ===========  ===========================
+``4n + c``, n 0-7    clk       32     2,459 (c 0)  c 0 only (chain c of tile n)
+                                      2,460 (c 1
+                                      to 3)
+``32``               clk       1      1,764        no
+``33`` to ``36``     clk       4      1,765        yes
+``37``               reg_clk   1      82           no
+===================  ========  =====  ===========  ===========================
 
 Estimates on the SRAM's typical view
 ------------------------------------
@@ -311,16 +312,16 @@ on the routed tile how far each one lies from its slot
 95% within 2 um.
 
 ==================  =========  =======  ===========  ==============
-Unit (node-4)       Registers  Within   Mean (um)    Farthest (um)
+Unit (node-8)       Registers  Within   Mean (um)    Farthest (um)
                                2 um
 ==================  =========  =======  ===========  ==============
-chain port regs     128        100%     0.384        1.350
-column banks        5,120      100%     0.488        1.782
-reflector           544        100%     0.403        1.454
-lane pipelines      822        100%     0.336        1.377
-accumulators        160        100%     0.388        1.377
-all                 6,774      100%     0.458        1.782
+chain port regs     128        100%     0.365        1.377
+column banks        5,120      100%     0.477        1.642
+reflector           544        100%     0.390        1.454
+lane pipelines      822        100%     0.367        1.377
+accumulators        160        100%     0.391        1.377
+all                 6,774      100%     0.453        1.642
 ==================  =========  =======  ===========  ==============
 
-2,096 of the 6,774 registers did not move. The other 3,042 flops of the tile
+2,147 of the 6,774 registers did not move. The other 3,042 flops of the tile
 (norm, scale and sequencer) have no slot.

@@ -1,0 +1,67 @@
+top-13: the top on node-8's views, from synthesis, with the mended chain tails
+==============================================================================
+
+The top from synthesis to GDS with ``make hqr_top-eco NUM_CORES=12`` on views
+of the signed tile (run node-8 with its ECO, ``make hqr_node-views``, one
+corner a session), the tile's database and GDS held as up to date (``-o``).
+Against top-12 the inputs changed in three ways: the tile's views and GDS are
+node-8's, the tile insertion that the top's tree balances to is node-8's
+sign-off figure of 251 ps (was node-4's 263 ps, af4d74f), and the chain tail
+script takes the scan input's net before it turns a chain (522e038). The
+base flow took 3 h 3 min. Slack is in ps at SS unless a corner is named.
+
+Run
+---
+
+::
+
+  synthesis      31,111 cells, 98,757 um2 with the macros
+  placement      worst slack +4.4 (flow), TNS 0
+  tree           tile registers 567.4 to 570.8 ps (pins plus 251.0);
+                 174 delay buffers on 47 taps, target 549.2 ps; 23 buffers
+                 before 72 clock gates; scan_order: 2,423 -> 7,948 hops on one
+                 leaf net, wire 84,938 -> 32,706 um; 5,361 hold buffers for
+                 1,785 endpoints (top-12: 5,367)
+  global route   0 overflow, 709,985 um, 31 min; 4 clock nets lost their spacing
+                 rule (GRT-0273; top-12: 9); repair_design 119 buffers in 70
+                 nets; 624 hold buffers (top-12: 848); worst slack +0.56
+  detailed route 13,374 / 1,610 / 1,002 / 35 / 2 / 2 / 0 markers, 1 h 28 min at
+                 12 threads, 26.3 GB, 632,175 um of wire, 419,864 vias
+  final (flow)   OpenRCX: setup +52.6 (top-12: +7.5); hold -12.82 at FF on 70
+                 endpoints, all into feeder SRAMs' write data (worst feeder 7);
+                 one slew miss, 348.95 ps at a cloned clock gate's CLK;
+                 static drop 0.77% VDD and 0.65% VSS in the flow's own
+                 analysis, which feeds the grid from its top straps
+
+The chain tails::
+
+  scan_tail: chain 32, last hop 440 -> 319 um, wire -192 um
+  scan_tail: chain 33, last hop 0 -> 0 um
+  scan_tail: chain 34, last hop 247 -> 247 um
+  scan_tail: chain 35, last hop 359 -> 62 um, wire -199 um
+  scan_tail: chain 36, last hop 668 -> 2 um, wire -508 um
+  scan_tail: chain 37, last hop 0 -> 0 um
+
+``scan_in[32]`` to ``scan_in[37]`` each drive one buffer on the global-route
+database, so the chains' heads are joined again.
+
+Hold into the feeder SRAMs
+--------------------------
+
+The worst hold path at FF launches from ``g_feeder[7]...g_entry[6].entry[1]_reg``,
+whose clock comes through a gate tap and its clock gate at 296.7 ps, and ends
+at the SRAM's ``wd_in[1]``, whose clock comes through a register tap with six
+delay buffers and its own BUFx12f at 359.7 ps. The SRAM's view asks for 50 ps
+of hold, and the data takes 80.9 ps, so the 63 ps by which the SRAM's clock
+follows the entry register's leaves -12.8 ps. ``sram_clock.tcl`` balances the
+SRAM clocks to the register target, so these misses are left to hold buffers
+on the write inputs, for which the floorplan leaves room.
+
+The slew miss
+-------------
+
+Placement's repair cloned feeder 3's entry 4 clock gate beside its one far
+register, ``g_feeder[3]...g_entry[4].entry[5]_reg`` at (370.8, 410.7) um on the
+north edge, and the tree step then hung the clone on its original's leaf net,
+whose buffer stands at (469.0, 131.8) um. The 280 um leg gives the clone's
+clock pin 349 ps at SS. The ECO's slew repair buffers that net.

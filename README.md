@@ -15,14 +15,13 @@ registers in their unit's colour (darker on odd bit slices), logic in a light ti
 feeds, pins as bands on the die edges. The chain runs from the R/z bank on the
 west through the antenna bank, reflector and lanes to the R/z bank on the
 east. The top, with its tiles above the reflector and feeder SRAM rows, is
-[runs/top-12-final.png](runs/top-12-final.png) (run top-12 before its ECO).
+[runs/top-13-final.png](runs/top-13-final.png) (run top-13 before its ECO).
 
 **Not signed off at the top.** The tile (run node-8 with its ECO, 9439c50) passes
-sign-off: SIGNOFF PASS hqr_node, 27 checks. The top is not signed off. Its
-last routed run (top-12 with its hold ECO) stands on views and GDS of the
-older tile node-7, two of its scan chains are broken at their heads, and both
-of its sign-off runs were stopped by the machine's memory guard beside the
-tile's route.
+sign-off: SIGNOFF PASS hqr_node, 27 checks. The top was built again from
+synthesis on the signed tile's views (run top-13) and routed clean, but it has
+no sign-off run yet: its first ECO stopped in routing (DRT-1231), and the second
+ECO with its sign-off is the next run.
 
 ## Targets and results
 
@@ -43,20 +42,20 @@ were stopped after their first checks, so its timing figures are the flow's.
 | Tile skew and insertion | 80 ps, 350 ps | skew 48.7 ps, latency 251 ps, clock slew 44.6 ps | node-8 (9439c50) |
 | Tile outline and utilisation | at most 18,830 um2, 58% | 137.214 x 137.16 um = 18,820 um2, 57.4% | node-8 (9439c50) |
 | Tile power and IR drop | 0.5% drop | 21.15 mW, 0.16% drop | node-8 (9439c50) |
-| Top setup and hold at sign-off | at least 0 | flow final after the ECO: setup +27.7 ps, hold -0.91 ps at FF on one endpoint into feeder 7's SRAM (before the ECO -13.75 ps on 52); sign-off stopped before timing; top-8 at sign-off: setup -151.9 ps, hold -14.3 ps | top-12 with its ECO (7eb9686) |
-| Top slew | 320 ps | none over in the flow's final report (slack +39.9 ps); top-8 at sign-off: 367 ps on 4 pins | top-12 with its ECO (7eb9686) |
-| Top clock pin slew, reg_clk | 60 ps at TT | top-8 at sign-off: 197.1 ps; not measured on top-12 | top-12 with its ECO (7eb9686) |
-| Top insertion and skew over the hierarchy | 600 ps, 100 ps | 542.2 and 81.0 ps at SS (flat timing, not run on top-12) | top-8 (ddfb4a0) |
-| Flat timing over the hierarchy | at least 0 | not run on top-12; top-8: setup -297.0 ps, hold -9.1 ps | top-8 (ddfb4a0) |
-| Static IR drop | 0.5% tile, 1.5% top | tile 0.16% (node-8); top: flow's own analysis 0.81% VDD, 0.68% VSS (top-12), sign-off 2.35% (top-8) | top-12 with its ECO (7eb9686) |
+| Top setup and hold at sign-off | at least 0 | flow final before the ECO: setup +52.6 ps, hold -12.82 ps at FF on 70 endpoints, all into feeder SRAMs' write data; no sign-off run yet; top-8 at sign-off: setup -151.9 ps, hold -14.3 ps | top-13 (06a1024) |
+| Top slew | 320 ps | one pin over in the flow's final report, 348.95 ps at a cloned clock gate 280 um from its leaf buffer, left to the ECO; top-8 at sign-off: 367 ps on 4 pins | top-13 (06a1024) |
+| Top clock pin slew, reg_clk | 60 ps at TT | top-8 at sign-off: 197.1 ps; row taps since top-9 (21.3 ps at SS at global route); not yet measured at sign-off | top-9, top-13 |
+| Top insertion and skew over the hierarchy | 600 ps, 100 ps | 542.2 and 81.0 ps at SS (flat timing, not yet run on top-13) | top-8 (ddfb4a0) |
+| Flat timing over the hierarchy | at least 0 | not yet run on top-13; top-8: setup -297.0 ps, hold -9.1 ps | top-8 (ddfb4a0) |
+| Static IR drop | 0.5% tile, 1.5% top | tile 0.16% (node-8, map runs/node-8-drop.png); top: flow's own analysis 0.77% VDD, 0.65% VSS (top-13), sign-off 2.35% (top-8, before the denser straps of top-9) | node-8, top-13 (06a1024) |
 | Top outline | at most 507,300 um2, about 3:1, channels at most 12 um | 1231.2 x 412.02 um = 507,277 um2; channels 11.87 to 11.92 um | top-7 (372f0a9) |
 | Cells | about 28,000 a tile, 242,000 in all | 73,200 a tile at synthesis, 76,422 placed | node-8 (9439c50) |
-| Hold buffers | few | tile 1,691 (1,504 after the tree, 187 at global route); top 6,374 (5,367 after the tree, 848 at global route, 159 in the ECO) | node-8 (9439c50), top-12 |
-| SLVT share | at most 32% of cells | tile 16.4%, top's own 5.9% | node-8, top-12 |
+| Hold buffers | few | tile 1,691 (1,504 after the tree, 187 at global route); top 5,985 before its ECO (5,361 after the tree, 624 at global route) | node-8 (9439c50), top-13 |
+| SLVT share | at most 32% of cells | tile 16.4%, top's own 5.9% (top-12) | node-8, top-12 |
 | Slot registers within 2 um | at least 95% | 100% | node-8 |
-| Scan | every chain shifts | tile: 4 chains (node-4); top: 38 chains (top-7); top-12 has two broken chains (scan_in[32] and [33] unread) | node-4, top-7, top-12 |
+| Scan | every chain shifts | tile: 4 chains (node-4); top: 38 chains (top-7); top-13 reads every scan input again (top-12 left scan_in[32] and [33] unread), not yet shifted | node-4, top-7, top-13 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels | node-8 sign-off, `make ci` at both levels |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks); top: top-12's runs fail structure (scan_in[32] and [33] unread) and were stopped before their timing checks; top-8 was open on slack, electrical, clocks, ir and levels | node-8 (9439c50), top-12 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks); top: no sign-off run on top-13 yet; top-12's runs failed structure and were stopped before their timing checks | node-8 (9439c50), top-12 |
 
 ## Status
 
@@ -65,12 +64,14 @@ were stopped after their first checks, so its timing figures are the flow's.
   buffer trees, so slew is met in the main flow. `make hqr_node-eco` swaps 25
   cells between threshold flavours and reroutes one gated clock root that the
   main route left shorted to VSS. Signed off, record included.
-- Top, run top-12 ([runs/top-12.rst](runs/top-12.rst)): routed on views of
-  node-7's swaps-only database; its ECO (`make hqr_top-eco`) added 159 hold
-  buffers and routed 969 nets in 39 min. Sign-off's structure check found
-  `scan_in[32]` and `scan_in[33]` unread: the chain-tail script had turned
-  two whole chains and joined the old last flop first (fixed in 522e038 for
-  the next build). The top must now be built again on node-8's views.
+- Top, run top-13 ([runs/top-13.rst](runs/top-13.rst)): from synthesis on
+  node-8's views and GDS, with the mended chain tails, in 3 h 3 min at 12
+  threads. Global route had no overflow and detailed route ended at 0
+  markers. The flow's final report reads setup +52.6 ps, hold -12.82 ps at FF
+  into the feeder SRAMs and one slew miss. The first ECO (hold margin 8 ps, 366
+  hold buffers) stopped on DRT-1231 in its route after 70 min. The second
+  (6 ps, that pin's net rerouted from the start) and then the top's whole
+  sign-off run are the next runs.
 - RTL freeze was declared at 6a2b467. Since then the tile's RTL changed three
   times, each for a sign-off report named in its commit (dd10849, 85556bf,
   a38a2b5).
@@ -85,8 +86,15 @@ were stopped after their first checks, so its timing figures are the flow's.
   for two lanes only; a job after an underrun is checked on its tag and pivot
   fields only; no vector set reaches `sigma2` of 7 to 16 bits; the CORDIC's
   reference values on the axes come from the model itself.
-- The top mutants run leaves 8 survivors that have not been triaged; the
-  rate passes its bar.
+- Mutant survivors are triaged in the specification's verification section:
+  two now fail new tests, two are proved unobservable, and the verdicts on the
+  other ten rest on bench runs against the mutant and a written reason, not a
+  proof.
+- Antenna bank column 0 (entries 0 to 7, 256 flops and 8 clock gates) is
+  loaded by every job but never read by a lane.
+- Placement's timing repair clones clock gates, and a clone can stand far from
+  the leaf buffer that the tree step hangs it on (top-13: 280 um, 349 ps at its
+  clock pin before the ECO).
 - The flow's wire estimate reads about 20 ps better than the final extraction
   on the tile (node-8: +20.0 ps at global route, -4.06 ps final), so the tile
   relies on its threshold-swap ECO for the last picoseconds.
@@ -99,7 +107,7 @@ were stopped after their first checks, so its timing figures are the flow's.
   ECO failed routing and drc that way. The top's ECO keeps nets within 1.5 um
   of the changes as ordinary nets.
 - The top's global route takes the spacing rule off clock nets to reach no
-  overflow (top-12: nine nets). Taps are balanced in steps of one BUFx4
+  overflow (top-13: four nets). Taps are balanced in steps of one BUFx4
   (about 28 ps).
 - The tile's Liberty view was about 30 ps optimistic against flat timing on
   the chain and rows pins (top-8 on node-4); it has not been measured since.
