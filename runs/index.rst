@@ -229,3 +229,14 @@ the figure.
      - 1 short after 20 iterations; 0 after the ECO (router and sign-off); drc pass
      - 10402 (sign-off)
      - node-8.rst
+   * - top-13
+     - hqr_top
+     - a38a2b5 (flow af4d74f, ECO 06a1024), views of node-8's ECO database
+     - GDS (flow's final report); first ECO stopped on DRT-1231, second ECO running
+     - +4.4 (placed), +0.56 (global route), +52.6 (final, RCX)
+     - 0 (final)
+     - -12.82 (final, FF, 70 endpoints into feeder SRAMs)
+     - 0
+     - 0 (router, 7 passes)
+     - 98757 (synthesis, design area with macros)
+     - top-13.rst

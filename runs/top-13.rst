@@ -65,3 +65,19 @@ register, ``g_feeder[3]...g_entry[4].entry[5]_reg`` at (370.8, 410.7) um on the
 north edge, and the tree step then hung the clone on its original's leaf net,
 whose buffer stands at (469.0, 131.8) um. The 280 um leg gives the clone's
 clock pin 349 ps at SS. The ECO's slew repair buffers that net.
+
+First ECO
+---------
+
+``make hqr_top-eco`` at a hold margin of 8 ps (af4d74f, 12 threads) found 199
+hold endpoints and one slew miss, and added 366 hold buffers and one slew
+buffer. With the ring of 1.5 um that gave 2,358 nets to route beside 28,458
+ordinary routed nets, and 14,097 held. The route read 4,472 markers after its
+first iteration and 966 after its second, and stopped in its third::
+
+  [ERROR DRT-1231] Pin g_feeder\[1\].u_feeder.g_entry\[2\].entry\[58\]_reg/SI does not have access point
+
+after 70 min, with no database written. Top-12's ECO at 4 ps had 159 buffers
+and 969 nets and routed clean. The second ECO (06a1024) takes 6 ps and
+reroutes that pin's net from the start, as the kit's notes advise for this
+error.
