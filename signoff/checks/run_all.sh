@@ -39,8 +39,9 @@ if [ "${1:-}" = "--placed" ]; then
   top=$out/views/hqr_top
 elif [ -z "${1:-}" ]; then
   source_note="signoff run outputs (final netlists, extracted parasitics)"
-  node=build/signoff/hqr_node
-  top=build/signoff/hqr_top
+  node=${CHECK_NODE:-build/signoff/hqr_node}
+  top=${CHECK_TOP:-build/signoff/hqr_top}
+  source_note="$source_note in $node and $top"
 else
   sed -n 2p "$0"
   exit 2
@@ -117,7 +118,7 @@ check scan_shift_hqr_top $checks/scan_shift.py --netlist "$top/layout/final.v" \
   --model tests/models/fakeram_256x64.sv
 
 # IR SHARE
-check ir_share $checks/ir_share.py build/signoff/hqr_node/report.json build/signoff/hqr_top/report.json
+check ir_share $checks/ir_share.py "$node/report.json" "$top/report.json"
 
 if [ $status -ne 0 ]; then
   echo "checks FAIL" | tee -a "$summary"
