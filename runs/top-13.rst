@@ -81,3 +81,17 @@ after 70 min, with no database written. Top-12's ECO at 4 ps had 159 buffers
 and 969 nets and routed clean. The second ECO (06a1024) takes 6 ps and
 reroutes that pin's net from the start, as the kit's notes advise for this
 error.
+
+Second ECO
+----------
+
+``make hqr_top-eco`` at a hold margin of 6 ps (06a1024, 14 threads), with the
+net of ``g_feeder[1]...entry[58]_reg/SI`` rerouted from the start::
+
+  repair         1 slew buffer; 267 hold buffers for 144 endpoints
+  route          268 cells new or changed, 536 nets changed, 1,216 nets near
+                 the new cells rerouted: 1,753 nets to route, 23,698 ordinary
+                 routed nets beside them, 19,363 held; 3,417 / 785 / 691 / 10 /
+                 4 / 4 / 0 markers, 58 min, 27.7 GB at the peak
+
+The picture ``top-13-final.png`` is of this database (``runs/picture.py``).

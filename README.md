@@ -15,13 +15,13 @@ registers in their unit's colour (darker on odd bit slices), logic in a light ti
 feeds, pins as bands on the die edges. The chain runs from the R/z bank on the
 west through the antenna bank, reflector and lanes to the R/z bank on the
 east. The top, with its tiles above the reflector and feeder SRAM rows, is
-[runs/top-13-final.png](runs/top-13-final.png) (run top-13 before its ECO).
+[runs/top-13-final.png](runs/top-13-final.png) (run top-13 after its ECO).
 
 **Not signed off at the top.** The tile (run node-8 with its ECO, 9439c50) passes
 sign-off: SIGNOFF PASS hqr_node, 27 checks. The top was built again from
 synthesis on the signed tile's views (run top-13) and routed clean, but it has
-no sign-off run yet: its first ECO stopped in routing (DRT-1231), and the second
-ECO with its sign-off is the next run.
+no sign-off run yet. Its first ECO stopped in routing (DRT-1231); the second
+routed clean, and sign-off's timing groups on it are the next run.
 
 ## Targets and results
 
@@ -70,8 +70,9 @@ were stopped after their first checks, so its timing figures are the flow's.
   markers. The flow's final report reads setup +52.6 ps, hold -12.82 ps at FF
   into the feeder SRAMs and one slew miss. The first ECO (hold margin 8 ps, 366
   hold buffers) stopped on DRT-1231 in its route after 70 min. The second
-  (6 ps, that pin's net rerouted from the start) and then the top's whole
-  sign-off run are the next runs.
+  (6 ps, 267 hold buffers, that pin's net rerouted from the start) routed
+  1,753 nets to 0 markers in 58 min. The top's whole sign-off run (about
+  two hours, its ir check alone 1.6 h on top-8) has not been run on it.
 - RTL freeze was declared at 6a2b467. Since then the tile's RTL changed three
   times, each for a sign-off report named in its commit (dd10849, 85556bf,
   a38a2b5).
