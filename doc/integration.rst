@@ -8,12 +8,12 @@ place the block and close timing and power around it. Ports, registers and
 protocols are specified in ``doc/interface.rst``, the arithmetic, floorplan
 and clocking in ``doc/plan.rst``.
 
-Every figure names the run that produced it. Most are from the tile run
-node-4 and the top run top-8, which was built on node-4's views; neither was
-signed off (``runs/top-8.rst``). The tile now signs off (run node-8,
-``runs/node-8.rst``), and the top has not yet been built on it, so the top's
-figures below are not those of a signed pair. Treat them as those of an
-unsigned layout.
+Every figure names the run that produced it. The tile signs off (run node-8,
+``runs/node-8.rst``), and its pins, slots and scan chains below are node-8's.
+The top has been built again on node-8 (run top-13, ``runs/top-13.rst``) but
+has not been through sign-off, so its clock, budget, power and boundary
+figures are still those of top-8 on node-4, which was not signed off either.
+Treat them as those of an unsigned layout.
 
 Hand-off views
 --------------
