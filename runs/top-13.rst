@@ -94,4 +94,15 @@ net of ``g_feeder[1]...entry[58]_reg/SI`` rerouted from the start::
                  routed nets beside them, 19,363 held; 3,417 / 785 / 691 / 10 /
                  4 / 4 / 0 markers, 58 min, 27.7 GB at the peak
 
+  final (flow)   OpenRCX: setup +74.05; hold -0.31 at FF on 1 endpoint
+                 (u_rows_in.g_entry[2].entry[31]_reg to u_rows_in.centre_data[31]_reg,
+                 whose clocks arrive 53 ps apart); slew: the cloned clock gate's
+                 CLK still reads 348.91 ps; static drop 0.77% VDD and 0.65% VSS
+                 in the flow's own analysis
+
+The slew buffer that repair added did not reach the clone's clock pin, whose
+slew is unchanged. Repair buffers a net from its driver's side, and this net's
+one far load stands 280 um away. The clone's clock pin must be moved to a
+leaf net near it, or the clone removed, in the next ECO.
+
 The picture ``top-13-final.png`` is of this database (``runs/picture.py``).
