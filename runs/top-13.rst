@@ -100,9 +100,8 @@ net of ``g_feeder[1]...entry[58]_reg/SI`` rerouted from the start::
                  CLK still reads 348.91 ps; static drop 0.77% VDD and 0.65% VSS
                  in the flow's own analysis
 
-The slew buffer that repair added did not reach the clone's clock pin, whose
-slew is unchanged. Repair buffers a net from its driver's side, and this net's
-one far load stands 280 um away. The clone's clock pin must be moved to a
+The slew buffer that repair added left the clone's clock pin unchanged, and
+where it went has not been read yet. The clone's clock pin must be moved to a
 leaf net near it, or the clone removed, in the next ECO.
 
 The picture ``top-13-final.png`` is of this database (``runs/picture.py``).
