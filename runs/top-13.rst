@@ -105,3 +105,49 @@ where it went has not been read yet. The clone's clock pin must be moved to a
 leaf net near it, or the clone removed, in the next ECO.
 
 The picture ``top-13-final.png`` is of this database (``runs/picture.py``).
+
+Sign-off, timing groups
+-----------------------
+
+``signoff run signoff/hqr_top.toml --only timing,structure,levels -j 4`` on the
+second ECO's database (runs/excerpts/top-13-signoff-timing.txt), 16 min::
+
+  PASS  structure    6 of 6 items passed
+  PASS  slack        36 of 36 items passed
+  FAIL  electrical   7 of 13 items passed
+          slew/func/SS: 1 pins over; worst clone_1_g_feeder[3].u_feeder.g_entry[4].u_gate.u_icg/CLK 0.3489 ns (at most 0.32)
+  FAIL  clocks       13 of 16 items passed
+          port_skew/func/SS/clk: 0.066705 ns (at most 0.05), g_feeder[3].u_feeder.g_entry[4].entry[5]_reg/CLK at 0.5645, mean 0.4978
+  PASS  levels, parasitics, corners, exceptions, constrained, sdc
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-8 (sign-off)
+     - top-13 with its ECO (sign-off timing groups)
+   * - Setup, SS
+     - -151.9
+     - +60.1
+   * - Hold, worst corner
+     - -14.3 (FF)
+     - +4.9 (FF)
+   * - Slew over 320 ps
+     - 4 pins, up to 367
+     - 1 pin, 348.9 (the clone's clock pin)
+   * - Clock pin slew at TT
+     - 197.1
+     - 36.1
+   * - Port skew
+     - passed
+     - 66.7 on one of 362 port registers (the clone's register)
+   * - Mean clock arrival at SS, clk / reg_clk
+     - 495.8 / 206.7
+     - 497.8 / 167.8
+
+Both failures come from the one clone. Its register is a port register, and
+the clone's slow clock edge puts it 66.7 ps after the mean of the port
+registers. Moving the clone's clock pin to a leaf net beside it should mend
+both, at the price of an ECO route and a check that the register's new
+arrival lies near the mean. Ir, drc, lvs, the function groups and the rest of
+the whole run were not run on top-13.

@@ -19,9 +19,11 @@ east. The top, with its tiles above the reflector and feeder SRAM rows, is
 
 **Not signed off at the top.** The tile (run node-8 with its ECO, 9439c50) passes
 sign-off: SIGNOFF PASS hqr_node, 27 checks. The top was built again from
-synthesis on the signed tile's views (run top-13) and routed clean, but it has
-no sign-off run yet. Its first ECO stopped in routing (DRT-1231); the second
-routed clean, and sign-off's timing groups on it are the next run.
+synthesis on the signed tile's views (run top-13) and routed clean with its
+ECO. Sign-off's timing, structure and levels groups on it pass slack at every
+corner and mode, and fail electrical and clocks on one cloned clock gate that
+stands 280 um from its leaf buffer. The top's whole sign-off run (ir, drc,
+lvs, function and the rest) has not been run on top-13.
 
 ## Targets and results
 
@@ -42,20 +44,20 @@ were stopped after their first checks, so its timing figures are the flow's.
 | Tile skew and insertion | 80 ps, 350 ps | skew 48.7 ps, latency 251 ps, clock slew 44.6 ps | node-8 (9439c50) |
 | Tile outline and utilisation | at most 18,830 um2, 58% | 137.214 x 137.16 um = 18,820 um2, 57.4% | node-8 (9439c50) |
 | Tile power and IR drop | 0.5% drop | 21.15 mW, 0.16% drop | node-8 (9439c50) |
-| Top setup and hold at sign-off | at least 0 | flow final before the ECO: setup +52.6 ps, hold -12.82 ps at FF on 70 endpoints, all into feeder SRAMs' write data; no sign-off run yet; top-8 at sign-off: setup -151.9 ps, hold -14.3 ps | top-13 (06a1024) |
-| Top slew | 320 ps | one pin over in the flow's final report, 348.95 ps at a cloned clock gate 280 um from its leaf buffer, left to the ECO; top-8 at sign-off: 367 ps on 4 pins | top-13 (06a1024) |
-| Top clock pin slew, reg_clk | 60 ps at TT | top-8 at sign-off: 197.1 ps; row taps since top-9 (21.3 ps at SS at global route); not yet measured at sign-off | top-9, top-13 |
+| Top setup and hold at sign-off | at least 0 | setup +60.1 ps (SS), hold +4.9 ps (FF), every mode and corner met (sign-off timing groups) | top-13 with its ECO (a33d34d) |
+| Top slew | 320 ps | 348.9 ps at SS on one pin, the clock pin of a clock gate that placement cloned 280 um from its leaf buffer; every other pin met | top-13 with its ECO (a33d34d) |
+| Top clock pin slew and port skew | 60 ps at TT; 50 ps | clock pin slew 36.1 ps at TT; port skew 66.7 ps at SS on the one register behind that clone, the other 361 port registers within 50 ps | top-13 with its ECO (a33d34d) |
 | Top insertion and skew over the hierarchy | 600 ps, 100 ps | 542.2 and 81.0 ps at SS (flat timing, not yet run on top-13) | top-8 (ddfb4a0) |
 | Flat timing over the hierarchy | at least 0 | not yet run on top-13; top-8: setup -297.0 ps, hold -9.1 ps | top-8 (ddfb4a0) |
 | Static IR drop | 0.5% tile, 1.5% top | tile 0.16% (node-8, map runs/node-8-drop.png); top: flow's own analysis 0.77% VDD, 0.65% VSS (top-13), sign-off 2.35% (top-8, before the denser straps of top-9) | node-8, top-13 (06a1024) |
 | Top outline | at most 507,300 um2, about 3:1, channels at most 12 um | 1231.2 x 412.02 um = 507,277 um2; channels 11.87 to 11.92 um | top-7 (372f0a9) |
 | Cells | about 28,000 a tile, 242,000 in all | 73,200 a tile at synthesis, 76,422 placed | node-8 (9439c50) |
-| Hold buffers | few | tile 1,691 (1,504 after the tree, 187 at global route); top 5,985 before its ECO (5,361 after the tree, 624 at global route) | node-8 (9439c50), top-13 |
+| Hold buffers | few | tile 1,691 (1,504 after the tree, 187 at global route); top 6,252 (5,361 after the tree, 624 at global route, 267 in the ECO) | node-8 (9439c50), top-13 |
 | SLVT share | at most 32% of cells | tile 16.4%, top's own 5.9% (top-12) | node-8, top-12 |
 | Slot registers within 2 um | at least 95% | 100% | node-8 |
 | Scan | every chain shifts | tile: 4 chains (node-4); top: 38 chains (top-7); top-13 reads every scan input again (top-12 left scan_in[32] and [33] unread), not yet shifted | node-4, top-7, top-13 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels | node-8 sign-off, `make ci` at both levels |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks); top: no sign-off run on top-13 yet; top-12's runs failed structure and were stopped before their timing checks | node-8 (9439c50), top-12 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks); top: timing, structure and levels groups only, 8 passed, electrical and clocks failed on one cloned clock gate; the whole run has not been made | node-8 (9439c50), top-13 with its ECO (a33d34d) |
 
 ## Status
 
@@ -71,8 +73,11 @@ were stopped after their first checks, so its timing figures are the flow's.
   into the feeder SRAMs and one slew miss. The first ECO (hold margin 8 ps, 366
   hold buffers) stopped on DRT-1231 in its route after 70 min. The second
   (6 ps, 267 hold buffers, that pin's net rerouted from the start) routed
-  1,753 nets to 0 markers in 58 min. The top's whole sign-off run (about
-  two hours, its ir check alone 1.6 h on top-8) has not been run on it.
+  1,753 nets to 0 markers in 58 min. Sign-off's timing, structure and levels
+  groups then passed slack at every corner (setup +60.1 ps, hold +4.9 ps) and
+  failed electrical and clocks on one cloned clock gate. The top's whole
+  sign-off run (about two hours, its ir check alone 1.6 h on top-8) has not
+  been run on it.
 - RTL freeze was declared at 6a2b467. Since then the tile's RTL changed three
   times, each for a sign-off report named in its commit (dd10849, 85556bf,
   a38a2b5).
