@@ -232,10 +232,10 @@ the figure.
    * - top-13
      - hqr_top
      - a38a2b5 (flow af4d74f, ECO 06a1024), views of node-8's ECO database
-     - GDS (flow's final report); first ECO stopped on DRT-1231, second ECO running
-     - +4.4 (placed), +0.56 (global route), +52.6 (final, RCX)
+     - GDS, ECO (first stopped on DRT-1231, second 267 hold buffers); sign-off timing, structure and levels groups: electrical and clocks fail on one cloned clock gate
+     - +4.4 (placed), +0.56 (global route), +52.6 (final, RCX), +74.05 (ECO final, RCX), +60.1 (sign-off, ECO)
      - 0 (final)
-     - -12.82 (final, FF, 70 endpoints into feeder SRAMs)
+     - -12.82 (final, FF, 70 endpoints into feeder SRAMs); -0.31 (ECO final, FF); +4.9 (sign-off, ECO, FF)
      - 0
      - 0 (router, 7 passes)
      - 98757 (synthesis, design area with macros)
