@@ -151,3 +151,33 @@ registers. Moving the clone's clock pin to a leaf net beside it should mend
 both, at the price of an ECO route and a check that the register's new
 arrival lies near the mean. Ir, drc, lvs, the function groups and the rest of
 the whole run were not run on top-13.
+
+Project checks
+--------------
+
+``signoff/checks/run_all.sh`` with ``CHECK_TOP=build/signoff/s9_top13``
+(the timing groups' outputs above) and node-8's sign-off outputs, three flat
+sessions at a time. Figures in ps.
+
+========================  ======  ======  ======  ==========================================
+Check                     SS      TT      FF      Note
+========================  ======  ======  ======  ==========================================
+flat setup, func          +11.7   +136.8  +186.1  worst at SS inside tile 6, as the tile's
+                                                  own sign-off (+11.7)
+flat hold, func           +26.1   +4.4    -15.5   FF: 11 endpoints, tiles' ``refl_data``
+                                                  registers into the store SRAMs' ``wd_in``
+insertion, hierarchy      564.5   473.2   421.3   limit 600
+skew, hierarchy           97.1    90.0    88.2    limit 100; the top's latest register is the
+                                                  clone's (564.5 at SS)
+tile insertion, skew      266.7,  206.3,  172.3,  each copy, limits 350 and 80
+                          48.9    44.0    42.8
+========================  ======  ======  ======  ==========================================
+
+Shift mode at SS and TT passes both checks. The flat FF hold miss does not
+show in the top's own sign-off, which reads +4.9 at FF through the tile's
+fast view. Flat, the tile's register launches at 329.7 ps with the early
+derate and reaches its output pin at 385.0 ps, and the SRAM captures at
+385.1 ps after pessimism removal, so 50 ps of SRAM hold leaves -15.5. The
+tile's view carries one clock-to-output arc for each pin and edge, which the
+top's session then reads for early and late alike, and this leaves the top's
+hold repair about 20 ps short on these paths.
