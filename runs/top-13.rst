@@ -178,6 +178,8 @@ show in the top's own sign-off, which reads +4.9 at FF through the tile's
 fast view. Flat, the tile's register launches at 329.7 ps with the early
 derate and reaches its output pin at 385.0 ps, and the SRAM captures at
 385.1 ps after pessimism removal, so 50 ps of SRAM hold leaves -15.5. The
-tile's view carries one clock-to-output arc for each pin and edge, which the
-top's session then reads for early and late alike, and this leaves the top's
-hold repair about 20 ps short on these paths.
+view therefore reads about 20 ps later on these outputs than flat timing at
+FF, and the top's hold repair, which sees only the view, stops short. Why
+the view reads later has not been traced. The tile's view holds one
+clock-to-output table for each pin and edge, so it cannot give an early
+arrival apart from the late one, which is a likely cause.
