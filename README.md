@@ -47,8 +47,8 @@ were stopped after their first checks, so its timing figures are the flow's.
 | Top setup and hold at sign-off | at least 0 | setup +60.1 ps (SS), hold +4.9 ps (FF), every mode and corner met (sign-off timing groups) | top-13 with its ECO (a33d34d) |
 | Top slew | 320 ps | 348.9 ps at SS on one pin, the clock pin of a clock gate that placement cloned 280 um from its leaf buffer; every other pin met | top-13 with its ECO (a33d34d) |
 | Top clock pin slew and port skew | 60 ps at TT; 50 ps | clock pin slew 36.1 ps at TT; port skew 66.7 ps at SS on the one register behind that clone, the other 361 port registers within 50 ps | top-13 with its ECO (a33d34d) |
-| Top insertion and skew over the hierarchy | 600 ps, 100 ps | 542.2 and 81.0 ps at SS (flat timing, not yet run on top-13) | top-8 (ddfb4a0) |
-| Flat timing over the hierarchy | at least 0 | not yet run on top-13; top-8: setup -297.0 ps, hold -9.1 ps | top-8 (ddfb4a0) |
+| Top insertion and skew over the hierarchy | 600 ps, 100 ps | 564.5 and 97.1 ps at SS, 473.2 and 90.0 at TT, 421.3 and 88.2 at FF (flat, `signoff/checks/clock_tree.tcl`) | top-13 with its ECO (a33d34d) |
+| Flat timing over the hierarchy | at least 0 | setup met at every corner (+11.7 ps at SS, inside tile 6); hold +26.1 ps at SS, +4.4 at TT, -15.5 at FF on 11 endpoints (tiles' `refl_data` into the store SRAMs), which the tile's fast view hides from the top | top-13 with its ECO (a33d34d) |
 | Static IR drop | 0.5% tile, 1.5% top | tile 0.16% (node-8, map runs/node-8-drop.png); top: flow's own analysis 0.77% VDD, 0.65% VSS (top-13), sign-off 2.35% (top-8, before the denser straps of top-9) | node-8, top-13 (06a1024) |
 | Top outline | at most 507,300 um2, about 3:1, channels at most 12 um | 1231.2 x 412.02 um = 507,277 um2; channels 11.87 to 11.92 um | top-7 (372f0a9) |
 | Cells | about 28,000 a tile, 242,000 in all | 73,200 a tile at synthesis, 76,422 placed | node-8 (9439c50) |
