@@ -10,10 +10,11 @@ and clocking in ``doc/plan.rst``.
 
 Every figure names the run that produced it. The tile signs off (run node-8,
 ``runs/node-8.rst``), and its pins, slots and scan chains below are node-8's.
-The top has been built again on node-8 (run top-13, ``runs/top-13.rst``) but
-has not been through sign-off, so its clock, budget, power and boundary
-figures are still those of top-8 on node-4, which was not signed off either.
-Treat them as those of an unsigned layout.
+The top has been built again on node-8 (run top-13, ``runs/top-13.rst``) and
+has been through sign-off's timing groups and the project's flat checks, but
+not through a whole sign-off run. Its clock and budget figures are top-13's.
+Its power and boundary figures are still those of top-8 on node-4, which was
+not signed off either. Treat them as those of an unsigned layout.
 
 Hand-off views
 --------------
@@ -131,30 +132,32 @@ derates cancel.
 =====================================  ==============  ==============  ==============
 Insertion (ps), run                    SS              TT              FF
 =====================================  ==============  ==============  ==============
-``clk`` port to the top's registers,   461.2 to 529.5  378.1 to 425.8  328.6 to 372.9
-sign-off of top-8                      (mean 495.8)    (mean 399.7)    (mean 347.6)
-``reg_clk`` port to its registers,     193.0 to 253.8  149.6 to 210.8  125.7 to 187.7
-sign-off of top-8
-``clk`` port to the tiles' ``clk``     256.3 to 268.6  not measured    not measured
-pins, flat timing of top-8
-tile pin to tile registers, sign-off   242.7 to 287.4  180.1 to 217.6  145.2 to 178.0
-of node-4 (BUFx4 driving the pin)      (mean 263.2)    (mean 196.6)    (mean 158.8)
-``clk`` port to every register, flat   461.2 to 542.2  not measured    not measured
-timing of top-8 on node-4
+``clk`` port to the top's own          467.4 to 564.5  383.2 to 473.2  333.1 to 421.3
+registers, flat timing of top-13
+mean of the top's port registers,      497.8           402.3           351.2
+sign-off timing groups of top-13
+``reg_clk`` port to its registers,     167.8           137.6           122.4
+mean, sign-off of top-13
+``clk`` port to the tiles' ``clk``     259.4 to 281.1  not listed      not listed
+pins, flat timing of top-13
+tile pin to tile registers, flat       217.6 to 266.8  162.3 to 206.3  129.5 to 172.3
+timing of top-13 (every copy)                          (tile 0)        (tile 0)
+``clk`` port to every register, flat   467.4 to 564.5  383.2 to 473.2  333.1 to 421.3
+timing of top-13 on node-8
 =====================================  ==============  ==============  ==============
 
-On flat timing (``signoff/checks/clock_tree.tcl``, func at SS, top-8 with
-node-4) the tiles' registers lie 227.8 to 273.5 ps after their pin with 45.0
-ps of skew in each tile, and the hierarchy has 542.2 ps of insertion and
-81.0 ps of skew, within 600 and 100. The check passes there. The other modes
-and corners have not been run on top-8. Run top-7 read 605.4 ps and 131.2 ps.
+On flat timing (``signoff/checks/clock_tree.tcl``, func, top-13 with its ECO
+on node-8) each tile has 48.9 ps of skew at SS, and the hierarchy has 564.5 ps
+of insertion and 97.1 ps of skew, within 600 and 100, at every corner. The
+latest register is the one behind the far clock gate clone that
+``runs/top-13.rst`` describes. Shift mode passes as well.
 
 Port budgets
 ------------
 
 Each budget is the delay outside the block, counted from the mean clock
-arrival at the block's registers (top-8 at SS: 495.8 ps for ``clk``, 206.7 ps
-for ``reg_clk``). Every port is registered at the top. Inputs are driven by a
+arrival at the block's port registers (top-13 at SS: 497.8 ps for ``clk``,
+167.8 ps for ``reg_clk``). Every port is registered at the top. Inputs are driven by a
 BUFx4 and outputs load 5 fF in both modes. Every minimum is 0.
 
 ==========================================  =========  ===========  ===========

@@ -117,8 +117,9 @@ were stopped after their first checks, so its timing figures are the flow's.
   (about 28 ps).
 - The tile's Liberty view was about 30 ps optimistic against flat timing on
   the chain and rows pins (top-8 on node-4); it has not been measured since.
-- `doc/integration.rst` gives node-8's tile figures, but its clock, budget,
-  power and boundary figures of the top are still top-8's on node-4.
+- `doc/integration.rst` gives node-8's and top-13's figures for pins, slots,
+  scan, clocks and budgets, but its power and boundary figures of the top
+  are still top-8's on node-4.
 
 ## Tools
 
