@@ -115,8 +115,10 @@ were stopped after their first checks, so its timing figures are the flow's.
 - The top's global route takes the spacing rule off clock nets to reach no
   overflow (top-13: four nets). Taps are balanced in steps of one BUFx4
   (about 28 ps).
-- The tile's Liberty view was about 30 ps optimistic against flat timing on
-  the chain and rows pins (top-8 on node-4); it has not been measured since.
+- The tile's Liberty view is optimistic against flat timing: about 30 ps of
+  setup on the chain and rows pins (top-8 on node-4, not measured since), and
+  about 20 ps of hold at FF on the reflector outputs into the store SRAMs
+  (top-13: flat -15.5 ps where the top's sign-off reads +4.9 ps).
 - `doc/integration.rst` gives node-8's and top-13's figures for pins, slots,
   scan, clocks and budgets, but its power and boundary figures of the top
   are still top-8's on node-4.
