@@ -183,3 +183,10 @@ FF, and the top's hold repair, which sees only the view, stops short. Why
 the view reads later has not been traced. The tile's view holds one
 clock-to-output table for each pin and edge, so it cannot give an early
 arrival apart from the late one, which is a likely cause.
+
+The rest of the run (runs/excerpts/top-13-checks.txt): ``vt_share`` passes
+(SLVT 16.5% in the tile, 5.9% of the top's own cells, 15.8% of the chip);
+``scan_shift`` shifts all 38 chains of the top (6 own, 32 through the tiles'
+copies) and the tile's 4, 2,588 cycles at 5 ns; ``ir_share`` fails because
+the top's sign-off ir check was not run. The whole script took 48 min, most
+of it Verilator building the top's flat scan bench.

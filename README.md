@@ -53,9 +53,9 @@ were stopped after their first checks, so its timing figures are the flow's.
 | Top outline | at most 507,300 um2, about 3:1, channels at most 12 um | 1231.2 x 412.02 um = 507,277 um2; channels 11.87 to 11.92 um | top-7 (372f0a9) |
 | Cells | about 28,000 a tile, 242,000 in all | 73,200 a tile at synthesis, 76,422 placed | node-8 (9439c50) |
 | Hold buffers | few | tile 1,691 (1,504 after the tree, 187 at global route); top 6,252 (5,361 after the tree, 624 at global route, 267 in the ECO) | node-8 (9439c50), top-13 |
-| SLVT share | at most 32% of cells | tile 16.4%, top's own 5.9% (top-12) | node-8, top-12 |
+| SLVT share | at most 32% of cells | tile 16.5%, top's own 5.9%, chip 15.8% (`signoff/checks/vt_share.py`) | node-8, top-13 |
 | Slot registers within 2 um | at least 95% | 100% | node-8 |
-| Scan | every chain shifts | tile: 4 chains (node-4); top: 38 chains (top-7); top-13 reads every scan input again (top-12 left scan_in[32] and [33] unread), not yet shifted | node-4, top-7, top-13 |
+| Scan | every chain shifts | all 38 chains of the top (32 through the tiles) and the tile's 4 shift (`signoff/checks/scan_shift.py`, 2,588 cycles at 5 ns) | top-13 with its ECO (a33d34d), node-8 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels | node-8 sign-off, `make ci` at both levels |
 | Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks); top: timing, structure and levels groups only, 8 passed, electrical and clocks failed on one cloned clock gate; the whole run has not been made | node-8 (9439c50), top-13 with its ECO (a33d34d) |
 
