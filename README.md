@@ -29,8 +29,9 @@ lvs, function and the rest) has not been run on top-13.
 
 Each figure names its run. The runs' commits are in
 [runs/index.rst](runs/index.rst) and their records in `runs/`. The tile's
-sign-off figures come from one whole `signoff run`; top-12's sign-off runs
-were stopped after their first checks, so its timing figures are the flow's.
+sign-off figures come from one whole `signoff run`. The top's come from
+sign-off's timing, structure and levels groups on top-13 with its ECO (not a
+whole run) and from the project's checks on those outputs.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -44,20 +45,20 @@ were stopped after their first checks, so its timing figures are the flow's.
 | Tile skew and insertion | 80 ps, 350 ps | skew 48.7 ps, latency 251 ps, clock slew 44.6 ps | node-8 (9439c50) |
 | Tile outline and utilisation | at most 18,830 um2, 58% | 137.214 x 137.16 um = 18,820 um2, 57.4% | node-8 (9439c50) |
 | Tile power and IR drop | 0.5% drop | 21.15 mW, 0.16% drop | node-8 (9439c50) |
-| Top setup and hold at sign-off | at least 0 | setup +60.1 ps (SS), hold +4.9 ps (FF), every mode and corner met (sign-off timing groups) | top-13 with its ECO (a33d34d) |
-| Top slew | 320 ps | 348.9 ps at SS on one pin, the clock pin of a clock gate that placement cloned 280 um from its leaf buffer; every other pin met | top-13 with its ECO (a33d34d) |
-| Top clock pin slew and port skew | 60 ps at TT; 50 ps | clock pin slew 36.1 ps at TT; port skew 66.7 ps at SS on the one register behind that clone, the other 361 port registers within 50 ps | top-13 with its ECO (a33d34d) |
-| Top insertion and skew over the hierarchy | 600 ps, 100 ps | 564.5 and 97.1 ps at SS, 473.2 and 90.0 at TT, 421.3 and 88.2 at FF (flat, `signoff/checks/clock_tree.tcl`) | top-13 with its ECO (a33d34d) |
-| Flat timing over the hierarchy | at least 0 | setup met at every corner (+11.7 ps at SS, inside tile 6); hold +26.1 ps at SS, +4.4 at TT, -15.5 at FF on 11 endpoints (tiles' `refl_data` into the store SRAMs), which the tile's fast view hides from the top | top-13 with its ECO (a33d34d) |
+| Top setup and hold at sign-off | at least 0 | setup +60.1 ps (SS), hold +4.9 ps (FF), every mode and corner met (sign-off timing groups) | top-13 with its ECO (06a1024) |
+| Top slew | 320 ps | 348.9 ps at SS on one pin, the clock pin of a clock gate that placement cloned 280 um from its leaf buffer; every other pin met | top-13 with its ECO (06a1024) |
+| Top clock pin slew and port skew | 60 ps at TT; 50 ps | clock pin slew 36.1 ps at TT; port skew 66.7 ps at SS on the one register behind that clone, the other 361 port registers within 50 ps | top-13 with its ECO (06a1024) |
+| Top insertion and skew over the hierarchy | 600 ps, 100 ps | 564.5 and 97.1 ps at SS, 473.2 and 90.0 at TT, 421.3 and 88.2 at FF (flat, `signoff/checks/clock_tree.tcl`) | top-13 with its ECO (06a1024) |
+| Flat timing over the hierarchy | at least 0 | setup met at every corner (+11.7 ps at SS, inside tile 6); hold +26.1 ps at SS, +4.4 at TT, -15.5 at FF on 11 endpoints (tiles' `refl_data` into the store SRAMs), which the tile's fast view hides from the top | top-13 with its ECO (06a1024) |
 | Static IR drop | 0.5% tile, 1.5% top | tile 0.16% (node-8, map runs/node-8-drop.png); top: flow's own analysis 0.77% VDD, 0.65% VSS (top-13), sign-off 2.35% (top-8, before the denser straps of top-9) | node-8, top-13 (06a1024) |
 | Top outline | at most 507,300 um2, about 3:1, channels at most 12 um | 1231.2 x 412.02 um = 507,277 um2; channels 11.87 to 11.92 um | top-7 (372f0a9) |
 | Cells | about 28,000 a tile, 242,000 in all | 73,200 a tile at synthesis, 76,422 placed | node-8 (9439c50) |
 | Hold buffers | few | tile 1,691 (1,504 after the tree, 187 at global route); top 6,252 (5,361 after the tree, 624 at global route, 267 in the ECO) | node-8 (9439c50), top-13 |
 | SLVT share | at most 32% of cells | tile 16.5%, top's own 5.9%, chip 15.8% (`signoff/checks/vt_share.py`) | node-8, top-13 |
 | Slot registers within 2 um | at least 95% | 100% | node-8 |
-| Scan | every chain shifts | all 38 chains of the top (32 through the tiles) and the tile's 4 shift (`signoff/checks/scan_shift.py`, 2,588 cycles at 5 ns) | top-13 with its ECO (a33d34d), node-8 |
+| Scan | every chain shifts | all 38 chains of the top (32 through the tiles) and the tile's 4 shift (`signoff/checks/scan_shift.py`, 2,588 cycles at 5 ns) | top-13 with its ECO (06a1024), node-8 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels | node-8 sign-off, `make ci` at both levels |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks); top: timing, structure and levels groups only, 8 passed, electrical and clocks failed on one cloned clock gate; the whole run has not been made | node-8 (9439c50), top-13 with its ECO (a33d34d) |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks); top: timing, structure and levels groups only, 8 passed, electrical and clocks failed on one cloned clock gate; the whole run has not been made | node-8 (9439c50), top-13 with its ECO (06a1024) |
 
 ## Status
 
