@@ -190,3 +190,18 @@ The rest of the run (runs/excerpts/top-13-checks.txt): ``vt_share`` passes
 copies) and the tile's 4, 2,588 cycles at 5 ns; ``ir_share`` fails because
 the top's sign-off ir check was not run. The whole script took 48 min, most
 of it Verilator building the top's flat scan bench.
+
+Static drop at the bump sites
+-----------------------------
+
+``signoff run signoff/hqr_top.toml --only ir`` was started alone on the ECO
+database at the end of the session. Its VSS analysis finished after 12 min::
+
+  Net              : VSS
+  Total power      : 2.80e-01 W
+  Worstcase IR drop: 6.47e-03 V
+  Percentage drop  : 0.92 %
+
+against the top's share of 1.5% (top-8: 2.35%). The VDD analysis and the
+check's verdict had not finished when the session ended, so this is not a
+sign-off figure.

@@ -50,7 +50,7 @@ whole run) and from the project's checks on those outputs.
 | Top clock pin slew and port skew | 60 ps at TT; 50 ps | clock pin slew 36.1 ps at TT; port skew 66.7 ps at SS on the one register behind that clone, the other 361 port registers within 50 ps | top-13 with its ECO (06a1024) |
 | Top insertion and skew over the hierarchy | 600 ps, 100 ps | 564.5 and 97.1 ps at SS, 473.2 and 90.0 at TT, 421.3 and 88.2 at FF (flat, `signoff/checks/clock_tree.tcl`) | top-13 with its ECO (06a1024) |
 | Flat timing over the hierarchy | at least 0 | setup met at every corner (+11.7 ps at SS, inside tile 6); hold +26.1 ps at SS, +4.4 at TT, -15.5 at FF on 11 endpoints (tiles' `refl_data` into the store SRAMs), which the tile's fast view hides from the top | top-13 with its ECO (06a1024) |
-| Static IR drop | 0.5% tile, 1.5% top | tile 0.16% (node-8, map runs/node-8-drop.png); top: flow's own analysis 0.77% VDD, 0.65% VSS (top-13), sign-off 2.35% (top-8, before the denser straps of top-9) | node-8, top-13 (06a1024) |
+| Static IR drop | 0.5% tile, 1.5% top | tile 0.16% (node-8, map runs/node-8-drop.png); top: VSS 0.92% at the bump sites in sign-off's ir analysis (its VDD half and verdict unfinished), flow's own analysis 0.77% VDD, 0.65% VSS; top-8 at sign-off 2.35% | node-8, top-13 with its ECO (06a1024) |
 | Top outline | at most 507,300 um2, about 3:1, channels at most 12 um | 1231.2 x 412.02 um = 507,277 um2; channels 11.87 to 11.92 um | top-7 (372f0a9) |
 | Cells | about 28,000 a tile, 242,000 in all | 73,200 a tile at synthesis, 76,422 placed | node-8 (9439c50) |
 | Hold buffers | few | tile 1,691 (1,504 after the tree, 187 at global route); top 6,252 (5,361 after the tree, 624 at global route, 267 in the ECO) | node-8 (9439c50), top-13 |
