@@ -92,6 +92,28 @@ $(views)/hqr_node_slow.lib $(views)/hqr_node_typical.lib $(views)/hqr_node_fast.
 hqr_node-views: $(views)/hqr_node.lef
 hqr_top_synth_inputs := $(node_views)
 
+# CORRECTED TILE VIEWS
+# write_timing_model gives each output pin the load of the tile's own net,
+# which its arcs already hold, so a top that reads the view counts that load
+# twice: on top-13, hold from the tiles' reflector outputs into the store SRAMs
+# read 23.5 ps better through the views than on flat timing
+# (flow/scripts/view_outputs.py). These copies give the outputs no capacitance.
+# The top's ECO, the top's sign-off and the hand-off read them; the views above
+# stay the input of the top's stages up to the route, since changing them
+# reruns the top from synthesis (open: one set of views for every stage).
+corrected_views ?= build/views/hqr_node_corrected
+corrected_node_views := $(node_views:$(views)/%=$(corrected_views)/%)
+
+$(corrected_views)/hqr_node_%.lib: $(views)/hqr_node_%.lib flow/scripts/view_outputs.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/scripts/view_outputs.py $< $@
+$(corrected_views)/hqr_node.lef: $(views)/hqr_node.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: hqr_node-corrected-views
+hqr_node-corrected-views: $(corrected_node_views)
+
 # $(1) level, $(2) stage, $(3) stage before
 define stage_rules
 $(STAMPS)/$(1)/$(2): $(if $(3),$(STAMPS)/$(1)/$(3)) $($(1)_$(2)_inputs) FORCE
@@ -135,7 +157,14 @@ hqr_top_ECO_RING ?= 1.5
 # picoseconds, and applies the swaps to the routed database without routing
 # (flow/scripts/eco_vt.tcl, flow/scripts/eco_apply.tcl).
 hqr_node_ECO_SCRIPT ?= flow/scripts/eco_vt.tcl
-hqr_top_ECO_SCRIPT ?= flow/scripts/eco.tcl
+hqr_top_ECO_SCRIPT ?= flow/hqr_top/eco.tcl
+# The top's ECO script is the levels' ECO with its far clock gate clones moved
+# first (flow/hqr_top/eco_gate_clones.tcl), and it reads the corrected views.
+hqr_top_ECO_INPUTS ?= flow/scripts/eco.tcl flow/hqr_top/eco_gate_clones.tcl $(corrected_node_views)
+hqr_top_ECO_VIEWS ?= $(corrected_views)
+# A clock gate clone farther than this (um) from its leaf buffer moves to a
+# clk leaf within it (top-13: one clone 280 um away, 349 ps of clock slew).
+hqr_top_ECO_GATE_REACH ?= 60
 # A tile net still over the slew limit after the swaps is split among
 # buffers by flow/scripts/eco_split.tcl, and only the nets that changed are
 # routed again (run node-7: one placement buffer drove 105 loads at 379 ps).
@@ -155,26 +184,28 @@ hqr_top_ECO_REPAIR ?= design hold
 hqr_top_ECO_HOLD_MARGIN ?= 6
 eco_hold_margin = $(or $($(1)_ECO_HOLD_MARGIN),$(HQR_ECO_HOLD_MARGIN))
 eco_inputs = $($(1)_ECO_SCRIPT) flow/scripts/vt_mix.tcl flow/scripts/eco_apply.tcl \
-  $(if $($(1)_ECO_SPLIT),flow/scripts/eco.tcl flow/scripts/eco_split.tcl)
+  $(if $($(1)_ECO_SPLIT),flow/scripts/eco.tcl flow/scripts/eco_split.tcl) $($(1)_ECO_INPUTS)
+eco_views = $(if $($(1)_ECO_VIEWS),HQR_NODE_VIEWS=$($(1)_ECO_VIEWS))
 eco_results = $(WORK_HOME)/results/asap7/$(1)/eco
 
 define eco_rules
 $(STAMPS)/$(1)/eco: $(STAMPS)/$(1)/final $(call eco_inputs,$(1)) FORCE
 	@$(PYTHON) flow/scripts/stamp.py $$@ --after $(STAMPS)/$(1)/final --var 'DONT_USE=$(DONT_USE)' \
 	  --var 'MARGINS=$(HQR_ECO_SETUP_MARGIN) $(call eco_hold_margin,$(1))' --var 'REROUTE=$($(1)_ECO_REROUTE_PINS)' \
-	  --var 'RING=$($(1)_ECO_RING)' $(if $($(1)_ECO_REPAIR),--var 'REPAIR=$($(1)_ECO_REPAIR)') $(call eco_inputs,$(1))
+	  --var 'RING=$($(1)_ECO_RING)' $(if $($(1)_ECO_REPAIR),--var 'REPAIR=$($(1)_ECO_REPAIR)') \
+	  $(if $($(1)_ECO_GATE_REACH),--var 'GATE_REACH=$($(1)_ECO_GATE_REACH)') $(call eco_inputs,$(1))
 
 $(call eco_results,$(1))/6_final.odb: $(STAMPS)/$(1)/eco $(call results,$(1))/$(final_result)
-	$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$($(1)_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco \
+	$(call orfs,$(1)) $(call eco_views,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$($(1)_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco \
 	  HQR_ECO_BASE=$(call results,$(1)) HQR_ECO_SETUP_MARGIN=$(HQR_ECO_SETUP_MARGIN) \
 	  HQR_ECO_HOLD_MARGIN=$(call eco_hold_margin,$(1)) HQR_ECO_REROUTE_PINS='$($(1)_ECO_REROUTE_PINS)' \
-	  HQR_ECO_REPAIR='$($(1)_ECO_REPAIR)' HQR_ECO_RING=$($(1)_ECO_RING)
+	  HQR_ECO_REPAIR='$($(1)_ECO_REPAIR)' HQR_ECO_RING=$($(1)_ECO_RING) HQR_ECO_GATE_REACH=$($(1)_ECO_GATE_REACH)
 	$(if $($(1)_ECO_SPLIT),$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_split \
 	  HQR_ECO_BASE=$(call results,$(1)) HQR_ECO_DB=$(call eco_results,$(1))/6_1_fill.odb HQR_ECO_REPAIR=split \
 	  HQR_ECO_REROUTE_PINS='$($(1)_ECO_REROUTE_PINS)' HQR_ECO_RING=$($(1)_ECO_RING) \
 	  HQR_ECO_SETUP_MARGIN=$(HQR_ECO_SETUP_MARGIN) HQR_ECO_HOLD_MARGIN=$(call eco_hold_margin,$(1)))
 	cp $(call eco_results,$(1))/6_1_fill.sdc $(call eco_results,$(1))/6_final.sdc
-	$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds
+	$(call orfs,$(1)) $(call eco_views,$(1)) FLOW_VARIANT=eco do-6_report do-gds
 $(call eco_results,$(1))/6_final.gds: $(call eco_results,$(1))/6_final.odb
 
 .PHONY: $(1)-eco
@@ -203,6 +234,7 @@ ci-function-top:
 
 ci-model:
 	$(PYTHON) model/test_model.py
+	$(PYTHON) tests/flow/test_view_outputs.py
 	tests/xcheck/run.sh
 	tests/unit/run.sh
 
@@ -216,7 +248,7 @@ ci-flow:
 # SIGN-OFF
 # Every level to GDS, the sign-off command at each, then the project's own checks.
 # It runs for hours, outside CI.
-signoff: $(call signed_goal,hqr_node) $(call signed_goal,hqr_top) signoff/hqr_top.bumps.toml
+signoff: $(call signed_goal,hqr_node) $(call signed_goal,hqr_top) signoff/hqr_top.bumps.toml $(corrected_node_views)
 	status=0; \
 	signoff run signoff/hqr_node.toml || status=1; \
 	signoff run signoff/hqr_top.toml || status=1; \
@@ -335,13 +367,16 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 # database (which the copy equals). Its own database prerequisite is held old
 # (-o), so no flow stage runs, and the views are removed first to be rewritten.
 # The inner make owns these files through TILE VIEWS, so this rule stays out there.
+# The Liberty views then lose their outputs' capacitance, as in CORRECTED TILE VIEWS.
 ifneq ($(views),$(HANDOFF)/hqr_node)
 $(handoff_tile_views) &: $(HANDOFF)/hqr_node/hqr_node.odb flow/scripts/views.tcl flow/scripts/view_limits.py \
-  constraints/hqr_node/*.sdc
+  flow/scripts/view_outputs.py constraints/hqr_node/*.sdc
 	rm -f $(handoff_tile_views)
 	$(MAKE) --no-print-directory -o $(call results,hqr_node)/6_final.odb views=$(HANDOFF)/hqr_node \
 	  HQR_NODE_VIEW_STAGE=6_final RESULTS_DIR=$(hqr_node_HANDOFF_FROM) LOG_DIR=$(HANDOFF)/logs \
 	  RUN_LOG_NAME_STEM=hqr_node_views $(HANDOFF)/hqr_node/hqr_node.lef > /dev/null
+	$(foreach corner,slow typical fast,$(PYTHON) flow/scripts/view_outputs.py $(HANDOFF)/hqr_node/hqr_node_$(corner).lib \
+	  $(HANDOFF)/hqr_node/hqr_node_$(corner).lib &&) true
 endif
 
 $(HANDOFF)/hqr_node/hqr_node_slots.rpt: $(HANDOFF)/hqr_node/hqr_node.odb $(HANDOFF_SLOTS) flow/scripts/handoff_slots.py flow/scripts/slots.py

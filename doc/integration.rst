@@ -55,6 +55,17 @@ File (under ``build/handoff/``)        Contents
   at the top. The SDC is read without ``set_driving_cell``, because the clock
   port's driver would otherwise be folded into every arc. Every input pin
   carries the tile's 320 ps slew limit.
+- The Liberty views' output pins have no capacitance
+  (``flow/scripts/view_outputs.py``). ``write_timing_model`` gives each output
+  the load of the tile's own net behind it, which the output's arcs already
+  hold, so a top that reads the pin's capacitance counts that load twice: on
+  top-13, about 16 fF on each reflector output made its clock-to-output 18 ps
+  late at FF, and hold into the store SRAMs read +8.0 ps through the view
+  against -15.5 ps on flat timing. With the capacitance at zero the same path
+  arrived at 419.0 ps through the view and 419.6 ps flat. The top's stages up
+  to its route read the views with the capacitance (the Makefile's TILE
+  VIEWS); its ECO, its sign-off and this hand-off read them without
+  (CORRECTED TILE VIEWS).
 - The SDC files hold ``scan_en`` by case analysis (0 in func, 1 in shift) and
   state each port budget against a register clock pin (``-reference_pin``),
   the one nearest the mean clock arrival at SS, TT and FF. The flow's own
