@@ -231,11 +231,11 @@ the figure.
      - node-8.rst
    * - top-13
      - hqr_top
-     - a38a2b5 (flow af4d74f, ECO 06a1024), views of node-8's ECO database
-     - GDS, ECO (first stopped on DRT-1231, second 267 hold buffers); sign-off timing, structure and levels groups: electrical and clocks fail on one cloned clock gate
-     - +4.4 (placed), +0.56 (global route), +52.6 (final, RCX), +74.05 (ECO final, RCX), +60.1 (sign-off, ECO)
+     - a38a2b5 (flow af4d74f, ECOs 06a1024 and 33a1c6c), views of node-8's ECO database (corrected views from the third ECO on)
+     - GDS, ECO (first stopped on DRT-1231, second 267 hold buffers, third 278 with the far clone moved); sign-off of the second: timing groups, electrical and clocks fail on the clone; of the third: whole run stopped in drc, slack fails by 0.87 ps
+     - +4.4 (placed), +0.56 (global route), +52.6 (final, RCX), +74.05 (second ECO final, RCX), +60.1 (sign-off, second ECO), +73.94 (third ECO final), +63.1 (sign-off, third ECO)
      - 0 (final)
-     - -12.82 (final, FF, 70 endpoints into feeder SRAMs); -0.31 (ECO final, FF); +4.9 (sign-off, ECO, FF)
+     - -12.82 (final, FF, 70 endpoints into feeder SRAMs); -0.31 (second ECO final, FF); +4.9 (sign-off, second ECO, FF, views as written); -1.10 (third ECO final, FF); -0.87 (sign-off, third ECO, FF, 4 endpoints)
      - 0
      - 0 (router, 7 passes)
      - 98757 (synthesis, design area with macros)

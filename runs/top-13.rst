@@ -179,10 +179,9 @@ fast view. Flat, the tile's register launches at 329.7 ps with the early
 derate and reaches its output pin at 385.0 ps, and the SRAM captures at
 385.1 ps after pessimism removal, so 50 ps of SRAM hold leaves -15.5. The
 view therefore reads about 20 ps later on these outputs than flat timing at
-FF, and the top's hold repair, which sees only the view, stops short. Why
-the view reads later has not been traced. The tile's view holds one
-clock-to-output table for each pin and edge, so it cannot give an early
-arrival apart from the late one, which is a likely cause.
+FF, and the top's hold repair, which sees only the view, stops short. The
+cause was traced afterwards (Third ECO below): the view's output pins carry
+the tile's own output load as their capacitance.
 
 The rest of the run (runs/excerpts/top-13-checks.txt): ``vt_share`` passes
 (SLVT 16.5% in the tile, 5.9% of the top's own cells, 15.8% of the chip);
@@ -205,3 +204,123 @@ database at the end of the session. Its VSS analysis finished after 12 min::
 against the top's share of 1.5% (top-8: 2.35%). The VDD analysis and the
 check's verdict had not finished when the session ended, so this is not a
 sign-off figure.
+
+Third ECO
+---------
+
+Two causes were traced on the second ECO's database before this ECO.
+
+The view's hold gap. Sign-off's FF session on the second ECO gives the path
+from ``u_node_1/refl_data[10]`` to ``g_store[1]...wd_in[10]`` +8.0 ps, where
+flat timing gives -15.5. Both see the tile's clock pin at 197.9 ps. Through the
+view the output pin then carries 17.3 fF, of which 16.3 fF is the capacitance
+that ``write_timing_model`` gives the output pin, the load of the tile's own
+net behind it. The arc's table is indexed on the load outside the tile and
+already holds that net, so the load is counted twice and the clock-to-output
+reads 213.0 ps. With the outputs' capacitance set to zero in a copy of the
+fast view, the same session gives an arrival of 419.0 ps at the SRAM pin,
+against 419.6 ps flat (443.1 with the view as written). Taking the derates
+off while the view is written changed nothing in it.
+
+``flow/scripts/view_outputs.py`` writes such copies (CORRECTED TILE VIEWS in
+the Makefile, 33a1c6c). The top's ECO, its sign-off and the hand-off read
+them. The top's stages up to its route keep the views they were built on,
+because new views rerun the top from synthesis.
+
+The far clone. ``flow/hqr_top/eco.tcl`` runs the levels' ECO with
+``flow/hqr_top/eco_gate_clones.tcl`` ahead of its first repair. An edit of
+the netlist there leaves the estimator with nets to update, and repair then
+stops on EST-0104 (inconsistent parasitics state). A new estimate from the
+global routes did not clear them, so the step estimates from placement,
+then from the global routes, and reads the base's SPEF again, as the ECO
+itself sets up its parasitics. Two failed starts of five minutes each found
+this.
+
+``make hqr_top-eco NUM_CORES=14`` at a hold margin of 6 ps (33a1c6c) on the
+top-13 base::
+
+  before repair  worst hold -16.07 at FF (the base's flow final through the
+                 views as written: -12.82)
+  gate step      clone_1_g_feeder[3]...g_entry[4].u_gate.u_icg from
+                 clknet_1_1__leaf_hqr_gate_tap_1_4_1_net (376 um) to
+                 clknet_0_hqr_clk_tap_1_4_4_net, leaf arrival 482.1 ps;
+                 feeder 1's clone (322 um) kept, no clk leaf within 60 um
+  repair         1 slew buffer; 278 hold buffers for 414 endpoints
+  route          593 cells new, resized or moved, 1,188 nets changed, 1,499
+                 nets near them: 2,688 nets to route, 28,255 ordinary routed
+                 nets beside them, 14,195 held; 3,008 / 667 / 643 / 10 / 4 /
+                 4 / 0 markers, 1 h 2 min, 27.9 GB at the peak
+  final (flow)   OpenRCX: setup +73.94; hold -1.10 at FF on one endpoint
+                 (feeder 3's entry 6 into its SRAM's wd_in); no slew, fanout
+                 or capacitance miss; static drop 0.77% in the flow's own
+                 analysis
+
+The whole ECO took 1 h 47 min. The picture ``top-13-final.png`` is of this
+database.
+
+Sign-off of the third ECO
+-------------------------
+
+``signoff run signoff/hqr_top.toml -j 4 --record`` on the third ECO's database,
+with the corrected views (runs/excerpts/top-13-eco3-signoff.txt). It was
+stopped after 1 h 36 min, in its drc check: 342 of 1,042 windows had run, at
+about four a minute, behind the routing check's tiles. Every group that
+finished::
+
+  PASS  lock, size, structure, design, equiv, crossings, bench, rtl, coverage,
+        placement, gatesim, grid, lvs, power, mutants, ir, parasitics, corners,
+        macros, exceptions, constrained, sdc
+  N/A   antenna
+  FAIL  slack        34 of 36 items passed
+          hold/func/FF: -0.000866 ns, g_feeder[3]...g_entry[7].entry[24]_reg/QN
+          to g_feeder[3].u_feeder.u_sram.u_ram/wd_in[24]; 4 of 20180 endpoints miss
+          hold/shift/FF: the same
+  FAIL  electrical   only the pending row hqr_top:electrical, which no longer fails
+  FAIL  clocks       only the pending row hqr_top:clocks, which no longer fails
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - second ECO (timing groups)
+     - third ECO (whole run, stopped in drc)
+   * - Setup, SS
+     - +60.1
+     - +63.1
+   * - Hold, FF
+     - +4.9 through the views as written
+     - -0.87 through the corrected views (4 endpoints, feeder 3)
+   * - Slew over 320 ps
+     - 1 pin, 348.9
+     - none (worst 286.9 at SS)
+   * - Port skew
+     - 66.7 on the clone's register
+     - within 50
+   * - Static drop at the bump sites
+     - VSS 0.92% (VDD unfinished)
+     - VDD 1.08%, VSS 0.92% (share 1.5%)
+
+The hold misses are top paths alone, feeder 3's entry registers into its
+SRAM. Feeder 3's SRAM clock buffer hangs on a leaf net of 18 loads and
+56.7 fF, and reaches its input with 86 ps of slew after 27.9 ps of wire (the
+flow's FF report), so that SRAM's clock arrives late against its entries.
+The ECO's repair had given these endpoints +6 ps on estimated wires.
+
+The project's flat checks on these outputs (``signoff/checks/run_all.sh``,
+two flat sessions at a time beside sign-off) read, in ps:
+
+========================  ======  ======  ======
+Check, func               SS      TT      FF
+========================  ======  ======  ======
+flat setup                +11.7   +139.8  +186.4
+flat hold                 +17.0   +7.2    -0.9
+insertion, hierarchy      547.7   448.8   395.4
+skew, hierarchy           80.8    65.7    62.3
+========================  ======  ======  ======
+
+Flat hold at FF misses on the same 4 endpoints and by the same figure as
+sign-off, and the tiles' ``refl_data`` paths into the store SRAMs, -15.5
+before, now pass. Shift mode at SS passes both flat checks. The script was
+then stopped by a memory guard at 2 GB free, beside sign-off's ir sessions,
+so shift at TT and FF, the SLVT share, scan shift and the IR share were not
+run on this database.

@@ -15,15 +15,17 @@ registers in their unit's colour (darker on odd bit slices), logic in a light ti
 feeds, pins as bands on the die edges. The chain runs from the R/z bank on the
 west through the antenna bank, reflector and lanes to the R/z bank on the
 east. The top, with its tiles above the reflector and feeder SRAM rows, is
-[runs/top-13-final.png](runs/top-13-final.png) (run top-13 after its ECO).
+[runs/top-13-final.png](runs/top-13-final.png) (run top-13 after its third ECO).
 
 **Not signed off at the top.** The tile (run node-8 with its ECO, 9439c50) passes
-sign-off: SIGNOFF PASS hqr_node, 27 checks. The top was built again from
-synthesis on the signed tile's views (run top-13) and routed clean with its
-ECO. Sign-off's timing, structure and levels groups on it pass slack at every
-corner and mode, and fail electrical and clocks on one cloned clock gate that
-stands 280 um from its leaf buffer. The top's whole sign-off run (ir, drc,
-lvs, function and the rest) has not been run on top-13.
+sign-off: SIGNOFF PASS hqr_node, 27 checks. The top (run top-13, from
+synthesis on the signed tile's views) was routed clean with its third ECO
+(33a1c6c). A whole sign-off run on it passed 22 groups, ir among them.
+Electrical and clocks failed only on their pending rows, which no longer
+failed and have been removed, and slack failed by 0.87 ps of hold at FF on 4
+of 20,180 endpoints (feeder 3's entries into its SRAM). It was stopped in its drc check, which then
+runs on its own (drc, routing and levels have not been judged on this
+database).
 
 ## Targets and results
 
@@ -45,20 +47,20 @@ whole run) and from the project's checks on those outputs.
 | Tile skew and insertion | 80 ps, 350 ps | skew 48.7 ps, latency 251 ps, clock slew 44.6 ps | node-8 (9439c50) |
 | Tile outline and utilisation | at most 18,830 um2, 58% | 137.214 x 137.16 um = 18,820 um2, 57.4% | node-8 (9439c50) |
 | Tile power and IR drop | 0.5% drop | 21.15 mW, 0.16% drop | node-8 (9439c50) |
-| Top setup and hold at sign-off | at least 0 | setup +60.1 ps (SS), hold +4.9 ps (FF), every mode and corner met (sign-off timing groups) | top-13 with its ECO (06a1024) |
-| Top slew | 320 ps | 348.9 ps at SS on one pin, the clock pin of a clock gate that placement cloned 280 um from its leaf buffer; every other pin met | top-13 with its ECO (06a1024) |
-| Top clock pin slew and port skew | 60 ps at TT; 50 ps | clock pin slew 36.1 ps at TT; port skew 66.7 ps at SS on the one register behind that clone, the other 361 port registers within 50 ps | top-13 with its ECO (06a1024) |
-| Top insertion and skew over the hierarchy | 600 ps, 100 ps | 564.5 and 97.1 ps at SS, 473.2 and 90.0 at TT, 421.3 and 88.2 at FF (flat, `signoff/checks/clock_tree.tcl`) | top-13 with its ECO (06a1024) |
-| Flat timing over the hierarchy | at least 0 | setup met at every corner (+11.7 ps at SS, inside tile 6); hold +26.1 ps at SS, +4.4 at TT, -15.5 at FF on 11 endpoints (tiles' `refl_data` into the store SRAMs), which the tile's fast view hides from the top | top-13 with its ECO (06a1024) |
-| Static IR drop | 0.5% tile, 1.5% top | tile 0.16% (node-8, map runs/node-8-drop.png); top: VSS 0.92% at the bump sites in sign-off's ir analysis (its VDD half and verdict unfinished), flow's own analysis 0.77% VDD, 0.65% VSS; top-8 at sign-off 2.35% | node-8, top-13 with its ECO (06a1024) |
+| Top setup and hold at sign-off | at least 0 | setup +63.1 ps (SS); hold -0.87 ps at FF in func and shift on 4 endpoints, every other corner met | top-13, third ECO (33a1c6c) |
+| Top slew | 320 ps | met at every corner (worst 286.9 ps at SS) | top-13, third ECO (33a1c6c) |
+| Top clock pin slew and port skew | 60 ps at TT; 50 ps | both met (sign-off's clocks group) | top-13, third ECO (33a1c6c) |
+| Top insertion and skew over the hierarchy | 600 ps, 100 ps | 547.7 and 80.8 ps at SS, 448.8 and 65.7 at TT, 395.4 and 62.3 at FF (flat, `signoff/checks/clock_tree.tcl`, func) | top-13, third ECO (33a1c6c) |
+| Flat timing over the hierarchy | at least 0 | func: setup met at every corner (+11.7 ps at SS, inside tile 6); hold +17.0 ps at SS, +7.2 at TT, -0.9 at FF on the same 4 endpoints as sign-off; shift at TT and FF not run | top-13, third ECO (33a1c6c) |
+| Static IR drop | 0.5% tile, 1.5% top | tile 0.16% (node-8, map runs/node-8-drop.png); top 1.08% VDD, 0.92% VSS at the bump sites (sign-off's ir check passes) | node-8, top-13 third ECO (33a1c6c) |
 | Top outline | at most 507,300 um2, about 3:1, channels at most 12 um | 1231.2 x 412.02 um = 507,277 um2; channels 11.87 to 11.92 um | top-7 (372f0a9) |
 | Cells | about 28,000 a tile, 242,000 in all | 73,200 a tile at synthesis, 76,422 placed | node-8 (9439c50) |
-| Hold buffers | few | tile 1,691 (1,504 after the tree, 187 at global route); top 6,252 (5,361 after the tree, 624 at global route, 267 in the ECO) | node-8 (9439c50), top-13 |
-| SLVT share | at most 32% of cells | tile 16.5%, top's own 5.9%, chip 15.8% (`signoff/checks/vt_share.py`) | node-8, top-13 |
+| Hold buffers | few | tile 1,691 (1,504 after the tree, 187 at global route); top 6,263 (5,361 after the tree, 624 at global route, 278 in the third ECO) | node-8 (9439c50), top-13 |
+| SLVT share | at most 32% of cells | tile 16.5%, top's own 5.9%, chip 15.8% (`signoff/checks/vt_share.py`) | node-8, top-13 second ECO (06a1024) |
 | Slot registers within 2 um | at least 95% | 100% | node-8 |
-| Scan | every chain shifts | all 38 chains of the top (32 through the tiles) and the tile's 4 shift (`signoff/checks/scan_shift.py`, 2,588 cycles at 5 ns) | top-13 with its ECO (06a1024), node-8 |
+| Scan | every chain shifts | all 38 chains of the top (32 through the tiles) and the tile's 4 shift (`signoff/checks/scan_shift.py`, 2,588 cycles at 5 ns) | top-13 second ECO (06a1024), node-8 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels | node-8 sign-off, `make ci` at both levels |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks); top: timing, structure and levels groups only, 8 passed, electrical and clocks failed on one cloned clock gate; the whole run has not been made | node-8 (9439c50), top-13 with its ECO (06a1024) |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks); top: 22 groups passed, slack failed by 0.87 ps, and the run was stopped in drc; drc, routing and levels not judged yet | node-8 (9439c50), top-13 third ECO (33a1c6c) |
 
 ## Status
 
@@ -71,14 +73,17 @@ whole run) and from the project's checks on those outputs.
   node-8's views and GDS, with the mended chain tails, in 3 h 3 min at 12
   threads. Global route had no overflow and detailed route ended at 0
   markers. The flow's final report reads setup +52.6 ps, hold -12.82 ps at FF
-  into the feeder SRAMs and one slew miss. The first ECO (hold margin 8 ps, 366
-  hold buffers) stopped on DRT-1231 in its route after 70 min. The second
-  (6 ps, 267 hold buffers, that pin's net rerouted from the start) routed
-  1,753 nets to 0 markers in 58 min. Sign-off's timing, structure and levels
-  groups then passed slack at every corner (setup +60.1 ps, hold +4.9 ps) and
-  failed electrical and clocks on one cloned clock gate. The top's whole
-  sign-off run (about two hours, its ir check alone 1.6 h on top-8) has not
-  been run on it.
+  into the feeder SRAMs and one slew miss. The first ECO stopped on DRT-1231,
+  and the second routed clean but left a far clock gate clone (349 ps of
+  clock slew). Its figures also showed that the tile's views give each output
+  pin the tile's own output load once more, which hid about 20 ps of hold at
+  FF. The third ECO (33a1c6c) reads views with that capacitance removed and
+  moves the clone's clock pin to a leaf beside it first. It added 278 hold
+  buffers and routed 2,688 nets to 0 markers in 1 h 2 min. Its whole sign-off
+  run failed no group it finished but slack (hold -0.87 ps at FF on 4
+  endpoints) and two stale pending rows; its drc check, 1,042 windows at four at a time, would have
+  taken about four hours, so the run was stopped and drc, routing and levels
+  run on their own.
 - RTL freeze was declared at 6a2b467. Since then the tile's RTL changed three
   times, each for a sign-off report named in its commit (dd10849, 85556bf,
   a38a2b5).
@@ -99,9 +104,11 @@ whole run) and from the project's checks on those outputs.
   proof.
 - Antenna bank column 0 (entries 0 to 7, 256 flops and 8 clock gates) is
   loaded by every job but never read by a lane.
-- Placement's timing repair clones clock gates, and a clone can stand far from
-  the leaf buffer that the tree step hangs it on (top-13: 280 um, 349 ps at its
-  clock pin before the ECO).
+- Placement's timing repair clones clock gates, and the tree step hangs a
+  clone on its original's leaf net, however far away (top-13: 376 um, 349 ps at
+  its clock pin). The top's ECO moves such a clone to a clk leaf within 60 um
+  (`flow/hqr_top/eco_gate_clones.tcl`); feeder 1's clone, 322 um from its leaf
+  with none nearer, keeps its net and meets the slew limit.
 - The flow's wire estimate reads about 20 ps better than the final extraction
   on the tile (node-8: +20.0 ps at global route, -4.06 ps final), so the tile
   relies on its threshold-swap ECO for the last picoseconds.
@@ -116,10 +123,18 @@ whole run) and from the project's checks on those outputs.
 - The top's global route takes the spacing rule off clock nets to reach no
   overflow (top-13: four nets). Taps are balanced in steps of one BUFx4
   (about 28 ps).
-- The tile's Liberty view is optimistic against flat timing: about 30 ps of
-  setup on the chain and rows pins (top-8 on node-4, not measured since), and
-  about 20 ps of hold at FF on the reflector outputs into the store SRAMs
-  (top-13: flat -15.5 ps where the top's sign-off reads +4.9 ps).
+- The tile's views as `write_timing_model` writes them give each output pin
+  the load of the tile's own net behind it, which the arcs already hold
+  (top-13: 18 ps late at FF on `refl_data`, hiding 23.5 ps of hold). The top's
+  ECO, its sign-off and the hand-off read copies without that capacitance
+  (`flow/scripts/view_outputs.py`), but the top's stages up to its route were
+  built on the views as written, and using the copies there reruns the top
+  from synthesis. The chain and rows pins' setup through the view (about
+  30 ps optimistic on top-8 and node-4) has not been measured since.
+- The top's ECO repairs hold on estimated wires for the nets that it changes,
+  and the routed wires took about 7 ps of hold from its 6 ps margin (top-13,
+  third ECO). A second round on the ECO's own extraction needs global routes
+  that a routed ECO database no longer holds.
 - `doc/integration.rst` gives node-8's and top-13's figures for pins, slots,
   scan, clocks and budgets, but its power and boundary figures of the top
   are still top-8's on node-4.
