@@ -11,10 +11,12 @@ and clocking in ``doc/plan.rst``.
 Every figure names the run that produced it. The tile signs off (run node-8,
 ``runs/node-8.rst``), and its pins, slots and scan chains below are node-8's.
 The top has been built again on node-8 (run top-13, ``runs/top-13.rst``) and
-has been through sign-off's timing groups and the project's flat checks, but
-not through a whole sign-off run. Its clock and budget figures are top-13's.
-Its power and boundary figures are still those of top-8 on node-4, which was
-not signed off either. Treat them as those of an unsigned layout.
+has been through the project's flat checks and a whole sign-off run that
+was stopped in its drc check, with hold at FF 0.87 ps short on four
+endpoints. Its clock and budget figures are top-13's (second ECO).
+Its power figures are those of top-13's third ECO, and its boundary figures
+are still those of top-8 on node-4. Treat them as those of an unsigned
+layout.
 
 Hand-off views
 --------------
@@ -200,18 +202,20 @@ Power
 ==========  ============================================  =====================
 Level       Supply pins                                   Static IR drop
 ==========  ============================================  =====================
-tile        VDD and VSS, 45 each, M5 straps 0.12 um       0.19% at its M5 pins
-            wide, 2.976 um apart, over the whole height   (share 0.5%), node-4
-top         VDD and VSS, 77 each, M9 straps 1.6 um wide,  2.35% VSS, 2.02% VDD
-            16 um apart, over the whole height            (share 1.5%), top-8
+tile        VDD and VSS, 45 each, M5 straps 0.12 um       0.16% at its M5 pins
+            wide, 2.976 um apart, over the whole height   (share 0.5%), node-8
+top         VDD and VSS, 77 each, M9 straps 1.6 um wide,  1.08% VDD, 0.92% VSS
+            16 um apart, over the whole height            (share 1.5%), top-13
+                                                          third ECO
 ==========  ============================================  =====================
 
 The 2% limit is shared as 0.5% in the tile and 1.5% at the top, since the
-drops add. Top-8 misses its share, and the two levels together reach 2.54%.
-The worst drop lies inside the tiles (VSS 16.5 mV in tile 3, VDD 14.1 mV in
-tile 4). The
-project's ``ir_share`` check has not been run on top-8, whose sign-off run
-wrote no report.
+drops add. Both levels meet their shares, and together they reach 1.24%.
+The top's figures come from sign-off's ir check on top-13's third ECO, with
+280 mW in all (each tile at the 21.15 mW of node-8's own run, each SRAM at
+3 mW), in a whole sign-off run that was stopped later in its drc check.
+That run wrote no report, so the project's ``ir_share`` check has not been
+run on it.
 
 The top's drop is taken with the chip fed only at its bump sites
 (``signoff/hqr_top.bumps.toml``, written by ``flow/scripts/bump_sources.py``
@@ -220,7 +224,7 @@ VDD where i + j is even and VSS where it is odd, site (i, j) at (12.5 + 25 i,
 12.5 + 25 j) um from the lower left corner, wherever the pad lies wholly
 inside the die. That gives 392 VDD and 392 VSS bumps, each landing on the M9
 straps of its rail under its pad. A chip whose bumps differ must run the
-drop again. The tile's power at sign-off is 21.5 mW (node-4).
+drop again. The tile's power at sign-off is 21.15 mW (node-8).
 
 Register port and resets
 ------------------------
