@@ -324,3 +324,26 @@ before, now pass. Shift mode at SS passes both flat checks. The script was
 then stopped by a memory guard at 2 GB free, beside sign-off's ir sessions,
 so shift at TT and FF, the SLVT share, scan shift and the IR share were not
 run on this database.
+
+Drc of the third ECO
+--------------------
+
+``signoff run signoff/hqr_top.toml --only drc -j 12`` alone on the same
+database (runs/excerpts/top-13-eco3-drc.txt), 1 h 3 min. A first start
+stopped when the disk filled: the check cuts its 1,042 windows into about
+11 GB of GDS, and old sign-off folders were removed to make room. The
+check::
+
+  FAIL  drc   3 of 4 items passed
+          fail rule/M3.S.6: 19 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+          at (707.39, 135.69), (172.40, 132.24), (180.31, 129.50) and 16 more
+
+The deck ran on 1,042 of the die's 5,208 windows, so the whole die may hold
+about five times as many. Every marker lies within 0.08 um of an M3 wire of a
+net whose routing in the ECO's DEF differs from the base's (45 nets beside
+the 19 markers, 20 of them changed, at least one at each marker). Most
+markers lie along the tiles' south edge (y 125 to 151 um) and under the
+register port on the north edge (y 400 to 410 um). The ECO holds every net
+beyond 1.5 um of a change as special wiring, and run node-7 showed that the
+router applies no corner-spacing rule against special wires, which is the
+likely cause.

@@ -19,13 +19,14 @@ east. The top, with its tiles above the reflector and feeder SRAM rows, is
 
 **Not signed off at the top.** The tile (run node-8 with its ECO, 9439c50) passes
 sign-off: SIGNOFF PASS hqr_node, 27 checks. The top (run top-13, from
-synthesis on the signed tile's views) was routed clean with its third ECO
-(33a1c6c). A whole sign-off run on it passed 22 groups, ir among them.
-Electrical and clocks failed only on their pending rows, which no longer
-failed and have been removed, and slack failed by 0.87 ps of hold at FF on 4
-of 20,180 endpoints (feeder 3's entries into its SRAM). It was stopped in its drc check, which then
-runs on its own (drc, routing and levels have not been judged on this
-database).
+synthesis on the signed tile's views) was routed with its third ECO
+(33a1c6c) to 0 router markers. A whole sign-off run on it passed 22 groups,
+ir among them. Electrical and clocks failed only on their pending rows, which
+no longer failed and have been removed, and slack failed by 0.87 ps of hold
+at FF on 4 of 20,180 endpoints (feeder 3's entries into its SRAM). The run
+was stopped in its drc check. Run on its own, drc finds 19 corner-to-corner
+spacing markers on M3 beside nets that the ECO routed again, and levels
+passes. The routing check has not been judged on this database.
 
 ## Targets and results
 
@@ -60,7 +61,8 @@ whole run) and from the project's checks on those outputs.
 | Slot registers within 2 um | at least 95% | 100% | node-8 |
 | Scan | every chain shifts | all 38 chains of the top (32 through the tiles) and the tile's 4 shift (`signoff/checks/scan_shift.py`, 2,588 cycles at 5 ns) | top-13 second ECO (06a1024), node-8 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels | node-8 sign-off, `make ci` at both levels |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks); top: 22 groups passed, slack failed by 0.87 ps, and the run was stopped in drc; drc, routing and levels not judged yet | node-8 (9439c50), top-13 third ECO (33a1c6c) |
+| Top routing and DRC | clean | drc: 19 markers of M3.S.6 on a fifth of the die (sign-off's drc check alone), all beside nets that the ECO routed again; routing check not judged | top-13, third ECO (33a1c6c) |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks); top: 22 groups passed, slack failed by 0.87 ps, the whole run was stopped in drc; drc alone fails on 19 markers, levels alone passes | node-8 (9439c50), top-13 third ECO (33a1c6c) |
 
 ## Status
 
@@ -82,8 +84,9 @@ whole run) and from the project's checks on those outputs.
   buffers and routed 2,688 nets to 0 markers in 1 h 2 min. Its whole sign-off
   run failed no group it finished but slack (hold -0.87 ps at FF on 4
   endpoints) and two stale pending rows; its drc check, 1,042 windows at four at a time, would have
-  taken about four hours, so the run was stopped and drc, routing and levels
-  run on their own.
+  taken about four hours, so the run was stopped. Drc alone at 12 cores took
+  1 h 3 min and found 19 M3 corner-spacing markers beside the ECO's rerouted
+  nets; levels alone passes.
 - RTL freeze was declared at 6a2b467. Since then the tile's RTL changed three
   times, each for a sign-off report named in its commit (dd10849, 85556bf,
   a38a2b5).
@@ -119,7 +122,8 @@ whole run) and from the project's checks on those outputs.
 - The ECO route holds unchanged nets as special nets, against which the
   router applies no corner-spacing or end-of-line rule; node-7's buffering
   ECO failed routing and drc that way. The top's ECO keeps nets within 1.5 um
-  of the changes as ordinary nets.
+  of the changes as ordinary nets, and its third ECO still left 19 M3
+  corner-spacing markers on the fifth of the die that sign-off's drc samples.
 - The top's global route takes the spacing rule off clock nets to reach no
   overflow (top-13: four nets). Taps are balanced in steps of one BUFx4
   (about 28 ps).
