@@ -32,9 +32,11 @@ passes. The routing check has not been judged on this database.
 
 Each figure names its run. The runs' commits are in
 [runs/index.rst](runs/index.rst) and their records in `runs/`. The tile's
-sign-off figures come from one whole `signoff run`. The top's come from
-sign-off's timing, structure and levels groups on top-13 with its ECO (not a
-whole run) and from the project's checks on those outputs.
+sign-off figures come from one whole `signoff run`. The top's come from a
+whole `signoff run` on top-13's third ECO that was stopped in its drc check,
+from that check and the levels check run alone on the same database, and
+from the project's checks on its outputs (the scan and SLVT figures from
+the second ECO).
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
