@@ -322,8 +322,11 @@ Flat hold at FF misses on the same 4 endpoints and by the same figure as
 sign-off, and the tiles' ``refl_data`` paths into the store SRAMs, -15.5
 before, now pass. Shift mode at SS passes both flat checks. The script was
 then stopped by a memory guard at 2 GB free, beside sign-off's ir sessions,
-so shift at TT and FF, the SLVT share, scan shift and the IR share were not
-run on this database.
+so shift at TT and FF and the IR share were not run on this database (the IR
+share check reads the report that the stopped sign-off run did not write).
+Run by hand afterwards, ``vt_share`` passes (SLVT 5.9% of the top's own
+43,368 cells, 15.8% of the chip) and ``scan_shift`` shifts every chain of
+the top.
 
 Drc of the third ECO
 --------------------
@@ -347,3 +350,17 @@ register port on the north edge (y 400 to 410 um). The ECO holds every net
 beyond 1.5 um of a change as special wiring, and run node-7 showed that the
 router applies no corner-spacing rule against special wires, which is the
 likely cause.
+
+Routing check of the third ECO
+------------------------------
+
+``signoff run signoff/hqr_top.toml --only routing -j 4`` alone. It checks the
+routing in strips about 68 um wide with the router's own rules, every net an
+ordinary one. It was stopped at the end of the session after 52 min, with
+its 28 strip reports written and no verdict. They hold 63 markers: 43 corner
+spacing (mostly M3), 13 end-of-line keep-out, 4 minimum width, 2 metal
+spacing and 1 end-of-line spacing. They lie at the places of the drc
+markers and beside the same nets (for example ``net10986`` and ``_00740_`` at
+(172.39, 132.24) um), so the router sees them once the held nets are
+ordinary nets again, and a last route pass with every net ordinary should
+clear them.

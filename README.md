@@ -26,7 +26,8 @@ no longer failed and have been removed, and slack failed by 0.87 ps of hold
 at FF on 4 of 20,180 endpoints (feeder 3's entries into its SRAM). The run
 was stopped in its drc check. Run on its own, drc finds 19 corner-to-corner
 spacing markers on M3 beside nets that the ECO routed again, and levels
-passes. The routing check has not been judged on this database.
+passes. The routing check alone, stopped before its verdict, found 63
+markers of the router's own rules at the same places.
 
 ## Targets and results
 
@@ -35,8 +36,7 @@ Each figure names its run. The runs' commits are in
 sign-off figures come from one whole `signoff run`. The top's come from a
 whole `signoff run` on top-13's third ECO that was stopped in its drc check,
 from that check and the levels check run alone on the same database, and
-from the project's checks on its outputs (the scan and SLVT figures from
-the second ECO).
+from the project's checks on its outputs.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -59,11 +59,11 @@ the second ECO).
 | Top outline | at most 507,300 um2, about 3:1, channels at most 12 um | 1231.2 x 412.02 um = 507,277 um2; channels 11.87 to 11.92 um | top-7 (372f0a9) |
 | Cells | about 28,000 a tile, 242,000 in all | 73,200 a tile at synthesis, 76,422 placed | node-8 (9439c50) |
 | Hold buffers | few | tile 1,691 (1,504 after the tree, 187 at global route); top 6,263 (5,361 after the tree, 624 at global route, 278 in the third ECO) | node-8 (9439c50), top-13 |
-| SLVT share | at most 32% of cells | tile 16.5%, top's own 5.9%, chip 15.8% (`signoff/checks/vt_share.py`) | node-8, top-13 second ECO (06a1024) |
+| SLVT share | at most 32% of cells | tile 16.5%, top's own 5.9%, chip 15.8% (`signoff/checks/vt_share.py`) | node-8, top-13 third ECO (33a1c6c) |
 | Slot registers within 2 um | at least 95% | 100% | node-8 |
-| Scan | every chain shifts | all 38 chains of the top (32 through the tiles) and the tile's 4 shift (`signoff/checks/scan_shift.py`, 2,588 cycles at 5 ns) | top-13 second ECO (06a1024), node-8 |
+| Scan | every chain shifts | all 38 chains of the top (32 through the tiles) and the tile's 4 shift (`signoff/checks/scan_shift.py`, 2,588 cycles at 5 ns) | top-13 third ECO (33a1c6c), node-8 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels | node-8 sign-off, `make ci` at both levels |
-| Top routing and DRC | clean | drc: 19 markers of M3.S.6 on a fifth of the die (sign-off's drc check alone), all beside nets that the ECO routed again; routing check not judged | top-13, third ECO (33a1c6c) |
+| Top routing and DRC | clean | drc: 19 markers of M3.S.6 on a fifth of the die (sign-off's drc check alone), all beside nets that the ECO routed again; the routing check, stopped before its verdict, found 63 markers at the same places | top-13, third ECO (33a1c6c) |
 | Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks); top: 22 groups passed, slack failed by 0.87 ps, the whole run was stopped in drc; drc alone fails on 19 markers, levels alone passes | node-8 (9439c50), top-13 third ECO (33a1c6c) |
 
 ## Status
