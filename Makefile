@@ -150,7 +150,9 @@ hqr_node_ECO_REROUTE_PINS ?= clkbuf_0_u_columns.rz_bank_b[21].gated/Y
 hqr_top_ECO_REROUTE_PINS ?= g_feeder[1].u_feeder.g_entry[2].entry[58]_reg/SI
 # Nets beside the changed ones stay ordinary routed nets within this ring
 # (um), and every other net is held (HELD NETS in flow/scripts/eco.tcl). The
-# tile holds every net, since a ring made its route fail.
+# tile holds every net, since a ring made its route fail. The top keeps every
+# net ordinary (HELD NETS in flow/hqr_top/eco.tcl), whatever the ring, which
+# must only be above 0 there.
 hqr_node_ECO_RING ?= 0
 hqr_top_ECO_RING ?= 1.5
 # The tile's ECO swaps threshold flavours only, for a miss of a few
@@ -180,8 +182,11 @@ hqr_top_ECO_REPAIR ?= design hold
 # At 4 ps the repair ended at +4.2 ps estimated and the routed ECO read -0.91
 # ps at FF on one of those endpoints (top-12), so the routed wires take about
 # 5 ps. At 8 ps top-13's repair took 199 endpoints and 366 buffers, and its
-# route of 2,358 nets stopped on DRT-1231 after 70 min; 6 ps is between.
-hqr_top_ECO_HOLD_MARGIN ?= 6
+# route of 2,358 nets stopped on DRT-1231 after 70 min. At 6 ps (top-13's
+# third ECO, 414 endpoints, 278 buffers) sign-off read -0.87 ps at FF on 4
+# endpoints of feeder 3's SRAM, so the routed wires took 6.9 ps there; 9 ps
+# leaves about 2 ps beyond that.
+hqr_top_ECO_HOLD_MARGIN ?= 9
 eco_hold_margin = $(or $($(1)_ECO_HOLD_MARGIN),$(HQR_ECO_HOLD_MARGIN))
 eco_inputs = $($(1)_ECO_SCRIPT) flow/scripts/vt_mix.tcl flow/scripts/eco_apply.tcl \
   $(if $($(1)_ECO_SPLIT),flow/scripts/eco.tcl flow/scripts/eco_split.tcl) $($(1)_ECO_INPUTS)

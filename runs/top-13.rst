@@ -364,3 +364,40 @@ markers and beside the same nets (for example ``net10986`` and ``_00740_`` at
 (172.39, 132.24) um), so the router sees them once the held nets are
 ordinary nets again, and a last route pass with every net ordinary should
 clear them.
+
+Cause of the corner-spacing markers
+-----------------------------------
+
+A probe on the saved databases, with the router's checker in one box
+(``runs/corner_probe.tcl``, box 700 to 725 um by 125 to 145 um around the
+first drc marker, 8 to 10 GB and 3 min a database):
+
+=================================  =======  ===============================
+Database                           markers  M3 corner spacing at (707.38, 135.69)
+=================================  =======  ===============================
+base, 5_2_route.odb                10       no
+base, 6_final.odb                  10       no
+third ECO, 6_final.odb             12       yes, _23797_ and _28652_; also
+                                            (720.49, 133.82), _01374_ and _24076_
+sign-off's layout of the ECO       12       the same two
+=================================  =======  ===============================
+
+The ten markers common to all four are on M2 along y = 139.66 um, the edge
+of one of the checker's own tiles, and are the false markers that a bare
+``drt::check_drc`` reports there (``signoff help layout``, routing). The two
+M3 markers come with the ECO. The wires of the nets around the first marker
+are the same in both databases as far as odb's wire paths show, but the
+ECO's DEF gives ``_28652_`` one more patch, ``NEW M3 ( 707373 135657 ) RECT
+( -9 14 9 34 )`` above its VIA23, and in the ECO's GDS its M3 then ends at
+y = 135.691 um (base: 135.671), 18 nm across from the M3 of ``_23797_``'s
+VIA34, which begins at 135.691. ``_28652_`` runs from x = 707 to 718 um and
+was one of the ECO's ordinary nets within the ring; the router rerouted it
+along its length (its DEF path is written in another order) and patched it
+there beside ``_23797_``, which lay outside the ring and was held as special
+wiring, against which the router applies no corner-spacing rule. The markers
+thus come from the ring's edge, not from the changed nets themselves.
+
+The fourth ECO keeps every net of the top an ordinary routed net (HELD NETS
+in ``flow/hqr_top/eco.tcl``). The top has 44,546 nets, and the third ECO's
+route already took 28,255 of them as ordinary nets to 0 markers; the tile
+still holds every net.

@@ -27,6 +27,30 @@ proc repair_design {args} {
   uplevel 1 [list hqr_eco_repair_design {*}$args]
 }
 
+# HELD NETS at the top: none. Top-13's third ECO held every net farther than
+# the ring (1.5 um) from a change, and the router then patched ordinary nets
+# at the ring's edge against held nets' vias, where it applies no
+# corner-spacing rule: _28652_ got an M3 patch (-9 14 9 34 from its VIA23)
+# that ends 18 nm beside the M3 of held _23797_'s VIA34, one of the 19
+# M3.S.6 markers of sign-off's drc, which the router's checker also finds on
+# the ECO's database and not on the base's. The top's own nets are few (44,546,
+# of which 28,255 stayed ordinary within the ring and routed to 0 markers), so
+# every net stays an ordinary routed net here: once flow/scripts/eco.tcl
+# defines its zone test, the test is replaced by one that keeps every net.
+if {!([info exists ::env(HQR_ECO_RING)] && [string is double -strict $::env(HQR_ECO_RING)] && $::env(HQR_ECO_RING) > 0)} {
+  error "eco: the top keeps every net through the ring's zone test, which runs only with HQR_ECO_RING above 0"
+}
+proc hqr_top_eco_keep_all {cmd code result op} {
+  if {[lindex $cmd 1] eq "hqr_eco_in_zone"} {
+    trace remove execution proc leave hqr_top_eco_keep_all
+    proc ::hqr_eco_in_zone {zone bin net} {
+      return 1
+    }
+    puts "eco: every routed net stays an ordinary net (top)"
+  }
+}
+trace add execution proc leave hqr_top_eco_keep_all
+
 source $::env(HQR_SCRIPTS)/eco.tcl
 
 if {!$::hqr_gate_step_done} {
