@@ -252,11 +252,13 @@ ci-flow:
 
 # SIGN-OFF
 # Every level to GDS, the sign-off command at each, then the project's own checks.
-# It runs for hours, outside CI.
+# It runs for hours, outside CI. The top's whole run took 2 h 32 min at 12
+# cores (top-13, fourth ECO), most of it in drc's windows and routing's strips.
+SIGNOFF_JOBS ?= 12
 signoff: $(call signed_goal,hqr_node) $(call signed_goal,hqr_top) signoff/hqr_top.bumps.toml $(corrected_node_views)
 	status=0; \
-	signoff run signoff/hqr_node.toml || status=1; \
-	signoff run signoff/hqr_top.toml || status=1; \
+	signoff run signoff/hqr_node.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/hqr_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff/checks/run_all.sh || status=1; \
 	$(MAKE) check-floorplan-hqr_node check-floorplan-hqr_top CHECK_STAGE=6_final || status=1; \
 	exit $$status

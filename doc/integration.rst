@@ -10,13 +10,15 @@ and clocking in ``doc/plan.rst``.
 
 Every figure names the run that produced it. The tile signs off (run node-8,
 ``runs/node-8.rst``), and its pins, slots and scan chains below are node-8's.
-The top has been built again on node-8 (run top-13, ``runs/top-13.rst``) and
-has been through the project's flat checks and a whole sign-off run that
-was stopped in its drc check, with hold at FF 0.87 ps short on four
-endpoints. Its clock and budget figures are top-13's (second ECO).
-Its power figures are those of top-13's third ECO, and its boundary figures
-are still those of top-8 on node-4. Treat them as those of an unsigned
-layout.
+The top has been built again on node-8 (run top-13, ``runs/top-13.rst``).
+After its fourth ECO (2c4336d) every check of a whole sign-off run passed,
+and the project's flat checks pass, but the run's verdict read FAIL on three
+stale pending rows, so no SIGNOFF PASS of the top is on record yet. Its clock
+and budget figures are top-13's (second ECO), its power and IR figures those
+of the third and fourth ECO (the same to the stated digits), and its
+boundary figures are still those of top-8 on node-4, since ``make handoff``
+and ``make handoff-boundary`` have not been run on the fourth ECO. Treat
+them as those of a layout that is not yet signed off.
 
 Hand-off views
 --------------
@@ -206,16 +208,16 @@ tile        VDD and VSS, 45 each, M5 straps 0.12 um       0.16% at its M5 pins
             wide, 2.976 um apart, over the whole height   (share 0.5%), node-8
 top         VDD and VSS, 77 each, M9 straps 1.6 um wide,  1.08% VDD, 0.92% VSS
             16 um apart, over the whole height            (share 1.5%), top-13
-                                                          third ECO
+                                                          fourth ECO
 ==========  ============================================  =====================
 
 The 2% limit is shared as 0.5% in the tile and 1.5% at the top, since the
 drops add. Both levels meet their shares, and together they reach 1.24%.
-The top's figures come from sign-off's ir check on top-13's third ECO, with
-280 mW in all (each tile at the 21.15 mW of node-8's own run, each SRAM at
-3 mW), in a whole sign-off run that was stopped later in its drc check.
-That run wrote no report, so the project's ``ir_share`` check has not been
-run on it.
+The top's figures come from sign-off's ir check on top-13's fourth ECO,
+with 280.35 mW in all (each tile at the 21.15 mW of node-8's own run, each
+SRAM at 3 mW), in a whole sign-off run; the third ECO read the same drops.
+The project's ``ir_share`` check, which reads that run's report and
+node-8's, has not been run on it.
 
 The top's drop is taken with the chip fed only at its bump sites
 (``signoff/hqr_top.bumps.toml``, written by ``flow/scripts/bump_sources.py``

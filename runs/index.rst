@@ -231,12 +231,12 @@ the figure.
      - node-8.rst
    * - top-13
      - hqr_top
-     - a38a2b5 (flow af4d74f, ECOs 06a1024 and 33a1c6c), views of node-8's ECO database (corrected views from the third ECO on)
-     - GDS, ECO (first stopped on DRT-1231, second 267 hold buffers, third 278 with the far clone moved); sign-off of the second: timing groups, electrical and clocks fail on the clone; of the third: whole run stopped in drc, slack fails by 0.87 ps
-     - +4.4 (placed), +0.56 (global route), +52.6 (final, RCX), +74.05 (second ECO final, RCX), +60.1 (sign-off, second ECO), +73.94 (third ECO final), +63.1 (sign-off, third ECO)
+     - a38a2b5 (flow af4d74f, ECOs 06a1024, 33a1c6c and 2c4336d), views of node-8's ECO database (corrected views from the third ECO on)
+     - GDS, ECO (first stopped on DRT-1231, second 267 hold buffers, third 278 with the far clone moved, fourth 465 at 9 ps with every net ordinary); sign-off of the second: timing groups, electrical and clocks fail on the clone; of the third: whole run stopped in drc, slack fails by 0.87 ps; of the fourth: whole run, every check passes, verdict FAIL only on three stale pending rows
+     - +4.4 (placed), +0.56 (global route), +52.6 (final, RCX), +74.05 (second ECO final, RCX), +60.1 (sign-off, second ECO), +73.94 (third ECO final), +63.1 (sign-off, third ECO), +74.40 (fourth ECO final), +60.8 (sign-off, fourth ECO)
      - 0 (final)
-     - -12.82 (final, FF, 70 endpoints into feeder SRAMs); -0.31 (second ECO final, FF); +4.9 (sign-off, second ECO, FF, views as written); -1.10 (third ECO final, FF); -0.87 (sign-off, third ECO, FF, 4 endpoints)
+     - -12.82 (final, FF, 70 endpoints into feeder SRAMs); -0.31 (second ECO final, FF); +4.9 (sign-off, second ECO, FF, views as written); -1.10 (third ECO final, FF); -0.87 (sign-off, third ECO, FF, 4 endpoints); +1.93 (fourth ECO final, FF); +2.07 (sign-off, fourth ECO, FF)
      - 0
-     - 0 (router, 7 passes)
+     - 0 (router, 7 passes; fourth ECO 5 passes); fourth ECO: drc and routing pass in sign-off
      - 98757 (synthesis, design area with macros)
      - top-13.rst

@@ -401,3 +401,103 @@ The fourth ECO keeps every net of the top an ordinary routed net (HELD NETS
 in ``flow/hqr_top/eco.tcl``). The top has 44,546 nets, and the third ECO's
 route already took 28,255 of them as ordinary nets to 0 markers; the tile
 still holds every net.
+
+Fourth ECO
+----------
+
+``make hqr_top-eco NUM_CORES=14`` (2c4336d) on the top-13 base, at a hold
+margin of 9 ps and with every net of the top an ordinary routed net::
+
+  before repair  worst hold -16.07 at FF; one slew miss, 348.95 ps at the far
+                 clone's CLK (as before the third ECO)
+  gate step      the same clone moved to clknet_0_hqr_clk_tap_1_4_4_net,
+                 feeder 1's clone kept
+  repair         1 slew buffer; 465 hold buffers for 544 endpoints (third
+                 ECO at 6 ps: 278 for 414); estimated hold +9.01 at the end
+  route          829 cells new, resized or moved, 1,660 nets changed, 2,181
+                 nets near them: 3,841 nets to route, 41,533 ordinary routed
+                 nets beside them, 0 held; 5,332 / 966 / 792 / 1 / 0 markers,
+                 1 h 20 min, 31.4 GB at the peak
+  final (flow)   OpenRCX: setup +74.40; hold +1.93 at FF (feeder 3's entry 7,
+                 bit 47, into its SRAM); worst slew 33.1 ps inside the 320 ps
+                 limit; static drop 0.77% in the flow's own analysis
+
+The whole ECO took 2 h 5 min. The router's first pass over the whole die
+took 29 min (every net's wires are checked now), against 1 h 2 min for the
+third ECO's whole route. The picture ``top-13-final.png`` is now of this
+database.
+
+Sign-off of the fourth ECO
+--------------------------
+
+``signoff run signoff/hqr_top.toml -j 12 --record`` on the fourth ECO's
+database, alone but for the project's flat checks one session at a time
+(runs/excerpts/top-13-eco4-signoff.txt), 2 h 32 min::
+
+  PASS  26 groups: lock, size, structure, equiv, design, bench, coverage,
+        gatesim, placement, rtl, mutants, crossings, grid, parasitics,
+        electrical, corners, lvs, power, exceptions, constrained, clocks, sdc,
+        ir, macros, levels, goals
+  FAIL  slack     36 of 37 items passed: only the pending row hqr_top:slack
+  FAIL  drc       3 of 4 items passed: only the pending row hqr_top:drc
+  FAIL  routing   6 of 7 items passed: only the pending row hqr_top:routing
+  SIGNOFF FAIL hqr_top (not signed off): 26 passed; failed: routing, drc, slack
+
+Every check of the design passed. The three failures are the pending rows
+of the third ECO, which nothing fails under any more; they were removed from
+``signoff/pending`` during the run, after it had read them. A whole run
+without them has not finished yet, so the top is not signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - third ECO
+     - fourth ECO
+   * - Setup, SS
+     - +63.1
+     - +60.8
+   * - Hold, FF
+     - -0.87 (4 endpoints, feeder 3)
+     - +2.07 (feeder 3's entry 7, bit 47, into its SRAM)
+   * - drc, 1,042 of 5,208 windows
+     - 19 markers of M3.S.6
+     - none beyond the 16 rules that stock blocks break
+   * - routing
+     - not judged (stopped)
+     - passed
+   * - Static drop at the bump sites
+     - VDD 1.08%, VSS 0.92%
+     - VDD 1.08%, VSS 0.92%
+   * - Power
+     - 280 mW
+     - 280.35 mW
+
+The routing check runs the router's checker in strips twice, with two tile
+sizes (17 and 21 um here), and keeps only what both find: the first pass
+wrote 23 markers in 5 strips and the second 8 in 4 strips, at none of the
+same places, and the check passed. The 63 markers reported above for the
+third ECO came from the first pass's strip reports alone, as that run was
+stopped before its second pass, so that figure overstated what the check
+would have found; its drc markers stand.
+
+The project's checks on these outputs (``CHECK_JOBS=1
+signoff/checks/run_all.sh``, one flat session at a time beside sign-off), in
+ps:
+
+========================  ======  ======  ======
+Check                     SS      TT      FF
+========================  ======  ======  ======
+flat setup, func          +11.7   +136.4  +186.4
+flat hold, func           +30.6   +16.1   +2.1
+flat setup, shift         +464.8  +594.3  +672.6
+flat hold, shift          +30.6   +16.1   +2.1
+insertion, hierarchy      547.7   448.8   395.4
+skew, hierarchy           80.9    65.7    62.2
+========================  ======  ======  ======
+
+Flat hold at FF is the same path and figure as sign-off's (+2.1 ps). The
+SLVT share and the tile's scan shift pass. The top's scan shift and the IR
+share check did not run: a memory guard stopped the script at 2 GB free,
+beside a second whole sign-off run (``--out build/signoff/hqr_top_r2``)
+that was started without the stale rows.

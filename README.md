@@ -15,28 +15,26 @@ registers in their unit's colour (darker on odd bit slices), logic in a light ti
 feeds, pins as bands on the die edges. The chain runs from the R/z bank on the
 west through the antenna bank, reflector and lanes to the R/z bank on the
 east. The top, with its tiles above the reflector and feeder SRAM rows, is
-[runs/top-13-final.png](runs/top-13-final.png) (run top-13 after its third ECO).
+[runs/top-13-final.png](runs/top-13-final.png) (run top-13 after its fourth ECO).
 
-**Not signed off at the top.** The tile (run node-8 with its ECO, 9439c50) passes
-sign-off: SIGNOFF PASS hqr_node, 27 checks. The top (run top-13, from
-synthesis on the signed tile's views) was routed with its third ECO
-(33a1c6c) to 0 router markers. A whole sign-off run on it passed 22 groups,
-ir among them. Electrical and clocks failed only on their pending rows, which
-no longer failed and have been removed, and slack failed by 0.87 ps of hold
-at FF on 4 of 20,180 endpoints (feeder 3's entries into its SRAM). The run
-was stopped in its drc check. Run on its own, drc finds 19 corner-to-corner
-spacing markers on M3 beside nets that the ECO routed again, and levels
-passes. The routing check alone, stopped before its verdict, found 63
-markers of the router's own rules at the same places.
+**Not yet signed off at the top.** The tile (run node-8 with its ECO,
+9439c50) passes sign-off: SIGNOFF PASS hqr_node, 27 checks. The top (run
+top-13, from synthesis on the signed tile's views) with its fourth ECO
+(2c4336d) passed every check of a whole sign-off run: slack (hold +2.07 ps at
+FF, setup +60.8 ps at SS), drc, routing, ir, lvs, clocks and the rest. The
+run's verdict still reads SIGNOFF FAIL, because three pending rows of the
+third ECO (slack, drc, routing) were read at its start and nothing failed
+under them; they have been removed. A second whole run without them was
+started and had not finished when this was written, so no SIGNOFF PASS of
+the top is on record.
 
 ## Targets and results
 
 Each figure names its run. The runs' commits are in
 [runs/index.rst](runs/index.rst) and their records in `runs/`. The tile's
-sign-off figures come from one whole `signoff run`. The top's come from a
-whole `signoff run` on top-13's third ECO that was stopped in its drc check,
-from that check and the levels check run alone on the same database, and
-from the project's checks on its outputs.
+sign-off figures come from one whole `signoff run`. The top's come from one
+whole `signoff run` on top-13's fourth ECO (2c4336d) and from the project's
+checks on its outputs.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -50,21 +48,21 @@ from the project's checks on its outputs.
 | Tile skew and insertion | 80 ps, 350 ps | skew 48.7 ps, latency 251 ps, clock slew 44.6 ps | node-8 (9439c50) |
 | Tile outline and utilisation | at most 18,830 um2, 58% | 137.214 x 137.16 um = 18,820 um2, 57.4% | node-8 (9439c50) |
 | Tile power and IR drop | 0.5% drop | 21.15 mW, 0.16% drop | node-8 (9439c50) |
-| Top setup and hold at sign-off | at least 0 | setup +63.1 ps (SS); hold -0.87 ps at FF in func and shift on 4 endpoints, every other corner met | top-13, third ECO (33a1c6c) |
-| Top slew | 320 ps | met at every corner (worst 286.9 ps at SS) | top-13, third ECO (33a1c6c) |
-| Top clock pin slew and port skew | 60 ps at TT; 50 ps | both met (sign-off's clocks group) | top-13, third ECO (33a1c6c) |
-| Top insertion and skew over the hierarchy | 600 ps, 100 ps | 547.7 and 80.8 ps at SS, 448.8 and 65.7 at TT, 395.4 and 62.3 at FF (flat, `signoff/checks/clock_tree.tcl`, func) | top-13, third ECO (33a1c6c) |
-| Flat timing over the hierarchy | at least 0 | func: setup met at every corner (+11.7 ps at SS, inside tile 6); hold +17.0 ps at SS, +7.2 at TT, -0.9 at FF on the same 4 endpoints as sign-off; shift at TT and FF not run | top-13, third ECO (33a1c6c) |
-| Static IR drop | 0.5% tile, 1.5% top | tile 0.16% (node-8, map runs/node-8-drop.png); top 1.08% VDD, 0.92% VSS at the bump sites (sign-off's ir check passes) | node-8, top-13 third ECO (33a1c6c) |
+| Top setup and hold at sign-off | at least 0 | setup +60.8 ps (SS); hold +2.07 ps (FF, feeder 3's entry into its SRAM); every corner and mode met | top-13, fourth ECO (2c4336d) |
+| Top slew | 320 ps | met at every corner (sign-off's electrical group) | top-13, fourth ECO (2c4336d) |
+| Top clock pin slew and port skew | 60 ps at TT; 50 ps | both met (sign-off's clocks group) | top-13, fourth ECO (2c4336d) |
+| Top insertion and skew over the hierarchy | 600 ps, 100 ps | 547.7 and 80.9 ps at SS, 448.8 and 65.7 at TT, 395.4 and 62.2 at FF (flat, `signoff/checks/clock_tree.tcl`, func and shift) | top-13, fourth ECO (2c4336d) |
+| Flat timing over the hierarchy | at least 0 | met in func and shift at SS, TT and FF: setup +11.7 ps at SS (inside tile 1), hold +2.1 ps at FF (the same path as sign-off) | top-13, fourth ECO (2c4336d) |
+| Static IR drop | 0.5% tile, 1.5% top | tile 0.16% (node-8, map runs/node-8-drop.png); top 1.08% VDD, 0.92% VSS at the bump sites (sign-off's ir check passes) | node-8, top-13 fourth ECO (2c4336d) |
 | Top outline | at most 507,300 um2, about 3:1, channels at most 12 um | 1231.2 x 412.02 um = 507,277 um2; channels 11.87 to 11.92 um | top-7 (372f0a9) |
 | Cells | about 28,000 a tile, 242,000 in all | 73,200 a tile at synthesis, 76,422 placed | node-8 (9439c50) |
-| Hold buffers | few | tile 1,691 (1,504 after the tree, 187 at global route); top 6,263 (5,361 after the tree, 624 at global route, 278 in the third ECO) | node-8 (9439c50), top-13 |
-| SLVT share | at most 32% of cells | tile 16.5%, top's own 5.9%, chip 15.8% (`signoff/checks/vt_share.py`) | node-8, top-13 third ECO (33a1c6c) |
+| Hold buffers | few | tile 1,691 (1,504 after the tree, 187 at global route); top 6,450 (5,361 after the tree, 624 at global route, 465 in the fourth ECO) | node-8 (9439c50), top-13 fourth ECO |
+| SLVT share | at most 32% of cells | tile 16.5%, top's own 5.9%, chip 15.8% (`signoff/checks/vt_share.py`) | node-8, top-13 fourth ECO (2c4336d) |
 | Slot registers within 2 um | at least 95% | 100% | node-8 |
 | Scan | every chain shifts | all 38 chains of the top (32 through the tiles) and the tile's 4 shift (`signoff/checks/scan_shift.py`, 2,588 cycles at 5 ns) | top-13 third ECO (33a1c6c), node-8 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels | node-8 sign-off, `make ci` at both levels |
-| Top routing and DRC | clean | drc: 19 markers of M3.S.6 on a fifth of the die (sign-off's drc check alone), all beside nets that the ECO routed again; the routing check, stopped before its verdict, found 63 markers at the same places | top-13, third ECO (33a1c6c) |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks); top: 22 groups passed, slack failed by 0.87 ps, the whole run was stopped in drc; drc alone fails on 19 markers, levels alone passes | node-8 (9439c50), top-13 third ECO (33a1c6c) |
+| Top routing and DRC | clean | routing passes; drc finds no rule beyond the 16 that stock blocks break, on the 1,042 of 5,208 windows that it samples (the third ECO's 19 M3 corner-spacing markers are gone) | top-13, fourth ECO (2c4336d) |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks); top: every check passed in one whole run, verdict SIGNOFF FAIL only on three stale pending rows (since removed); no SIGNOFF PASS of the top on record yet | node-8 (9439c50), top-13 fourth ECO (2c4336d) |
 
 ## Status
 
@@ -81,14 +79,16 @@ from the project's checks on its outputs.
   and the second routed clean but left a far clock gate clone (349 ps of
   clock slew). Its figures also showed that the tile's views give each output
   pin the tile's own output load once more, which hid about 20 ps of hold at
-  FF. The third ECO (33a1c6c) reads views with that capacitance removed and
-  moves the clone's clock pin to a leaf beside it first. It added 278 hold
-  buffers and routed 2,688 nets to 0 markers in 1 h 2 min. Its whole sign-off
-  run failed no group it finished but slack (hold -0.87 ps at FF on 4
-  endpoints) and two stale pending rows; its drc check, 1,042 windows at four at a time, would have
-  taken about four hours, so the run was stopped. Drc alone at 12 cores took
-  1 h 3 min and found 19 M3 corner-spacing markers beside the ECO's rerouted
-  nets; levels alone passes.
+  FF. The third ECO reads views with that capacitance removed and moves the
+  clone's clock pin to a leaf beside it first; sign-off then read hold
+  -0.87 ps at FF and drc 19 M3 corner-spacing markers, which a probe traced
+  to the ECO's router patching ordinary nets beside nets it held as special
+  wiring. The fourth ECO (2c4336d) repairs hold to 9 ps and keeps every net
+  ordinary: 465 hold buffers, 3,841 nets routed to 0 markers in 1 h 20 min,
+  2 h 5 min in all. Its whole sign-off run (2 h 32 min at 12 cores) passed
+  every check, and the project's flat timing, clock tree, SLVT share and tile scan checks
+  pass on its outputs; the top's scan shift and the IR share check were not
+  run on it (stopped by a memory guard).
 - RTL freeze was declared at 6a2b467. Since then the tile's RTL changed three
   times, each for a sign-off report named in its commit (dd10849, 85556bf,
   a38a2b5).
@@ -121,11 +121,13 @@ from the project's checks on its outputs.
   double-spaced root (node-6 to node-8). The ECO reroutes such a root without
   its double-spacing rule, which sign-off does not judge, so that root keeps
   only the LEF's spacing.
-- The ECO route holds unchanged nets as special nets, against which the
-  router applies no corner-spacing or end-of-line rule; node-7's buffering
-  ECO failed routing and drc that way. The top's ECO keeps nets within 1.5 um
-  of the changes as ordinary nets, and its third ECO still left 19 M3
-  corner-spacing markers on the fifth of the die that sign-off's drc samples.
+- The tile's ECO route holds unchanged nets as special nets, against which
+  the router applies no corner-spacing or end-of-line rule; node-7's
+  buffering ECO failed routing and drc that way, and the top's third ECO,
+  which held nets beyond 1.5 um of a change, left 19 M3 corner-spacing
+  markers. The top's ECO now keeps every net ordinary; the tile's still holds
+  every net, since with a ring its route did not converge (node-7). Drc
+  samples a fifth of the die's windows.
 - The top's global route takes the spacing rule off clock nets to reach no
   overflow (top-13: four nets). Taps are balanced in steps of one BUFx4
   (about 28 ps).
@@ -138,12 +140,13 @@ from the project's checks on its outputs.
   from synthesis. The chain and rows pins' setup through the view (about
   30 ps optimistic on top-8 and node-4) has not been measured since.
 - The top's ECO repairs hold on estimated wires for the nets that it changes,
-  and the routed wires took about 7 ps of hold from its 6 ps margin (top-13,
-  third ECO). A second round on the ECO's own extraction needs global routes
-  that a routed ECO database no longer holds.
+  and the routed wires take about 7 ps of its margin (top-13: +9.01 ps
+  estimated, +2.07 ps at sign-off). A second round on the ECO's own
+  extraction needs global routes that a routed ECO database no longer holds.
 - `doc/integration.rst` gives node-8's and top-13's figures for pins, slots,
-  scan, clocks and budgets, but its power and boundary figures of the top
-  are still top-8's on node-4.
+  scan, clocks, budgets and power, but its boundary figures of the top are
+  still top-8's on node-4, and `make handoff` has not been run on the fourth
+  ECO.
 
 ## Tools
 
