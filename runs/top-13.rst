@@ -501,3 +501,10 @@ SLVT share and the tile's scan shift pass. The top's scan shift and the IR
 share check did not run: a memory guard stopped the script at 2 GB free,
 beside a second whole sign-off run (``--out build/signoff/hqr_top_r2``)
 that was started without the stale rows.
+
+A ``make -n signoff`` on this tree executed the ``signoff`` recipe, which
+calls ``$(MAKE)`` on the same shell line: it ran the tile's whole sign-off
+again (SIGNOFF PASS hqr_node, 14 min at 12 cores) and then started the top's
+in ``build/signoff/hqr_top``, emptying the outputs of the run above, before
+it was stopped. The run's verdict lines are kept in the excerpt. The second
+whole run of the top writes to ``build/signoff/hqr_top_r2``.
