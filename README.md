@@ -143,12 +143,15 @@ checks on its outputs.
   and the routed wires take about 7 ps of its margin (top-13: +9.01 ps
   estimated, +2.07 ps at sign-off). A second round on the ECO's own
   extraction needs global routes that a routed ECO database no longer holds.
-- `make -n signoff` runs both sign-off runs: the `signoff` recipe is one
-  shell line that also calls `$(MAKE)`, and make executes such a line even
-  with `-n`. On 3855edf's tree this reran the tile's whole sign-off (SIGNOFF
-  PASS hqr_node, 14 min at 12 cores) and emptied `build/signoff/hqr_top`
-  before it was stopped, so the first whole top run's outputs are gone; its
-  verdict lines are in `runs/excerpts/top-13-eco4-signoff.txt`.
+- Up to 3cf707f, `make -n signoff` ran both sign-off runs: the `signoff`
+  recipe is one shell line that also called `$(MAKE)`, and make executes
+  such a line even with `-n`. On 3855edf's tree this reran the tile's whole
+  sign-off (SIGNOFF PASS hqr_node, 14 min at 12 cores) and emptied
+  `build/signoff/hqr_top` before it was stopped, so the first whole top
+  run's outputs are gone; its verdict lines are in
+  `runs/excerpts/top-13-eco4-signoff.txt`. The recipe now names that make
+  through a variable, and `make -n signoff` with a stand-in `signoff` on the
+  PATH printed the recipe without running it.
 - `doc/integration.rst` gives node-8's and top-13's figures for pins, slots,
   scan, clocks, budgets and power, but its boundary figures of the top are
   still top-8's on node-4, and `make handoff` has not been run on the fourth
