@@ -508,3 +508,10 @@ again (SIGNOFF PASS hqr_node, 14 min at 12 cores) and then started the top's
 in ``build/signoff/hqr_top``, emptying the outputs of the run above, before
 it was stopped. The run's verdict lines are kept in the excerpt. The second
 whole run of the top writes to ``build/signoff/hqr_top_r2``.
+
+The second whole run (``--out build/signoff/hqr_top_r2``, -j 12, without the
+stale rows; runs/excerpts/top-13-eco4-signoff-r2.txt) was stopped at the end
+of the session after 2 h 11 min, with lvs, routing and levels not yet
+judged. It had been slowed by the tile's run from ``make -n signoff`` and by
+the top's scan shift check, which a memory guard stopped. Every group it
+finished passed, among them slack (36 of 36 items), drc (3 of 3) and ir.

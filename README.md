@@ -24,9 +24,10 @@ top-13, from synthesis on the signed tile's views) with its fourth ECO
 FF, setup +60.8 ps at SS), drc, routing, ir, lvs, clocks and the rest. The
 run's verdict still reads SIGNOFF FAIL, because three pending rows of the
 third ECO (slack, drc, routing) were read at its start and nothing failed
-under them; they have been removed. A second whole run without them was
-started and had not finished when this was written, so no SIGNOFF PASS of
-the top is on record.
+under them; they have been removed. A second whole run without them passed every group
+that it finished (slack, drc and ir among them) but was stopped at the end
+of the session with lvs, routing and levels not yet judged, so no SIGNOFF
+PASS of the top is on record.
 
 ## Targets and results
 
