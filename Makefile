@@ -255,14 +255,16 @@ ci-flow:
 # It runs for hours, outside CI. The top's whole run took 2 h 32 min at 12
 # cores (top-13, fourth ECO), most of it in drc's windows and routing's strips.
 SIGNOFF_JOBS ?= 12
+# SIGNOFF_FLAGS=--release holds both runs to the release bars (nothing open).
+SIGNOFF_FLAGS ?=
 # The floorplan checks' make is named through a variable of its own: make runs
 # a recipe line that names $(MAKE) itself even under -n, and this recipe is
 # one shell line, so 'make -n signoff' ran both sign-off runs.
 signoff_make = $(MAKE)
 signoff: $(call signed_goal,hqr_node) $(call signed_goal,hqr_top) signoff/hqr_top.bumps.toml $(corrected_node_views)
 	status=0; \
-	signoff run signoff/hqr_node.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/hqr_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/hqr_node.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/hqr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff/checks/run_all.sh || status=1; \
 	$(signoff_make) check-floorplan-hqr_node check-floorplan-hqr_top CHECK_STAGE=6_final || status=1; \
 	exit $$status
