@@ -8,17 +8,16 @@ place the block and close timing and power around it. Ports, registers and
 protocols are specified in ``doc/interface.rst``, the arithmetic, floorplan
 and clocking in ``doc/plan.rst``.
 
-Every figure names the run that produced it. The tile signs off (run node-8,
-``runs/node-8.rst``), and its pins, slots and scan chains below are node-8's.
-The top has been built again on node-8 (run top-13, ``runs/top-13.rst``).
-After its fourth ECO (2c4336d) every check of a whole sign-off run passed,
-and the project's flat checks pass, but the run's verdict read FAIL on three
-stale pending rows, so no SIGNOFF PASS of the top is on record yet. Its clock
-and budget figures are top-13's (second ECO), its power and IR figures those
-of the third and fourth ECO (the same to the stated digits), and its
-boundary figures are still those of top-8 on node-4, since ``make handoff``
-and ``make handoff-boundary`` have not been run on the fourth ECO. Treat
-them as those of a layout that is not yet signed off.
+Every figure names the run that produced it. Both levels are signed off in
+release 1.0 (``runs/release-1.0.rst``): the tile of run node-8 with its ECO
+(``runs/node-8.rst``) and the top of run top-13 with its fourth ECO
+(``runs/top-13.rst``), each SIGNOFF PASS at the release bars. The tile's
+pins, slots and scan chains below are node-8's. The top's pins, clocks,
+power, IR and boundary figures are those of the release run and of
+``make handoff`` and ``make handoff-boundary`` on its outputs; the mean
+clock arrivals at the port registers, from which the budgets count, are
+top-13's second ECO's; the later ECOs changed the tree only at one clock
+gate clone.
 
 Hand-off views
 --------------
@@ -30,7 +29,8 @@ databases must exist. The source folders are ``hqr_node_HANDOFF_FROM`` and
 both levels' ECO variant ``eco``; ``hqr_node_SIGNED`` and
 ``hqr_top_SIGNED`` in the Makefile). On node-4 and top-8 the whole
 build took 8 min 41 s at two threads, and a rebuild after a change of the
-tile's views 4 min 37 s. ``build/handoff/manifest.txt`` lists the commit,
+tile's views 4 min 37 s. On release 1.0 the tile's files were up to date
+and the top's took about 10 min at four threads. ``build/handoff/manifest.txt`` lists the commit,
 the sources and a checksum of every file.
 
 =====================================  ===================================================
@@ -50,7 +50,7 @@ File (under ``build/handoff/``)        Contents
 
 - The SPEF files are sign-off's own extraction when its layout is byte for
   byte the handed-off database, and otherwise the flow's RCX
-  (``LEVEL/parasitics.txt`` says which). For node-4 and top-8 they are
+  (``LEVEL/parasitics.txt`` says which). For release 1.0 they are
   sign-off's. ASAP7 has one extraction rule set, so the three corners' files
   are the same.
 - The tile's LEF and Liberty come from the Makefile's TILE VIEWS rule on the
@@ -111,7 +111,7 @@ north    ``scan_in[0:3]``, ``scan_out[0:3]``, pitch 0.960          x 65.244 to
          (from run node-7 on)                                      71.964
 =======  ========================================================  ==============
 
-Top pins (top-8):
+Top pins (top-13, the same places as top-8's):
 
 =======  ========================================================  ==============
 Side     Pins, in order                                            Span (um)
@@ -147,25 +147,27 @@ derates cancel.
 =====================================  ==============  ==============  ==============
 Insertion (ps), run                    SS              TT              FF
 =====================================  ==============  ==============  ==============
-``clk`` port to the top's own          467.4 to 564.5  383.2 to 473.2  333.1 to 421.3
-registers, flat timing of top-13
+``clk`` port to the top's own          466.8 to 526.3  383.2 to 426.2  333.2 to 376.2
+registers (8,840), flat
+``clk`` port to the SRAMs' clock       493.5 to 526.3  398.8 to 425.7  347.6 to 371.5
+pins (16), flat
 mean of the top's port registers,      497.8           402.3           351.2
-sign-off timing groups of top-13
+sign-off of top-13's second ECO
 ``reg_clk`` port to its registers,     167.8           137.6           122.4
-mean, sign-off of top-13
-``clk`` port to the tiles' ``clk``     259.4 to 281.1  not listed      not listed
-pins, flat timing of top-13
-tile pin to tile registers, flat       217.6 to 266.8  162.3 to 206.3  129.5 to 172.3
-timing of top-13 (every copy)                          (tile 0)        (tile 0)
-``clk`` port to every register, flat   467.4 to 564.5  383.2 to 473.2  333.1 to 421.3
-timing of top-13 on node-8
+mean, sign-off of top-13's second ECO
+``clk`` port to the tiles' ``clk``     259.3 to 280.9  222.5 to 242.5  204.0 to 223.0
+pins, flat
+tile pin to tile registers, flat       217.6 to 266.8  162.1 to 206.4  129.3 to 172.4
+(every copy)
+``clk`` port to every register, flat   466.8 to 547.7  383.2 to 448.8  333.2 to 395.4
 =====================================  ==============  ==============  ==============
 
-On flat timing (``signoff/checks/clock_tree.tcl``, func, top-13 with its ECO
-on node-8) each tile has 48.9 ps of skew at SS, and the hierarchy has 564.5 ps
-of insertion and 97.1 ps of skew, within 600 and 100, at every corner. The
-latest register is the one behind the far clock gate clone that
-``runs/top-13.rst`` describes. Shift mode passes as well.
+The rows marked flat are ``signoff/checks/clock_tree.tcl`` in func on the
+outputs of release 1.0 (top-13's fourth ECO on node-8). Each tile has 48.9 ps
+of skew at SS (44.0 at TT, 42.8 at FF), and the hierarchy has 547.7 ps of
+insertion and 80.9 ps of skew at SS, within 600 and 100 at every corner.
+Shift mode passes as well. The worst clock slew on the tree is 214.8 ps at
+SS, at the input of a clone of a clock gate tap.
 
 Port budgets
 ------------
@@ -213,11 +215,12 @@ top         VDD and VSS, 77 each, M9 straps 1.6 um wide,  1.08% VDD, 0.92% VSS
 
 The 2% limit is shared as 0.5% in the tile and 1.5% at the top, since the
 drops add. Both levels meet their shares, and together they reach 1.24%.
-The top's figures come from sign-off's ir check on top-13's fourth ECO,
-with 280.35 mW in all (each tile at the 21.15 mW of node-8's own run, each
-SRAM at 3 mW), in a whole sign-off run; the third ECO read the same drops.
-The project's ``ir_share`` check, which reads that run's report and
-node-8's, has not been run on it.
+The top's figures come from sign-off's ir check on top-13's fourth ECO in
+release 1.0, with 280.35 mW in all (each tile at the 21.15 mW of node-8's own
+run, each SRAM at 3 mW). The project's ``ir_share`` check read both levels'
+reports of that release and passed: 0.161% + 1.079% = 1.240% against 2%.
+The top's drop map is ``runs/top-13-drop.png``, the tile's
+``runs/node-8-drop.png``.
 
 The top's drop is taken with the chip fed only at its bump sites
 (``signoff/hqr_top.bumps.toml``, written by ``flow/scripts/bump_sources.py``
@@ -271,8 +274,8 @@ The SRAM has one Liberty view, at typical, which the sign-off reads at every
 corner with 10% derates on its own delays, and 3 mW of power is assumed for
 each instance. These figures rest on it and are estimates:
 
-- setup and hold on every SRAM path, at every corner, among them top-8's
-  worst FF hold (-14.3 ps into feeder 7's write data);
+- setup and hold on every SRAM path, at every corner, among them the top's
+  worst hold at sign-off (+2.07 ps at FF, into feeder 3's write data);
 - the top's static IR drop and its power.
 
 Liberty view against flat timing
@@ -281,46 +284,49 @@ Liberty view against flat timing
 ``make handoff-boundary`` times every tile pin of the top twice at SS in
 func, once with the tiles as their Liberty view and once flat with every
 copy's parasitics (``flow/scripts/handoff_boundary.tcl`` and ``.py``, on the
-sign-off outputs of top-8 and node-4). The table gives the Liberty figure less
-the flat one for slack, so a positive value means the view is optimistic, and
-flat less Liberty for arrivals at the pin. Chain pins between tiles appear
-both as outputs and as inputs.
+sign-off outputs of release 1.0). The view is the hand-off's, with no output
+capacitance. The table gives the Liberty figure less the flat one for slack,
+so a positive value means the view is optimistic, and flat less Liberty for
+arrivals at the pin. Chain pins between tiles appear both as outputs and as
+inputs.
 
 ==========================  =====  ============  ===========  =====================
 Pins, figure                Pins   Liberty       Flat worst   Difference mean
                                    worst (ps)    (ps)         (min to max) (ps)
 ==========================  =====  ============  ===========  =====================
-chain in, setup slack       552    460.2         406.1        32.1 (15.8 to 78.1)
-chain in, hold slack        552    192.3         162.6        28.9 (-52.1 to 35.4)
-chain in, late arrival      552    771.0         782.1        14.0 (0.0 to 29.9)
-chain out, setup slack      552    460.2         406.1        30.0 (11.2 to 78.1)
-chain out, hold slack       552    89.9          88.5         27.0 (-52.1 to 35.4)
-south in, setup slack       560    -151.8        -297.0       33.4 (15.9 to 145.3)
-south in, hold slack        560    180.6         156.8        20.2 (-93.9 to 35.2)
-south out, setup slack      600    -6.7          -27.9        17.6 (-18.0 to 78.1)
-south out, hold slack       600    73.2          63.5         -0.7 (-37.9 to 32.4)
-clock pin, late arrival     8      280.3         287.6        7.3 (7.3 to 7.4)
-clock pin, early arrival    8      244.0         249.7        5.7 (5.7 to 5.8)
+chain in, setup slack       552    539.8         487.2        31.1 (-2.3 to 97.6)
+chain in, hold slack        552    167.3         153.3        24.4 (-27.2 to 32.1)
+chain in, late arrival      552    732.6         754.4        16.0 (0.0 to 60.0)
+chain out, setup slack      552    548.0         500.0        30.1 (15.2 to 97.6)
+chain out, hold slack       552    51.5          51.0         22.5 (-35.3 to 32.1)
+chain out, late arrival     552    706.1         754.4        18.2 (15.0 to 60.0)
+south in, setup slack       560    143.2         128.3        27.6 (7.0 to 55.4)
+south in, hold slack        560    116.7         99.8         18.2 (-4.7 to 31.0)
+south in, late arrival      560    1094.8        1099.1       1.2 (0.1 to 7.2)
+south out, setup slack      600    185.7         80.8         63.1 (20.9 to 135.1)
+south out, hold slack       600    54.3          75.0         -37.9 (-100.4 to 8.0)
+south out, late arrival     600    776.1         846.4        45.8 (18.8 to 107.2)
+clock pin, late arrival     8      293.4         300.7        7.3 (7.3 to 7.3)
+clock pin, early arrival    8      255.9         261.2        5.4 (5.3 to 5.4)
 ==========================  =====  ============  ===========  =====================
 
-- The view is optimistic by about 30 ps of setup on the chain and on the rows
-  inputs. About 14 ps of it is already seen as a later arrival at the
-  receiving pin (the driving tile's clock-to-output and the wire's load), and
-  the rest lies in the receiving tile's setup arc. Hierarchical timing with
-  the view overstates these slacks by that much. The chain keeps 406 ps flat.
-- The scan inputs differ most (78.4 ps on average, 145.3 ps at
-  ``u_node_1/scan_in[0]``), because the long unbuffered top wires to them end
-  on a lumped pin capacitance in the view. Flat timing of top-8
-  (``signoff/checks/flat_timing.tcl``, func at SS) reads -297.0 ps of setup
-  from ``scan_in[4]`` into tile 1 (829 endpoints, -14.9 ns in all), where
-  the top's sign-off reads -151.9 ps.
-- Flat hold at SS is -9.1 ps (one endpoint, into feeder 5), the same as in
-  the top's sign-off.
-- The flat clock pin arrival is 6 to 7 ps later than the view's, measured at
+- The view is optimistic by about 30 ps of setup on the chain and about
+  28 ps on the south inputs. About 16 to 18 ps of the chain's is seen as a
+  later arrival at the receiving pin, and the rest lies in the receiving
+  tile's setup arc. The chain keeps 487 ps flat.
+- The tile's south outputs arrive 45.8 ps later flat than through the view
+  on average (``refl_data`` 43.0 ps, ``rows_tag`` 66.6, ``scan_out`` 61.2,
+  ``stat_job_done`` 63.4), of which 7.3 ps is the later clock at the tile's
+  pin. So the view is optimistic for setup there by 63 ps on average and up
+  to 135 ps, and pessimistic for hold by up to 100 ps. The cause inside the
+  view's output arcs has not been traced. Hierarchical timing with the view
+  overstates the setup slack of these paths by that much; the top's flat
+  timing, which passes at every corner, is the figure to use.
+- The flat clock pin arrival is 5 to 7 ps later than the view's, measured at
   the first cell inside the tile.
 
-The three flat sessions (boundary, flat timing and clock tree) took 5 to 6 min
-each and 8.6 GB at the peak. TT, FF and mode shift have not been compared.
+The two sessions took about 5 min together. TT, FF and mode shift have not
+been compared.
 
 Slot placement
 --------------

@@ -778,7 +778,9 @@ The survivors of the check at commit af4d74f (``--only
 lock,design,bench,coverage,mutants``) were these. Top is
 ``signoff/hqr_top.toml`` (27 of 30 caught, 15 of 20 in control logic), tile is
 ``signoff/hqr_node.toml`` (26 of 30 with one proved equivalent, 18 of 20 with
-one).
+one). Release 1.0's run (fb33578) left the same survivors at the top but
+top 0, and at the tile it caught tile 17 and left tile 106, whose row was
+added then.
 
 ========  =================================================  ================================================
 Mutant    Change                                             Caught by, or why nothing changes at the ports
@@ -841,6 +843,16 @@ tile 100  ``hqr_scale.sv:99``, ``xn_soon`` stuck at 1, so    Their sources hold 
           rn, s, zero and P load into stage 1 in every       use, 6 cycles after ``xn_valid``; the first of
           cycle                                              them changes 19 cycles after ``xn_valid`` in
                                                              every tile run.
+tile 106  ``hqr_cordic.sv:143``, the iteration-step test     Nothing reads the changed value. x, y, u and v
+          stuck at 1 for u alone, so u takes ``u_next`` in   are read only at STEP_GAIN, into the biased
+          every cycle but STEP_SHIFT                         registers, and every path to STEP_GAIN passes
+                                                             STEP_SHIFT's reload and then steps 3 to 18 one
+                                                             by one, where both write ``u_next``; the extra
+                                                             writes come at or after STEP_GAIN's read and
+                                                             before the next reload. The tile bench passes
+                                                             against it and against the test stuck at 1 for
+                                                             all eight registers (both run by hand on a copy,
+                                                             ``signoff run --only bench``).
 ========  =================================================  ================================================
 
 Tile 17 and top 0 were also shown surviving the benches of commit af4d74f

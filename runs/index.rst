@@ -6,6 +6,9 @@ One row for each run of the physical flow. Slack is at the slow corner (SS,
 Area is the standard-cell area in um2. A dash means the stage did not produce
 the figure.
 
+Release 1.0 is commit fb33578: ``make signoff SIGNOFF_FLAGS=--release`` from
+a fresh clone signed off node-8 and top-13's fourth ECO (release-1.0.rst).
+
 .. list-table::
    :header-rows: 1
 
@@ -221,7 +224,7 @@ the figure.
    * - node-8
      - hqr_node
      - a38a2b5 (flow 96c3b32, ECO 9439c50)
-     - GDS, ECO (25 swaps, one clock root rerouted); whole sign-off: SIGNOFF PASS
+     - GDS, ECO (25 swaps, one clock root rerouted); whole sign-off: SIGNOFF PASS, again at the release bars in release 1.0 (fb33578, release-1.0.rst)
      - -27.0 (placed), +20.0 (global route, scaled estimate), -4.06 (final, RCX), +11.7 (sign-off, ECO)
      - -8.8 (final)
      - +6.5 (sign-off)
@@ -232,7 +235,7 @@ the figure.
    * - top-13
      - hqr_top
      - a38a2b5 (flow af4d74f, ECOs 06a1024, 33a1c6c and 2c4336d), views of node-8's ECO database (corrected views from the third ECO on)
-     - GDS, ECO (first stopped on DRT-1231, second 267 hold buffers, third 278 with the far clone moved, fourth 465 at 9 ps with every net ordinary); sign-off of the second: timing groups, electrical and clocks fail on the clone; of the third: whole run stopped in drc, slack fails by 0.87 ps; of the fourth: whole run, every check passes, verdict FAIL only on three stale pending rows
+     - GDS, ECO (first stopped on DRT-1231, second 267 hold buffers, third 278 with the far clone moved, fourth 465 at 9 ps with every net ordinary); sign-off of the second: timing groups, electrical and clocks fail on the clone; of the third: whole run stopped in drc, slack fails by 0.87 ps; of the fourth: whole run, every check passes, verdict FAIL only on three stale pending rows; SIGNOFF PASS at the release bars in release 1.0 (fb33578, release-1.0.rst)
      - +4.4 (placed), +0.56 (global route), +52.6 (final, RCX), +74.05 (second ECO final, RCX), +60.1 (sign-off, second ECO), +73.94 (third ECO final), +63.1 (sign-off, third ECO), +74.40 (fourth ECO final), +60.8 (sign-off, fourth ECO)
      - 0 (final)
      - -12.82 (final, FF, 70 endpoints into feeder SRAMs); -0.31 (second ECO final, FF); +4.9 (sign-off, second ECO, FF, views as written); -1.10 (third ECO final, FF); -0.87 (sign-off, third ECO, FF, 4 endpoints); +1.93 (fourth ECO final, FF); +2.07 (sign-off, fourth ECO, FF)

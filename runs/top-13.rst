@@ -515,3 +515,60 @@ of the session after 2 h 11 min, with lvs, routing and levels not yet
 judged. It had been slowed by the tile's run from ``make -n signoff`` and by
 the top's scan shift check, which a memory guard stopped. Every group it
 finished passed, among them slack (36 of 36 items), drc (3 of 3) and ir.
+
+Cause of the far clock gate clones
+----------------------------------
+
+``runs/clone_probe.py`` on the base flow's ``3_place.odb`` and
+``4_1_tree.odb`` finds no clock gate clone after placement and four after the tree, one in
+each of feeders 1, 3, 5 and 7. Each clocks exactly one register, and that
+register is the last flop of one of the top's own scan chains::
+
+  clone of feeder 1, entry 0's gate at (125.7, 410.1), original at (175.3, 123.7)
+    clocks entry[8]_reg at (124.4, 410.4), QN reaches scan_out[32]
+  clone of feeder 3, entry 4's gate at (372.3, 410.7), original at (476.0, 123.9)
+    clocks entry[5]_reg at (370.8, 410.7), QN reaches scan_out[33]
+  clone of feeder 5, entry 5's gate at (861.4, 410.7), original at (711.2, 125.0)
+    clocks entry[3]_reg at (861.3, 410.1), QN reaches scan_out[35]
+  clone of feeder 7, entry 5's gate at (1106.9, 410.1), original at (981.3, 126.6)
+    clocks entry[7]_reg at (1106.8, 410.7), QN reaches scan_out[36]
+
+The chain is stitched after the placement without ports
+(``flow/scripts/scan_stitch.tcl``), and every ``scan_out`` port stands on the
+north edge. Global placement then pulls each chain's last flop to its port
+buffer on the north edge, about 285 um north of its feeder (the same flops
+lie at y 410.4 to 410.7 um in ``3_3_place_gp.odb``, and their functional
+output now runs back south through a placement buffer). The tree builder
+clones the flop's clock gate beside it, as it clones any gate whose sinks lie
+in far clusters. Where that gate's clock is a net the builder grows, the
+clone's clock pin is left on no net (feeders 1 and 3), and
+``flow/hqr_top/post_cts.tcl`` joins it to its original's leaf net, whose
+buffer stands by the original in the feeder; elsewhere the builder drives the
+clone from a clone of the gate tap (feeders 5 and 7). The first kind gives
+the long clock wires (349 ps of slew on feeder 3's clone before the ECO).
+
+A fix at the cause needs the top rebuilt from placement and has not been
+run. Any of these would keep the chain's last flop in its feeder: put
+``scan_out[32]`` to ``scan_out[36]`` on the south edge beside their feeders,
+end each of those chains on an ungated flop of its own placed beside the
+port, or have ``post_cts.tcl`` join a clone to the nearest leaf of the same
+root, as the ECO's ``eco_gate_clones.tcl`` does.
+
+Release run of the fourth ECO
+-----------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of fb33578
+(``runs/release-1.0.rst``) judged this database again at the release bars:
+SIGNOFF PASS hqr_top, 29 checks passed, in 10,321 s at 12 cores, with the
+same figures as the first whole run (setup +60.8 ps at SS, hold +2.07 ps at
+FF, 280.35 mW, 1.08% and 0.92% of drop; the ``record`` check found all 18
+main figures within 2% of ``runs/signoff.csv``). Its routing check, which
+ends last, ended at 10,321 s against the first run's 9,144 s, and the timing
+groups ended after the ir check this time (5,875 s against 2,372 s).
+
+``top-13-drop.png`` is the static drop of that run, drawn by
+``runs/drop_map.py`` from sign-off's ``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv`` (VDD left, VSS right, one colour scale from 0 to
+7.55 mV). The eight tiles are blank, since sign-off draws each as one
+current at its centre; the worst drops lie at those points and at the SRAMs'
+supply pins beneath the tiles.
