@@ -318,10 +318,19 @@ clock pin, early arrival    8      255.9         261.2        5.4 (5.3 to 5.4)
   on average (``refl_data`` 43.0 ps, ``rows_tag`` 66.6, ``scan_out`` 61.2,
   ``stat_job_done`` 63.4), of which 7.3 ps is the later clock at the tile's
   pin. So the view is optimistic for setup there by 63 ps on average and up
-  to 135 ps, and pessimistic for hold by up to 100 ps. The cause inside the
-  view's output arcs has not been traced. Hierarchical timing with the view
-  overstates the setup slack of these paths by that much; the top's flat
-  timing, which passes at every corner, is the figure to use.
+  to 135 ps, and pessimistic for hold by up to 100 ps. The worst setup path
+  through ``u_node_3/refl_data[5]`` (``runs/boundary_path.tcl``,
+  ``runs/excerpts/release-1.0-boundary-path.txt``) shows why: the tile's
+  port buffer drives 12.7 fF flat, nearly all of it the tile's own wire to
+  its pin, and reaches the top's first cell 14.7 ps later with 94.8 ps of
+  slew, while the view's arc sees 0.7 fF and gives 10.5 ps of slew. The
+  view's output arcs thus leave out the tile's output wire, so the
+  hand-off's views without output capacitance are optimistic for setup at
+  the south outputs (73.7 ps at that SRAM pin), and the views as written,
+  which carry that wire as a lumped capacitance, give neither its delay nor
+  its slew. Hierarchical timing with the view overstates the setup slack of
+  these paths by that much; the top's flat timing, which passes at every
+  corner, is the figure to use.
 - The flat clock pin arrival is 5 to 7 ps later than the view's, measured at
   the first cell inside the tile.
 

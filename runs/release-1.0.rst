@@ -123,4 +123,12 @@ Open at the release
 - The far clock gate clones of the top have their cause found
   (``runs/top-13.rst``, Cause of the far clock gate clones) and no fix in the
   flow; the ECO moves the worst one.
+- The tile's view leaves out the tile's wire from each output's port buffer
+  to its pin, so the views without output capacitance that the top's ECO,
+  its sign-off and the hand-off read are optimistic for setup at the south
+  outputs by 63 ps on average and up to 135 ps (``make handoff-boundary``
+  at SS on this release's outputs; ``runs/boundary_path.tcl`` traced one
+  path, ``runs/excerpts/release-1.0-boundary-path.txt``). The top's sign-off
+  timing rests on those views; the project's flat timing, which reads every
+  copy's own parasitics, passes in func and shift at SS, TT and FF.
 - The bench gaps and the mutant triage of ``doc/plan.rst`` stand as written.

@@ -82,16 +82,22 @@ the mutant triage are in the specification's verification section
   planned: 73,200 a tile at synthesis against the estimate of 28,000
   (`signoff/pending`).
 - The top's stages up to its route read the tile's views as
-  `write_timing_model` writes them, which count each output pin's load twice
-  (top-13: 23.5 ps of hold hidden at FF on `refl_data`). The top's ECO, its
-  sign-off and the hand-off read copies without it
+  `write_timing_model` writes them, which give each output pin the tile's
+  own output net as a lumped capacitance (top-13: FF hold from `refl_data`
+  into the store SRAMs read 23.5 ps better through them than flat). The
+  top's ECO, its sign-off and the hand-off read copies without it
   (`flow/scripts/view_outputs.py`); one set of views for every stage needs
-  the top rebuilt from synthesis.
+  the top rebuilt from synthesis, and neither kind models the tile's output
+  wire (next item).
 - Against flat timing the tile's view is optimistic for setup by about 30 ps
   on the chain and south inputs and by 63 ps on average (up to 135 ps) on the
   south outputs, whose flat arrival is 45.8 ps later (`make
-  handoff-boundary`, SS, release 1.0); the cause inside the view's output
-  arcs is not traced. The top's flat timing passes at every corner.
+  handoff-boundary`, SS, release 1.0). The view's output arcs leave out the
+  tile's own wire from its port buffer to the pin (12.7 fF and 14.7 ps on
+  `u_node_3/refl_data[5]`), so the output correction of
+  `flow/scripts/view_outputs.py`, which the top's ECO, its sign-off and the
+  hand-off read, is optimistic for setup there. The top's flat timing, which
+  passes at every corner, covers those paths.
 - The last flop of four of the top's own scan chains is pulled by global
   placement to its `scan_out` port on the north edge, 285 um from its
   feeder; the tree builder clones its clock gate beside it, and the tree
