@@ -101,6 +101,10 @@ hqr_top_synth_inputs := $(node_views)
 # The top's ECO, the top's sign-off and the hand-off read them; the views above
 # stay the input of the top's stages up to the route, since changing them
 # reruns the top from synthesis (open: one set of views for every stage).
+# Neither kind models the tile's own wire from an output's port buffer to its
+# pin: at SS on release 1.0, u_node_3/refl_data[5]'s buffer drove 12.7 fF
+# flat and the view's arc 0.7 fF (runs/boundary_path.tcl), so these copies are
+# optimistic for setup at the south outputs; flat timing covers those paths.
 corrected_views ?= build/views/hqr_node_corrected
 corrected_node_views := $(node_views:$(views)/%=$(corrected_views)/%)
 
