@@ -93,18 +93,20 @@ hqr_node-views: $(views)/hqr_node.lef
 hqr_top_synth_inputs := $(node_views)
 
 # CORRECTED TILE VIEWS
-# write_timing_model gives each output pin the load of the tile's own net,
-# which its arcs already hold, so a top that reads the view counts that load
-# twice: on top-13, hold from the tiles' reflector outputs into the store SRAMs
-# read 23.5 ps better through the views than on flat timing
-# (flow/scripts/view_outputs.py). These copies give the outputs no capacitance.
-# The top's ECO, the top's sign-off and the hand-off read them; the views above
-# stay the input of the top's stages up to the route, since changing them
-# reruns the top from synthesis (open: one set of views for every stage).
-# Neither kind models the tile's own wire from an output's port buffer to its
-# pin: at SS on release 1.0, u_node_3/refl_data[5]'s buffer drove 12.7 fF
-# flat and the view's arc 0.7 fF (runs/boundary_path.tcl), so these copies are
-# optimistic for setup at the south outputs; flat timing covers those paths.
+# Copies of the views above whose outputs have no capacitance
+# (flow/scripts/view_outputs.py), which the top's ECO reads: on top-13, hold
+# from the tiles' reflector outputs into the store SRAMs read 23.5 ps better
+# through the views than on flat timing, and the capacitance was taken for
+# the cause. write_timing_model's arcs count on that capacitance, though
+# (its table at the pin's capacitance is the output's arrival), and the
+# better hold came from the arcs' latest paths and the input margins' missing
+# derates (SIGN-OFF TILE VIEWS below). Without it the arcs are early by the
+# tile's own output net: at SS on release 1.0, u_node_3/refl_data[5]'s buffer
+# drove 12.7 fF flat and the arc 0.7 fF (runs/boundary_path.tcl), and these
+# copies were 63 ps optimistic for setup at the south outputs on average. The
+# views above stay the input of the top's stages up to the route and these of
+# its ECO, since changing either reruns those stages (open: one set of views
+# for every stage); the top's sign-off and the hand-off read the sign-off views.
 corrected_views ?= build/views/hqr_node_corrected
 corrected_node_views := $(node_views:$(views)/%=$(corrected_views)/%)
 
@@ -117,6 +119,60 @@ $(corrected_views)/hqr_node.lef: $(views)/hqr_node.lef
 
 .PHONY: hqr_node-corrected-views
 hqr_node-corrected-views: $(corrected_node_views)
+
+# SIGN-OFF TILE VIEWS
+# The views that the top's sign-off and the hand-off read, one corner a
+# session, from the tile's own sign-off outputs with sign-off's libraries
+# (flow/scripts/signoff_views.tcl, flow/scripts/view_margins.py):
+# - input margins with the SDC's derates, which write_timing_model leaves out
+#   (18 to 22 ps of setup and of hold at SS, 10 to 12 at FF);
+# - each input at the transition that the top gives it, without a driving
+#   cell: the medians over the eight copies' pins of the release 1.0 top at
+#   each corner (runs/view_context.tcl);
+# - the outputs keep their capacitance, on which write_timing_model's arcs
+#   count (its table at the pin's capacitance is the output's arrival with the
+#   tile's own net, which view_margins.py checks on every arc).
+# A Liberty arc has one delay table for setup and hold. At SS and TT, where
+# setup binds, each clock-to-output arc follows the output's latest path; at
+# FF, where hold binds and setup has over 200 ps at every tile pin, its
+# earliest (6 to 10 ps sooner). Flat timing judges both at every corner.
+# Against flat timing of release 1.0 (make handoff-boundary) these views are
+# within 11 ps on average of every pin group's setup at SS and hold at FF,
+# where the corrected views were 63 ps optimistic for setup at the south
+# outputs and 14 ps for hold on the chain.
+signoff_views ?= build/views/hqr_node_signoff
+signoff_node_views := $(signoff_views)/hqr_node.lef $(foreach corner,slow typical fast,$(signoff_views)/hqr_node_$(corner).lib)
+VIEW_BLOCK ?= build/signoff/hqr_node
+VIEW_SLEWS_SS ?= clk 62.9 chain_in_* 16.6 rows_* 69.7 rst_n 45.2 scan_in* 12.6 scan_en 68.4
+VIEW_SLEWS_TT ?= clk 57.0 chain_in_* 11.1 rows_* 44.0 rst_n 29.1 scan_in* 8.7 scan_en 50.0
+VIEW_SLEWS_FF ?= clk 54.8 chain_in_* 8.3 rows_* 30.8 rst_n 21.5 scan_in* 6.8 scan_en 37.1
+VIEW_OUTPUTS_SS ?= latest
+VIEW_OUTPUTS_TT ?= latest
+VIEW_OUTPUTS_FF ?= earliest
+view_scripts := flow/scripts/signoff_views.tcl flow/scripts/view_margins.py flow/scripts/view_limits.py \
+  signoff/checks/common.tcl constraints/hqr_node/*.sdc
+
+# $(1) corner, $(2) its view's name
+define signoff_view_rule
+$(signoff_views)/hqr_node_$(2).lib: $(VIEW_BLOCK)/layout/final.v $(VIEW_BLOCK)/parasitics/$(1).spef $(view_scripts)
+	@mkdir -p $$(@D)
+	VIEW_CORNER=$(1) VIEW_BLOCK=$(VIEW_BLOCK) VIEW_OUT=$$@.model VIEW_MARGINS=$$@.margins.csv \
+	  VIEW_ARRIVALS=$$@.arrivals.csv VIEW_SLEWS='$(VIEW_SLEWS_$(1))' CHECK_OUT=$(signoff_views)/check \
+	  sta -no_splash -threads $(NUM_CORES) -exit flow/scripts/signoff_views.tcl > $$@.log
+	$(PYTHON) flow/scripts/view_margins.py $$@.model $$@.margins.csv $$@.tmp --keep scan_en \
+	  --arrivals $$@.arrivals.csv --outputs $(VIEW_OUTPUTS_$(1))
+	$(PYTHON) flow/scripts/view_limits.py $$@.tmp --max-transition-ps $(HQR_NODE_INPUT_SLEW_PS)
+	mv $$@.tmp $$@
+endef
+$(eval $(call signoff_view_rule,SS,slow))
+$(eval $(call signoff_view_rule,TT,typical))
+$(eval $(call signoff_view_rule,FF,fast))
+$(signoff_views)/hqr_node.lef: $(views)/hqr_node.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: hqr_node-signoff-views
+hqr_node-signoff-views: $(signoff_node_views)
 
 # $(1) level, $(2) stage, $(3) stage before
 define stage_rules
@@ -244,6 +300,8 @@ ci-function-top:
 ci-model:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) tests/flow/test_view_outputs.py
+	$(PYTHON) tests/flow/test_view_margins.py
+	$(PYTHON) tests/flow/test_spef_ports.py
 	tests/xcheck/run.sh
 	tests/unit/run.sh
 
@@ -255,7 +313,8 @@ ci-flow:
 	signoff run signoff/hqr_top.toml --early $(call results,hqr_top)/1_2_yosys.v
 
 # SIGN-OFF
-# Every level to GDS, the sign-off command at each, then the project's own checks.
+# Every level to GDS, the sign-off command at each with the tile's sign-off
+# views written between them, then the project's own checks.
 # It runs for hours, outside CI. The top's whole run took 2 h 32 min at 12
 # cores (top-13, fourth ECO), most of it in drc's windows and routing's strips.
 SIGNOFF_JOBS ?= 12
@@ -268,6 +327,7 @@ signoff_make = $(MAKE)
 signoff: $(call signed_goal,hqr_node) $(call signed_goal,hqr_top) signoff/hqr_top.bumps.toml $(corrected_node_views)
 	status=0; \
 	signoff run signoff/hqr_node.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(signoff_make) hqr_node-signoff-views NUM_CORES=$(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/hqr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff/checks/run_all.sh || status=1; \
 	$(signoff_make) check-floorplan-hqr_node check-floorplan-hqr_top CHECK_STAGE=6_final || status=1; \
@@ -380,21 +440,11 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
-# The tile's LEF and Liberty by the TILE VIEWS rule, on the source folder's
-# database (which the copy equals). Its own database prerequisite is held old
-# (-o), so no flow stage runs, and the views are removed first to be rewritten.
-# The inner make owns these files through TILE VIEWS, so this rule stays out there.
-# The Liberty views then lose their outputs' capacitance, as in CORRECTED TILE VIEWS.
-ifneq ($(views),$(HANDOFF)/hqr_node)
-$(handoff_tile_views) &: $(HANDOFF)/hqr_node/hqr_node.odb flow/scripts/views.tcl flow/scripts/view_limits.py \
-  flow/scripts/view_outputs.py constraints/hqr_node/*.sdc
-	rm -f $(handoff_tile_views)
-	$(MAKE) --no-print-directory -o $(call results,hqr_node)/6_final.odb views=$(HANDOFF)/hqr_node \
-	  HQR_NODE_VIEW_STAGE=6_final RESULTS_DIR=$(hqr_node_HANDOFF_FROM) LOG_DIR=$(HANDOFF)/logs \
-	  RUN_LOG_NAME_STEM=hqr_node_views $(HANDOFF)/hqr_node/hqr_node.lef > /dev/null
-	$(foreach corner,slow typical fast,$(PYTHON) flow/scripts/view_outputs.py $(HANDOFF)/hqr_node/hqr_node_$(corner).lib \
-	  $(HANDOFF)/hqr_node/hqr_node_$(corner).lib &&) true
-endif
+# The tile's LEF and Liberty are the SIGN-OFF TILE VIEWS, written from the
+# tile's sign-off outputs, which must come from the hand-off's own database.
+$(handoff_tile_views) &: $(HANDOFF)/hqr_node/hqr_node.odb $(signoff_node_views)
+	@cmp -s $(VIEW_BLOCK)/layout/final.odb $< || { echo "handoff: $(VIEW_BLOCK) is not sign-off's run on $<"; exit 1; }
+	$(foreach view,$(signoff_node_views),cp $(view) $(HANDOFF)/hqr_node/$(notdir $(view)) &&) true
 
 $(HANDOFF)/hqr_node/hqr_node_slots.rpt: $(HANDOFF)/hqr_node/hqr_node.odb $(HANDOFF_SLOTS) flow/scripts/handoff_slots.py flow/scripts/slots.py
 	openroad -no_splash -exit -python flow/scripts/handoff_slots.py --odb $< --slots $(HANDOFF_SLOTS) --out $@ > /dev/null
@@ -403,15 +453,20 @@ handoff_files := $(handoff_hqr_node) $(handoff_tile_views) $(HANDOFF)/hqr_node/h
   $(handoff_hqr_top) $(HANDOFF)/hqr_top/hqr_top.lef
 
 # Tile pins timed through the tile's Liberty view and on flat timing of the
-# sign-off outputs, at SS in func. The flat session needs about 9 GB.
+# sign-off outputs in func, at SS (setup binds) and FF (hold binds). Each flat
+# session needs about 9 GB.
+boundary_corners := SS:slow FF:fast
 .PHONY: handoff-boundary
-handoff-boundary: $(HANDOFF)/hqr_node/hqr_node_slow.lib
+handoff-boundary: $(handoff_tile_views)
 	mkdir -p $(HANDOFF)/boundary
-	$(foreach view,liberty flat,HANDOFF_VIEW=$(view) HANDOFF_LIBERTY=$< HANDOFF_OUT=$(HANDOFF)/boundary/$(view)_SS.csv \
-	  sta -no_splash -threads $(NUM_CORES) -exit flow/scripts/handoff_boundary.tcl > $(HANDOFF)/boundary/$(view)_SS.log &&) true
-	$(PYTHON) flow/scripts/handoff_boundary.py $(HANDOFF)/boundary/liberty_SS.csv $(HANDOFF)/boundary/flat_SS.csv \
-	  > $(HANDOFF)/boundary/compare_SS.txt
-	cat $(HANDOFF)/boundary/compare_SS.txt
+	$(foreach pair,$(boundary_corners),$(foreach view,liberty flat,HANDOFF_VIEW=$(view) HANDOFF_CORNER=$(word 1,$(subst :, ,$(pair))) \
+	  HANDOFF_LIBERTY=$(HANDOFF)/hqr_node/hqr_node_$(word 2,$(subst :, ,$(pair))).lib \
+	  HANDOFF_OUT=$(HANDOFF)/boundary/$(view)_$(word 1,$(subst :, ,$(pair))).csv \
+	  sta -no_splash -threads $(NUM_CORES) -exit flow/scripts/handoff_boundary.tcl \
+	  > $(HANDOFF)/boundary/$(view)_$(word 1,$(subst :, ,$(pair))).log &&)) true
+	$(foreach corner,SS FF,$(PYTHON) flow/scripts/handoff_boundary.py $(HANDOFF)/boundary/liberty_$(corner).csv \
+	  $(HANDOFF)/boundary/flat_$(corner).csv > $(HANDOFF)/boundary/compare_$(corner).txt && \
+	  echo "== $(corner)" && cat $(HANDOFF)/boundary/compare_$(corner).txt &&) true
 
 .PHONY: handoff
 handoff: $(handoff_files)

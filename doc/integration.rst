@@ -53,23 +53,39 @@ File (under ``build/handoff/``)        Contents
   (``LEVEL/parasitics.txt`` says which). For release 1.0 they are
   sign-off's. ASAP7 has one extraction rule set, so the three corners' files
   are the same.
-- The tile's LEF and Liberty come from the Makefile's TILE VIEWS rule on the
-  tile's final database, one corner per session. With several corners in one
-  session the fast view takes the slow clock-to-output and hides hold misses
-  at the top. The SDC is read without ``set_driving_cell``, because the clock
-  port's driver would otherwise be folded into every arc. Every input pin
-  carries the tile's 320 ps slew limit.
-- The Liberty views' output pins have no capacitance
-  (``flow/scripts/view_outputs.py``). ``write_timing_model`` gives each output
-  the load of the tile's own net behind it, which the output's arcs already
-  hold, so a top that reads the pin's capacitance counts that load twice: on
-  top-13, about 16 fF on each reflector output made its clock-to-output 18 ps
-  late at FF, and hold into the store SRAMs read +8.0 ps through the view
-  against -15.5 ps on flat timing. With the capacitance at zero the same path
-  arrived at 419.0 ps through the view and 419.6 ps flat. The top's stages up
-  to its route read the views with the capacitance (the Makefile's TILE
-  VIEWS); its ECO, its sign-off and this hand-off read them without
-  (CORRECTED TILE VIEWS).
+- The tile's LEF is the abstract of its final database (the Makefile's TILE
+  VIEWS). Its Liberty views are the sign-off views (SIGN-OFF TILE VIEWS,
+  ``flow/scripts/signoff_views.tcl`` and ``view_margins.py``, run views-1),
+  which the top's sign-off reads too. Each is written in a session of its
+  own, one corner each, from the tile's sign-off netlist and extraction with
+  the libraries that sign-off reads, and without ``set_driving_cell``, whose
+  delay the model would fold into every arc. Every input pin carries the
+  tile's 320 ps slew limit.
+- Each input is characterised at the transition that the top gives it, the
+  median over the eight copies' pins in release 1.0 (``runs/view_context.tcl``):
+
+  ==========  =====  ===========  ========  =====  ==========  ========
+  Corner      clk    chain_in_*   rows_*    rst_n  scan_in*    scan_en
+  ==========  =====  ===========  ========  =====  ==========  ========
+  SS (ps)     62.9   16.6         69.7      45.2   12.6        68.4
+  TT (ps)     57.0   11.1         44.0      29.1   8.7         50.0
+  FF (ps)     54.8   8.3          30.8      21.5   6.8         37.1
+  ==========  =====  ===========  ========  =====  ==========  ========
+
+- The input pins' setup and hold margins include the tile's 5% derates, which
+  ``write_timing_model`` sets aside: they add 18 to 22 ps to each margin at
+  SS, 13 to 16 at TT and 10 to 12 at FF. A top that reads the view derates
+  its delay arcs itself, but not its checks.
+- The output pins keep the capacitance of the tile's own net: each arc's table,
+  read at that capacitance, is the output's arrival with the net behind it.
+  A Liberty arc has one table for setup and hold, so at SS and TT each arc
+  follows the output's latest path and at FF its earliest, 6 to 10 ps
+  sooner. A top that times setup at FF or hold at SS through these views
+  counts that spread in its favour; at the tile's pins FF setup has over
+  200 ps and SS hold over 50.
+- The top's flow stages read the views as ``write_timing_model`` writes them
+  (TILE VIEWS), and its ECO copies without output capacitance (CORRECTED
+  TILE VIEWS), since changing either reruns those stages.
 - The SDC files hold ``scan_en`` by case analysis (0 in func, 1 in shift) and
   state each port budget against a register clock pin (``-reference_pin``),
   the one nearest the mean clock arrival at SS, TT and FF. The flow's own

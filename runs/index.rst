@@ -9,6 +9,11 @@ the figure.
 Release 1.0 is commit fb33578: ``make signoff SIGNOFF_FLAGS=--release`` from
 a fresh clone signed off node-8 and top-13's fourth ECO (release-1.0.rst).
 
+Run views-1 (views-1.rst) ran no flow stage. It wrote the tile's sign-off
+views and reran the top's sign-off checks that read them on release 1.0's
+databases, together with the project's checks with flat timing that keeps
+the tiles' port node capacitance.
+
 .. list-table::
    :header-rows: 1
 

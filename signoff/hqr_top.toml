@@ -10,13 +10,13 @@ gds = "build/orfs/results/asap7/hqr_top/eco/6_final.gds"
 [[macro]]
 name = "fakeram_256x64"
 
-# The tile's views with no capacitance on their outputs, as the top's ECO
-# reads them (CORRECTED TILE VIEWS in the Makefile).
+# The tile's sign-off views (SIGN-OFF TILE VIEWS in the Makefile), written
+# from the tile's own sign-off run between the two levels' runs.
 [[macro]]
 name = "hqr_node"
-lef = "build/views/hqr_node_corrected/hqr_node.lef"
+lef = "build/views/hqr_node_signoff/hqr_node.lef"
 gds = "build/orfs/results/asap7/hqr_node/eco/6_final.gds"
-lib = { slow = "build/views/hqr_node_corrected/hqr_node_slow.lib", typical = "build/views/hqr_node_corrected/hqr_node_typical.lib", fast = "build/views/hqr_node_corrected/hqr_node_fast.lib" }
+lib = { slow = "build/views/hqr_node_signoff/hqr_node_slow.lib", typical = "build/views/hqr_node_signoff/hqr_node_typical.lib", fast = "build/views/hqr_node_signoff/hqr_node_fast.lib" }
 model = ["rtl/hqr_node.sv"]
 
 [[mode]]

@@ -1,8 +1,9 @@
-# usage: HANDOFF_VIEW=liberty|flat HANDOFF_LIBERTY=LIB HANDOFF_OUT=CSV sta -no_splash -exit flow/scripts/handoff_boundary.tcl
+# usage: HANDOFF_VIEW=liberty|flat HANDOFF_LIBERTY=LIB HANDOFF_OUT=CSV [HANDOFF_CORNER=SS|TT|FF]
+#          sta -no_splash -exit flow/scripts/handoff_boundary.tcl
 set check_name handoff_boundary
 source signoff/checks/common.tcl
 set view $::env(HANDOFF_VIEW)
-set corner SS
+set corner [expr {[info exists ::env(HANDOFF_CORNER)] ? $::env(HANDOFF_CORNER) : "SS"}]
 set mode func
 set top_out build/signoff/hqr_top
 set block_out build/signoff/hqr_node
@@ -75,7 +76,7 @@ set groups {
 }
 
 set stream [open $::env(HANDOFF_OUT) w]
-puts $stream "view,copy,group,pin,setup_slack_ps,hold_slack_ps,late_arrival_ps,early_arrival_ps"
+puts $stream "view,copy,group,pin,setup_slack_ps,hold_slack_ps,late_arrival_ps,early_arrival_ps,late_slew_ps"
 foreach copy $copies {
   foreach {group direction ports} $groups {
     foreach port [lmap pin [get_pins -quiet [lmap port $ports {string cat $copy/ $port}]] {
@@ -96,7 +97,7 @@ foreach copy $copies {
         set early arrival_min_rise
       }
       set row [list $view $copy $group $port [worst $points slack_max min] [worst $points slack_min min] \
-        [worst $points $late max] [worst $points $early min]]
+        [worst $points $late max] [worst $points $early min] [worst $points slew_max max]]
       puts $stream [join $row ,]
     }
   }

@@ -2,6 +2,9 @@
 # shell line that passes its arguments in CHECK_ARGS, because neither tool
 # hands a script its command line.
 
+# The folder of these checks, for the helpers beside them.
+set checks_dir [file dirname [file normalize [info script]]]
+
 # Reports and run-time libraries go under CHECK_OUT (build/checks unless set).
 set check_out [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/checks"}]
 
@@ -102,6 +105,23 @@ proc netlist_module {path} {
 # Reads both levels as `signoff run` leaves them (OUT/layout/final.v and
 # OUT/parasitics/CORNER.spef), links the top and constrains it for one mode.
 # Returns the copies of the block.
+# A block's port nodes are the top's own nodes once it is read with -path, and
+# the block's capacitance on them was lost (4.6 fF of wire on the flat net of
+# u_node_3/refl_data[10] in release 1.0, against 16.3 fF in the tile's net,
+# 13.9 of it on its port node). signoff/checks/spef_ports.py moves that
+# capacitance onto an inner node of each net, in a copy under CHECK_OUT.
+proc block_spef {path corner} {
+  file mkdir $::check_out/spef
+  set copy $::check_out/spef/[file rootname [file tail [file dirname [file dirname $path]]]]_$corner.spef
+  # Sessions side by side write the same copy, so each renames its own.
+  if {[catch {exec python3 [file join $::checks_dir spef_ports.py] $path $copy.[pid]} message]} {
+    check_fail "spef_ports: $message"
+  }
+  puts $message
+  file rename -force $copy.[pid] $copy
+  return [check_file $copy]
+}
+
 proc load_flat_design {options} {
   set top_out [dict get $options top]
   set block_out [dict get $options block]
@@ -130,7 +150,7 @@ proc load_flat_design {options} {
   # warns once for each copy. Unread wires show in the annotation count below.
   read_spef [check_file $top_out/parasitics/$corner.spef]
   suppress_msg 1655
-  set block_spef [check_file $block_out/parasitics/$corner.spef]
+  set block_spef [block_spef [check_file $block_out/parasitics/$corner.spef] $corner]
   foreach copy $copies {
     read_spef -path $copy $block_spef
   }

@@ -30,6 +30,18 @@ not applicable; `signoff lock` in the working tree at that commit passes.
 `make handoff` and `make handoff-boundary` were run on the release's outputs
 (doc/integration.rst).
 
+**Since the release** the top's sign-off and the hand-off read new tile
+views, written from the tile's own sign-off run (run views-1,
+[runs/views-1.rst](runs/views-1.rst)). Their input margins now include the
+tile's derates, which `write_timing_model` leaves out, every input is
+characterised at the transition that the top gives it, and the outputs keep
+their capacitance. With them the sign-off checks that read the views (slack,
+clocks, electrical, corners, sdc, constrained, exceptions, macros and levels)
+pass on the release's top database, with setup at +60.8 ps and hold at
++2.07 ps as before. The project's flat timing now keeps the capacitance on
+the tiles' port nodes, which it used to lose (up to 14 fF on a pin). The whole
+`make signoff` has not been run at this commit.
+
 - Tile, run node-8 ([runs/node-8.rst](runs/node-8.rst)); top, run top-13
   ([runs/top-13.rst](runs/top-13.rst)), whose fourth ECO repaired hold to
   9 ps with every net an ordinary routed net. The history of every run is in
@@ -81,23 +93,18 @@ the mutant triage are in the specification's verification section
 - The chip has 654,980 cells in its final netlists, not the 242,000
   planned: 73,200 a tile at synthesis against the estimate of 28,000
   (`signoff/pending`).
-- The top's stages up to its route read the tile's views as
-  `write_timing_model` writes them, which give each output pin the tile's
-  own output net as a lumped capacitance (top-13: FF hold from `refl_data`
-  into the store SRAMs read 23.5 ps better through them than flat). The
-  top's ECO, its sign-off and the hand-off read copies without it
-  (`flow/scripts/view_outputs.py`); one set of views for every stage needs
-  the top rebuilt from synthesis, and neither kind models the tile's output
-  wire (next item).
-- Against flat timing the tile's view is optimistic for setup by about 30 ps
-  on the chain and south inputs and by 63 ps on average (up to 135 ps) on the
-  south outputs, whose flat arrival is 45.8 ps later (`make
-  handoff-boundary`, SS, release 1.0). The view's output arcs leave out the
-  tile's own wire from its port buffer to the pin (12.7 fF and 14.7 ps on
-  `u_node_3/refl_data[5]`), so the output correction of
-  `flow/scripts/view_outputs.py`, which the top's ECO, its sign-off and the
-  hand-off read, is optimistic for setup there. The top's flat timing, which
-  passes at every corner, covers those paths.
+- The tile is read through three sets of views: the top's stages up to its
+  route read them as `write_timing_model` writes them, its ECO copies without
+  output capacitance (`flow/scripts/view_outputs.py`), and its sign-off and
+  the hand-off the sign-off views (Makefile, SIGN-OFF TILE VIEWS). One set for
+  every stage needs the top rebuilt from synthesis.
+- A Liberty arc has one table for setup and hold: the sign-off views follow
+  each output's latest path at SS and TT and its earliest at FF, so they are
+  optimistic for hold at SS and for setup at FF by the spread between the two
+  (6 to 10 ps at FF). Pin by pin, a lumped load at the tile's pin leaves out
+  the tile's output wire; the views' error against flat timing is in the
+  integration notes (Liberty view against flat timing). The top's flat
+  timing, which passes at every corner, covers these paths.
 - The last flop of four of the top's own scan chains is pulled by global
   placement to its `scan_out` port on the north edge, 285 um from its
   feeder; the tree builder clones its clock gate beside it, and the tree
