@@ -13,8 +13,9 @@ release 1.0 (``runs/release-1.0.rst``): the tile of run node-8 with its ECO
 (``runs/node-8.rst``) and the top of run top-13 with its fourth ECO
 (``runs/top-13.rst``), each SIGNOFF PASS at the release bars. The tile's
 pins, slots and scan chains below are node-8's. The top's pins, clocks,
-power, IR and boundary figures are those of the release run and of
-``make handoff`` and ``make handoff-boundary`` on its outputs; the mean
+power and IR figures are those of the release run and of ``make handoff`` on
+its outputs, and the tile's Liberty views and the boundary figures those of
+run views-1 on the same outputs (``runs/views-1.rst``); the mean
 clock arrivals at the port registers, from which the budgets count, are
 top-13's second ECO's; the later ECOs changed the tree only at one clock
 gate clone.
@@ -297,61 +298,54 @@ each instance. These figures rest on it and are estimates:
 Liberty view against flat timing
 --------------------------------
 
-``make handoff-boundary`` times every tile pin of the top twice at SS in
-func, once with the tiles as their Liberty view and once flat with every
-copy's parasitics (``flow/scripts/handoff_boundary.tcl`` and ``.py``, on the
-sign-off outputs of release 1.0). The view is the hand-off's, with no output
-capacitance. The table gives the Liberty figure less the flat one for slack,
-so a positive value means the view is optimistic, and flat less Liberty for
-arrivals at the pin. Chain pins between tiles appear both as outputs and as
-inputs.
+``make handoff-boundary`` times every tile pin of the top twice in func at
+SS and at FF, once with the tiles as the hand-off's Liberty view and once
+flat with every copy's parasitics (``flow/scripts/handoff_boundary.tcl`` and
+``.py``). The figures below are run views-1's, on release 1.0's sign-off
+outputs, with the sign-off views and with flat timing that keeps the tile's
+port node capacitance (``runs/excerpts/views-1-boundary.txt``). A slack
+difference is the Liberty figure less the flat one, so a positive value means
+that the view is optimistic. Chain pins between tiles appear both as outputs
+and as inputs.
 
-==========================  =====  ============  ===========  =====================
-Pins, figure                Pins   Liberty       Flat worst   Difference mean
-                                   worst (ps)    (ps)         (min to max) (ps)
-==========================  =====  ============  ===========  =====================
-chain in, setup slack       552    539.8         487.2        31.1 (-2.3 to 97.6)
-chain in, hold slack        552    167.3         153.3        24.4 (-27.2 to 32.1)
-chain in, late arrival      552    732.6         754.4        16.0 (0.0 to 60.0)
-chain out, setup slack      552    548.0         500.0        30.1 (15.2 to 97.6)
-chain out, hold slack       552    51.5          51.0         22.5 (-35.3 to 32.1)
-chain out, late arrival     552    706.1         754.4        18.2 (15.0 to 60.0)
-south in, setup slack       560    143.2         128.3        27.6 (7.0 to 55.4)
-south in, hold slack        560    116.7         99.8         18.2 (-4.7 to 31.0)
-south in, late arrival      560    1094.8        1099.1       1.2 (0.1 to 7.2)
-south out, setup slack      600    185.7         80.8         63.1 (20.9 to 135.1)
-south out, hold slack       600    54.3          75.0         -37.9 (-100.4 to 8.0)
-south out, late arrival     600    776.1         846.4        45.8 (18.8 to 107.2)
-clock pin, late arrival     8      293.4         300.7        7.3 (7.3 to 7.3)
-clock pin, early arrival    8      255.9         261.2        5.4 (5.3 to 5.4)
-==========================  =====  ============  ===========  =====================
+============================  =====  ====================  ====================
+Pins, figure                  Pins   SS, mean (range)      FF, mean (range)
+============================  =====  ====================  ====================
+chain in, setup slack         552    -2.8 (-11.1, 41.6)    6.0 (-16.5, 28.0)
+chain in, hold slack          552    17.5 (-36.1, 25.5)    2.3 (-22.7, 5.4)
+chain out, setup slack        552    -6.0 (-9.9, 29.0)     5.4 (2.6, 28.0)
+chain out, hold slack         552    22.0 (-9.8, 25.5)     3.7 (-17.4, 5.4)
+south in, setup slack         560    0.9 (-17.2, 27.6)     0.9 (-4.4, 14.6)
+south in, hold slack          560    4.4 (-17.5, 16.9)     0.9 (-12.7, 6.5)
+south out, setup slack        600    -5.3 (-12.1, 35.5)    9.1 (2.1, 65.3)
+south out, hold slack         600    18.2 (-23.8, 33.4)    2.4 (-32.6, 14.6)
+clock pin, late arrival       8      7.3                   7.9
+============================  =====  ====================  ====================
 
-- The view is optimistic by about 30 ps of setup on the chain and about
-  28 ps on the south inputs. About 16 to 18 ps of the chain's is seen as a
-  later arrival at the receiving pin, and the rest lies in the receiving
-  tile's setup arc. The chain keeps 487 ps flat.
-- The tile's south outputs arrive 45.8 ps later flat than through the view
-  on average (``refl_data`` 43.0 ps, ``rows_tag`` 66.6, ``scan_out`` 61.2,
-  ``stat_job_done`` 63.4), of which 7.3 ps is the later clock at the tile's
-  pin. So the view is optimistic for setup there by 63 ps on average and up
-  to 135 ps, and pessimistic for hold by up to 100 ps. The worst setup path
-  through ``u_node_3/refl_data[5]`` (``runs/boundary_path.tcl``,
-  ``runs/excerpts/release-1.0-boundary-path.txt``) shows why: the tile's
-  port buffer drives 12.7 fF flat, nearly all of it the tile's own wire to
-  its pin, and reaches the top's first cell 14.7 ps later with 94.8 ps of
-  slew, while the view's arc sees 0.7 fF and gives 10.5 ps of slew. The
-  view's output arcs thus leave out the tile's output wire, so the
-  hand-off's views without output capacitance are optimistic for setup at
-  the south outputs (73.7 ps at that SRAM pin), and the views as written,
-  which carry that wire as a lumped capacitance, give neither its delay nor
-  its slew. Hierarchical timing with the view overstates the setup slack of
-  these paths by that much; the top's flat timing, which passes at every
-  corner, is the figure to use.
-- The flat clock pin arrival is 5 to 7 ps later than the view's, measured at
-  the first cell inside the tile.
+- Setup at SS and hold at FF, where each binds, are within 7 ps on average
+  for every group. The corrected views that release 1.0's top sign-off read
+  were optimistic at SS by 68.5 ps of setup on the south outputs and about
+  30 ps on the chain and the south inputs, and at FF by 11 to 14 ps of hold
+  on the chain and the south inputs.
+- Hold at SS and setup at FF are optimistic by the spread between the
+  outputs' latest and earliest paths, which one Liberty table cannot hold.
+  Flat timing has over 50 ps of SS hold and over 200 ps of FF setup at these
+  pins.
+- Pin by pin the view is off by up to 42 ps on the chain inputs and 65 ps
+  on the south outputs. The largest errors are on pins with a long wire
+  inside the tile (``refl_data[55]``, 39 ps of wire delay at SS under a 3 fF
+  load), whose resistance a lumped load at the pin does not carry. This was
+  not traced path by path.
+- The flat clock pin arrival is 7 to 8 ps later than the view's, measured at
+  the first cell inside the tile. The view's arcs count that wire from the
+  clock pin.
+- Until run views-1, flat timing lost the capacitance that the tile's SPEF
+  puts on its port nodes (up to 13.9 fF on ``refl_data[10]``), so release
+  1.0's flat figures were optimistic at those pins. Its worst figures at every
+  corner and mode are unchanged with the capacitance kept.
 
-The two sessions took about 5 min together. TT, FF and mode shift have not
-been compared.
+The views and the four sessions took about 25 min at three threads. TT and
+mode shift have not been compared.
 
 Slot placement
 --------------

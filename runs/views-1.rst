@@ -88,3 +88,34 @@ keeps the tile's port node capacitance, on release 1.0's sign-off outputs
 flat setup and hold at every corner and mode are release 1.0's to 0.1 ps
 (setup +11.7 ps at SS inside tile 1, hold +2.1 ps at FF into feeder 3's
 SRAM).
+
+The tile's views against flat timing (``make handoff-boundary``, flat with
+the port node capacitance kept, ``excerpts/views-1-boundary.txt``). Mean of
+the Liberty slack less the flat slack over each group's pins, in ps, where a
+positive value means the view is optimistic:
+
+======================  =======================  ======================
+Group                   Corrected views          Sign-off views
+                        (release 1.0's top       (this run)
+                        sign-off), SS setup /    SS setup /
+                        FF hold                  FF hold
+======================  =======================  ======================
+chain in                31.3 / 13.9              -2.8 / 2.3
+chain out               30.3 / 12.6              -6.0 / 3.7
+south in                27.6 / 11.2              0.9 / 0.9
+south out               68.5 / -22.2             -5.3 / 2.4
+======================  =======================  ======================
+
+The largest single errors left are 42 ps of setup on a chain input at SS
+and 65 ps of setup on a south output at FF, on pins with long wires inside
+the tile. SS hold and FF setup remain optimistic by 18 to 22 ps and 5 to
+9 ps on average on the outputs' groups, the spread between their latest
+and earliest paths. The views were written twice from the same scripts and
+came out byte for byte the same.
+
+Open
+----
+
+- The whole ``make signoff`` has not been run with these views. The top's
+  whole ``signoff run --release`` was started on this commit after the
+  record above.
