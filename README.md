@@ -67,7 +67,7 @@ database (ECO 9439c50) and top-13's fourth ECO (2c4336d).
 | Rows stream in the workload | no underrun | 64% `rows_tready`, no underrun | top bench |
 | Tile setup and hold | at least 0 at SS, 1.0 GHz, 5% OCV | setup +11.7 ps, hold +6.5 ps | node-8, release 1.0 |
 | Top setup and hold | at least 0 | setup +60.8 ps (SS); hold +2.07 ps (FF, feeder 3's entry into its SRAM); every corner and mode met | top-13, release 1.0 |
-| Flat timing over the hierarchy | at least 0 | met in func and shift at SS, TT and FF: setup +11.7 ps at SS (inside tile 1), hold +2.1 ps at FF (the same path as the top's sign-off) | top-13, release 1.0 (`signoff/checks/flat_timing.tcl`) |
+| Flat timing over the hierarchy | at least 0 | met in func and shift at SS, TT and FF: setup +11.7 ps at SS (inside tile 1), hold +2.1 ps at FF (the same path as the top's sign-off) | top-13, release 1.0; the same in views-1 with the tiles' port node capacitance kept (`signoff/checks/flat_timing.tcl`) |
 | Slew | 320 ps at every corner | met at both levels at every corner (sign-off's electrical group) | node-8, top-13, release 1.0 |
 | Tile skew and insertion | 80 ps, 350 ps | skew 48.7 ps, latency 251 ps, clock slew 44.6 ps | node-8 |
 | Top clock pin slew and port skew | 60 ps at TT; 50 ps | both met (sign-off's clocks group) | top-13, release 1.0 |
@@ -93,18 +93,21 @@ the mutant triage are in the specification's verification section
 - The chip has 654,980 cells in its final netlists, not the 242,000
   planned: 73,200 a tile at synthesis against the estimate of 28,000
   (`signoff/pending`).
-- The tile is read through three sets of views: the top's stages up to its
-  route read them as `write_timing_model` writes them, its ECO copies without
-  output capacitance (`flow/scripts/view_outputs.py`), and its sign-off and
-  the hand-off the sign-off views (Makefile, SIGN-OFF TILE VIEWS). One set for
-  every stage needs the top rebuilt from synthesis.
-- A Liberty arc has one table for setup and hold: the sign-off views follow
+- The tile is read through three sets of views. The top's stages up to its
+  route read them as `write_timing_model` writes them, its ECO reads copies
+  without output capacitance (`flow/scripts/view_outputs.py`), and its
+  sign-off and the hand-off read the sign-off views (Makefile, SIGN-OFF TILE
+  VIEWS). One set for every stage needs the top rebuilt from synthesis.
+- A Liberty arc has one table for setup and hold. The sign-off views follow
   each output's latest path at SS and TT and its earliest at FF, so they are
-  optimistic for hold at SS and for setup at FF by the spread between the two
-  (6 to 10 ps at FF). Pin by pin, a lumped load at the tile's pin leaves out
-  the tile's output wire; the views' error against flat timing is in the
-  integration notes (Liberty view against flat timing). The top's flat
-  timing, which passes at every corner, covers these paths.
+  optimistic for hold at SS and for setup at FF by the spread between the
+  two (about 20 ps at SS and 5 to 9 ps at FF on average). Pin by pin they are
+  off by up to 65 ps against flat timing (integration notes, Liberty view
+  against flat timing). The top's flat timing, which passes at every corner,
+  covers these paths.
+- The sign-off views take each input's transition from release 1.0's top
+  (`runs/view_context.tcl`). A top whose clock tree or buffering changes
+  needs them measured again.
 - The last flop of four of the top's own scan chains is pulled by global
   placement to its `scan_out` port on the north edge, 285 um from its
   feeder; the tree builder clones its clock gate beside it, and the tree
