@@ -10,9 +10,10 @@ Release 1.0 is commit fb33578: ``make signoff SIGNOFF_FLAGS=--release`` from
 a fresh clone signed off node-8 and top-13's fourth ECO (release-1.0.rst).
 
 Run views-1 (views-1.rst) ran no flow stage. It wrote the tile's sign-off
-views and reran the top's sign-off checks that read them on release 1.0's
-databases, together with the project's checks with flat timing that keeps
-the tiles' port node capacitance.
+views and ran the project's checks with flat timing that keeps the tiles'
+port node capacitance, both passing, and the top's whole sign-off with those
+views on release 1.0's databases: SIGNOFF PASS hqr_top at the release bars
+(0f8e5d9, 30 checks, setup +60.8 ps, hold +2.07 ps).
 
 .. list-table::
    :header-rows: 1

@@ -113,9 +113,24 @@ the tile. SS hold and FF setup remain optimistic by 18 to 22 ps and 5 to
 and earliest paths. The views were written twice from the same scripts and
 came out byte for byte the same.
 
+The top's whole sign-off at the release bars, ``signoff run
+signoff/hqr_top.toml --release -j 12`` in the working tree at 0f8e5d9, on the
+same database with these views (``excerpts/views-1-top-release.txt``,
+2 h 54 min)::
+
+  SIGNOFF PASS hqr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  setup_slack_ns=0.060777 hold_slack_ns=0.002069 power_mw=280.35
+
+Its lock check compared the locked limits and passed, where release 1.0's
+clone read it as not applicable. The mutants left release 1.0's survivors
+(top 3, 9, 97, 101, 104, 105 and 106, triaged in ``doc/plan.rst``). The
+tile's own sign-off was not rerun, since nothing that it reads changed; the
+top's levels check read release 1.0's PASS of the tile on the same GDS and
+RTL.
+
 Open
 ----
 
-- The whole ``make signoff`` has not been run with these views. The top's
-  whole ``signoff run --release`` was started on this commit after the
-  record above.
+- One ``make signoff`` from a clean checkout has not been run with these
+  views. It takes about 4 h (tile 14 min, views 3 min, top 2 h 54 min, the
+  project's checks 51 min).

@@ -35,12 +35,13 @@ views, written from the tile's own sign-off run (run views-1,
 [runs/views-1.rst](runs/views-1.rst)). Their input margins now include the
 tile's derates, which `write_timing_model` leaves out, every input is
 characterised at the transition that the top gives it, and the outputs keep
-their capacitance. With them the sign-off checks that read the views (slack,
-clocks, electrical, corners, sdc, constrained, exceptions, macros and levels)
-pass on the release's top database, with setup at +60.8 ps and hold at
-+2.07 ps as before. The project's flat timing now keeps the capacitance on
-the tiles' port nodes, which it used to lose (up to 14 fF on a pin). The whole
-`make signoff` has not been run at this commit.
+their capacitance. With them the top's whole sign-off at the release bars gives
+SIGNOFF PASS hqr_top (30 checks, the lock compared) on the release's
+database, with setup at +60.8 ps and hold at +2.07 ps as before (`signoff
+run --release` in the working tree at 0f8e5d9). The project's flat timing
+now keeps the capacitance on the tiles' port nodes, which it used to lose
+(up to 14 fF on a pin), and every project check passes with it. One `make
+signoff` from a clean checkout has not been run with the new views.
 
 - Tile, run node-8 ([runs/node-8.rst](runs/node-8.rst)); top, run top-13
   ([runs/top-13.rst](runs/top-13.rst)), whose fourth ECO repaired hold to
@@ -60,7 +61,7 @@ database (ECO 9439c50) and top-13's fourth ECO (2c4336d).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS hqr_node (27 checks) and SIGNOFF PASS hqr_top (29 checks), both at the release bars (`--release`) | release 1.0 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS hqr_node (27 checks) and SIGNOFF PASS hqr_top (29 checks), both at the release bars (`--release`); the top again with the sign-off views, 30 checks | release 1.0; views-1 (0f8e5d9) |
 | Job interval | at most 416 cycles | 416 (busy time 404) | node and top benches |
 | Node latency over the interval | at most 32 cycles, the same for every job | 407 - 416 = -9, spread 0 | node bench |
 | Chip latency, first beat in to out | follows | 3260 cycles (8 x 407 + 4) | top bench |
