@@ -31,7 +31,8 @@ both levels' ECO variant ``eco``; ``hqr_node_SIGNED`` and
 ``hqr_top_SIGNED`` in the Makefile). On node-4 and top-8 the whole
 build took 8 min 41 s at two threads, and a rebuild after a change of the
 tile's views 4 min 37 s. On release 1.0 the tile's files were up to date
-and the top's took about 10 min at four threads. ``build/handoff/manifest.txt`` lists the commit,
+and the top's took about 10 min at four threads. At ba18481 (run views-1) it copied the tile's
+sign-off views and rewrote the top's two SDC files in 4 min at eight threads. ``build/handoff/manifest.txt`` lists the commit,
 the sources and a checksum of every file.
 
 =====================================  ===================================================
