@@ -2,7 +2,7 @@
 # shell line that passes its arguments in CHECK_ARGS, because neither tool
 # hands a script its command line.
 
-# The folder of these checks, for the helpers beside them.
+# The folder of these checks, for the scripts beside them.
 set checks_dir [file dirname [file normalize [info script]]]
 
 # Reports and run-time libraries go under CHECK_OUT (build/checks unless set).
