@@ -13,7 +13,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": true}],
   "bench": {"top": "hqr_top_tb", "files": ["tb/hqr_top_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 20,
-            "plusargs": {"workload": "+test=workload +case=workload",
+            "plusargs": {"workload": "+test=workload +case=workload +replace=1",
                          "second_chip": "+test=second_chip",
                          "chain_errors": "+test=chain_errors",
                          "rows_errors": "+test=rows_errors",

@@ -97,6 +97,12 @@ module hqr_feeder
   logic [SLOTS-1:0] slot_free;
   logic             free_found;
   logic [2:0]       free_slot;
+  logic [SLOTS-1:0] slot_replace;
+  logic             replace_found;
+  logic [2:0]       replace_slot;
+  logic             slot_found;
+  logic [2:0]       target_slot;
+  logic             start_seen;               // the node's start, registered
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -116,9 +122,11 @@ module hqr_feeder
 
   // SRAM ACCESS
   // The node's burst owns the SRAM. A FIFO entry that needs no write (abort,
-  // dropped packet) leaves the FIFO even during a burst. A new packet that
-  // finds no free slot waits while the served slot is still being read,
-  // because the source may send job j+7 as soon as job j has started.
+  // dropped packet) leaves the FIFO even during a burst. A new packet takes a
+  // free slot; with none free it takes the committed slot of its own number,
+  // whose older packet is then lost. A new packet that finds neither waits
+  // from the node's start while the served slot is still being read, because
+  // the source may send job j+7 as soon as job j has started.
   logic        read_now;
   logic        need_write;
   logic        wait_slot;
@@ -127,11 +135,13 @@ module hqr_feeder
   logic [7:0]  read_address;
   logic [63:0] sram_rdata;
 
-  assign need_write = ~head_abort & (head_first ? free_found : filling);
-  assign wait_slot = head_first & ~head_abort & ~free_found & reading;
+  assign slot_found = free_found | replace_found;
+  assign target_slot = free_found ? free_slot : replace_slot;
+  assign need_write = ~head_abort & (head_first ? slot_found : filling);
+  assign wait_slot = head_first & ~head_abort & ~slot_found & (reading | start_seen);
   assign pop = head_valid & ~wait_slot & (~need_write | ~read_now);
   assign write_now = pop & need_write;
-  assign write_address = head_first ? slot_base(free_slot) : fill_address;
+  assign write_address = head_first ? slot_base(target_slot) : fill_address;
 
   hqr_sram_256x64 u_sram (
     .clk    (clk),
@@ -151,15 +161,15 @@ module hqr_feeder
       fill_address <= '0;
       overflow <= 1'b0;
     end else begin
-      overflow <= pop & head_first & ~head_abort & ~free_found;
+      overflow <= pop & head_first & ~head_abort & ~slot_found;
       if (pop) begin
         if (head_abort) begin
           filling <= 1'b0;
         end else if (head_first) begin
-          filling <= free_found;
-          fill_slot <= free_slot;
+          filling <= slot_found;
+          fill_slot <= target_slot;
           fill_tag <= head_tag;
-          fill_address <= slot_base(free_slot) + 8'd1;
+          fill_address <= slot_base(target_slot) + 8'd1;
         end else if (head_last) begin
           filling <= 1'b0;
         end else begin
@@ -173,7 +183,6 @@ module hqr_feeder
   // With twelve numbers and seven slots, a slot 6 jobs after the started one
   // has the same distance as one 6 jobs before, and the source may already
   // have sent it. Only slots 1 to 5 jobs before the started one are discarded.
-  logic             start_seen;
   logic [3:0]       start_tag;
   logic             started;                  // a job has started since reset
   logic [3:0]       last_tag;
@@ -229,6 +238,23 @@ module hqr_feeder
     end
   end
 
+  // The committed slot that a new packet replaces when no slot is free: one
+  // with the packet's number, unless the node's start serves it in this cycle.
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_replace[i] = slot_valid[i] & (slot_tag[i] == head_tag)
+                      & ~(start_seen & match_found & (match_slot == 3'(i)));
+    end
+    replace_found = 1'b0;
+    replace_slot = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (slot_replace[i]) begin
+        replace_found = 1'b1;
+        replace_slot = 3'(i);
+      end
+    end
+  end
+
   // A packet that completes after its job has started is discarded at once
   // rather than at the next start, so that it never holds a slot that the
   // packet seven jobs ahead needs. That packet may already come after the
@@ -252,6 +278,8 @@ module hqr_feeder
         end else if (start_seen && (slot_older[i] || (match_found && match_slot == 3'(i)))) begin
           slot_valid[i] <= 1'b0;
         end else if (commit && !late && slot_same[i]) begin
+          slot_valid[i] <= 1'b0;
+        end else if (pop && head_first && !head_abort && !free_found && replace_found && replace_slot == 3'(i)) begin
           slot_valid[i] <= 1'b0;
         end
       end

@@ -30,6 +30,13 @@ module hqr_refl_store
   logic       pivot;
   logic [7:0] pivot_address;
   logic [7:0] write_address;
+  logic       write_word;
+
+  // The node registers its reset once more than the store, so it presents
+  // words for a cycle after the store's reset has begun, and a store out of
+  // step with the node would take one for a pivot word. Words are taken only
+  // while the store is out of reset.
+  assign write_word = refl_valid & rst_n;
 
   assign pivot = column_word == 3'd0;
   assign pivot_address = job_base(refl_data[59:56]) + 8'(refl_data[55:53]) * 8'(COLUMN_WORDS);
@@ -38,13 +45,13 @@ module hqr_refl_store
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       column_word <= '0;
-    end else if (refl_valid) begin
+    end else if (write_word) begin
       column_word <= (column_word == COLUMN_WORDS - 3'd1) ? 3'd0 : column_word + 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (refl_valid && pivot) begin
+    if (write_word && pivot) begin
       column_base <= pivot_address;
     end
   end
@@ -71,13 +78,13 @@ module hqr_refl_store
   logic        read_now;
   logic [63:0] sram_rdata;
 
-  assign read_now = request & ~refl_valid;
+  assign read_now = request & ~write_word;
 
   hqr_sram_256x64 u_sram (
     .clk    (clk),
-    .enable (refl_valid | read_now),
-    .write  (refl_valid),
-    .addr   (refl_valid ? write_address : request_word),
+    .enable (write_word | read_now),
+    .write  (write_word),
+    .addr   (write_word ? write_address : request_word),
     .wdata  (refl_data),
     .rdata  (sram_rdata)
   );
@@ -93,7 +100,7 @@ module hqr_refl_store
       response_miss <= 1'b0;
     end else begin
       read_seen <= read_now;
-      miss_seen <= request & refl_valid;
+      miss_seen <= request & write_word;
       response_miss <= miss_seen;
     end
   end

@@ -52,7 +52,8 @@ module hqr_top_tb;
     PACKET_AT,          // earliest cycle given
     PACKET_NO_TLAST,
     PACKET_EARLY_TLAST,
-    PACKET_HOLD_LAST    // last beat held until the given cycle
+    PACKET_HOLD_LAST,   // last beat held until the given cycle
+    PACKET_REPLACED     // another job's rows at the usual time, then this job's own from the given cycle
   } packet_kind_t;
 
   typedef struct {
@@ -331,7 +332,7 @@ module hqr_top_tb;
   packet_kind_t plan_packet_kind [MAX_PLAN][NODES];
   longint      plan_packet_value [MAX_PLAN][NODES];
   int          plan_packet_id [MAX_PLAN][NODES];
-  longint      epoch_start [8];            // first cycle a packet may be offered in each epoch
+  longint      epoch_start [12];           // first cycle a packet may be offered in each epoch
   int          groups;
 
   chain_send_t chain_q [$];
@@ -553,6 +554,14 @@ module hqr_top_tb;
             PACKET_HOLD_LAST: begin
               packet.earliest = plan_packet_value[p][n] - 2 * ROWS_BEATS - 4;
               packet.hold_last = plan_packet_value[p][n];
+            end
+            PACKET_REPLACED: begin
+              packet.index = set_base + (plan_index[p] - set_base + 1) % set_jobs;
+              packet_q.push_back(packet);
+              packets++;
+              packet.id = packets;
+              packet.index = plan_index[p];
+              packet.earliest = plan_packet_value[p][n];
             end
             default: ;
           endcase
@@ -800,12 +809,13 @@ module hqr_top_tb;
   longint reads_again;   // reads that met a write of their store
   longint read_lag;      // longest wait of a read behind its planned cycle
 
-  // Cycle in which node n presents word w of the job at position p to its store, -1 if a reset cuts the job first.
+  // Cycle in which node n writes word w of the job at position p into its store, -1 if a reset cuts the job first.
+  // A word presented in the cycle in which rst_n is first low, or in the next, is still written.
   function automatic longint refl_write_cycle(int p, int node, int word);
     longint at;
     at = plan_start[p] + CHAIN_TO_NODE + longint'(node) * NODE_LATENCY + REFL_COLUMN[word / 5] + word % 5;
     foreach (reset_q[i]) begin
-      if (reset_q[i].first > plan_start[p] && reset_q[i].first <= at) begin
+      if (reset_q[i].first > plan_start[p] && reset_q[i].first + RESET_PIPE <= at) begin
         return -1;
       end
     end
@@ -985,8 +995,8 @@ module hqr_top_tb;
   int     chain_latency;
   longint out_done_start [MAX_PLAN];
   bit     out_ok [MAX_PLAN];
-  int     expected_accepted [8];
-  int     expected_dropped [8];
+  int     expected_accepted [12];
+  int     expected_dropped [12];
   longint watchdog_cycles;
 
   function automatic void check_chain_out();
@@ -1323,16 +1333,41 @@ module hqr_top_tb;
   endfunction
 
   // RUNS
+  // With +replace=1, nodes 0 and 5 first get job 8's packet with another job's rows at the usual time. Once the node
+  // has started job 4 and its packet for job 11 has committed, its feeder holds jobs 5 to 11, and job 8's own packet
+  // goes: job 4 lies 4 below 8, and the node starts only jobs 5 to 7 before job 8. Job 8 must run on it, without
+  // rows_overflow.
   task automatic run_workload();
-    int base;
-    int jobs;
+    int     replace_nodes [2] = '{0, 5};
+    int     base;
+    int     jobs;
+    int     replace;
+    longint again;
     jobs = workload_jobs;
     start_run(40000);
     base = load_set(case_name);
     measure_interval = 1'b1;
     plan_jobs(base, set_jobs, jobs, RESET_CYCLES + 300, 0, 0);
+    if ($value$plusargs("replace=%d", replace) && replace != 0) begin
+      if (jobs < 12 || set_jobs < 2) begin
+        fail("bench schedule: +replace needs 12 jobs and two vector jobs");
+      end
+      foreach (replace_nodes[i]) begin
+        again = packet_earliest(11, replace_nodes[i]) + 2 * ROWS_BEATS + COMMIT_MARGIN + 60;
+        mark_rows(8, replace_nodes[i], PACKET_REPLACED, again);
+      end
+    end
     finish_plan();
     drain(watchdog_cycles - 3000);
+    if (replace != 0) begin
+      foreach (replace_nodes[i]) begin
+        if (packet_last_accept[plan_packet_id[11][replace_nodes[i]]] + COMMIT_MARGIN
+            >= packet_last_accept[plan_packet_id[8][replace_nodes[i]]] - 2 * ROWS_BEATS) begin
+          fail($sformatf("bench schedule: node %0d's second packet for job 8 began before its packet for job 11 committed",
+                         replace_nodes[i]));
+        end
+      end
+    end
     if (rows_idle_percent > 0) begin
       $display("rows source: %0d idle cycles inside packets", rows_gaps);
       if (rows_gaps == 0) begin
@@ -1345,11 +1380,16 @@ module hqr_top_tb;
     check_counters(jobs, 0, "after the workload");
   endtask
 
-  // numbers from chain_in_tag, with number 1 dropped before this chip
+  // Numbers from chain_in_tag, with number 1 dropped before this chip. Then a packet that replaces a committed slot
+  // when its feeder is full: job 6, a job tagged 1 that comes 100 cycles later and is dropped as early, then jobs 7
+  // to 11, 0 and 1. Once node n has started job 6 it gets the dropped job's packet for 1, the packets for 7 to 0, and
+  // job 1's own, which finds the feeder full and must replace the dropped job's.
   task automatic run_second_chip();
     int     numbers [12] = '{5, 6, 7, 8, 9, 10, 11, 0, 2, 3, 4, 5};
     int     base;
     int     p;
+    int     q;
+    int     replaced;
     longint first;
     start_run(40000);
     base = load_set("second_chip");
@@ -1363,12 +1403,32 @@ module hqr_top_tb;
       p = add_position(base + i % set_jobs, first + longint'(i) * JOB_INTERVAL, 4'(numbers[i]), 1'b1, 0);
       send_chain(p, JOB_BEATS, 0, 1'b0, 0, 4'(numbers[i]));
     end
+    first = first + 12 * JOB_INTERVAL;
+    q = add_position(base, first, 4'd6, 1'b1, 0);
+    send_chain(q, JOB_BEATS, 0, 1'b0, 0, 4'd6);
+    p = add_position(base + 1, first + 100, 4'd1, 1'b0, 0);
+    send_chain(p, JOB_BEATS, 0, 1'b0, 0, 4'd1);
+    for (int i = 1; i <= 7; i++) begin
+      p = add_position(base + (1 + i) % set_jobs, first + longint'(i) * JOB_INTERVAL, 4'((6 + i) % JOB_NUMBERS), 1'b1, 0);
+      send_chain(p, JOB_BEATS, 0, 1'b0, 0, 4'((6 + i) % JOB_NUMBERS));
+    end
+    replaced = p;
+    for (int n = 0; n < NODES; n++) begin
+      for (int k = q + 1; k <= replaced; k++) begin
+        mark_rows(k, n, PACKET_AT, node_start(q, n) + 60);
+      end
+    end
     finish_plan();
     drain(watchdog_cycles - 3000);
-    expect_reg(REG_STATUS, 32'd0, "STATUS");
+    for (int n = 0; n < NODES; n++) begin
+      if (packet_last_accept[plan_packet_id[replaced][n]] <= packet_last_accept[plan_packet_id[q + 1][n]]) begin
+        fail($sformatf("bench schedule: node %0d's packet for the last job 1 went before the dropped job's", n));
+      end
+    end
+    expect_reg(REG_STATUS, 32'h2, "STATUS (chain_early alone)");
     expect_reg(REG_UNDERRUN, 32'd0, "UNDERRUN");
     expect_reg(REG_STALE, 32'd0, "STALE");
-    check_counters(12, 0, "on the second chip");
+    check_counters(20, 1, "on the second chip");
   endtask
 
   // Whole jobs come from the second chip's set, whose chain input is not zero, so that a framing slip shows in the
@@ -1819,6 +1879,7 @@ module hqr_top_tb;
   // data as soon as rst_n ends.
   task automatic run_core_reset();
     int          base;
+    longint      checks_at;
     longint      cut;
     longint      restart;
     int          p;
@@ -1826,7 +1887,7 @@ module hqr_top_tb;
     logic [31:0] value;
     longint      ack_cycle;
     bit          done;
-    start_run(60000);
+    start_run(80000);
     base = load_set("random");
     hold_request_in_reset = 1'b1;
     plan_jobs(base, set_jobs, 6, core_start + RESET_CYCLES + 300, 0, 0);
@@ -1851,6 +1912,9 @@ module hqr_top_tb;
       end
       cut = plan_start[p] + JOB_BEATS + $urandom_range(2 * JOB_INTERVAL, 1);
     end
+    // then rst_n near the reflector stores' column writes, once the registers below have been read
+    checks_at = reads_done_by(p);
+    plan_store_resets(checks_at + 2000, 3);
     finish_plan();
     chain_q.sort(x) with (x.start);
 
@@ -1861,11 +1925,16 @@ module hqr_top_tb;
     @(posedge reg_clk);
     reg_access(1'b0, REG_SCRATCH, 32'd0, value, ack_cycle, done);
     check_value("SCRATCH read in the first reg_clk cycle after rst_n", 64'(value), 64'd0);
-    drain(watchdog_cycles - 3000);
+    wait_cycle(checks_at);
     expect_reg(REG_UNDERRUN, 32'h1, "UNDERRUN after the job that met no packet");
     expect_reg(REG_STALE, 32'h0, "STALE");
     expect_reg(REG_STATUS, 32'h0, "STATUS");
-    check_counters(5, 0, "after the last reset");
+    check_counters(5, 0, "after the third reset");
+    expect_ended_before(checks_at + 2000, "the register reads after the third reset");
+    drain(watchdog_cycles - 3000);
+    expect_reg(REG_UNDERRUN, 32'h0, "UNDERRUN after the store resets");
+    expect_reg(REG_STATUS, 32'h0, "STATUS after the store resets");
+    check_counters(0, 0, "after the store resets");
   endtask
 
   // The last register access must have ended before `limit`.
@@ -2113,6 +2182,66 @@ module hqr_top_tb;
     expect_reg(REG_STALE, 32'h0, "STALE");
     expect_reg(REG_STATUS, 32'h0, "STATUS");
     check_counters(4, 0, "after both resets");
+  endtask
+
+
+  // Reads every word of store `node` from cycle `due`, each against the job that the store holds then. Words that no
+  // job has written since the bench began are not read.
+  task automatic plan_whole_store(int node, longint due, int epoch_number);
+    int          holder;
+    logic [63:0] value;
+    logic [63:0] mask;
+    for (int w = 0; w < REFL_ZERO_WORDS; w++) begin
+      holder = store_holder(node, w, due);
+      if (holder >= 0) begin
+        refl_expect(holder, node, w % REFL_WORDS, plan_zero_node[holder], value, mask);
+        add_read(due, {3'(node), 8'(w)}, value, mask, 64'd0, '1, 0, epoch_number, holder, -1);
+      end
+    end
+  endtask
+
+  // rst_n falls near the first word of a column that node 0 presents to its store, from 3 cycles before it to 3
+  // after, and store 0 is read whole after each reset: only the words that node 0 presented up to the cycle after
+  // the one in which rst_n is first low may have changed. From a reset in cycle `first`, which starts epoch
+  // `epoch_number`, jobs 0 to 6 fill every slot, and the next reset comes with the first word of job 6's column 0.
+  // In each later epoch one job (number 0, slot 0) is cut; in the last, job 1 runs on zero rows at node 0, so that
+  // its antenna words are zero.
+  task automatic plan_store_resets(longint first, int epoch_number);
+    int     cut_column [8] = '{0, 3, 1, 6, 2, 4, 7, 2};
+    int     cut_offset [8] = '{0, -2, -1, 1, -3, 2, 3, 0};
+    int     base;
+    int     p;
+    int     e;
+    longint cut;
+    longint restart;
+    longint read_due [8];
+    base = load_set("random");
+    schedule_reset(first, RESET_CYCLES);
+    epoch_start[epoch_number] = first + RESET_CYCLES;
+    plan_jobs(base, set_jobs, 7, first + RESET_CYCLES + 300, 0, epoch_number);
+    p = plan_count - 1;
+    for (int i = 0; i < 8; i++) begin
+      e = epoch_number + 1 + i;
+      cut = plan_start[p] + CHAIN_TO_NODE + REFL_COLUMN[cut_column[i]] + cut_offset[i];
+      schedule_reset(cut, RESET_CYCLES);
+      restart = cut + RESET_CYCLES;
+      epoch_start[e] = restart;
+      read_due[i] = restart + 1;
+      if (i == 7) begin
+        break;
+      end
+      p = plan_job(base + (7 + i) % set_jobs, restart + 600, 4'd0, e);
+      plan_reads[p] = 1'b0;
+      if (i == 6) begin
+        p = plan_job(base + (8 + i) % set_jobs, plan_start[p] + JOB_INTERVAL, 4'd1, e);
+        plan_reads[p] = 1'b0;
+        plan_zero_node[p] = 0;
+        mark_rows(p, 0, PACKET_LOST, 0);
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      plan_whole_store(0, read_due[i], epoch_number + 1 + i);
+    end
   endtask
 
   initial begin
