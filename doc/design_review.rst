@@ -43,9 +43,10 @@ First round
      - A short ``rst_n`` during a status read let the core repeat the read
        and reload its data while the port sampled it.
      - serious
-     - ``rst_n`` lasts at least 48 cycles; the ``reg_clk`` side captures only
-       on a rising synchronised acknowledge and never drops ``reg_ack``
-       before ``reg_req``.
+     - ``rst_n`` lasts at least 48 cycles of ``clk`` and at least four
+       ``reg_clk`` periods plus 8 cycles of ``clk``; the ``reg_clk`` side
+       captures only on a rising synchronised acknowledge and never drops
+       ``reg_ack`` before ``reg_req``.
      - top/regport_resets (core reset in each of the ten cycles of a
        ``reg_clk`` period, read and write)
    * - 4
@@ -179,5 +180,7 @@ Second round
        captured it.
      - serious
      - The read data crossing register is not reset and is loaded only when
-       an access executes.
+       an access executes, and ``rst_n`` lasts at least four ``reg_clk``
+       periods plus 8 cycles of ``clk``, so that the reload of a read that
+       the core executes again after the reset comes before the capture.
      - top/regport_resets

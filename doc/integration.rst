@@ -259,8 +259,9 @@ Register port and resets
   high.
 - ``rst_n`` (core) and ``reg_rst_n`` (register port) are active low and
   synchronous to their own clocks, and are timed as inputs of those clocks
-  (budgets above). Minimum lengths are 48 ``clk`` cycles for ``rst_n`` and 4
-  ``reg_clk`` cycles for ``reg_rst_n``.
+  (budgets above). ``rst_n`` lasts at least 48 ``clk`` cycles and at least
+  four ``reg_clk`` periods plus 8 ``clk`` cycles, and ``reg_rst_n`` at least
+  4 ``reg_clk`` cycles.
 - Either reset may be asserted alone. The outcome for an access in progress
   is given in ``doc/interface.rst``.
 - ``rst_n`` passes the top's port register and one second-stage register for

@@ -81,8 +81,9 @@ have passed since its first beat, whichever comes first. ``JOB_INTERVAL`` is
 416 cycles at two lanes and 740 at one.
 
 With ``CTRL.chain_first`` = 1 the chip numbers jobs itself, 0 for the first job
-after reset and one more (modulo 12) for every later job, dropped ones
-included, and ignores ``chain_in_tag``. With ``CTRL.chain_first`` = 0 it takes
+after reset and one more (modulo 12) for every later job, counting every job
+since reset (modulo 12), those numbered from ``chain_in_tag`` and dropped
+ones included, and ignores ``chain_in_tag``. With ``CTRL.chain_first`` = 0 it takes
 each job's number from ``chain_in_tag`` at its first beat. A change of
 ``CTRL.chain_first`` applies from the next first beat.
 
@@ -93,18 +94,26 @@ The rows input is an AXI4-Stream slave. A packet carries one node's rows for
 one job: 18 beats, TLAST on the last, ``rows_tdest`` the node and
 ``rows_tuser`` the job number, both taken from the first beat. Packets are not
 interleaved. ``rows_tready`` is registered. It is low from the cycle after
-``rst_n`` is first sampled low until the reset has ended, and a beat taken in
-that first cycle is abandoned.
+``rst_n`` is first sampled low until the reset has ended, and rises 3 cycles
+after ``rst_n`` does; a beat taken in that first cycle is abandoned.
 
 - The stream sustains one beat every two cycles into one feeder. It stalls
   while the head packet's feeder has no credit, and so does every packet
   behind it.
 - A TLAST before beat 17, or none on beat 17, drops the packet and sets
-  ``STATUS.rows_framing``. The next beat starts a new packet.
-- A packet is committed once its last word is in the SRAM. A packet replaces
-  a committed slot with the same job number. A packet that finds no free slot
-  is dropped and sets ``STATUS.rows_overflow``, except that a packet waits in
-  the feeder's FIFO while the slot being served is still read.
+  ``STATUS.rows_framing``. The next beat starts a new packet. Such a packet
+  may also set ``STATUS.rows_overflow``.
+- A feeder holds seven packets. A packet is committed once its last word is
+  in the SRAM: at most 12 cycles after its last beat is taken, or 46 if node
+  n loads its rows in between (36 words, which have the SRAM first).
+- A packet replaces a committed slot with the same job number. It is written
+  into a free slot, and the older packet is freed when it commits. With no
+  other slot free it is written into the slot that it replaces, whose older
+  packet is then lost: node n starting that job while it is written gets
+  36 zero words and ``UNDERRUN``. A packet that finds neither a free slot nor
+  a committed slot of its number is dropped and sets ``STATUS.rows_overflow``,
+  except that it waits in the feeder's FIFO from node n's start while the
+  slot being served is still read.
 - The feeder judges a packet by the numbers of the jobs that node n starts,
   modulo 12. A packet is late if, when it commits, the last job that node n
   has started has the packet's number or one 1 to 4 above it. A late packet is
@@ -160,7 +169,10 @@ A request is accepted in a cycle in which ``refl_req_valid`` and
 40 (J mod 6) to 40 (J mod 6) + 39, in the order of the reflector words in the
 plan. Words 240 to 255 read as zero. ``refl_req_ready`` is registered. It is
 low from the cycle after ``rst_n`` is first sampled low until the reset has
-ended, and it can also fall while earlier requests are unanswered.
+ended, and rises 3 cycles after ``rst_n`` does; it can also fall while
+earlier requests are unanswered. Responses due up to 2 cycles after the cycle
+in which ``rst_n`` is first sampled low still come; the other requests
+accepted before the reset are dropped unanswered.
 
 Each accepted request reads its store in one cycle, its read cycle, and returns
 the word as the store holds it at the start of that cycle, that is with every
@@ -197,24 +209,27 @@ Node n presents the 5 words of column k to its store in 5 consecutive cycles,
 starting ``REFL_COLUMN[k]`` cycles after the cycle in which the job's first
 beat is present at the node's chain input. At the top that is cycle t + 3 + n L
 for a job whose first beat is present on ``chain_in`` in cycle t. The store
-takes each word at the end of the cycle in which it is presented. The first
+takes each word at the end of the cycle in which it is presented. Of a job
+that ``rst_n`` cuts, the words that node n presents up to the cycle after the
+one in which ``rst_n`` is first sampled low are written, and no later ones;
+every other word of the store keeps its value. The first
 and last of these cycles, ``REFL_FIRST`` and ``REFL_LAST``, bound the read
 window of each store that the plan gives.
 
-==========  ======================
-Column k    ``REFL_COLUMN[k]``,
-            cycles (two lanes)
-==========  ======================
-0           42 (``REFL_FIRST``)
-1           108
-2           172
-3           227
-4           273
-5           318
-6           356
-7           393 (word 39 in 397,
-            ``REFL_LAST``)
-==========  ======================
+==========  ======================  ======================
+Column k    ``REFL_COLUMN[k]``,     ``REFL_COLUMN[k]``,
+            cycles (two lanes)      cycles (one lane)
+==========  ======================  ======================
+0           42 (``REFL_FIRST``)     42 (``REFL_FIRST``)
+1           108                     176
+2           172                     303
+3           227                     412
+4           273                     503
+5           318                     576
+6           356                     638
+7           393 (word 39 in 397,    684 (word 39 in 688,
+            ``REFL_LAST``)          ``REFL_LAST``)
+==========  ======================  ======================
 
 Register port
 -------------
@@ -241,21 +256,30 @@ acknowledge is seen                 reset ends, on the reset register values
 ``rst_n`` alone, after the          the access completes with its data; if
 acknowledge is seen                 ``reg_req`` is still high when the reset
                                     ends it is executed once more, so a write
-                                    ends as written or as the reset value
+                                    ends as written or as the reset value; a
+                                    fall of ``reg_req`` in the last two
+                                    ``reg_clk`` periods of the reset may
+                                    count either way
 ``reg_rst_n`` alone                 the access is abandoned; a write may or may
                                     not have taken effect; the next access
                                     starts once both sides are idle
 both                                the access is abandoned
 ==================================  ==========================================
 
-Minimum reset lengths: ``rst_n`` 48 cycles of ``clk``, ``reg_rst_n`` 4 cycles
-of ``reg_clk``.
+An acknowledge that rises within three ``reg_clk`` periods after ``rst_n``
+falls belongs to an access executed before the reset, which completes with
+its data.
+
+Minimum reset lengths: ``rst_n`` at least 48 cycles of ``clk`` and at least
+four ``reg_clk`` periods plus 8 cycles of ``clk``; ``reg_rst_n`` 4 cycles of
+``reg_clk``.
 
 Registers
 ~~~~~~~~~
 
 Addresses are word addresses on ``reg_addr``. Unlisted addresses read as zero
-and ignore writes. W1C bits are cleared by writing 1.
+and ignore writes. Bits not listed read as zero and ignore writes. W1C bits
+are cleared by writing 1.
 
 =======  ==============  ======  ===========  ============================================
 Addr     Name            Access  Reset        Fields
@@ -274,7 +298,23 @@ Addr     Name            Access  Reset        Fields
 =======  ==============  ======  ===========  ============================================
 
 Counters wrap. A sticky bit set in the same cycle as a write of 1 to it stays
-set.
+set. An access executed in ``clk`` this many cycles or more after an event
+sees it:
+
+==========================  ======  ===========================================
+Bit or count                Cycles  Counted from
+==========================  ======  ===========================================
+``JOBS``,                   5       the cycle in which the job's first beat is
+``STATUS.chain_early``              present on ``chain_in``
+``STATUS.chain_gap``        5       the cycle of the first missing beat
+``UNDERRUN``, ``STALE``     4       node n's start (``rows_start`` of the
+                                    tile)
+``STALE`` (late packet)     3       the packet's commit
+``STATUS.rows_overflow``    3       the packet's first word leaving the
+                                    feeder's FIFO
+``NODE_JOBS``               2       the end of node n's busy time
+                                    (``stat_job_done`` of the tile)
+==========================  ======  ===========================================
 
 Node tile
 ---------
@@ -310,10 +350,10 @@ With the job's first beat present on ``chain_in`` in cycle t:
 - ``rows_start`` is high in cycle t+2 with the job number on ``rows_tag``;
 - the feeder's 36 words are present in cycles t+10 to t+45
   (``ROWS_DELAY`` = 8 after ``rows_start``);
-- the busy time ends 404 cycles after t (at most ``JOB_INTERVAL``), with
-  ``stat_job_done`` high in that cycle;
+- the busy time ends 404 cycles after t at two lanes and 699 at one (at
+  most ``JOB_INTERVAL``), with ``stat_job_done`` high in that cycle;
 - the first output beat is present in cycle t+L, where L is the node latency,
-  407 cycles at two lanes, the same for every job and at most
+  407 cycles at two lanes and 702 at one, the same for every job and at most
   ``JOB_INTERVAL`` + 32.
 
 The next job's first beat may come ``JOB_INTERVAL`` cycles after t, while

@@ -328,8 +328,11 @@ Rows stream and feeders
   ``rows_tready`` falls while the head packet's feeder has no credit, which
   blocks packets behind it.
 - A packet is committed once its last word is in the SRAM. A new packet takes
-  a free slot. If no slot is free the packet is dropped and
-  ``STATUS.rows_overflow`` is set.
+  a free slot, and a committed slot of its number is freed when it commits.
+  With no free slot it takes the committed slot of its number, whose older
+  packet is lost, unless the node's start serves that slot in the same
+  cycle. With neither it waits while the node's start or the served slot's
+  read is under way, and is otherwise dropped with ``STATUS.rows_overflow``.
 - The source sends node n's packet for job j after node n has started job j-7
   and early enough to commit before node n starts job j.
 - At job start the feeder serves the committed slot whose number matches
@@ -386,8 +389,13 @@ Both resets are active low and synchronous to their clocks.
   ``rows_tready`` and ``refl_req_ready`` are low, registers and counters take
   their reset values. SRAM contents are kept but no longer reachable as a job.
   It passes a two-stage pipeline at the top and one more register in each
-  tile. Its minimum length is 48 cycles of ``clk``: four ``reg_clk`` periods,
-  so the register port always sees it, plus the pipeline.
+  tile. It lasts at least 48 cycles of ``clk`` and at least four ``reg_clk``
+  periods plus 8 cycles of ``clk``, so that the register port always sees it
+  and a read that the core executes again after it reloads the read data
+  register before the ``reg_clk`` side can capture that register.
+- A unit whose reset comes a cycle before that of the unit feeding it takes
+  nothing while in reset: each reflector store writes and counts its node's
+  words only while its own reset copy is high.
 - ``reg_rst_n`` returns the ``reg_clk`` side of the register port to idle,
   with ``reg_ack`` and ``reg_rdata`` low. Its minimum length is 4 cycles of
   ``reg_clk``.
@@ -606,8 +614,12 @@ cases                  tile   the special vector sets back to back, pivots on th
 reset                  tile   ``rst_n`` at ten points inside and between jobs
 reset_random           tile   ``rst_n`` at ten random points, from a random start state
 spacing                tile   spacing from ``JOB_INTERVAL`` up, job numbers in any order
-workload               top    18 jobs at the shortest spacing, every store word read back
-second_chip            top    ``CTRL.chain_first`` = 0, numbers from ``chain_in_tag``
+workload               top    18 jobs at the shortest spacing, every store word read back;
+                              nodes 0 and 5 get job 8's packet twice, the second replacing
+                              the first in a full feeder
+second_chip            top    ``CTRL.chain_first`` = 0, numbers from ``chain_in_tag``; then
+                              a job dropped as early whose packet a later job of its
+                              number replaces in a full feeder
 chain_errors           top    gap, short job, early job, long burst, ``rst_n`` during a job
 rows_errors            top    late, lost and badly framed packets (TLAST on beat 0 among
                               them), overflow in feeders 2 and 7, commit point
@@ -618,7 +630,9 @@ regport_resets         top    resets in each cycle of a register transfer
 regport_resets_random  top    as regport_resets at every 12th clk and 4th ``reg_clk`` cycle,
                               ``reg_clk`` at 10.07 ns, from a random start state
 core_reset             top    ``rst_n`` alone from a random start state, after ``reg_rst_n``
-                              alone, then twice in the middle of traffic
+                              alone, then twice in the middle of traffic; then eight times
+                              from 3 cycles before to 3 after the first word of one of node
+                              0's columns, store 0 read whole after each
 traffic_resets         top    ``reg_rst_n`` alone, then both resets, in the middle of traffic,
                               random start state
 numbering              top    ``CTRL.chain_first`` changed during a job both ways, the stale
@@ -656,8 +670,9 @@ across both resets.
 Reset cases
 ~~~~~~~~~~~
 
-Every reset that the benches apply has its minimum length: 48 cycles of ``clk``
-for ``rst_n`` and 4 cycles of ``reg_clk`` for ``reg_rst_n``. The only transfer
+Every reset that the benches apply lasts 48 cycles of ``clk`` for ``rst_n``
+and 4 cycles of ``reg_clk`` for ``reg_rst_n``, the minimum lengths with
+``reg_clk`` at 10 ns (regport_resets_random: see Test gaps). The only transfer
 between the clocks is the register handshake, which regport_resets measures at
 118 cycles of ``clk`` (12 of ``reg_clk``) from the rise of ``reg_req`` to the
 fall of ``reg_ack``.
@@ -669,6 +684,9 @@ Case                                   Runs
 traffic                                after a job, with jobs in the nodes and reads in
                                        flight); chain_errors (ending while a job
                                        arrives); tile reset and reset_random
+``rst_n`` during a node's writes to    core_reset (from 3 cycles before to 3 after the
+its reflector store                    first word of a column, eight columns, one job on
+                                       zero rows; store 0 read whole after each reset)
 ``reg_rst_n`` alone in the middle of   traffic_resets (during a register read, while
 traffic                                jobs, packets and reads go on and come out
                                        unchanged); regport_resets (during reads and
@@ -712,10 +730,6 @@ Not covered:
   side can then launch an access of random address and data as soon as
   ``rst_n`` ends, whose outcome is not defined, so core_reset resets it first
   with ``reg_rst_n`` alone.
-- Reads outstanding when ``rst_n`` falls. ``doc/interface.rst`` gives no
-  outcome for them. The bench drops them unchecked and checks only that no
-  response comes from 5 cycles after ``rst_n`` falls until it ends, and none
-  after it without a request.
 
 Test gaps
 ~~~~~~~~~
@@ -750,7 +764,18 @@ These remain open:
 - The top bench takes the nodes' reflector write cycles from
   ``doc/interface.rst``, which gives them for two lanes only, so it fails at
   any other lane count.
-- The two reset cases listed above as not covered.
+- The reset case listed above as not covered.
+- Reads outstanding when ``rst_n`` falls: the bench drops them unchecked and
+  checks only that no response comes from 5 cycles after ``rst_n`` falls
+  until it ends, and none after it without a request, not that the responses
+  due up to 2 cycles after it come.
+- regport_resets_random runs ``reg_clk`` at 10.07 ns with ``rst_n`` held for
+  48 cycles, 0.28 cycles under the minimum of four ``reg_clk`` periods plus 8
+  cycles. No run uses a ``reg_clk`` slower than 10.07 ns.
+- The top bench checks no register bit or count at the delay after its
+  event that ``doc/interface.rst`` gives; the delays and the longest commit
+  times of a packet were read off the top runs by a probe outside the
+  repository.
 - A job that met an underrun is checked only on its tag, its zero antenna words
   and its pivot word fields, because no vector set holds the result of a node
   that ran on zero rows.
@@ -797,7 +822,7 @@ top 9     ``hqr_columns.sv:205`` (node 2), antenna entry     The entries have no
           62's gate without its reset term                   writes every antenna entry before any read in
                                                              every job. Benches pass with no bank gate open
                                                              in reset, the random-start runs among them.
-top 97    ``hqr_feeder.sv:263`` (feeder 2), slot 2's tag     A first beat moves the fill slot and its number
+top 97    ``hqr_feeder.sv:291`` (feeder 2), slot 2's tag     A first beat moves the fill slot and its number
           written in every cycle but the commit while        together, so slot 2 only takes the number of the
           slot 2 is the fill slot                            packet being written into it, and a tag is read
                                                              only while its slot is committed. Only slot 0,

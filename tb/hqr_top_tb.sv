@@ -3,7 +3,7 @@
 module hqr_top_tb;
   import hqr_pkg::*;
 
-  localparam int RESET_CYCLES = 48;          // rst_n minimum, clk cycles
+  localparam int RESET_CYCLES = 48;          // rst_n minimum with reg_clk at 10 ns, clk cycles
   localparam int REG_RESET_CYCLES = 4;       // reg_rst_n minimum, reg_clk cycles
   localparam int RESET_PIPE = 2;             // rst_n stages at the top
   localparam int RESET_QUIET = 5;            // cycles after rst_n falls by which chain and reflector outputs are idle

@@ -65,7 +65,7 @@ database (ECO 9439c50) and top-13's fourth ECO (2c4336d).
 | Job interval | at most 416 cycles | 416 (busy time 404) | node and top benches |
 | Node latency over the interval | at most 32 cycles, the same for every job | 407 - 416 = -9, spread 0 | node bench |
 | Chip latency, first beat in to out | follows | 3260 cycles (8 x 407 + 4) | top bench |
-| Rows stream in the workload | no underrun | 64% `rows_tready`, no underrun | top bench |
+| Rows stream in the workload | no underrun | 63% `rows_tready` (with two replaced packets), no underrun | top bench |
 | Tile setup and hold | at least 0 at SS, 1.0 GHz, 5% OCV | setup +11.7 ps, hold +6.5 ps | node-8, release 1.0 |
 | Top setup and hold | at least 0 | setup +60.8 ps (SS); hold +2.07 ps (FF, feeder 3's entry into its SRAM); every corner and mode met | top-13, release 1.0 |
 | Flat timing over the hierarchy | at least 0 | met in func and shift at SS, TT and FF: setup +11.7 ps at SS (inside tile 1), hold +2.1 ps at FF (the same path as the top's sign-off) | top-13, release 1.0; the same in views-1 with the tiles' port node capacitance kept (`signoff/checks/flat_timing.tcl`) |
