@@ -112,8 +112,8 @@ after ``rst_n`` does; a beat taken in that first cycle is abandoned.
   packet is then lost: node n starting that job while it is written gets
   36 zero words and ``UNDERRUN``. A packet that finds neither a free slot nor
   a committed slot of its number is dropped and sets ``STATUS.rows_overflow``,
-  except that it waits in the feeder's FIFO from node n's start while the
-  slot being served is still read.
+  except that it waits in the feeder's FIFO from the cycle after node n's
+  start until the slot being served has been read.
 - The feeder judges a packet by the numbers of the jobs that node n starts,
   modulo 12. A packet is late if, when it commits, the last job that node n
   has started has the packet's number or one 1 to 4 above it. A late packet is
