@@ -761,9 +761,10 @@ These remain open:
   no port presets a counter. The top runs check the counts below the wrap, and
   the unit harness checks the wrap of the counters themselves.
 - Sign-off does not run ``tests/unit/run.sh``; ``make ci`` does.
-- The top bench takes the nodes' reflector write cycles from
-  ``doc/interface.rst``, which gives them for two lanes only, so it fails at
-  any other lane count.
+- The top bench holds the nodes' reflector write cycles for two lanes only,
+  so it fails at any other lane count, and no bench run of the project uses
+  one lane. The one-lane figures of ``doc/interface.rst`` were read off the
+  tile bench's workload run at ``LANES`` = 1 outside the repository.
 - The reset case listed above as not covered.
 - Reads outstanding when ``rst_n`` falls: the bench drops them unchecked and
   checks only that no response comes from 5 cycles after ``rst_n`` falls
