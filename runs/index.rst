@@ -9,6 +9,10 @@ the figure.
 Release 1.0 is commit fb33578: ``make signoff SIGNOFF_FLAGS=--release`` from
 a fresh clone signed off node-8 and top-13's fourth ECO (release-1.0.rst).
 
+The top's RTL changed at 2b6b5c9. Runs node-9 and top-14 build its layout
+on a new machine: node-9 repeats node-8 (the tile's RTL and flow are
+unchanged) and top-14 builds the top from synthesis.
+
 Run views-1 (views-1.rst) ran no flow stage. It wrote the tile's sign-off
 views and ran the project's checks with flat timing that keeps the tiles'
 port node capacitance, both passing, and the top's whole sign-off with those
@@ -249,3 +253,25 @@ views on release 1.0's databases: SIGNOFF PASS hqr_top at the release bars
      - 0 (router, 7 passes; fourth ECO 5 passes); fourth ECO: drc and routing pass in sign-off
      - 98757 (synthesis, design area with macros)
      - top-13.rst
+   * - node-9
+     - hqr_node
+     - a38a2b5 (flow and ECO as node-8), started at 76ab62d
+     - GDS, ECO (25 swaps, one clock root rerouted); whole sign-off at the release bars: SIGNOFF PASS (9aeeaa1)
+     - -27.0 (placed), -4.06 (final, RCX), +11.7 (sign-off, ECO), every figure as node-8
+     - -8.79 (final)
+     - +6.5 (sign-off)
+     - 0
+     - 1 short after 20 iterations; 0 after the ECO; drc pass
+     - 10402 (sign-off)
+     - node-9.rst
+   * - top-14
+     - hqr_top
+     - 2b6b5c9 (flow as top-13), views of node-9's ECO database
+     - global route (hold repair and detailed route stopped with the session)
+     - -4.79 (placed), +0.10 (global route, after repair)
+     - -
+     - -
+     - 0
+     - -
+     - 98921 (synthesis, design area with macros)
+     - top-14.rst

@@ -19,6 +19,32 @@ east. The top with its tiles, SRAM rows and port bands is
 
 ## Status
 
+**The top's RTL changed at 2b6b5c9, and no layout of it is signed off yet.**
+Two faults of the top were mended there: a core reset made a node's
+reflector store take a stray word over another job's word, and a packet
+that replaces a committed slot was dropped when its feeder was full. The
+interface now states both rules (doc/interface.rst, Channel rows and
+Reflector read port), and the top bench's workload, second_chip and
+core_reset runs fail on the earlier RTL and pass on this one. The tile's RTL
+is unchanged. The layout for this RTL is being built:
+
+- Tile, run node-9 ([runs/node-9.rst](runs/node-9.rst)): node-8 built again
+  from synthesis on a new machine; every figure that node-8's record gives
+  came out the same, and `signoff run --release` on its ECO database gives
+  SIGNOFF PASS hqr_node (28 checks, the lock compared; setup +11.7 ps, hold
+  +6.5 ps, as in release 1.0).
+- Top, run top-14 ([runs/top-14.rst](runs/top-14.rst)): from synthesis on
+  node-9's views. Global route has 0 overflow and met setup after repair
+  (+0.10 ps); hold repair and the detailed route were cut short by the end
+  of the session. Detailed route, final, the ECO and the top's sign-off are
+  open. The top's ECO settings in the Makefile (the reroute of one scan
+  input, the far clock gate clone move) are top-13's, whose ECO ran at
+  2c4336d; each is kept for top-14 only if its route needs it.
+
+Until top-14 is signed off, the sign-off figures below are release 1.0's,
+for the RTL before 2b6b5c9, and release 1.0's databases are not on this
+machine.
+
 **Release 1.0 is commit fb33578.** One `make signoff SIGNOFF_FLAGS=--release`
 from a fresh clone of that commit gave SIGNOFF PASS hqr_node (27 checks) and
 SIGNOFF PASS hqr_top (29 checks), both at the release bars, and the project's
@@ -49,7 +75,7 @@ signoff` from a clean checkout has not been run with the new views.
   [runs/index.rst](runs/index.rst).
 - RTL freeze was declared at 6a2b467. Since then the tile's RTL changed three
   times, each for a sign-off report named in its commit (dd10849, 85556bf,
-  a38a2b5).
+  a38a2b5), and the top's once, for the two faults above (2b6b5c9).
 
 ## Targets and results
 
@@ -57,7 +83,8 @@ Each figure names its run; the runs' commits are in
 [runs/index.rst](runs/index.rst) and their records in `runs/`. Sign-off
 figures come from the `make signoff` run of fb33578 (release 1.0)
 ([runs/release-1.0.rst](runs/release-1.0.rst)), which judged node-8's
-database (ECO 9439c50) and top-13's fourth ECO (2c4336d).
+database (ECO 9439c50) and top-13's fourth ECO (2c4336d), built from the RTL
+before 2b6b5c9. Bench figures are of the current RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
