@@ -43,7 +43,7 @@ cts_inputs = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/vt_
   $$(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl flow/$(1)/sram_clock.tcl flow/$(1)/balance_top.tcl flow/$(1)/trunk.tcl \
     flow/$(1)/scan_tail.tcl) \
   flow/common.mk\#CTS flow/$(1)/config.mk\#CTS
-route_inputs = flow/scripts/vt_mix.tcl flow/common.mk\#ROUTING flow/$(1)/config.mk\#ROUTING
+route_inputs = flow/scripts/vt_mix.tcl $$(wildcard flow/$(1)/pre_global_route.tcl) flow/common.mk\#ROUTING flow/$(1)/config.mk\#ROUTING
 final_inputs = $$(wildcard flow/$(1)/pre_final_report.tcl) flow/common.mk\#FINISH flow/$(1)/config.mk\#FINISH
 common_inputs = flow/common.mk\#COMMON flow/$(1)/config.mk\#COMMON $(wildcard flow/$(1)/layer_rc.tcl)
 

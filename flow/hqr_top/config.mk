@@ -66,6 +66,11 @@ export SKIP_BUFFER_REMOVAL = 1
 # ROUTING
 # Clock nets on M6 and M7, as the tree was built for.
 export MIN_CLK_ROUTING_LAYER = M6
+# Hold repair after global routing stops after this many passes
+# (flow/hqr_top/pre_global_route.tcl). Run top-14's last endpoint was at
+# -1.2 ps of the margin after 130 passes and gained nothing after.
+export PRE_GLOBAL_ROUTE_TCL = flow/hqr_top/pre_global_route.tcl
+export HQR_GRT_HOLD_PASSES = 300
 
 # FINISH
 # The tiles' layout is merged from the tile's own stream; the SRAMs have an
