@@ -205,9 +205,11 @@ HQR_ECO_HOLD_MARGIN ?= 10
 # other net held (HELD NETS in flow/scripts/eco.tcl). Node-8's detailed route
 # ended on one short on M4 between VSS and this gated bank's clock root.
 hqr_node_ECO_REROUTE_PINS ?= clkbuf_0_u_columns.rz_bank_b[21].gated/Y
-# Top-13's first ECO (margin 8 ps, 366 hold buffers, 2,358 nets) stopped in its
-# third route iteration with DRT-1231 on this scan input's pin.
-hqr_top_ECO_REROUTE_PINS ?= g_feeder[1].u_feeder.g_entry[2].entry[58]_reg/SI
+# The top reroutes none. Top-13's first ECO (margin 8 ps, 366 hold buffers,
+# 2,358 nets) stopped in its third route iteration with DRT-1231 on the pin
+# g_feeder[1].u_feeder.g_entry[2].entry[58]_reg/SI, and its later ECOs, up to
+# the fourth at 2c4336d, rerouted that pin's net; top-14's layout is new.
+hqr_top_ECO_REROUTE_PINS ?=
 # Nets beside the changed ones stay ordinary routed nets within this ring
 # (um), and every other net is held (HELD NETS in flow/scripts/eco.tcl). The
 # tile holds every net, since a ring made its route fail. The top keeps every
@@ -221,8 +223,11 @@ hqr_top_ECO_RING ?= 1.5
 hqr_node_ECO_SCRIPT ?= flow/scripts/eco_vt.tcl
 hqr_top_ECO_SCRIPT ?= flow/hqr_top/eco.tcl
 # The top's ECO script is the levels' ECO with its far clock gate clones moved
-# first (flow/hqr_top/eco_gate_clones.tcl), and it reads the corrected views.
-hqr_top_ECO_INPUTS ?= flow/scripts/eco.tcl flow/hqr_top/eco_gate_clones.tcl $(corrected_node_views)
+# first (flow/hqr_top/eco_gate_clones.tcl) and its hold repair capped and
+# finished by buffer chains (flow/hqr_top/eco_hold_finish.tcl, settings in
+# flow/hqr_top/config.mk, ECO), and it reads the corrected views.
+hqr_top_ECO_INPUTS ?= flow/scripts/eco.tcl flow/hqr_top/eco_gate_clones.tcl flow/hqr_top/eco_hold_finish.tcl \
+  flow/hqr_top/config.mk\#ECO $(corrected_node_views)
 hqr_top_ECO_VIEWS ?= $(corrected_views)
 # A clock gate clone farther than this (um) from its leaf buffer moves to a
 # clk leaf within it (top-13: one clone 280 um away, 349 ps of clock slew).

@@ -31,10 +31,13 @@ Run
                  549.2 ps; 37 buffers before 73 clock gates (23 before 72);
                  scan_order 2,449 -> 7,924 hops on one leaf net, wire 92,988
                  -> 33,547 um; 4,556 hold buffers (5,361); 42,481 cells
-  post-tree      the repair in flow/hqr_top/post_cts.tcl ended at -172.6 ps
-  repair         on 18 endpoints, every one the enable of a placement clone
-                 of a feeder FIFO entry's clock gate (entries 4 and 5 of
-                 feeders 1, 3, 4, 5 and 7); the cause is not yet traced
+  post-tree      setup repair in flow/hqr_top/post_cts.tcl on 18 endpoints,
+  repair         from -892.0 ps (g_feeder[7]...g_entry[5].entry[6]_reg/SI);
+                 after 10 iterations the worst were the enables of placement
+                 clones of feeder FIFO entries' clock gates (entries 4 and 5
+                 of feeders 1, 3, 4, 5 and 7, -444.9 ps); it ended met at
+                 +1.29 ps with 43 resized cells and 21 buffers. Hold repair
+                 ended at the 12 ps margin (+12.01 ps)
 
 ::
 
@@ -53,8 +56,9 @@ the stage writes again.
 Open
 ----
 
-- The clock gate clones' enables at -172.6 ps after the tree; global
-  route's setup repair met every endpoint, so they are met there.
+- The clock gate clones' enables were the worst setup endpoints after the
+  tree (-444.9 ps before repair), as the far clones of top-13 were; the
+  fix at the cause needs the top rebuilt from placement.
 - The feeder's new slot search is the top's worst setup path at global
   route before repair (-22.4 ps).
 - Detailed route, final, the ECO and sign-off at both levels.

@@ -66,11 +66,13 @@ export SKIP_BUFFER_REMOVAL = 1
 # ROUTING
 # Clock nets on M6 and M7, as the tree was built for.
 export MIN_CLK_ROUTING_LAYER = M6
-# Hold repair after global routing stops after this many passes
-# (flow/hqr_top/pre_global_route.tcl). Run top-14's last endpoint was at
-# -1.2 ps of the margin after 130 passes and gained nothing after.
+# Hold repair after global routing (flow/hqr_top/pre_global_route.tcl): to
+# 10 ps, above the ECO's 9, and at most 1% of the instances in buffers
+# (about 780; top-13 took 624 here, top-14's first try 325 before it
+# looped on one endpoint).
 export PRE_GLOBAL_ROUTE_TCL = flow/hqr_top/pre_global_route.tcl
-export HQR_GRT_HOLD_PASSES = 300
+export HQR_GRT_HOLD_MARGIN = 10
+export HQR_GRT_HOLD_BUFFER_PCT = 1.0
 
 # FINISH
 # The tiles' layout is merged from the tile's own stream; the SRAMs have an
@@ -78,3 +80,12 @@ export HQR_GRT_HOLD_PASSES = 300
 export ADDITIONAL_GDS = $(HQR_NODE_GDS)
 export GDS_ALLOW_EMPTY = fakeram.*
 export PRE_FINAL_REPORT_TCL = flow/hqr_top/pre_final_report.tcl
+
+# ECO
+# Hold repair in the top's ECO (flow/hqr_top/eco_hold_finish.tcl): the
+# resizer's buffers at most 1% of the instances, then a chain of BUFx2 (about
+# 15 ps each at FF on the placed top, counted as 12) before each endpoint
+# still under the margin whose setup slack keeps 60 ps for each buffer.
+export HQR_ECO_HOLD_BUFFER_PCT = 1.0
+export HQR_ECO_HOLD_BUFFER_PS = 12
+export HQR_ECO_HOLD_SETUP_PS = 60

@@ -1,8 +1,9 @@
 # TOP ECO
-# The levels' ECO (flow/scripts/eco.tcl) with one step of the top's own ahead
-# of its repair: clock gate clones that placement's repair put far from their
-# leaf buffer move to a clk leaf beside them (flow/hqr_top/eco_gate_clones.tcl).
-# The step runs when the ECO calls repair_design, its first repair, so that the
+# The levels' ECO (flow/scripts/eco.tcl) with two steps of the top's own:
+# its hold repair is capped and finished (flow/hqr_top/eco_hold_finish.tcl),
+# and ahead of its repair, clock gate clones that placement's repair put far
+# from their leaf buffer move to a clk leaf beside them
+# (flow/hqr_top/eco_gate_clones.tcl). The clone step runs when the ECO calls repair_design, its first repair, so that the
 # ECO's netlist snapshot is already taken and the moved pins' nets are routed
 # again with the rest. flow/scripts/eco.tcl itself is left as it is, since the
 # tile's ECO stage reads it too.
@@ -50,6 +51,9 @@ proc hqr_top_eco_keep_all {cmd code result op} {
   }
 }
 trace add execution proc leave hqr_top_eco_keep_all
+
+# Hold repair under a buffer cap, then buffer chains on what it leaves.
+source $::hqr_top_eco_dir/eco_hold_finish.tcl
 
 source $::env(HQR_SCRIPTS)/eco.tcl
 
