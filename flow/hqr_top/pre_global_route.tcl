@@ -13,9 +13,6 @@
 # - the resizer's buffer cap (-max_buffer_percent) ends a loop like the one
 #   above with RSZ-0060, which is reported and not fatal: what is left goes
 #   to the ECO, and signoff judges the result.
-# With these settings top-14's repair looped on the same endpoint from
-# iteration 110 and still ended by itself at iteration 432, under the cap,
-# with every endpoint at the 10 ps margin and 657 buffers counted.
 # ORFS sources this hook inside a procedure, hence the global names.
 if {[info procs ::hqr_stock_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::hqr_stock_repair_timing_helper
