@@ -80,7 +80,6 @@ export HQR_GRT_HOLD_BUFFER_PCT = 1.0
 export ADDITIONAL_GDS = $(HQR_NODE_GDS)
 export GDS_ALLOW_EMPTY = fakeram.*
 export PRE_FINAL_REPORT_TCL = flow/hqr_top/pre_final_report.tcl
-
 # ECO
 # Hold repair in the top's ECO (flow/hqr_top/eco_hold_finish.tcl): the
 # resizer's buffers at most 1% of the instances, then a chain of BUFx2 (about
