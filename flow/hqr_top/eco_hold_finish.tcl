@@ -1,8 +1,8 @@
 # HOLD REPAIR'S CAP AND FINISH (top ECO)
-# The resizer undoes a hold buffer that raises its driver's transition but
-# counts it as progress, and then tries the same endpoint again without end
-# (run top-14 at global route: g_feeder[3].u_feeder.rows_data[39]_reg/SI at
-# -1.221 ps from iteration 110 on, with the buffer count rising). The ECO's
+# The resizer's hold repair can try one endpoint again and again without
+# gain while its buffer count rises (run top-14 at global route:
+# g_feeder[3].u_feeder.rows_data[39]_reg/SI at -1.221 ps from iteration 110
+# on; neither -max_passes nor -max_iterations ended it). The ECO's
 # hold repair therefore runs under the resizer's buffer cap
 # (HQR_ECO_HOLD_BUFFER_PCT of the instances); the cap's RSZ-0060 is reported
 # and not fatal. Every endpoint still under the margin then gets a chain of
