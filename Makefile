@@ -258,8 +258,14 @@ eco_inputs = $($(1)_ECO_SCRIPT) flow/scripts/vt_mix.tcl flow/scripts/eco_apply.t
 eco_views = $(if $($(1)_ECO_VIEWS),HQR_NODE_VIEWS=$($(1)_ECO_VIEWS))
 eco_results = $(WORK_HOME)/results/asap7/$(1)/eco
 
+# A file section (FILE#NAME) is stamped, and its file is the prerequisite;
+# the list is expanded after eval has read the rule, where '#' would open a
+# comment.
+hash := \#
+eco_prereqs = $(subst $(hash)ECO,,$(call eco_inputs,$(1)))
+
 define eco_rules
-$(STAMPS)/$(1)/eco: $(STAMPS)/$(1)/final $(call eco_inputs,$(1)) FORCE
+$(STAMPS)/$(1)/eco: $(STAMPS)/$(1)/final $$(call eco_prereqs,$(1)) FORCE
 	@$(PYTHON) flow/scripts/stamp.py $$@ --after $(STAMPS)/$(1)/final --var 'DONT_USE=$(DONT_USE)' \
 	  --var 'MARGINS=$(HQR_ECO_SETUP_MARGIN) $(call eco_hold_margin,$(1))' --var 'REROUTE=$($(1)_ECO_REROUTE_PINS)' \
 	  --var 'RING=$($(1)_ECO_RING)' $(if $($(1)_ECO_REPAIR),--var 'REPAIR=$($(1)_ECO_REPAIR)') \
