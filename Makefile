@@ -127,8 +127,10 @@ hqr_node-corrected-views: $(corrected_node_views)
 # - input margins with the SDC's derates, which write_timing_model leaves out
 #   (18 to 22 ps of setup and of hold at SS, 10 to 12 at FF);
 # - each input at the transition that the top gives it, without a driving
-#   cell: the medians over the eight copies' pins of the release 1.0 top at
-#   each corner (runs/view_context.tcl);
+#   cell: the medians over the eight copies' pins of top-14's routed
+#   database before its ECO, from sign-off's extraction at each corner
+#   (runs/view_context.tcl and .py; release 1.0's top gave the tiles' scan
+#   inputs 12.6 ps at SS, top-14 62.7);
 # - the outputs keep their capacitance, on which write_timing_model's arcs
 #   count (its table at the pin's capacitance is the output's arrival with the
 #   tile's own net, which view_margins.py checks on every arc).
@@ -143,18 +145,26 @@ hqr_node-corrected-views: $(corrected_node_views)
 signoff_views ?= build/views/hqr_node_signoff
 signoff_node_views := $(signoff_views)/hqr_node.lef $(foreach corner,slow typical fast,$(signoff_views)/hqr_node_$(corner).lib)
 VIEW_BLOCK ?= build/signoff/hqr_node
-VIEW_SLEWS_SS ?= clk 62.9 chain_in_* 16.6 rows_* 69.7 rst_n 45.2 scan_in* 12.6 scan_en 68.4
-VIEW_SLEWS_TT ?= clk 57.0 chain_in_* 11.1 rows_* 44.0 rst_n 29.1 scan_in* 8.7 scan_en 50.0
-VIEW_SLEWS_FF ?= clk 54.8 chain_in_* 8.3 rows_* 30.8 rst_n 21.5 scan_in* 6.8 scan_en 37.1
+VIEW_SLEWS_SS ?= clk 62.7 chain_in_* 16.5 rows_* 70.7 rst_n 48.3 scan_in* 62.7 scan_en 101.9
+VIEW_SLEWS_TT ?= clk 56.8 chain_in_* 11.1 rows_* 44.7 rst_n 31.0 scan_in* 46.1 scan_en 78.7
+VIEW_SLEWS_FF ?= clk 54.7 chain_in_* 8.3 rows_* 31.5 rst_n 22.4 scan_in* 39.2 scan_en 64.6
 VIEW_OUTPUTS_SS ?= latest
 VIEW_OUTPUTS_TT ?= latest
 VIEW_OUTPUTS_FF ?= earliest
 view_scripts := flow/scripts/signoff_views.tcl flow/scripts/view_margins.py flow/scripts/view_limits.py \
   signoff/checks/common.tcl constraints/hqr_node/*.sdc
 
+# The settings above reach the views through a stamp that changes with them.
+view_settings := build/stamps/hqr_node/signoff_views
+$(view_settings): FORCE
+	$(PYTHON) flow/scripts/stamp.py $@ --var 'SS=$(VIEW_SLEWS_SS) $(VIEW_OUTPUTS_SS)' \
+	  --var 'TT=$(VIEW_SLEWS_TT) $(VIEW_OUTPUTS_TT)' --var 'FF=$(VIEW_SLEWS_FF) $(VIEW_OUTPUTS_FF)' \
+	  --var 'INPUT_SLEW=$(HQR_NODE_INPUT_SLEW_PS)'
+
 # $(1) corner, $(2) its view's name
 define signoff_view_rule
-$(signoff_views)/hqr_node_$(2).lib: $(VIEW_BLOCK)/layout/final.v $(VIEW_BLOCK)/parasitics/$(1).spef $(view_scripts)
+$(signoff_views)/hqr_node_$(2).lib: $(VIEW_BLOCK)/layout/final.v $(VIEW_BLOCK)/parasitics/$(1).spef $(view_scripts) \
+  $(view_settings)
 	@mkdir -p $$(@D)
 	VIEW_CORNER=$(1) VIEW_BLOCK=$(VIEW_BLOCK) VIEW_OUT=$$@.model VIEW_MARGINS=$$@.margins.csv \
 	  VIEW_ARRIVALS=$$@.arrivals.csv VIEW_SLEWS='$(VIEW_SLEWS_$(1))' CHECK_OUT=$(signoff_views)/check \
@@ -205,11 +215,15 @@ HQR_ECO_HOLD_MARGIN ?= 10
 # other net held (HELD NETS in flow/scripts/eco.tcl). Node-8's detailed route
 # ended on one short on M4 between VSS and this gated bank's clock root.
 hqr_node_ECO_REROUTE_PINS ?= clkbuf_0_u_columns.rz_bank_b[21].gated/Y
-# The top reroutes none. Top-13's first ECO (margin 8 ps, 366 hold buffers,
-# 2,358 nets) stopped in its third route iteration with DRT-1231 on the pin
-# g_feeder[1].u_feeder.g_entry[2].entry[58]_reg/SI, and its later ECOs, up to
-# the fourth at 2c4336d, rerouted that pin's net; top-14's layout is new.
-hqr_top_ECO_REROUTE_PINS ?=
+# At the top, top-14's ECOs (margin 9 ps, 6,342 nets to route) stopped with
+# DRT-1231 on pins whose nets no edit had touched: the first in its first
+# route iteration on g_store[1].u_store.miss_seen_reg/SE, the second, which
+# rerouted that net, in its third on g_feeder[2]...g_entry[2].entry[16]_reg/SI.
+# Each such pin's net is rerouted from the start, as the kit's notes advise
+# for this error. (Top-13's ECOs, up to the fourth at 2c4336d, rerouted the
+# net of g_feeder[1].u_feeder.g_entry[2].entry[58]_reg/SI for the same error.)
+hqr_top_ECO_REROUTE_PINS ?= g_store[1].u_store.miss_seen_reg/SE \
+  g_feeder[2].u_feeder.g_entry[2].entry[16]_reg/SI
 # Nets beside the changed ones stay ordinary routed nets within this ring
 # (um), and every other net is held (HELD NETS in flow/scripts/eco.tcl). The
 # tile holds every net, since a ring made its route fail. The top keeps every

@@ -64,14 +64,17 @@ File (under ``build/handoff/``)        Contents
   delay the model would fold into every arc. Every input pin carries the
   tile's 320 ps slew limit.
 - Each input is characterised at the transition that the top gives it, the
-  median over the eight copies' pins in release 1.0 (``runs/view_context.tcl``):
+  median over the eight copies' pins of top-14's routed database, before its
+  ECO, with sign-off's extraction (``runs/view_context.tcl``). The tiles'
+  scan inputs are driven by the top's input buffers (BUFx2), which gives
+  them 58 to 85 ps at SS:
 
   ==========  =====  ===========  ========  =====  ==========  ========
   Corner      clk    chain_in_*   rows_*    rst_n  scan_in*    scan_en
   ==========  =====  ===========  ========  =====  ==========  ========
-  SS (ps)     62.9   16.6         69.7      45.2   12.6        68.4
-  TT (ps)     57.0   11.1         44.0      29.1   8.7         50.0
-  FF (ps)     54.8   8.3          30.8      21.5   6.8         37.1
+  SS (ps)     62.7   16.5         70.7      48.3   62.7        101.9
+  TT (ps)     56.8   11.1         44.7      31.0   46.1        78.7
+  FF (ps)     54.7   8.3          31.5      22.4   39.2        64.6
   ==========  =====  ===========  ========  =====  ==========  ========
 
 - The input pins' setup and hold margins include the tile's 5% derates, which

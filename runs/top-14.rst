@@ -19,7 +19,13 @@ top-13 (af4d74f and later), at 12 threads::
                                      end; stopped at 06:25
                                      again from 06:27 with hold repaired to
                                      10 ps under a buffer cap (8ddb92e):
-                                     detailed route from 07:01
+                                     detailed route 07:01 to 09:07,
+                                     final to 09:59
+  make hqr_top-eco NUM_CORES=12      the first try stopped at once on a
+                                     missing stamp input (the ECO
+                                     prerequisites' '#', a208ee1); again
+                                     on a new machine from 16:30 UTC,
+                                     2026-12-28
 
 Slack is in ps at SS; top-13's figures are in brackets.
 
@@ -64,6 +70,23 @@ Run
                  and 657 buffers counted (top-13: 624), 772 s. After
                  legalisation the flow reads setup +0.10 and hold +8.72 ps
 
+::
+
+  detailed route 14,326 / 1,686 / 1,065 / 25 / 6 / 6 / 0 markers, 2 h 01 min
+                 at 12 threads, 28.8 GB at the peak, 644,299 um of wire
+                 (632,175), 434,169 vias (419,864)
+  final (flow)   OpenRCX: setup +23.93 (+52.6), TNS 0; hold -23.65 at FF on
+                 138 endpoints, TNS -600.4 ps (worst
+                 g_store[7].u_store.request_word[2]_reg into g_store[3]'s
+                 SRAM, whose clock comes through a tap with three delay
+                 buffers and its own BUFx12f at 400.7 ps); no slew, load or
+                 fanout miss; 82,964 cells, 7,766.72 um2 of cells; 136.7 mW
+                 in the flow's own analysis; static drop 0.72% VDD in the
+                 flow's own analysis, which feeds the grid from its top
+                 straps
+
+The hold misses are the ECO's to repair (flow/hqr_top/eco.tcl).
+
 The loop: the scan hop from rows_data[45]_reg/QN (fanout 2) to
 rows_data[39]_reg/SI crosses from the leaf of tap 1_5_1 to that of tap
 1_4_1, whose clock arrives about 100 ps later at FF. The likely cause, as
@@ -77,6 +100,48 @@ counted, with ``-max_passes 300`` given. On the placed database neither
 There two BUFx2_ASAP7_75t_R before that pin raise its hold slack by 31 ps,
 which is what the ECO's hold finish (flow/hqr_top/eco_hold_finish.tcl) does
 for an endpoint that the resizer leaves.
+
+First ECO
+---------
+
+``make hqr_top-eco NUM_CORES=12`` (a208ee1, hold margin 9 ps, ring 1.5 um,
+every net ordinary), 16:30 UTC on 2026-12-28, on a new machine: the fresh
+checkout's dates made make write the tile's flow views again, and they came
+out byte for byte as before, so no stamp changed::
+
+  repair         slew: 3 buffers in 2 nets; hold: 724 endpoints under the
+                 margin on estimated wires, worst -29.20 ps at FF
+                 (g_store[3]'s SRAM wd_in[39]); the resizer ended at
+                 +9.003 ps, and the hold finish found no endpoint left
+  route          1,344 cells new, resized or moved, 2,686 nets changed,
+                 3,656 nets near them routed again: 6,342 nets to route
+                 beside 40,011 routed nets, none held; 775 markers at 10% of
+                 the first iteration, and at 12 minutes
+                 [ERROR DRT-1231] Pin g_store\[1\].u_store.miss_seen_reg/SE
+                 does not have access point, with no database written
+
+No edit touched that pin's net. The second ECO reroutes it from the start
+(Makefile, hqr_top_ECO_REROUTE_PINS), as the kit's notes advise for this
+error.
+
+Second ECO
+----------
+
+The same, with that net rerouted from the start (17:17 UTC): the repair came
+out the same, and the route passed the first error's point::
+
+  route          8,313 markers after the first iteration, 1,136 after the
+                 second (44 min 48 s for both); in the third, at 50%, with
+                 968 markers, after about an hour of routing:
+                 [ERROR DRT-1231] Pin g_feeder\[2\].u_feeder.g_entry\[2\].entry\[16\]_reg/SI
+                 does not have access point, with no database written
+
+Again no edit had touched the net. The third ECO (19:17 UTC) reroutes both
+pins' nets from the start. Against top-13's fourth ECO (465 hold buffers)
+this one adds about 1,200 hold buffers (the sum of the resizer's progress
+table), which with the 1.5 um ring makes
+6,342 nets to route; the route's first iteration leaves 8,313 markers, where
+top-13's second ECO left 3,417.
 
 Open
 ----

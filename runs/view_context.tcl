@@ -1,20 +1,25 @@
 # usage: VIEW_CONTEXT_CORNER=SS|TT|FF VIEW_CONTEXT_LIBERTY=LIB VIEW_CONTEXT_OUT=CSV
-#          sta -no_splash -exit runs/view_context.tcl
+#          [VIEW_CONTEXT_SIGNOFF=DIR] sta -no_splash -exit runs/view_context.tcl
 # The transition at every pin of the eight tiles in the top's sign-off
-# outputs, with the tiles read as the Liberty view LIB, in func. Run on
-# release 1.0 (fb33578) with the flow's views (build/views/hqr_node) at each
-# corner; runs/view_context.py takes the medians that the Makefile's SIGN-OFF
+# outputs (DIR, build/signoff/hqr_top unless given), with the tiles read as
+# the Liberty view LIB, in func. Run on release 1.0 (fb33578) and on top-14's
+# ECO with the flow's views (build/views/hqr_node) at each corner;
+# runs/view_context.py takes the medians that the Makefile's SIGN-OFF
 # TILE VIEWS give each tile input (VIEW_SLEWS_*).
 set check_name view_context
 source signoff/checks/common.tcl
 set corner $::env(VIEW_CONTEXT_CORNER)
+set signoff_dir build/signoff/hqr_top
+if {[info exists ::env(VIEW_CONTEXT_SIGNOFF)]} {
+  set signoff_dir $::env(VIEW_CONTEXT_SIGNOFF)
+}
 foreach path [kit_libraries $corner] {
   read_liberty $path
 }
 read_liberty [check_file $::env(VIEW_CONTEXT_LIBERTY)]
-read_verilog [check_file build/signoff/hqr_top/layout/final.v]
+read_verilog [check_file $signoff_dir/layout/final.v]
 link_design -no_black_boxes hqr_top
-read_spef [check_file build/signoff/hqr_top/parasitics/$corner.spef]
+read_spef [check_file $signoff_dir/parasitics/$corner.spef]
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 source constraints/hqr_top/func.sdc
