@@ -236,11 +236,13 @@ hqr_top_ECO_RING ?= 1.5
 # (flow/scripts/eco_vt.tcl, flow/scripts/eco_apply.tcl).
 hqr_node_ECO_SCRIPT ?= flow/scripts/eco_vt.tcl
 hqr_top_ECO_SCRIPT ?= flow/hqr_top/eco.tcl
-# The top's ECO script is the levels' ECO with its far clock gate clones moved
-# first (flow/hqr_top/eco_gate_clones.tcl) and its hold repair capped and
-# finished by buffer chains (flow/hqr_top/eco_hold_finish.tcl, settings in
+# The top's ECO script is the levels' ECO with its clock fixes
+# (flow/hqr_top/eco_clock_fix.tcl) and its far clock gate clones moved first
+# (flow/hqr_top/eco_gate_clones.tcl) and its hold repair capped and finished
+# by buffer chains (flow/hqr_top/eco_hold_finish.tcl, settings in
 # flow/hqr_top/config.mk, ECO), and it reads the corrected views.
-hqr_top_ECO_INPUTS ?= flow/scripts/eco.tcl flow/hqr_top/eco_gate_clones.tcl flow/hqr_top/eco_hold_finish.tcl \
+hqr_top_ECO_INPUTS ?= flow/scripts/eco.tcl flow/hqr_top/eco_clock_fix.tcl flow/hqr_top/eco_gate_clones.tcl \
+  flow/hqr_top/eco_hold_finish.tcl \
   flow/hqr_top/config.mk\#ECO $(corrected_node_views)
 hqr_top_ECO_VIEWS ?= $(corrected_views)
 # A clock gate clone farther than this (um) from its leaf buffer moves to a

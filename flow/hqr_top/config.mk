@@ -88,3 +88,7 @@ export PRE_FINAL_REPORT_TCL = flow/hqr_top/pre_final_report.tcl
 export HQR_ECO_HOLD_BUFFER_PCT = 1.0
 export HQR_ECO_HOLD_BUFFER_PS = 12
 export HQR_ECO_HOLD_SETUP_PS = 60
+# Clock leaf nets whose sinks read more than this at SS get a copy of their
+# driver beside those sinks (flow/hqr_top/eco_clock_fix.tcl); sign-off's limit
+# is 60 ps at TT, which on top-14 read about 6% below SS.
+export HQR_ECO_CLOCK_SLEW_PS = 60

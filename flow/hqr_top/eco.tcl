@@ -1,9 +1,12 @@
 # TOP ECO
-# The levels' ECO (flow/scripts/eco.tcl) with two steps of the top's own:
+# The levels' ECO (flow/scripts/eco.tcl) with three steps of the top's own:
 # its hold repair is capped and finished (flow/hqr_top/eco_hold_finish.tcl),
-# and ahead of its repair, clock gate clones that placement's repair put far
-# from their leaf buffer move to a clk leaf beside them
-# (flow/hqr_top/eco_gate_clones.tcl). The clone step runs when the ECO calls repair_design, its first repair, so that the
+# and ahead of its repair, the clock fixes (flow/hqr_top/eco_clock_fix.tcl:
+# gate balance chains shortened where they overshoot, leaf drivers copied
+# beside sinks whose transition is over the limit) and the clock gate clones
+# that placement's repair put far from their leaf buffer move to a clk leaf
+# beside them (flow/hqr_top/eco_gate_clones.tcl). The clock steps run when
+# the ECO calls repair_design, its first repair, so that the
 # ECO's netlist snapshot is already taken and the moved pins' nets are routed
 # again with the rest. flow/scripts/eco.tcl itself is left as it is, since the
 # tile's ECO stage reads it too.
@@ -13,12 +16,13 @@ rename repair_design hqr_eco_repair_design
 proc repair_design {args} {
   if {!$::hqr_gate_step_done} {
     set ::hqr_gate_step_done 1
+    uplevel #0 [list source $::hqr_top_eco_dir/eco_clock_fix.tcl]
     uplevel #0 [list source $::hqr_top_eco_dir/eco_gate_clones.tcl]
-    # The moved pins leave the estimator with nets to update, which repair
+    # The changed pins leave the estimator with nets to update, which repair
     # refuses (EST-0104, inconsistent parasitics state), and an estimate from
     # the global routes does not clear them. The placement estimate does; the
     # parasitics are then set up again as flow/scripts/eco.tcl sets them. The
-    # moved clock pins' nets keep the base's extraction until their new wires
+    # changed clock nets keep the base's extraction until their new wires
     # are extracted.
     estimate_parasitics -placement
     estimate_parasitics -global_routing

@@ -34,12 +34,20 @@ is unchanged. The layout for this RTL is being built:
   SIGNOFF PASS hqr_node (28 checks, the lock compared; setup +11.7 ps, hold
   +6.5 ps, as in release 1.0).
 - Top, run top-14 ([runs/top-14.rst](runs/top-14.rst)): from synthesis on
-  node-9's views. Global route has 0 overflow and met setup after repair
-  (+0.10 ps); hold repair and the detailed route were cut short by the end
-  of the session. Detailed route, final, the ECO and the top's sign-off are
-  open. The top's ECO settings in the Makefile (the reroute of one scan
-  input, the far clock gate clone move) are top-13's, whose ECO ran at
-  2c4336d; each is kept for top-14 only if its route needs it.
+  node-9's views, at 8ddb92e and later. Global route has 0 overflow; its
+  hold repair runs to 10 ps under a buffer cap
+  (`flow/hqr_top/pre_global_route.tcl`), since the stock repair looped on one
+  scan input. Detailed route ended with 0 markers, and the final database
+  reads setup +23.93 ps and hold -23.65 ps at FF on 138 endpoints in the
+  flow's own report (OpenRCX); sign-off's timing group on it reads setup met
+  and hold -26.6 ps at FF on 121 endpoints, which the ECO is for. Two ECOs
+  stopped in their routes with DRT-1231 on pins of nets that no edit had
+  touched; their nets are now rerouted from the start
+  (`hqr_top_ECO_REROUTE_PINS`), and the third ECO was running when this was
+  written. The ECO's sign-off at both levels is open.
+- The tile's sign-off views now take each input's transition from top-14's
+  routed database (before its ECO): the tiles' scan inputs get 62.7 ps at SS
+  where release 1.0's top gave 12.6.
 
 Until top-14 is signed off, the sign-off figures below are release 1.0's,
 for the RTL before 2b6b5c9, and release 1.0's databases are not on this
@@ -133,9 +141,9 @@ the mutant triage are in the specification's verification section
   off by up to 65 ps against flat timing (integration notes, Liberty view
   against flat timing). The top's flat timing, which passes at every corner,
   covers these paths.
-- The sign-off views take each input's transition from release 1.0's top
-  (`runs/view_context.tcl`). A top whose clock tree or buffering changes
-  needs them measured again.
+- The sign-off views take each input's transition from top-14's routed
+  database before its ECO (`runs/view_context.tcl`). A top whose clock tree
+  or buffering changes needs them measured again.
 - The last flop of four of the top's own scan chains is pulled by global
   placement to its `scan_out` port on the north edge, 285 um from its
   feeder; the tree builder clones its clock gate beside it, and the tree
