@@ -266,12 +266,12 @@ views on release 1.0's databases: SIGNOFF PASS hqr_top at the release bars
      - node-9.rst
    * - top-14
      - hqr_top
-     - 2b6b5c9 (flow as top-13), views of node-9's ECO database
-     - global route (hold repair and detailed route stopped with the session)
-     - -4.79 (placed), +0.10 (global route, after repair)
-     - -
-     - -
+     - 2b6b5c9 (flow as top-13; global-route hold repair of 8ddb92e; ECOs 65e1853 and 7355ab6), views of node-9's ECO database
+     - GDS; sign-off timing groups on the final database fail hold (the ECO's) and clocks (port skew, clock pin slew); ECO: first and second stopped on DRT-1231, third stopped for the clock fixes, fourth routed clean (1,341 hold buffers, 9 chain buffers out, one leaf driver copied); sign-off timing groups on it all pass; whole sign-off not run
+     - -4.79 (placed), +0.10 (global route, after repair), +23.93 (final, RCX), +29.6 (sign-off timing groups, final), +18.4 (sign-off timing groups, fourth ECO)
+     - 0 (final)
+     - -23.65 (final, FF, 138 endpoints); -26.6 (sign-off timing groups, final, FF, 121 endpoints); +0.5 (sign-off timing groups, fourth ECO, FF)
      - 0
-     - -
-     - 98921 (synthesis, design area with macros)
+     - 0 (router; fourth ECO 7 passes)
+     - 98921 (synthesis, design area with macros); 7766.72 (final, cells)
      - top-14.rst

@@ -25,7 +25,8 @@ top-13 (af4d74f and later), at 12 threads::
                                      missing stamp input (the ECO
                                      prerequisites' '#', a208ee1); again
                                      on a new machine from 16:30 UTC,
-                                     2026-12-28
+                                     2026-12-28: four ECOs (below), the
+                                     fourth 19:21 to 21:11 at 7355ab6
 
 Slack is in ps at SS; top-13's figures are in brackets.
 
@@ -136,12 +137,99 @@ out the same, and the route passed the first error's point::
                  [ERROR DRT-1231] Pin g_feeder\[2\].u_feeder.g_entry\[2\].entry\[16\]_reg/SI
                  does not have access point, with no database written
 
-Again no edit had touched the net. The third ECO (19:17 UTC) reroutes both
-pins' nets from the start. Against top-13's fourth ECO (465 hold buffers)
-this one adds about 1,200 hold buffers (the sum of the resizer's progress
-table), which with the 1.5 um ring makes
+Again no edit had touched the net. The third ECO (19:17 UTC, 65e1853)
+reroutes both pins' nets from the start; it was stopped in its hold repair
+at 19:21 for the clock fixes below, and the fourth (7355ab6) runs them. Against top-13's fourth ECO (465 hold buffers)
+this one adds 1,341 hold buffers (counted in the fourth ECO's netlist, whose
+repair came out the same), which with the 1.5 um ring makes
 6,342 nets to route; the route's first iteration leaves 8,313 markers, where
 top-13's second ECO left 3,417.
+
+Fourth ECO
+----------
+
+``make hqr_top-eco NUM_CORES=12`` at 7355ab6, 19:21 to 21:11 UTC for the ECO
+script, then the flow's final report::
+
+  clock fixes    9 gate balance buffers out of the chains of four clock gate
+                 clones (2, 2, 3 and 2), one leaf driver copied
+                 (hqr_leaf_copy_0, BUFx16f) for feeder 0's four rows_data
+                 registers; no far clone to move
+  repair         slew: 3 buffers in 2 nets; hold: 724 endpoints under the
+                 9 ps margin, worst -29.20 ps at FF, ended at +9.003 ps with
+                 1,341 hold buffers; the hold finish found none left
+  route          1,345 cells new, resized or moved, 2,693 nets changed, 3,659
+                 near them and the two rerouted nets: 6,354 nets to route
+                 beside 39,991 routed nets, none held; markers 8,242 / 1,111
+                 / 1,004 / 28 / 4 / 4 / 0, 1 h 37 min at 12 threads, 32.2 GB
+                 at the peak, 644,587 um of wire, 439,016 vias
+
+Sign-off's timing groups on the fourth ECO
+------------------------------------------
+
+``signoff run signoff/hqr_top.toml --only timing -j 10`` on the fourth ECO's
+database, 21:28 to 21:47 UTC (runs/excerpts/top-14-eco4-timing.txt)::
+
+  PASS  parasitics, electrical, slack (36 of 36), corners, exceptions,
+        clocks (16 of 16), constrained, sdc
+  setup  +18.4 ps at SS (g_feeder[3]'s fifo_read[1] to slot_tag[4][0])
+  hold   +0.5 ps at FF (g_store[7].u_store.request_word[2]_reg to
+         g_store[3]'s SRAM addr_in[2]; paths into the SRAMs are estimates,
+         their views being typical only); +12.1 at TT, +18.7 at SS
+  port skew 30.2 ps at SS, 24.6 at TT, 28.9 at FF (at most 50); clock pin
+         slew at TT 40.1 ps at most (at most 60)
+
+The whole sign-off (drc, lvs, routing, ir, power, the function groups and
+the rest) has not been run on this database, nor the project's own checks
+(``signoff/checks/run_all.sh``), which include flat timing over the
+hierarchy. Hold at FF keeps 0.5 ps.
+
+Sign-off's timing groups before the ECO
+---------------------------------------
+
+``signoff run --only timing -j 3`` on the final database before the ECO,
+through a copy of the top's configuration with only the database and stream
+paths changed, kept outside the tree, 17:26 to 17:45 UTC
+(runs/excerpts/top-14-base-timing.txt)::
+
+  PASS  electrical, parasitics, corners, exceptions, constrained, sdc
+  FAIL  slack    setup met (+29.6 ps); hold -26.6 ps at FF on 121 endpoints
+                 (the ECO's); -2.1 ps at TT on one scan input
+  FAIL  clocks   port skew at SS 72.8 ps (at most 50), at TT 60.8 and at FF
+                 57.3, two port registers; clock pin slew at TT 64.6 ps (at
+                 most 60), four pins
+
+The port skew: the registers over are those of the clones of feeder 1's and
+feeder 3's entry 4 clock gates, each clone driving its one register
+directly. ``balance_top.tcl`` puts buffers in front of each gate's clock pin
+at 15 ps each on the placed top; routed, each BUFx4 of a chain takes 26.2 to
+26.6 ps at SS, and these clones got 8 and 6 (feeder 5's and 7's entry 5
+clones 6 and 7). Their registers read 603.6, 596.3, 571.7 and 571.6 ps at
+SS, where the top's 8,824 clk registers average 531.5 ps; each of the other
+69 gates has two buffers before it at most (60 have none), and their
+registers' means lie from 506.7 to 551.8 ps.
+
+The slew: ``clknet_3_4__leaf_hqr_clk_tap_0_0_1_net`` (a BUFx16f at (63.0,
+162.5) um with a dummy load beside it) reaches down to feeder 0's
+``rows_data[7]``, ``[11]``, ``[13]`` and ``[21]`` registers at y = 106 to 117
+um; the farthest reads 68.7 ps at SS and 64.6 at TT.
+
+``flow/hqr_top/eco_clock_fix.tcl`` (7355ab6) mends both in the ECO: it takes
+out the chain buffers nearest a gate's clock pin that bring its registers'
+mean nearest the average (2, 2, 3 and 2 on the four clones, none elsewhere),
+and gives sinks over 60 ps at SS a copy of their leaf driver beside them. In
+a session on the final database it planned exactly these nine buffers and
+the one leaf net before it edited anything.
+
+The tiles' input transitions
+----------------------------
+
+``runs/view_context.tcl`` on the extraction of that run, at each corner, gives
+the medians for the tile's sign-off views (Makefile, VIEW_SLEWS_*). Against
+release 1.0's top the scan inputs moved from 12.6 to 62.7 ps at SS (from the
+top's BUFx2 input buffers, 58 to 85 ps on the 32 pins) and ``scan_en`` from
+68.4 to 101.9; the clock, chain, rows and reset inputs moved by at most 3.1
+ps. The sign-off views were written again with these figures (65e1853).
 
 Open
 ----
@@ -151,4 +239,12 @@ Open
   fix at the cause needs the top rebuilt from placement.
 - The feeder's new slot search is the top's worst setup path at global
   route before repair (-22.4 ps).
-- Detailed route, final, the ECO and sign-off at both levels.
+- The whole sign-off of the top on the fourth ECO's database, with
+  ``--release``, and the project's checks on it; then one ``make signoff
+  SIGNOFF_FLAGS=--release`` from a clean clone.
+- Hold into the store SRAMs at FF keeps 0.5 ps in sign-off's timing groups.
+- ``balance_top.tcl`` counts 15 ps a buffer before a clock gate, where the
+  routed top gives 26 to 28; the ECO trims the chains that overshoot, and
+  the fix at the cause needs the top rebuilt from the tree.
+- The ECO's route met DRT-1231 twice on nets that no edit had touched; each
+  such net is named in the Makefile and rerouted from the start.

@@ -34,20 +34,29 @@ is unchanged. The layout for this RTL is being built:
   SIGNOFF PASS hqr_node (28 checks, the lock compared; setup +11.7 ps, hold
   +6.5 ps, as in release 1.0).
 - Top, run top-14 ([runs/top-14.rst](runs/top-14.rst)): from synthesis on
-  node-9's views, at 8ddb92e and later. Global route has 0 overflow; its
-  hold repair runs to 10 ps under a buffer cap
+  node-9's views, with the flow of 8ddb92e and the ECO of 7355ab6. Global
+  route has 0 overflow; its hold repair runs to 10 ps under a buffer cap
   (`flow/hqr_top/pre_global_route.tcl`), since the stock repair looped on one
-  scan input. Detailed route ended with 0 markers, and the final database
-  reads setup +23.93 ps and hold -23.65 ps at FF on 138 endpoints in the
-  flow's own report (OpenRCX); sign-off's timing group on it reads setup met
-  and hold -26.6 ps at FF on 121 endpoints, which the ECO is for. Two ECOs
-  stopped in their routes with DRT-1231 on pins of nets that no edit had
-  touched; their nets are now rerouted from the start
-  (`hqr_top_ECO_REROUTE_PINS`), and the third ECO was running when this was
-  written. The ECO's sign-off at both levels is open.
+  scan input. The detailed route ended with 0 markers. Sign-off's timing
+  groups on the final database failed hold at FF (-26.6 ps, 121 endpoints)
+  and the clocks group (port skew 72.8 ps against 50, clock pin slew 64.6 ps
+  at TT against 60). The fourth ECO (the first two stopped in their routes
+  with DRT-1231 on nets that no edit had touched, which are now rerouted from
+  the start) shortens four clock gate clones' balance chains, copies one leaf
+  driver (`flow/hqr_top/eco_clock_fix.tcl`) and adds 1,341 hold buffers; it
+  routed to 0 markers. On its database `signoff run --only timing` passes
+  every timing check: setup +18.4 ps at SS, hold +0.5 ps at FF, port skew
+  30.2 ps, clock pin slew 40.1 ps at TT
+  ([runs/excerpts/top-14-eco4-timing.txt](runs/excerpts/top-14-eco4-timing.txt)).
+  **The top's whole sign-off on this database has not been run**, nor the
+  project's checks on it, so the top on the current RTL is not signed off.
+  Its picture is [runs/top-14-final.png](runs/top-14-final.png).
 - The tile's sign-off views now take each input's transition from top-14's
   routed database (before its ECO): the tiles' scan inputs get 62.7 ps at SS
   where release 1.0's top gave 12.6.
+- Top-13's ECOs rerouted the net of
+  `g_feeder[1].u_feeder.g_entry[2].entry[58]_reg/SI` from the start; top-14's
+  does not need it, and that setting runs at 2c4336d.
 
 Until top-14 is signed off, the sign-off figures below are release 1.0's,
 for the RTL before 2b6b5c9, and release 1.0's databases are not on this
