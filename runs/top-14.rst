@@ -163,6 +163,10 @@ script, then the flow's final report::
                  beside 39,991 routed nets, none held; markers 8,242 / 1,111
                  / 1,004 / 28 / 4 / 4 / 0, 1 h 37 min at 12 threads, 32.2 GB
                  at the peak, 644,587 um of wire, 439,016 vias
+  final (flow)   OpenRCX: setup +18.43, TNS 0; hold +3.42 at FF, no
+                 endpoint under 0; no slew miss; 84,300 cells, 7,864.44 um2
+                 of cells; 137.5 mW and static drop 0.72% VDD, 0.59% VSS in
+                 the flow's own analysis
 
 Sign-off's timing groups on the fourth ECO
 ------------------------------------------
@@ -179,8 +183,10 @@ database, 21:28 to 21:47 UTC (runs/excerpts/top-14-eco4-timing.txt)::
   port skew 30.2 ps at SS, 24.6 at TT, 28.9 at FF (at most 50); clock pin
          slew at TT 40.1 ps at most (at most 60)
 
-The whole sign-off (drc, lvs, routing, ir, power, the function groups and
-the rest) has not been run on this database, nor the project's own checks
+``--only structure,size,levels`` on the same database once its GDS was
+written passes too (same excerpt). The whole sign-off (drc, lvs, routing,
+ir, power, the function groups and the rest) has not been run on this
+database, nor the project's own checks
 (``signoff/checks/run_all.sh``), which include flat timing over the
 hierarchy. Hold at FF keeps 0.5 ps.
 
