@@ -310,6 +310,12 @@ Bit or count                Cycles  Counted from
 ``UNDERRUN``, ``STALE``     4       node n's start (``rows_start`` of the
                                     tile)
 ``STALE`` (late packet)     3       the packet's commit
+``STATUS.rows_framing``     8       the cycle in which the beat that makes
+                                    the packet bad is taken (a TLAST before
+                                    beat 17, on beat 0 too, or beat 17
+                                    without TLAST), plus every cycle after
+                                    it in which the stream stalls for a
+                                    feeder's credit
 ``STATUS.rows_overflow``    3       the packet's first word leaving the
                                     feeder's FIFO
 ``NODE_JOBS``               2       the end of node n's busy time

@@ -776,7 +776,10 @@ These remain open:
 - The top bench checks no register bit or count at the delay after its
   event that ``doc/interface.rst`` gives; the delays and the longest commit
   times of a packet were read off the top runs by a probe outside the
-  repository.
+  repository. The delay to ``STATUS.rows_framing`` was read off a probe of
+  the rows input alone, also outside the repository (random beats and bad
+  packets, with and without credit stalls, 400,000 cycles a run), plus the
+  register port's two register stages to ``STATUS``.
 - A job that met an underrun is checked only on its tag, its zero antenna words
   and its pivot word fields, because no vector set holds the result of a node
   that ran on zero rows.
