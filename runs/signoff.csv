@@ -20,17 +20,17 @@ hqr_node,timed_endpoints,39764
 hqr_node,wire_length_um,520378
 hqr_top,bench_chain_latency_cycles,3260
 hqr_top,bench_job_interval_cycles,416
-hqr_top,bench_rows_tready_duty_percent,64
-hqr_top,cell_area_um2,6598.91
+hqr_top,bench_rows_tready_duty_percent,63
+hqr_top,cell_area_um2,6706.46
 hqr_top,core_area_um2,503734
 hqr_top,die_area_um2,507279
 hqr_top,excepted_endpoints,300
 hqr_top,exceptions,5
-hqr_top,hold_slack_ns,0.002069
+hqr_top,hold_slack_ns,0.000515
 hqr_top,max_delays_ns,1
 hqr_top,period_ns,1
-hqr_top,power_mw,280.354
-hqr_top,setup_slack_ns,0.060777
-hqr_top,synth_cells,31087
-hqr_top,timed_endpoints,40774
-hqr_top,wire_length_um,632037
+hqr_top,power_mw,280.342
+hqr_top,setup_slack_ns,0.018431
+hqr_top,synth_cells,32775
+hqr_top,timed_endpoints,40776
+hqr_top,wire_length_um,644588
