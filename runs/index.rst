@@ -11,7 +11,10 @@ a fresh clone signed off node-8 and top-13's fourth ECO (release-1.0.rst).
 
 The top's RTL changed at 2b6b5c9. Runs node-9 and top-14 build its layout
 on a new machine: node-9 repeats node-8 (the tile's RTL and flow are
-unchanged) and top-14 builds the top from synthesis.
+unchanged) and top-14 builds the top from synthesis. Both are signed off:
+node-9 at the release bars, top-14 in a recording run (``--record``, which
+sign-off refuses together with ``--release``); no release of them has been
+made.
 
 Run views-1 (views-1.rst) ran no flow stage. It wrote the tile's sign-off
 views and ran the project's checks with flat timing that keeps the tiles'
@@ -267,10 +270,10 @@ views on release 1.0's databases: SIGNOFF PASS hqr_top at the release bars
    * - top-14
      - hqr_top
      - 2b6b5c9 (flow as top-13; global-route hold repair of 8ddb92e; ECOs 65e1853 and 7355ab6), views of node-9's ECO database
-     - GDS; sign-off timing groups on the final database fail hold (the ECO's) and clocks (port skew, clock pin slew); ECO: first and second stopped on DRT-1231, third stopped for the clock fixes, fourth routed clean (1,341 hold buffers, 9 chain buffers out, one leaf driver copied); sign-off timing groups on it all pass; whole sign-off not run
-     - -4.79 (placed), +0.10 (global route, after repair), +23.93 (final, RCX), +29.6 (sign-off timing groups, final), +18.4 (sign-off timing groups, fourth ECO)
+     - GDS; sign-off timing groups on the final database fail hold (the ECO's) and clocks (port skew, clock pin slew); ECO: first and second stopped on DRT-1231, third stopped for the clock fixes, fourth routed clean (1,341 hold buffers, 9 chain buffers out, one leaf driver copied); whole sign-off of the fourth with ``--record``: SIGNOFF PASS, 29 checks (f4146b2, figures recorded at 09ad825); project checks pass; ``--release`` not run
+     - -4.79 (placed), +0.10 (global route, after repair), +23.93 (final, RCX), +29.6 (sign-off timing groups, final), +18.4 (sign-off, fourth ECO)
      - 0 (final)
-     - -23.65 (final, FF, 138 endpoints); -26.6 (sign-off timing groups, final, FF, 121 endpoints); +0.5 (sign-off timing groups, fourth ECO, FF)
+     - -23.65 (final, FF, 138 endpoints); -26.6 (sign-off timing groups, final, FF, 121 endpoints); +0.5 (sign-off, fourth ECO, FF)
      - 0
      - 0 (router; fourth ECO 7 passes)
      - 98921 (synthesis, design area with macros); 7766.72 (final, cells)

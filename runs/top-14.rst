@@ -184,11 +184,76 @@ database, 21:28 to 21:47 UTC (runs/excerpts/top-14-eco4-timing.txt)::
          slew at TT 40.1 ps at most (at most 60)
 
 ``--only structure,size,levels`` on the same database once its GDS was
-written passes too (same excerpt). The whole sign-off (drc, lvs, routing,
-ir, power, the function groups and the rest) has not been run on this
-database, nor the project's own checks
-(``signoff/checks/run_all.sh``), which include flat timing over the
-hierarchy. Hold at FF keeps 0.5 ps.
+written passes too (same excerpt). The whole sign-off follows below.
+
+Whole sign-off of the fourth ECO
+--------------------------------
+
+The tile's ``--release`` run came first, in a ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14`` from a clean clone of a86d6bb
+beside the working tree (23:29 UTC on 2026-12-28): SIGNOFF PASS hqr_node,
+28 checks, lock passed, every figure as node-9
+(runs/excerpts/clone-a86d6bb-hqr_node.txt). That make then wrote the tile's
+sign-off views and was stopped in the top's run, because the top's figures
+in ``runs/signoff.csv`` were still top-13's and its ``record`` check could
+not pass. Sign-off refuses ``--release`` together with ``--record``, so the
+top's figures were recorded by a run of its own.
+
+``signoff run signoff/hqr_top.toml --record -j 14`` in the working tree at
+f4146b2, 00:32 to 03:17 UTC on 2026-12-29
+(runs/excerpts/top-14-signoff.txt)::
+
+  SIGNOFF PASS hqr_top: 29 passed; not applicable: frozen, antenna,
+                 rebuilt, faults, record (a recording run)
+  setup          +18.4 ps at SS; +183.4 at TT, +236.2 at FF
+  hold           +0.5 ps at FF (store 7's request word into store 3's
+                 SRAM address); +12.1 at TT, +18.7 at SS
+  clocks         port skew 30.2 ps at SS, 24.6 at TT, 28.9 at FF (at most
+                 50); clock pin slew 40.1 ps at TT (at most 60)
+  ir             1.08% VDD, 0.92% VSS at the bump sites (at most 1.5%)
+  power          280.3 mW at TT on the workload (tiles at 21.15 mW each)
+  drc            clean on 1,042 of the 5,208 windows
+  routing        0 opens, shorts and violations in 46,356 signal nets
+  lvs, equiv, rtl, bench (16), gatesim (24), mutants, crossings, grid,
+  macros, placement, size, structure, levels, goals: pass
+
+The run wrote the top's rows of ``runs/signoff.csv`` (09ad825): setup 60.8
+-> 18.4 ps, hold 2.07 -> 0.52 ps, 31,087 -> 32,775 cells at synthesis,
+632,037 -> 644,588 um of wire, 6,599 -> 6,706 um2 of the top's own cells,
+rows_tready duty 64 -> 63%, 40,774 -> 40,776 timed endpoints; power, area
+and the bench's latency stayed within 2%. The top's ``--release`` run,
+which compares them, has not been made.
+
+Project checks
+--------------
+
+``signoff/checks/run_all.sh`` on node-9's and this run's outputs, three
+flat sessions at a time, 03:18 to 04:07 UTC, every check PASS
+(runs/excerpts/top-14-checks.txt):
+
+========================  ======  ======  ======
+Check, ps                 SS      TT      FF
+========================  ======  ======  ======
+flat setup, func          +11.7   +147.9  +197.3
+flat hold, func           +18.7   +12.1   +0.5
+flat setup, shift         +484.8  +620.4  +701.1
+flat hold, shift          +18.7   +12.1   +0.5
+insertion, hierarchy      548.0   449.3   396.2
+skew, hierarchy           85.1    75.4    72.9
+========================  ======  ======  ======
+
+- ``vt_share``: SLVT 16.48% of the tile's 76,422 cells, 5.47% of the top's
+  own 44,589, 15.73% of the chip's 655,965 (at most 32%).
+- ``scan_shift``: the tile's 4 chains and all 38 of the top (32 through the
+  tiles, 6 of its own), each of the expected length and inversion, 2,588
+  cycles at 5 ns.
+- ``ir_share``: tile 0.161% against 0.5%, top 1.079% against 1.5%.
+- ``clock_tree``: one buffer input inside the top's tree,
+  ``clone_1_hqr_gate_tap_2_6_1/A``, sees 243.9 ps at SS (within the
+  320 ps limit; the SDC sets no separate limit on clock paths).
+
+``make check-floorplan-hqr_node check-floorplan-hqr_top CHECK_STAGE=6_final``
+passed at both levels.
 
 Sign-off's timing groups before the ECO
 ---------------------------------------
@@ -245,10 +310,13 @@ Open
   fix at the cause needs the top rebuilt from placement.
 - The feeder's new slot search is the top's worst setup path at global
   route before repair (-22.4 ps).
-- The whole sign-off of the top on the fourth ECO's database, with
-  ``--release``, and the project's checks on it; then one ``make signoff
-  SIGNOFF_FLAGS=--release`` from a clean clone.
-- Hold into the store SRAMs at FF keeps 0.5 ps in sign-off's timing groups.
+- The top's sign-off at the release bars (``--release``, which compares
+  the recorded figures), and one ``make signoff SIGNOFF_FLAGS=--release``
+  from a clean clone at 09ad825 or later.
+- Hold into the store SRAMs at FF keeps 0.5 ps in sign-off, and paths into
+  the SRAMs are estimates (their views are typical only).
+- One buffer input inside the tree sees 243.9 ps at SS (project check
+  ``clock_tree``), within the slew limit.
 - ``balance_top.tcl`` counts 15 ps a buffer before a clock gate, where the
   routed top gives 26 to 28; the ECO trims the chains that overshoot, and
   the fix at the cause needs the top rebuilt from the tree.

@@ -15,119 +15,95 @@ unit's colour (darker on odd bit slices), logic in a light tint of the unit it
 feeds, pins as bands on the die edges. The chain runs from the R/z bank on the
 west through the antenna bank, reflector and lanes to the R/z bank on the
 east. The top with its tiles, SRAM rows and port bands is
-[runs/top-13-final.png](runs/top-13-final.png) (run top-13, fourth ECO).
+[runs/top-14-final.png](runs/top-14-final.png) (run top-14, fourth ECO).
 
 ## Status
 
-**The top's RTL changed at 2b6b5c9, and no layout of it is signed off yet.**
-Two faults of the top were mended there: a core reset made a node's
-reflector store take a stray word over another job's word, and a packet
-that replaces a committed slot was dropped when its feeder was full. The
-interface now states both rules (doc/interface.rst, Channel rows and
-Reflector read port), and the top bench's workload, second_chip and
-core_reset runs fail on the earlier RTL and pass on this one. The tile's RTL
-is unchanged. The layout for this RTL is being built:
+**The layout of the current RTL is signed off at both levels; it is not
+yet released.** The top's RTL changed at 2b6b5c9, where two faults of the
+top were mended: a core reset made a node's reflector store take a stray
+word over another job's word, and a packet that replaces a committed slot
+was dropped when its feeder was full. The interface states both rules
+(doc/interface.rst, Channel rows and Reflector read port), and the top
+bench's workload, second_chip and core_reset runs fail on the earlier RTL
+and pass on this one. The tile's RTL is unchanged.
 
-- Tile, run node-9 ([runs/node-9.rst](runs/node-9.rst)): node-8 built again
-  from synthesis on a new machine; every figure that node-8's record gives
-  came out the same, and `signoff run --release` on its ECO database gives
-  SIGNOFF PASS hqr_node (28 checks, the lock compared; setup +11.7 ps, hold
-  +6.5 ps, as in release 1.0).
-- Top, run top-14 ([runs/top-14.rst](runs/top-14.rst)): from synthesis on
-  node-9's views, with the flow of 8ddb92e and the ECO of 7355ab6. Global
-  route has 0 overflow; its hold repair runs to 10 ps under a buffer cap
-  (`flow/hqr_top/pre_global_route.tcl`), since the stock repair looped on one
-  scan input. The detailed route ended with 0 markers. Sign-off's timing
-  groups on the final database failed hold at FF (-26.6 ps, 121 endpoints)
-  and the clocks group (port skew 72.8 ps against 50, clock pin slew 64.6 ps
-  at TT against 60). The fourth ECO (the first two stopped in their routes
-  with DRT-1231 on nets that no edit had touched, which are now rerouted from
-  the start) shortens four clock gate clones' balance chains, copies one leaf
-  driver (`flow/hqr_top/eco_clock_fix.tcl`) and adds 1,341 hold buffers; it
-  routed to 0 markers. On its database `signoff run --only timing` passes
-  every timing check: setup +18.4 ps at SS, hold +0.5 ps at FF, port skew
-  30.2 ps, clock pin slew 40.1 ps at TT
-  ([runs/excerpts/top-14-eco4-timing.txt](runs/excerpts/top-14-eco4-timing.txt)).
-  **The top's whole sign-off on this database has not been run**, nor the
-  project's checks on it, so the top on the current RTL is not signed off.
+- Tile, run node-9 ([runs/node-9.rst](runs/node-9.rst)): `signoff run
+  --release` gives SIGNOFF PASS hqr_node (28 checks, the lock compared;
+  setup +11.7 ps, hold +6.5 ps). The tile's run of a `make signoff
+  SIGNOFF_FLAGS=--release` from a clean clone of a86d6bb gave the same
+  ([runs/excerpts/clone-a86d6bb-hqr_node.txt](runs/excerpts/clone-a86d6bb-hqr_node.txt));
+  that make was stopped in the top's run, whose record check could not
+  pass on the figures then recorded.
+- Top, run top-14 ([runs/top-14.rst](runs/top-14.rst)) with its fourth ECO
+  (7355ab6): `signoff run --record` at f4146b2 gives SIGNOFF PASS hqr_top
+  (29 checks; setup +18.4 ps at SS, hold +0.5 ps at FF, port skew 30.2 ps,
+  clock pin slew 40.1 ps at TT, drop 1.08%;
+  [runs/excerpts/top-14-signoff.txt](runs/excerpts/top-14-signoff.txt)),
+  and its figures are recorded in `runs/signoff.csv` (09ad825). The
+  project's own checks pass on both runs' outputs
+  ([runs/excerpts/top-14-checks.txt](runs/excerpts/top-14-checks.txt)).
   Its picture is [runs/top-14-final.png](runs/top-14-final.png).
-- The tile's sign-off views now take each input's transition from top-14's
-  routed database (before its ECO): the tiles' scan inputs get 62.7 ps at SS
-  where release 1.0's top gave 12.6.
+- Not run yet: the top's `signoff run --release`, which compares the
+  recorded figures and holds every open item against the verdict (sign-off
+  refuses `--release` with `--record`), and one `make signoff
+  SIGNOFF_FLAGS=--release` from a clean clone. Release 1.1 waits for them.
 - Top-13's ECOs rerouted the net of
-  `g_feeder[1].u_feeder.g_entry[2].entry[58]_reg/SI` from the start; top-14's
-  does not need it, and that setting runs at 2c4336d.
+  `g_feeder[1].u_feeder.g_entry[2].entry[58]_reg/SI` from the start;
+  top-14's does not need it, and that setting runs at 2c4336d.
 
-Until top-14 is signed off, the sign-off figures below are release 1.0's,
-for the RTL before 2b6b5c9, and release 1.0's databases are not on this
-machine.
+**Release 1.0 is commit fb33578**, the last release, of the RTL before
+2b6b5c9: one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone gave
+SIGNOFF PASS at both levels and the project's checks passed
+([runs/release-1.0.rst](runs/release-1.0.rst)); its databases (node-8,
+top-13) are not on this machine.
 
-**Release 1.0 is commit fb33578.** One `make signoff SIGNOFF_FLAGS=--release`
-from a fresh clone of that commit gave SIGNOFF PASS hqr_node (27 checks) and
-SIGNOFF PASS hqr_top (29 checks), both at the release bars, and the project's
-own checks passed ([runs/release-1.0.rst](runs/release-1.0.rst), 06:09 to
-10:10 UTC on 2026-12-27). It judged the tile of run node-8 with its ECO
-(9439c50) and the top of run top-13 with its fourth ECO (2c4336d). In the
-clone sign-off could not reach the locked limits, so its `lock` check read
-not applicable; `signoff lock` in the working tree at that commit passes.
-`make handoff` and `make handoff-boundary` were run on the release's outputs
-(doc/integration.rst).
-
-**Since the release** the top's sign-off and the hand-off read new tile
-views, written from the tile's own sign-off run (run views-1,
-[runs/views-1.rst](runs/views-1.rst)). Their input margins now include the
-tile's derates, which `write_timing_model` leaves out, every input is
-characterised at the transition that the top gives it, and the outputs keep
-their capacitance. With them the top's whole sign-off at the release bars gives
-SIGNOFF PASS hqr_top (30 checks, the lock compared) on the release's
-database, with setup at +60.8 ps and hold at +2.07 ps as before (`signoff
-run --release` in the working tree at 0f8e5d9). The project's flat timing
-now keeps the capacitance on the tiles' port nodes, which it used to lose
-(up to 14 fF on a pin), and every project check passes with it. One `make
-signoff` from a clean checkout has not been run with the new views.
-
-- Tile, run node-8 ([runs/node-8.rst](runs/node-8.rst)); top, run top-13
-  ([runs/top-13.rst](runs/top-13.rst)), whose fourth ECO repaired hold to
-  9 ps with every net an ordinary routed net. The history of every run is in
-  [runs/index.rst](runs/index.rst).
-- RTL freeze was declared at 6a2b467. Since then the tile's RTL changed three
-  times, each for a sign-off report named in its commit (dd10849, 85556bf,
-  a38a2b5), and the top's once, for the two faults above (2b6b5c9).
+The top's sign-off and the hand-off read the tile's sign-off views, written
+from the tile's own sign-off run (run views-1,
+[runs/views-1.rst](runs/views-1.rst)): their input margins include the
+tile's derates, which `write_timing_model` leaves out, each input is
+characterised at the transition that top-14's routed database gives it, and
+the outputs keep their capacitance. The project's flat timing keeps the
+capacitance on the tiles' port nodes. RTL freeze was declared at 6a2b467;
+since then the tile's RTL changed three times, each for a sign-off report
+named in its commit (dd10849, 85556bf, a38a2b5), and the top's once, for the
+two faults above (2b6b5c9). The history of every run is in
+[runs/index.rst](runs/index.rst).
 
 ## Targets and results
 
 Each figure names its run; the runs' commits are in
 [runs/index.rst](runs/index.rst) and their records in `runs/`. Sign-off
-figures come from the `make signoff` run of fb33578 (release 1.0)
-([runs/release-1.0.rst](runs/release-1.0.rst)), which judged node-8's
-database (ECO 9439c50) and top-13's fourth ECO (2c4336d), built from the RTL
-before 2b6b5c9. Bench figures are of the current RTL.
+figures are of node-9 (`signoff run --release`, 9aeeaa1) and of top-14's
+fourth ECO (`signoff run --record`, f4146b2), the project's checks of
+`signoff/checks/run_all.sh` on those two runs' outputs. Bench figures are of
+the current RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS hqr_node (27 checks) and SIGNOFF PASS hqr_top (29 checks), both at the release bars (`--release`); the top again with the sign-off views, 30 checks | release 1.0; views-1 (0f8e5d9) |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS hqr_node (28 checks, at the release bars) and SIGNOFF PASS hqr_top (29 checks, a recording run, not at the release bars) | node-9; top-14 |
 | Job interval | at most 416 cycles | 416 (busy time 404) | node and top benches |
 | Node latency over the interval | at most 32 cycles, the same for every job | 407 - 416 = -9, spread 0 | node bench |
 | Chip latency, first beat in to out | follows | 3260 cycles (8 x 407 + 4) | top bench |
 | Rows stream in the workload | no underrun | 63% `rows_tready` (with two replaced packets), no underrun | top bench |
-| Tile setup and hold | at least 0 at SS, 1.0 GHz, 5% OCV | setup +11.7 ps, hold +6.5 ps | node-8, release 1.0 |
-| Top setup and hold | at least 0 | setup +60.8 ps (SS); hold +2.07 ps (FF, feeder 3's entry into its SRAM); every corner and mode met | top-13, release 1.0 |
-| Flat timing over the hierarchy | at least 0 | met in func and shift at SS, TT and FF: setup +11.7 ps at SS (inside tile 1), hold +2.1 ps at FF (the same path as the top's sign-off) | top-13, release 1.0; the same in views-1 with the tiles' port node capacitance kept (`signoff/checks/flat_timing.tcl`) |
-| Slew | 320 ps at every corner | met at both levels at every corner (sign-off's electrical group) | node-8, top-13, release 1.0 |
-| Tile skew and insertion | 80 ps, 350 ps | skew 48.7 ps, latency 251 ps, clock slew 44.6 ps | node-8 |
-| Top clock pin slew and port skew | 60 ps at TT; 50 ps | both met (sign-off's clocks group) | top-13, release 1.0 |
-| Insertion and skew over the hierarchy | 600 ps, 100 ps | 547.7 and 80.9 ps at SS, 448.8 and 65.7 at TT, 395.4 and 62.2 at FF, func and shift | top-13, release 1.0 (`signoff/checks/clock_tree.tcl`) |
-| Routing, DRC, LVS, rtl, equiv | clean, every register paired | pass at both levels; drc judges 40 of the tile's 196 windows and 1,042 of the top's 5,208 | node-8, top-13, release 1.0 |
-| Static IR drop | 0.5% tile, 1.5% top | tile 0.16% ([map](runs/node-8-drop.png)); top 1.08% VDD, 0.92% VSS at the bump sites ([map](runs/top-13-drop.png)) | node-8, top-13, release 1.0 |
-| Power | follows | tile 21.15 mW; chip 280.35 mW (tiles at 21.15 mW, SRAMs at 3 mW each) | node-8, top-13, release 1.0 |
-| Tile outline and utilisation | at most 18,830 um2, 58% | 137.214 x 137.16 um = 18,820 um2, 57.4% | node-8 |
+| Tile setup and hold | at least 0 at SS, 1.0 GHz, 5% OCV | setup +11.7 ps, hold +6.5 ps | node-9 |
+| Top setup and hold | at least 0 | setup +18.4 ps (SS, feeder 3's FIFO read into its slot tag); hold +0.5 ps (FF, store 7's request word into store 3's SRAM address); every corner and mode met | top-14 |
+| Flat timing over the hierarchy | at least 0 | met in func and shift at SS, TT and FF: setup +11.7 ps at SS (inside tile 2), hold +0.5 ps at FF (the same path as the top's sign-off) | top-14 (`signoff/checks/flat_timing.tcl`) |
+| Slew | 320 ps at every corner | met at both levels at every corner (sign-off's electrical group) | node-9, top-14 |
+| Tile skew and insertion | 80 ps, 350 ps | skew 48.7 ps, latency 251 ps, clock slew 44.6 ps | node-8 (node-9 the same) |
+| Top clock pin slew and port skew | 60 ps at TT; 50 ps | 40.1 ps; 30.2 ps at SS, 24.6 at TT, 28.9 at FF | top-14 |
+| Insertion and skew over the hierarchy | 600 ps, 100 ps | 548.0 and 85.1 ps at SS, 449.3 and 75.4 at TT, 396.2 and 72.9 at FF, func and shift | top-14 (`signoff/checks/clock_tree.tcl`) |
+| Routing, DRC, LVS, rtl, equiv | clean, every register paired | pass at both levels; drc judges 40 of the tile's 196 windows and 1,042 of the top's 5,208 | node-9, top-14 |
+| Static IR drop | 0.5% tile, 1.5% top | tile 0.16% ([map](runs/node-8-drop.png), node-8); top 1.08% VDD, 0.92% VSS at the bump sites | node-9, top-14 |
+| Power | follows | tile 21.15 mW; chip 280.3 mW (tiles at 21.15 mW, SRAMs at 3 mW each) | node-9, top-14 |
+| Tile outline and utilisation | at most 18,830 um2, 58% | 137.214 x 137.16 um = 18,820 um2, 57.4% | node-8 (node-9 the same) |
 | Top outline | at most 507,300 um2, about 3:1, channels at most 12 um | 1231.2 x 412.02 um = 507,277 um2; channels 11.87 to 11.92 um | top-7 on |
-| Cells | about 28,000 a tile, 242,000 in all | 73,200 a tile at synthesis; in the final netlists 76,422 a tile, 43,604 in the top's own logic, 654,980 in all | node-8, top-13, release 1.0 (`signoff/checks/vt_share.py`) |
-| Hold buffers | few | tile 1,691; top 6,450 (5,361 after the tree, 624 at global route, 465 in the ECO) | node-8, top-13 |
-| SLVT share | at most 32% of cells | tile 16.5%, top's own 5.9%, chip 15.8% | release 1.0 (`signoff/checks/vt_share.py`) |
-| Slot registers within 2 um | at least 95% | 100% | node-8 |
-| Scan | every chain shifts | all 38 chains of the top (32 through the tiles) and the tile's 4 shift, 2,588 cycles at 5 ns | release 1.0 (`signoff/checks/scan_shift.py`) |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels | release 1.0, `make ci` |
+| Cells | about 28,000 a tile, 242,000 in all | 73,200 a tile at synthesis; in the final netlists 76,422 a tile, 44,589 in the top's own logic, 655,965 in all | node-9, top-14 (`signoff/checks/vt_share.py`) |
+| Hold buffers | few | tile 1,691; top 4,556 after the tree, 657 at global route, 1,341 in the ECO | node-8, top-14 |
+| SLVT share | at most 32% of cells | tile 16.5%, top's own 5.5%, chip 15.7% | top-14 (`signoff/checks/vt_share.py`) |
+| Slot registers within 2 um | at least 95% | 100% | node-8 (node-9 the same) |
+| Scan | every chain shifts | all 38 chains of the top (32 through the tiles) and the tile's 4 shift, 2,588 cycles at 5 ns | top-14 (`signoff/checks/scan_shift.py`) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels | node-9, top-14, `make ci` |
 
 ## Open items and known weaknesses
 
@@ -135,7 +111,7 @@ Open items with their figures stand in `signoff/pending`. The bench gaps and
 the mutant triage are in the specification's verification section
 (`doc/plan.rst`, Test gaps and Mutant triage). Weaknesses:
 
-- The chip has 654,980 cells in its final netlists, not the 242,000
+- The chip has 655,965 cells in its final netlists (top-14), not the 242,000
   planned: 73,200 a tile at synthesis against the estimate of 28,000
   (`signoff/pending`).
 - The tile is read through three sets of views. The top's stages up to its
@@ -157,20 +133,30 @@ the mutant triage are in the specification's verification section
   placement to its `scan_out` port on the north edge, 285 um from its
   feeder; the tree builder clones its clock gate beside it, and the tree
   step hangs two such clones on their originals' leaf nets (top-13: 349 ps
-  at one clone's clock pin). The top's ECO moves the worst clone to a leaf
-  within 60 um (`flow/hqr_top/eco_gate_clones.tcl`); the fix at the cause
-  needs the top rebuilt from placement (runs/top-13.rst).
+  at one clone's clock pin). The top's ECO moves such a clone to a leaf
+  within 60 um (`flow/hqr_top/eco_gate_clones.tcl`; top-14's had none to
+  move); the fix at the cause needs the top rebuilt from placement
+  (runs/top-13.rst).
 - The flow's wire estimate reads about 20 ps better than the final
   extraction on the tile (node-8), which relies on its threshold-swap ECO for
-  its last picoseconds; the top's ECO repairs hold on estimated wires, and
-  the routed wires take about 7 ps of its 9 ps margin.
+  its last picoseconds; the top's ECO repairs hold on estimated wires to
+  9 ps, of which top-14 keeps +0.5 ps at sign-off (FF, into store 3's
+  SRAM; the SRAMs' views are typical only, so paths into them are
+  estimates).
 - The tile's ECO route holds unchanged nets as special nets, against which
   the router applies no corner-spacing or end-of-line rule (the top's ECO
   keeps every net ordinary, since its third ECO left 19 such markers). The
   tile's ECO reroutes one gated bank clock root without its double-spacing
   rule.
-- The top's global route takes the spacing rule off four clock nets to reach
-  no overflow, and its taps are balanced in steps of one BUFx4 (about 28 ps).
+- The top's global route takes the spacing rule off three clock nets
+  (top-14) to reach no overflow, and its taps are balanced in steps of one
+  BUFx4 (about 28 ps). `flow/hqr_top/balance_top.tcl` counts 15 ps a buffer
+  before a clock gate where the routed top gives 26 to 28, and the ECO
+  trims the chains that overshoot (`flow/hqr_top/eco_clock_fix.tcl`).
+- Inside the top's clock tree one buffer input
+  (`clone_1_hqr_gate_tap_2_6_1/A`) sees a 244 ps transition at SS, within
+  the 320 ps limit; the SDC sets no separate limit on clock paths
+  (`signoff/checks/clock_tree.tcl` on top-14).
 - Drc judges a fifth of each level's windows (40 of the tile's 196, 1,042 of
   the top's 5,208).
 - The mutants that survive sign-off's check are triaged in `doc/plan.rst`:
