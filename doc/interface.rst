@@ -99,7 +99,12 @@ after ``rst_n`` does; a beat taken in that first cycle is abandoned.
 
 - The stream sustains one beat every two cycles into one feeder. It stalls
   while the head packet's feeder has no credit, and so does every packet
-  behind it.
+  behind it. Beats are taken into a buffer of four, and ``rows_tready``
+  stays high, or high every other cycle, while that buffer can take a beat:
+  it falls once four beats wait, not when the head's feeder runs out of
+  credit. A feeder can run out of credit only while its node loads its rows
+  or a packet waits for the served slot to be read, from node n's start to
+  45 cycles after it.
 - A TLAST before beat 17, or none on beat 17, drops the packet and sets
   ``STATUS.rows_framing``. The next beat starts a new packet. Such a packet
   may also set ``STATUS.rows_overflow``.
@@ -313,9 +318,15 @@ Bit or count                Cycles  Counted from
 ``STATUS.rows_framing``     8       the cycle in which the beat that makes
                                     the packet bad is taken (a TLAST before
                                     beat 17, on beat 0 too, or beat 17
-                                    without TLAST), plus every cycle after
-                                    it in which the stream stalls for a
-                                    feeder's credit
+                                    without TLAST)
+``STATUS.rows_framing``     54      the latest start (``rows_start`` of the
+                                    tile) of node n, or of the node of a
+                                    packet with one of the three beats
+                                    taken just before the bad beat, that
+                                    lies from 45 cycles before the bad beat
+                                    to 2 cycles after it, n being the bad
+                                    packet's node; where such a start
+                                    exists, the later of the two rows holds
 ``STATUS.rows_overflow``    3       the packet's first word leaving the
                                     feeder's FIFO
 ``NODE_JOBS``               2       the end of node n's busy time

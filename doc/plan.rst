@@ -324,9 +324,11 @@ Rows stream and feeders
   cycles, and one job's 144 beats take 288 cycles of the 416.
 - A node's SRAM reads have priority over the stream's writes, so the node's
   timing never waits. The feeder's 8-word write FIFO gives credits to the
-  demultiplexer, so no beat in flight is lost. The stream's single
-  ``rows_tready`` falls while the head packet's feeder has no credit, which
-  blocks packets behind it.
+  demultiplexer, so no beat in flight is lost. While the head packet's
+  feeder has no credit the stream stalls, which blocks packets behind it.
+  The stream's single ``rows_tready`` does not follow the credit: it falls
+  once four beats wait in the input buffer, and until then it stays high, or
+  high every other cycle.
 - A packet is committed once its last word is in the SRAM. A new packet takes
   a free slot, and a committed slot of its number is freed when it commits.
   With no free slot it takes the committed slot of its number, whose older
@@ -776,10 +778,22 @@ These remain open:
 - The top bench checks no register bit or count at the delay after its
   event that ``doc/interface.rst`` gives; the delays and the longest commit
   times of a packet were read off the top runs by a probe outside the
-  repository. The delay to ``STATUS.rows_framing`` was read off a probe of
-  the rows input alone, also outside the repository (random beats and bad
-  packets, with and without credit stalls, 400,000 cycles a run), plus the
-  register port's two register stages to ``STATUS``.
+  repository. The two delays to ``STATUS.rows_framing`` were read off the
+  RTL of the rows input and the feeders, and checked by a probe of those
+  units, also outside the repository, with the register port's two register
+  stages to ``STATUS`` added: 40 runs of 1,000,000 cycles with random beats
+  and bad packets (10% to 50% of packets bad, short or without TLAST on beat
+  17), node starts 416 to 476 cycles apart, and in half the runs mostly two
+  nodes' packets, so that feeders fill and packets wait for the served slot.
+  Of 316,123 bad beats, 5,120 were seen later than 8 cycles after them; each
+  had a start that the second row names, none was seen later than 54 cycles
+  after the latest such start, and the latest start that a late one needed
+  lay 2 cycles before its bad beat. 8,441 bad beats had such a start 1 to 6
+  cycles after them, and none of these needed it. The bound of 2 cycles
+  after the bad beat is read off the RTL: a start blocks its feeder's FIFO
+  from the next cycle, and the credit counter sees the missing pops two or
+  three cycles later still, after the abort of a bad beat that meets no
+  stall has been sent; the probe does not show that it is tight.
 - A job that met an underrun is checked only on its tag, its zero antenna words
   and its pivot word fields, because no vector set holds the result of a node
   that ran on zero rows.
