@@ -278,3 +278,25 @@ views on release 1.0's databases: SIGNOFF PASS hqr_top at the release bars
      - 0 (router; fourth ECO 7 passes)
      - 98921 (synthesis, design area with macros); 7766.72 (final, cells)
      - top-14.rst
+   * - node-10
+     - hqr_node
+     - a38a2b5 (flow and ECO as node-9), at a106a7d and 65cb120
+     - GDS, ECO (25 swaps, one clock root rerouted); whole sign-off at the release bars: SIGNOFF PASS (65cb120)
+     - -4.06 (final, RCX), +11.7 (sign-off, ECO), every figure as node-9
+     - -8.79 (final)
+     - +6.5 (sign-off)
+     - 0
+     - 1 short after 20 iterations; 0 after the ECO; drc pass
+     - 10402 (sign-off)
+     - node-10.rst
+   * - top-15
+     - hqr_top
+     - 2b6b5c9 (flow and ECO as top-14), views of node-10's ECO database
+     - tree (place and tree as top-14); route and ECO not run yet
+     - -4.79 (placed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - node-10.rst

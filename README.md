@@ -44,6 +44,14 @@ and pass on this one. The tile's RTL is unchanged.
   project's own checks pass on both runs' outputs
   ([runs/excerpts/top-14-checks.txt](runs/excerpts/top-14-checks.txt)).
   Its picture is [runs/top-14-final.png](runs/top-14-final.png).
+- The build tree of node-9 and top-14 is not on this machine. Run node-10
+  ([runs/node-10.rst](runs/node-10.rst)) built the tile again from
+  committed files with every figure of node-9, and `signoff run --release`
+  on it gives SIGNOFF PASS hqr_node (28 checks, record 21 of 21;
+  [runs/excerpts/node-10-signoff.txt](runs/excerpts/node-10-signoff.txt)).
+  Run top-15 has rebuilt the top up to its tree, matching top-14 there; its
+  route and fourth ECO are not run yet, so top-14's signed database is not
+  on this machine either.
 - Not run yet: the top's `signoff run --release`, which compares the
   recorded figures and holds every open item against the verdict (sign-off
   refuses `--release` with `--record`), and one `make signoff
